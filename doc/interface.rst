@@ -1,0 +1,426 @@
+.. ====================================================================
+.. interface.rst
+.. Ports, registers and ordering of mau_cluster
+.. ====================================================================
+
+=====================================================
+mau_cluster: interface specification
+=====================================================
+
+1. Overview
+===========
+
+``mau_cluster`` takes one lookup per ``clk_core`` cycle on its west edge
+and delivers its result on the east edge exactly 11 cycles later. It never
+stalls and has no backpressure. Table writes, readback and configuration
+arrive on a four-phase register port on the south edge, clocked by
+``clk_cfg``. The block count ``NUM_BLOCKS`` is 12. Every number that
+verification needs is given once, in this document or in the plan.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and scan ports are listed below.
+
+=============== ===== ===== ==============================================
+Port            Width Dir   Description
+=============== ===== ===== ==============================================
+``clk_core``    1     in    Core clock, 909 ps (1.1 GHz)
+``rst_core_n``  1     in    Core reset, active low, asynchronous at the pin
+``clk_cfg``     1     in    Register-port clock, 5.0 ns, asynchronous to ``clk_core``
+``rst_cfg_n``   1     in    Register-port reset, active low, asynchronous at the pin
+``scan_en``     1     in    Scan shift enable; 0 in functional mode
+``scan_in``     24    in    Scan chain inputs
+``scan_out``    24    out   Scan chain outputs; 0 in the RTL, stitched after synthesis
+=============== ===== ===== ==============================================
+
+A reset must be held low for at least 4 cycles of its own clock with that
+clock running. Both resets are synchronized inside the block, so a reset
+takes effect 2 cycles after the pin falls and ends 2 cycles after it rises.
+
+2.2 West: lookup input
+----------------------
+
+The west bus is sampled on every rising edge of ``clk_core``. It has an
+input delay of 590 ps. A beat is a cycle with ``w_valid`` high. A cycle with
+``w_valid`` low is an idle beat. The other fields are ignored on an idle
+beat.
+
+=============== ===== ==================================================
+Port            Width Description
+=============== ===== ==================================================
+``w_valid``     1     Beat valid
+``w_key``       48    Exact-match key
+``w_profile``   8     Table profile
+``w_sidx``      16    Stateful index: bank ``[15:10]``, row ``[9:2]``, lane ``[1:0]``
+``w_operand``   32    Stateful operand
+=============== ===== ==================================================
+
+2.3 East: result output
+-----------------------
+
+The east bus is driven from registers on ``clk_core`` and has an output
+delay of 410 ps. A beat that enters the west pins in cycle *n* appears on
+the east pins in cycle *n* + 11. Every east output is 0 in a cycle in which
+``e_valid`` is low.
+
+=================== ===== ==============================================
+Port                Width Description
+=================== ===== ==============================================
+``e_valid``         1     Result valid, ``w_valid`` delayed by 11 cycles
+``e_hit``           1     The lookup hit a way entry
+``e_action_ptr``    12    Action pointer of the hit entry, 0 on a miss
+``e_action_data``   256   Action data, eight 32-bit lanes, 0 on a miss
+``e_stateful``      32    Stored value before the stateful operation, 0 if none ran
+=================== ===== ==============================================
+
+2.4 South: register port
+------------------------
+
+The register port is synchronous to ``clk_cfg``, with 2.5 ns input and
+output delays.
+
+=============== ===== ===== ==============================================
+Port            Width Dir   Description
+=============== ===== ===== ==============================================
+``cfg_req``     1     in    Request
+``cfg_we``      1     in    1 for a write, 0 for a read
+``cfg_addr``    16    in    Word address (section 4)
+``cfg_wdata``   32    in    Write data
+``cfg_ack``     1     out   Acknowledge
+``cfg_rdata``   32    out   Read data, valid while ``cfg_ack`` is high after a read
+=============== ===== ===== ==============================================
+
+3. Register-port handshake
+==========================
+
+The port uses a four-phase handshake. The requester raises ``cfg_req``
+with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable. The block raises
+``cfg_ack`` when the access is complete, with ``cfg_rdata`` valid on a
+read. The requester then drops ``cfg_req``, and the block drops
+``cfg_ack`` in the next ``clk_cfg`` cycle. ``cfg_rdata`` is 0 after a write
+and holds its value until the next access completes. The fields must stay
+stable from the rise of ``cfg_req`` until ``cfg_ack`` rises. A new request
+may be raised in any cycle after ``cfg_ack`` has fallen. A request raised
+earlier, or while the block is busy, is held off: ``cfg_ack`` does not
+rise until the block can serve it.
+
+The ``clk_cfg`` side captures the fields when it accepts the request and
+passes the access to the core through a level request and two
+synchronizers. The core copies the fields when it accepts the request and
+finishes the access even if the request is withdrawn. The core returns two
+levels, done and busy, each through a two-flop synchronizer into
+``clk_cfg``. Busy is high from acceptance until the core has seen the
+request fall after done. The synchronizer of busy resets to 1.
+
+A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a beat that
+leaves the target free (section 6). The latency is not fixed and the
+testbench must not depend on it.
+
+4. Register map
+===============
+
+4.1 Address decoding
+--------------------
+
+Addresses are word addresses. ``cfg_addr[15:14]`` selects the region.
+
+============= ================================= =========================
+``[15:14]``   Region                            Decoding
+============= ================================= =========================
+``00``        Global registers                  ``[13:0]`` register index
+``01``        Block configuration               block ``[7:4]``, register ``[3:0]``
+``10``        Reserved                          reads 0, writes ignored
+``11``        Table memory                      block ``[13:10]``, row ``[9:2]``, lane ``[1:0]``
+============= ================================= =========================
+
+A read of an unmapped address, of a block at or above ``NUM_BLOCKS``, or of
+a reserved field returns 0. A write there is ignored. Every access is
+acknowledged.
+
+4.2 Global registers
+--------------------
+
+The global registers are listed below with their reset values. "Core"
+means that a core reset restores the value. The staging registers have no
+reset.
+
+========= ================= ====== =========== ===================================
+Address   Name              Access Reset       Fields
+========= ================= ====== =========== ===================================
+0x0000    ``ID``            RO     constant    ``0x4D43_01NN``, NN = ``NUM_BLOCKS``
+0x0001    ``STATUS``        RW1C   core: 0x1   bit 0 ``CORE_RESET``, bit 1 ``ROLE_ERROR``,
+                                               bit 2 ``SALU0_SPACING``, bit 3 ``SALU1_SPACING``
+0x0004    ``STAGE0``        RW     none        staging word bits ``[31:0]``
+0x0005    ``STAGE1``        RW     none        staging word bits ``[63:32]``
+0x0006    ``STAGE2``        RW     none        staging word bits ``[95:64]``
+0x0007    ``STAGE3``        RW     none        staging word bits ``[127:96]``
+0x0008    ``SALU0_CTRL``    RW     core: 0     ``[7:0]`` profile, ``[10:8]`` opcode, ``[16]`` enable
+0x0009    ``SALU0_COMPARE`` RW     core: 0     compare value of compare-and-set
+0x000A    ``SALU1_CTRL``    RW     core: 0     as ``SALU0_CTRL``
+0x000B    ``SALU1_COMPARE`` RW     core: 0     as ``SALU0_COMPARE``
+========= ================= ====== =========== ===================================
+
+``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
+leaves it. ``CORE_RESET`` is set by every core reset. ``ROLE_ERROR`` is set
+by a refused role change (section 5.2). ``SALUn_SPACING`` is set when ALU
+*n* drops an operation that came one beat after the one it executed.
+
+4.3 Block configuration
+-----------------------
+
+Each block has two configuration registers, both reset to 0 by a core
+reset, so that every block is off after a core reset.
+
+========= =============== ===========================================================
+Register  Name            Fields
+========= =============== ===========================================================
+0x0       ``BLK_CFG0``    ``[1:0]`` role (0 off, 1 way, 2 action, 3 stateful),
+                          ``[4]`` hash select (0 CRC-A, 1 CRC-B),
+                          ``[12:8]`` row-slice offset, ``[23:16]`` profile
+0x1       ``BLK_CFG1``    ``[7:0]`` version mask (way),
+                          ``[9:8]`` entry width (action: 0 32-bit, 1 64-bit, 2 or 3 128-bit),
+                          ``[14:12]`` start lane (action), ``[19:16]`` bank (action),
+                          ``[20]`` owning ALU (stateful), ``[29:24]`` bank (stateful)
+========= =============== ===========================================================
+
+The address of register *r* of block *b* is ``0x4000 + 16 b + r``. Unused
+bits read as 0.
+
+4.4 Table memory
+----------------
+
+Region ``11`` reaches the macro word at row ``[9:2]`` of block ``[13:10]``.
+What an access does depends on the block's role when the access is
+served.
+
+============ ======= =====================================================
+Role         Access  Effect
+============ ======= =====================================================
+off, way,    write   Lane 0 to 2: ``cfg_wdata`` goes to ``STAGEn``, no macro access.
+action               Lane 3: ``cfg_wdata`` goes to ``STAGE3``, then the whole
+                     staged word ``{STAGE3..STAGE0}`` replaces the macro word.
+off, way,    read    Returns lane ``[1:0]`` of the macro word.
+action
+stateful     write   Replaces lane ``[1:0]`` of the word, through the owning ALU.
+                     The other lanes and the staging registers are unchanged.
+stateful     read    Returns lane ``[1:0]`` of the word, through the owning ALU,
+                     including every earlier operation.
+============ ======= =====================================================
+
+A macro write replaces the whole 128-bit word.
+
+5. Function
+===========
+
+5.1 Lookup
+----------
+
+The hash unit computes two CRCs of the 48-bit key, both without reflection,
+with an initial value of 0xFFFFFFFF and no final XOR, taking ``w_key[47]``
+first:
+
+.. code-block:: text
+
+   crc = 0xFFFFFFFF
+   for i = 47 down to 0:
+       feedback = crc[31] xor key[i]
+       crc = (crc << 1) mod 2**32
+       if feedback: crc = crc xor POLY
+
+CRC-A uses POLY = 0x04C11DB7 and CRC-B uses POLY = 0x1EDC6F41. A block's
+row is ``(crc >> offset) & 0xFF`` of the CRC that its hash select names,
+with bits above bit 31 read as 0.
+
+A way block serves its profile. On every valid beat of that profile it
+reads the word at its row. A word holds entry 0 in bits ``[63:0]`` and
+entry 1 in bits ``[127:64]``. The entry fields are listed below.
+
+============ =========================
+Entry bits   Field
+============ =========================
+``[63]``     valid
+``[62:60]``  version
+``[59:48]``  action pointer
+``[47:0]``   key
+============ =========================
+
+An entry hits when it is valid, its key equals ``w_key``, and bit *version*
+of the block's version mask is 1. The first hit is taken over the way
+blocks of the beat's profile, lowest block first and entry 0 before entry
+1. ``e_hit`` is 1 and ``e_action_ptr`` is that entry's pointer. With no
+hit, ``e_hit``, ``e_action_ptr`` and ``e_action_data`` are 0.
+
+5.2 Action data
+---------------
+
+An action block answers a beat when the beat hit, the beat's profile equals
+the block's profile, and the upper bits of the pointer equal the low bits
+of the block's bank. The split of the pointer depends on the entry width.
+
+======= ============ ============= ============== ======= ===========
+Width   Bank bits    Compared with Row            Entry   Lanes
+======= ============ ============= ============== ======= ===========
+32      ``[11:10]``  bank ``[1:0]`` ``ptr[9:2]``  ``ptr[1:0]``  1
+64      ``[11:9]``   bank ``[2:0]`` ``ptr[8:1]``  ``ptr[0]``    2
+128     ``[11:8]``   bank ``[3:0]`` ``ptr[7:0]``  none          4
+======= ============ ============= ============== ======= ===========
+
+Entry *k* of width *w* is bits ``[w(k+1)-1 : wk]`` of the macro word. The
+result fills lanes *L*, *L*+1, ... modulo 8 from the start lane *L*, with
+its low 32 bits in lane *L*. Lane *j* is ``e_action_data[32j+31:32j]``. A
+128-bit result at lane 6 fills lanes 6, 7, 0 and 1. The results of all
+answering blocks are ORed, and lanes that no block fills are 0.
+
+5.3 Roles and configuration changes
+-----------------------------------
+
+A block's role changes only to or from off. A write of ``BLK_CFG0`` that
+would change one active role (way, action or stateful) into another active
+role is refused as a whole and sets ``STATUS.ROLE_ERROR``. Every other
+configuration write is accepted, including changes of other fields while
+the block is active.
+
+5.4 Stateful operations
+-----------------------
+
+A valid beat whose profile equals ``SALUn_CTRL.profile`` while
+``SALUn_CTRL.enable`` is 1 is an operation of ALU *n*. Both ALUs may take
+one beat. The operation addresses bank ``w_sidx[15:10]``, row
+``w_sidx[9:2]`` and lane ``w_sidx[1:0]``. It reads the 32-bit stored value
+*old* from every stateful block owned by ALU *n* whose stateful bank equals
+the index's bank (the OR of their lanes when there are several, 0 when
+there is none), computes *new* from *old* and ``w_operand`` by the ALU's
+opcode, and writes *new* into that lane of each of those blocks. The other
+lanes are unchanged.
+
+======= ========================= ===========================================
+Opcode  Operation                 *new*
+======= ========================= ===========================================
+0       add                       (*old* + operand) mod 2\ :sup:`32`
+1       subtract                  (*old* - operand) mod 2\ :sup:`32`
+2       minimum                   unsigned minimum of *old* and operand
+3       maximum                   unsigned maximum of *old* and operand
+4       compare-and-set           operand if *old* equals ``SALUn_COMPARE``, else *old*
+5 to 7  none                      *old*
+======= ========================= ===========================================
+
+``e_stateful`` is the OR over both ALUs of *old* for each ALU that executed
+an operation on the beat, and 0 when none did.
+
+An ALU executes an operation unless it executed one on the beat just
+before. An operation that comes one beat after an executed one is dropped:
+it reads and writes nothing, gives 0, and sets ``STATUS.SALUn_SPACING``. A
+dropped operation does not count as executed, so in operations on beats 0,
+1 and 2, beat 1 is dropped and beats 0 and 2 execute.
+
+Each operation sees the result of every earlier operation on the same
+bank and row, including those not yet written to the macro.
+
+6. Ordering and shared resources
+================================
+
+6.1 Register operations in the beat stream
+------------------------------------------
+
+The core serves an accepted access by inserting it into the first beat that
+leaves its target free. The access then travels with that beat, and it is
+ordered against lookups by the beat's place in the stream. A beat leaves a
+target free as listed below.
+
+=========================================== ===============================================
+Target                                      Beats that leave it free
+=========================================== ===============================================
+Global and block configuration registers,   every beat
+staging, table writes to lanes 0 to 2 of
+a non-stateful block
+Table read, or lane-3 write, of an off      every beat
+block
+Table read, or lane-3 write, of a way or    a beat that is idle or whose profile differs
+action block                                from the block's
+Table access of a stateful block            a beat that carries no operation of the owning
+                                            ALU, where the beats just before and just after
+                                            carry none either
+=========================================== ===============================================
+
+Because a stateful access needs three consecutive beats without an
+operation of the owning ALU, an ALU that receives an operation every two or
+three beats holds off register access to its words, and every register
+access behind it waits too. This is an integration requirement on the
+stage: the stage must leave such a gap within the time that its software
+allows for a register access.
+
+6.2 Outcomes where requests meet
+--------------------------------
+
+The cases in which two requests meet on one address or resource are listed
+below with their outcome.
+
+============================================= =================================================
+Case                                          Outcome
+============================================= =================================================
+Lookup and table write on one word            A lookup that enters the west pins after
+                                              ``cfg_ack`` rises sees the new word. One that
+                                              entered before ``cfg_req`` rose sees the old one.
+                                              Between the two the order is free, and each
+                                              lookup sees either the whole old or the whole new
+                                              word.
+Lookup and configuration write                As above: each lookup sees the whole old or the
+                                              whole new configuration of the cluster.
+Stateful operation and register access on     The access is ordered by its beat. A read returns
+one word                                      the value after every earlier operation. A write
+                                              is seen by every later operation. Operations
+                                              before ``cfg_req`` rose are earlier, operations
+                                              after ``cfg_ack`` rose are later, and between the
+                                              two the order is free.
+Two operations of one ALU on one word         Each sees the result of the other in beat order.
+Two operations of one ALU one beat apart      The second is dropped and sets its spacing bit.
+Both ALUs on one beat                         Both execute, on their own blocks;
+                                              ``e_stateful`` is the OR of the two old values.
+Both ALUs owning one block                    Not possible: a block has one owner.
+Two stateful blocks of one ALU with one bank  Both are read and written; *old* is the OR of
+                                              their lanes.
+Action blocks filling one lane                Their results are ORed.
+Role change between two active roles          Refused, ``STATUS.ROLE_ERROR`` set.
+Role change through off under traffic         Lookups before the first write use the old role,
+                                              lookups after the second use the new one.
+============================================= =================================================
+
+7. Resets
+=========
+
+7.1 Core reset alone
+--------------------
+
+A core reset empties the pipeline, so ``e_valid`` is low until 11 cycles
+after the first beat that follows the reset. It returns every block to off,
+clears both ALU control and compare registers, clears ``STATUS`` except
+``CORE_RESET``, which it sets, and clears the core side of the handshake.
+It keeps the macro contents and the staging registers. An access whose
+completion the ``clk_cfg`` side has not yet seen is dropped by the core.
+The ``clk_cfg`` side still holds its request, so the core accepts it again
+after the reset and serves it then. Every access can be served twice with
+the same outcome, because a read has no side effect and a write stores the
+same value again. A table write that was pending, or is served again, writes the
+word that software staged. Beats on the west pins are ignored while the core
+is in reset.
+
+7.2 Register-port reset alone
+-----------------------------
+
+A ``clk_cfg`` reset drops ``cfg_ack`` and the request to the core. An
+access that the core has accepted is still finished in the core, and its
+read data is discarded. After the reset, the ``clk_cfg`` side forwards no
+request until it sees busy low. ``cfg_req`` is ignored while the
+``clk_cfg`` side is in reset. Lookups are not affected.
+
+7.3 Access after a reset
+------------------------
+
+A request raised in the first ``clk_cfg`` cycle after the register-port
+reset ends is served once the core is idle. A beat in the first
+``clk_core`` cycle after the core reset ends is looked up with the reset
+configuration and misses.

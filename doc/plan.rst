@@ -1,0 +1,218 @@
+.. ====================================================================
+.. plan.rst
+.. Implementation plan and specification of mau_cluster
+.. ====================================================================
+
+=====================================================
+mau_cluster: implementation plan
+=====================================================
+
+1. Design
+=========
+
+``mau_cluster`` is one of the four exact-match and action memory clusters
+of a match-action stage. Each core cycle it takes one lookup from the
+stage's match crossbar on the west edge, hashes the 48-bit key with two
+CRCs, reads up to ``NUM_BLOCKS`` cuckoo ways, compares both entries of
+every way, reads the action data that the hit's pointer addresses, runs the
+stateful operation of the beat, and delivers the result on the east edge
+11 cycles after the key. It never stalls. Table writes, readback and
+configuration arrive on a register port on the south edge, clocked by
+``clk_cfg``, and ride beats that leave their target free.
+
+The block is implemented flat on ASAP7 with a seven-layer stack (M1 to
+M7), at 1.1 GHz (909 ps). The memory is ``NUM_BLOCKS`` = 12 macros
+``fakeram_256x128`` (256 words of 128 bits), each behind the wrapper
+``mau_sram``. The ports, the register map and the ordering rules are given
+in the interface specification. This document gives the pipeline, the
+memory schedule, clocking, resets, scan, the floorplan and the power grid.
+
+2. Units
+========
+
+Each unit is one module in one file. The units are listed below.
+
+==================== ===== ==========================================================
+Module               Count Function
+==================== ===== ==========================================================
+``mau_cluster``      1     Top level
+``mau_ingress``      1     West registers, profile match, spacing check, insertion of
+                           register operations at P3
+``mau_crc32``        2     CRC-A and CRC-B of the key (one combinational CRC each)
+``mau_block``        12    Row address, request registers, macro, read register with
+                           sub-word select and rotation, entry compare, write select
+``mau_sram``         12    Wrapper of ``fakeram_256x128``, one-request-per-edge assertion
+``mau_hit_select``   1     First hit over the member ways and its pointer
+``mau_salu``         2     Stateful ALU: read word, bypass, result, write word
+``mau_merge``        1     Half select and OR tree into the 256-bit bus
+``mau_egress``       1     East registers
+``mau_regs``         1     Core side of the register port, configuration, staging, status
+``mau_cfg_port``     1     ``clk_cfg`` side of the register port
+``mau_sync``         5     Two-flop synchronizer
+``mau_reset_sync``   2     Reset synchronizer
+``mau_clock_gate``   many  Wrapper of the kit's integrated clock gate
+==================== ===== ==========================================================
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A beat on the west pins in cycle 0 is in stage P\ *k* after rising edge
+*k* of ``clk_core``. A macro access shown as M\ *k* or W\ *k* is sampled
+by the macro at edge *k*, from request registers loaded at edge *k* - 1.
+The stages are listed below.
+
+====== ============================================================= ==========================
+Stage  Step                                                          Place
+====== ============================================================= ==========================
+P1     West registers, no logic ahead of them                        West edge, north
+P2     CRC-A and CRC-B; profile match per block and per ALU           North strip, west end
+P3     Spacing check; insertion of a register operation; row address North strip, above each
+       and enables per block, registered beside the macro            channel
+M4     Read of way blocks, stateful blocks and off blocks (table)    Macro row
+P5     Read register, 128 bits per block                             Channel, beside ``rd_out``
+P6     Compare of both entries per way; ALU read word with bypass    Channel; south strip
+P7     First hit and pointer; ALU result and 128-bit write word      South strip
+P8     Action row, entry and answer per block, registered beside the Channel
+       macro
+W8     Stateful write, from the ALU's P7 registers                   Macro row
+W9     Stateful write deferred by one cycle                          Macro row
+M9     Read of action blocks                                         Macro row
+P10    Read register, loaded with the selected entry rotated to its  Channel
+       lane within 128 bits, and a 4-bit upper-half mask
+P11    Half select, OR within each channel, OR tree across the south East registers at the
+       strip, east registers                                         south-east
+====== ============================================================= ==========================
+
+The key to result latency is 11 cycles, one under the limit of 12. The
+spare cycle is kept for a long path found after placement.
+
+The key, profile and operand are carried to each channel in local pipeline
+registers, so that no register drives all twelve compare points. The
+macro's output has time for a 4:1 multiplexer ahead of the P10 read
+register, so the entry select and the rotation within 128 bits are done
+there, and P11 keeps only the half select and the OR tree. Lane position
+*p* of the P10 register feeds bus lane *p* when its upper bit is 0 and
+lane *p* + 4 when it is 1. The tree carries at most two 256-bit buses
+across any vertical cut of the south strip.
+
+3.2 Memory port schedule
+------------------------
+
+Each macro sees at most one request per edge, and ``mau_sram`` asserts it.
+Way blocks are read at M4 and action blocks at M9, so the two reads of one
+beat never meet on one macro. ``rd_out`` is valid only in the cycle after a
+read, so a read register loads only then, through a clock gate.
+
+A stateful operation of beat *b* reads its blocks at edge *b* + 4 and
+writes the whole 128-bit word at edge *b* + 8 (W8), from the ALU's P7
+registers. When the block's request register holds a read for edge
+*b* + 8, which only an operation or register access of the same ALU on
+beat *b* + 4 can cause, the write waits one cycle in the ALU's P8
+registers and is made at edge *b* + 9 (W9). Edge *b* + 9 is then free,
+because nothing of that ALU can read on beat *b* + 5.
+
+The blocks that an operation writes are the blocks that it read, carried
+as a mask from P3, so the write needs no configuration of its own.
+
+3.3 Bypass
+----------
+
+An operation of beat *b* reads the macro at edge *b* + 4. The writes of
+operations on beats *b* - 2, *b* - 3 and *b* - 4 may not have reached the
+macro by then. Operations of one ALU are at least two beats apart, so at
+most two of them are pending. Each ALU keeps the bank, row and write word
+of its last two executed operations. At P6 it takes the newest of them
+whose bank and row (``w_sidx[15:2]``) equal the operation's, else the OR of
+the read registers of the blocks that it read. The result register of
+beat *b* - 2 feeds the operand select of beat *b* in the next cycle, and
+that path closes in one cycle without an exception.
+
+3.4 Register operations
+-----------------------
+
+The core holds at most one register operation in the pipeline. It is
+inserted at P3, where the insertion logic sees the beat ahead (P4), the
+beat entering P3 and the beat behind (P2), and it travels with its beat.
+The access is finished when that beat leaves P11. A table read returns the
+lane from the P5 read register (way and off blocks), the P10 read register
+(action blocks, loaded without rotation), or the ALU's P6 word (stateful
+blocks). A lane-3 table write of a way or off block is written at M4, of an
+action block at M9. A stateful access is an operation of the owning ALU
+that reads, or replaces one lane, of the addressed block only.
+
+3.5 Configuration by stage
+--------------------------
+
+Each configuration field is held at the stage that uses it, and is written
+when the beat that carries the write leaves that stage. The fields used
+to load P2 are written at the insertion edge. The canonical copy in
+``mau_regs``, which readback and the role check use, is also written at the
+insertion edge. With the carrying beat *X*, beats up to *X* + 1 see the old
+configuration in every stage and beats from *X* + 2 on see the new one. The
+copies are listed below.
+
+======= ===============================================================
+Stage   Fields
+======= ===============================================================
+P2      Block role and profile; ALU profile and enable
+P3      Block role, hash select, offset, owning ALU, stateful bank
+P6      Version mask
+P7      ALU opcode and compare value
+P8      Block role, profile, entry width, start lane, action bank
+======= ===============================================================
+
+4. Clocks, resets and scan
+==========================
+
+4.1 Clocks
+----------
+
+``clk_core`` (909 ps) has one tree from the middle of the south edge, with
+the macros' clock pins on the register tree. ``clk_cfg`` (5.0 ns) has a
+small tree in the south-west. The two clocks are asynchronous. The targets
+at SS are an insertion delay of at most 350 ps and at most 30 ps of skew
+among the port registers.
+
+4.2 Clock crossings
+-------------------
+
+The register port crosses once each way. The ``clk_cfg`` side raises a
+request level, which the core synchronizes in a two-flop ``mau_sync``. The
+captured fields (``we``, ``addr``, ``wdata``) are held stable while the
+request is high and are sampled by the core only after the synchronized
+request rises, so they cross as qualified data. The core returns done and
+busy levels through two ``mau_sync`` instances in ``clk_cfg``, and its read
+data is held stable while done is high. Every path between the clocks is
+bounded to one core period with ``set_max_delay -ignore_clock_latency``,
+and hold between them is not checked.
+
+4.3 Resets
+----------
+
+Each reset pin enters a ``mau_reset_sync`` of two flip-flops in its own
+domain. Every other flip-flop uses the synchronized reset synchronously,
+because the kit's scan flip-flops have no asynchronous reset. The
+synchronized core reset is registered once more per region to bound its
+fanout. The reset behaviour seen at the ports is given in the interface
+specification.
+
+4.4 Clock gating
+----------------
+
+The clock gates are the kit's ``ICGx*`` cells behind ``mau_clock_gate``,
+with the test enable on ``scan_en``. They gate the read registers, the
+beat pipeline, the configuration copies, staging and the ALU write words.
+The synchronized reset is ORed into the enable of every gate whose
+registers have a reset value, because a synchronous reset behind a closed
+gate is never clocked in.
+
+4.5 Scan
+--------
+
+Full scan replaces every flip-flop outside the macros with ``SDFH`` and
+stitches chains by location after global placement, one clock per chain,
+with at most 400 flip-flops a chain. No chain ends on a synchronizer's
+first stage. The RTL holds 24 chain ports, with ``scan_out`` tied low.
