@@ -124,11 +124,15 @@ An operation of beat *b* reads the macro at edge *b* + 4. The writes of
 operations on beats *b* - 2, *b* - 3 and *b* - 4 may not have reached the
 macro by then. Operations of one ALU are at least two beats apart, so at
 most two of them are pending. Each ALU keeps the bank, row and write word
-of its last two executed operations. At P6 it takes the newest of them
+of its last two slots, which are executed operations and register
+accesses alike. At P6 it takes the newest of them
 whose bank and row (``w_sidx[15:2]``) equal the operation's, else the OR of
 the read registers of the blocks that it read. The result register of
 beat *b* - 2 feeds the operand select of beat *b* in the next cycle, and
-that path closes in one cycle without an exception.
+that path closes in one cycle without an exception. Every slot is a
+read-modify-write, and a register read writes its word back unchanged. The
+rules that the stateful pipeline model needed are given in the models
+specification, section 2.4.
 
 3.4 Register operations
 -----------------------
@@ -193,7 +197,8 @@ and hold between them is not checked.
 ----------
 
 Each reset pin enters a ``mau_reset_sync`` of two flip-flops in its own
-domain. Every other flip-flop uses the synchronized reset synchronously,
+domain. Every other flip-flop except the core's request synchronizer
+uses the synchronized reset synchronously,
 because the kit's scan flip-flops have no asynchronous reset. The
 synchronized core reset is registered once more per region to bound its
 fanout. The reset behaviour seen at the ports is given in the interface

@@ -1,0 +1,25 @@
+// --------------------------------------------------------------------
+// icg_cell.v
+// Behavioural simulation model of ICGx1_ASAP7_75t_R
+// --------------------------------------------------------------------
+
+// The project's own simulations use this model in place of the kit's
+// cell. The enable latch is transparent while CLK is low.
+module ICGx1_ASAP7_75t_R (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+    reg enable_latch;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,67 @@
+# ====================================================================
+# model.mk
+# Murphi model runs of stateful ordering and handshake
+# ====================================================================
+
+MODEL_DIR   ?= build/model
+RUMUR       ?= rumur
+RUMUR_FLAGS ?= --threads 4
+MODEL_CC    ?= cc -O2 -mcx16
+
+MODEL_BINS := $(MODEL_DIR)/stateful_pipeline \
+              $(MODEL_DIR)/stateful_pipeline_starve \
+              $(MODEL_DIR)/reg_handshake
+
+.PHONY: model model-pipeline model-starve model-handshake model-clean
+
+model: model-pipeline model-starve model-handshake
+
+# --------------------------------------------------------------------
+# Build
+# --------------------------------------------------------------------
+
+$(MODEL_DIR):
+	mkdir -p $@
+
+$(MODEL_DIR)/stateful_pipeline.c: model/stateful_pipeline.m | $(MODEL_DIR)
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/reg_handshake.c: model/reg_handshake.m | $(MODEL_DIR)
+	@command -v $(RUMUR) >/dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# The starving stream is the same model with one constant set.
+$(MODEL_DIR)/stateful_pipeline_starve.m: model/stateful_pipeline.m | $(MODEL_DIR)
+	sed 's/^  STARVE_STREAM : false;/  STARVE_STREAM : true;/' $< > $@
+	grep -q '^  STARVE_STREAM : true;' $@
+
+$(MODEL_DIR)/stateful_pipeline_starve.c: $(MODEL_DIR)/stateful_pipeline_starve.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BINS): %: %.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+# --------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------
+
+model-pipeline: $(MODEL_DIR)/stateful_pipeline
+	$< > $<.log 2>&1 || { tail -60 $<.log; exit 1; }
+	grep -A3 '^State Space Explored' $<.log
+
+model-handshake: $(MODEL_DIR)/reg_handshake
+	$< > $<.log 2>&1 || { tail -60 $<.log; exit 1; }
+	grep -A3 '^State Space Explored' $<.log
+
+# Expected failure: with an operation at least every third beat a
+# stateful register access is never served.
+model-starve: $(MODEL_DIR)/stateful_pipeline_starve
+	if $< > $<.log 2>&1; then echo "starving stream did not starve the access"; exit 1; fi
+	grep -q 'liveness property "register access finishes" violated' $<.log
+	if grep -q -E 'Assertion failed|invariant .* failed' $<.log; then tail -60 $<.log; exit 1; fi
+	echo "expected failure seen: register access finishes is violated"
+	grep -A3 '^State Space Explored' $<.log
+
+model-clean:
+	rm -rf $(MODEL_DIR)

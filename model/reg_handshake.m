@@ -1,0 +1,332 @@
+-- --------------------------------------------------------------------
+-- reg_handshake.m
+-- Register-port handshake across clk_cfg and clk_core
+-- --------------------------------------------------------------------
+
+const
+  TAGS : 4;
+
+type
+  Tag : 0..TAGS-1;
+
+  -- a synchronizer stage carries the level and, as a ghost, the data
+  -- that the level qualifies at the moment it was sampled
+  Stage : record
+    level : boolean;
+    data  : Tag;
+  end;
+
+  Requester : enum { RQ_IDLE, RQ_WAIT_ACK, RQ_WAIT_ACK_LOW };
+  CfgState  : enum { CFG_WAIT_BUSY_LOW, CFG_IDLE, CFG_WAIT_DONE, CFG_WAIT_REQ_LOW };
+  CoreState : enum { CORE_IDLE, CORE_SERVE, CORE_DONE };
+
+  -- a reset is released only after its domain has been clocked in it
+  Reset : enum { RUNNING, ASSERTED, APPLIED };
+
+var
+  -- requester on the cfg_ pins
+  requester : Requester;
+  cfg_req   : boolean;
+  pin_tag   : Tag;
+  next_tag  : Tag;
+
+  -- clk_cfg side
+  cfg_reset  : Reset;
+  cfg_state  : CfgState;
+  fields     : Tag;
+  req_level  : boolean;
+  cfg_ack    : boolean;
+  cfg_rdata  : Tag;
+  done_sync  : array [1..2] of Stage;
+  busy_sync  : array [1..2] of Stage;
+  done_was_late : boolean;
+  busy_was_late : boolean;
+
+  -- clk_core side
+  core_reset : Reset;
+  core_state : CoreState;
+  req_sync   : array [1..2] of Stage;
+  req_was_late : boolean;
+  copy       : Tag;
+  rdata      : Tag;
+  done       : boolean;
+  busy       : boolean;
+
+  resets_over : boolean;
+
+-- --------------------------------------------------------------------
+-- Requester
+-- --------------------------------------------------------------------
+
+rule "requester raises cfg_req"
+  requester = RQ_IDLE & !cfg_ack
+==>
+begin
+  requester := RQ_WAIT_ACK;
+  cfg_req := true;
+  pin_tag := next_tag;
+  next_tag := (next_tag + 1) % TAGS;
+end;
+
+rule "requester sees cfg_ack"
+  requester = RQ_WAIT_ACK & cfg_ack
+==>
+begin
+  assert cfg_rdata = pin_tag "acknowledge answers the requested access";
+  requester := RQ_WAIT_ACK_LOW;
+  cfg_req := false;
+  undefine pin_tag;
+end;
+
+rule "requester sees cfg_ack fall"
+  requester = RQ_WAIT_ACK_LOW & !cfg_ack
+==>
+begin
+  requester := RQ_IDLE;
+end;
+
+-- A requester reset with the port abandons the access.
+rule "requester abandons its access"
+  cfg_reset != RUNNING & requester = RQ_WAIT_ACK
+==>
+begin
+  requester := RQ_IDLE;
+  cfg_req := false;
+  undefine pin_tag;
+end;
+
+-- --------------------------------------------------------------------
+-- clk_cfg edge
+-- --------------------------------------------------------------------
+
+-- A first stage that samples a changing level may resolve to the old
+-- value, so each synchronizer can be a cycle later than the other, but
+-- never two cycles in a row.
+ruleset done_late : boolean; busy_late : boolean do
+  rule "clk_cfg edge"
+    (!done_late | (done_sync[1].level != done & !done_was_late))
+    & (!busy_late | (busy_sync[1].level != busy & !busy_was_late))
+  ==>
+  var
+    was_ack : boolean;
+  begin
+    was_ack := cfg_ack;
+
+    if cfg_reset != RUNNING then
+      cfg_reset := APPLIED;
+      cfg_state := CFG_WAIT_BUSY_LOW;
+      req_level := false;
+      cfg_ack := false;
+    else
+      switch cfg_state
+      case CFG_WAIT_BUSY_LOW:
+        if !busy_sync[2].level then
+          cfg_state := CFG_IDLE;
+        end;
+
+      case CFG_IDLE:
+        assert !done_sync[2].level "done while no access is forwarded";
+        assert !busy_sync[2].level "busy while no access is forwarded";
+        if cfg_req then
+          fields := pin_tag;
+          req_level := true;
+          cfg_state := CFG_WAIT_DONE;
+        end;
+
+      case CFG_WAIT_DONE:
+        if done_sync[2].level then
+          assert done_sync[2].data = rdata "read data stable while sampled";
+          cfg_rdata := rdata;
+          cfg_ack := true;
+          req_level := false;
+          cfg_state := CFG_WAIT_REQ_LOW;
+        end;
+
+      case CFG_WAIT_REQ_LOW:
+        if !cfg_req then
+          cfg_ack := false;
+          cfg_state := CFG_WAIT_BUSY_LOW;
+        end;
+      end;
+    end;
+
+    if cfg_ack & !was_ack then
+      assert requester = RQ_WAIT_ACK "acknowledge without a waiting request";
+    end;
+
+    -- synchronizers into clk_cfg
+    done_sync[2] := done_sync[1];
+    if !done_late then
+      done_sync[1].level := done;
+      if done then
+        done_sync[1].data := rdata;
+      else
+        undefine done_sync[1].data;
+      end;
+    end;
+    busy_sync[2] := busy_sync[1];
+    if !busy_late then
+      busy_sync[1].level := busy;
+    end;
+    done_was_late := done_late;
+    busy_was_late := busy_late;
+
+    if cfg_reset != RUNNING then
+      for i : 1..2 do
+        done_sync[i].level := false;
+        undefine done_sync[i].data;
+        busy_sync[i].level := true;
+      end;
+    end;
+  end;
+end;
+
+-- --------------------------------------------------------------------
+-- clk_core edge
+-- --------------------------------------------------------------------
+
+-- The request synchronizer has no reset, so that after a core reset it
+-- still shows a request that is being withdrawn.
+ruleset finish : boolean; req_late : boolean do
+  rule "clk_core edge"
+    !req_late | (req_sync[1].level != req_level & !req_was_late)
+  ==>
+  begin
+    if core_reset != RUNNING then
+      core_reset := APPLIED;
+      core_state := CORE_IDLE;
+      done := false;
+      undefine copy;
+    else
+      switch core_state
+      case CORE_IDLE:
+        if req_sync[2].level then
+          assert req_sync[2].data = fields "fields stable while sampled";
+          copy := fields;
+          core_state := CORE_SERVE;
+        end;
+
+      -- the access waits for a beat that leaves its target free
+      case CORE_SERVE:
+        if finish then
+          rdata := copy;
+          done := true;
+          core_state := CORE_DONE;
+        end;
+
+      case CORE_DONE:
+        if !req_sync[2].level then
+          done := false;
+          undefine copy;
+          core_state := CORE_IDLE;
+        end;
+      end;
+    end;
+
+    -- synchronizer into clk_core
+    req_sync[2] := req_sync[1];
+    if !req_late then
+      req_sync[1].level := req_level;
+      if req_level then
+        req_sync[1].data := fields;
+      else
+        undefine req_sync[1].data;
+      end;
+    end;
+    req_was_late := req_late;
+
+    busy := core_state != CORE_IDLE | req_sync[2].level;
+  end;
+end;
+
+-- --------------------------------------------------------------------
+-- Resets
+-- --------------------------------------------------------------------
+
+rule "rst_cfg_n asserted"
+  cfg_reset = RUNNING & !resets_over
+==>
+begin
+  cfg_reset := ASSERTED;
+end;
+
+-- A cfg reset lasts at least four clk_cfg cycles, far longer than a
+-- request level takes through the core's synchronizer.
+rule "rst_cfg_n released"
+  cfg_reset = APPLIED & !req_sync[1].level & !req_sync[2].level
+==>
+begin
+  cfg_reset := RUNNING;
+end;
+
+rule "rst_core_n asserted"
+  core_reset = RUNNING & !resets_over
+==>
+begin
+  core_reset := ASSERTED;
+end;
+
+rule "rst_core_n released"
+  core_reset = APPLIED
+==>
+begin
+  core_reset := RUNNING;
+end;
+
+-- Liveness is judged after the last reset, because a reset may come
+-- again before any access completes.
+rule "no further resets"
+  cfg_reset = RUNNING & core_reset = RUNNING & !resets_over
+==>
+begin
+  resets_over := true;
+end;
+
+-- --------------------------------------------------------------------
+-- Power-up state
+-- --------------------------------------------------------------------
+
+startstate
+begin
+  requester := RQ_IDLE;
+  cfg_req := false;
+  undefine pin_tag;
+  next_tag := 0;
+
+  cfg_reset := ASSERTED;
+  cfg_state := CFG_WAIT_BUSY_LOW;
+  undefine fields;
+  req_level := false;
+  cfg_ack := false;
+  undefine cfg_rdata;
+  for i : 1..2 do
+    done_sync[i].level := false;
+    undefine done_sync[i].data;
+    busy_sync[i].level := true;
+    undefine busy_sync[i].data;
+  end;
+
+  done_was_late := false;
+  busy_was_late := false;
+
+  core_reset := ASSERTED;
+  core_state := CORE_IDLE;
+  req_was_late := false;
+  for i : 1..2 do
+    req_sync[i].level := false;
+    undefine req_sync[i].data;
+  end;
+  undefine copy;
+  undefine rdata;
+  done := false;
+  busy := false;
+
+  resets_over := false;
+end;
+
+-- --------------------------------------------------------------------
+-- Properties
+-- --------------------------------------------------------------------
+
+liveness "every access is acknowledged after the last reset"
+  !resets_over | requester != RQ_WAIT_ACK;
