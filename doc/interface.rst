@@ -37,9 +37,12 @@ Port            Width Dir   Description
 ``scan_out``    24    out   Scan chain outputs; 0 in the RTL, stitched after synthesis
 =============== ===== ===== ==============================================
 
-A reset must be held low for at least 4 cycles of its own clock with that
-clock running. Both resets are synchronized inside the block, so a reset
+A reset must be held low for at least 4 cycles of its own clock, with both
+clocks running. Both resets are synchronized inside the block, so a reset
 takes effect 2 cycles after the pin falls and ends 2 cycles after it rises.
+``clk_core`` must run during a ``clk_cfg`` reset, because a request level
+that is on its way to the core must reach it before the ``clk_cfg`` side
+leaves reset.
 
 2.2 West: lookup input
 ----------------------
@@ -113,8 +116,13 @@ passes the access to the core through a level request and two
 synchronizers. The core copies the fields when it accepts the request and
 finishes the access even if the request is withdrawn. The core returns two
 levels, done and busy, each through a two-flop synchronizer into
-``clk_cfg``. Busy is high from acceptance until the core has seen the
-request fall after done. The synchronizer of busy resets to 1.
+``clk_cfg``. Busy is high while an access is accepted and not finished,
+while done is high, and while the core sees the request level high. The
+synchronizer of busy resets to 1 and that of done to 0. The core's
+synchronizer of the request level has no reset, so that a request that is
+still high after a core reset is seen at once. After its own reset and
+after every access, the ``clk_cfg`` side accepts a request only once it
+sees busy low.
 
 A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a beat that
 leaves the target free (section 6). The latency is not fixed and the
@@ -137,8 +145,10 @@ Addresses are word addresses. ``cfg_addr[15:14]`` selects the region.
 ``11``        Table memory                      block ``[13:10]``, row ``[9:2]``, lane ``[1:0]``
 ============= ================================= =========================
 
-A read of an unmapped address, of a block at or above ``NUM_BLOCKS``, or of
-a reserved field returns 0. A write there is ignored. Every access is
+In the block configuration region, an address with bits ``[13:8]`` not
+zero, or a register other than 0 and 1, is unmapped. A read of an unmapped
+address, of a block at or above ``NUM_BLOCKS``, or of a reserved field
+returns 0. A write there is ignored. Every access is
 acknowledged.
 
 4.2 Global registers
@@ -164,7 +174,8 @@ Address   Name              Access Reset       Fields
 0x000B    ``SALU1_COMPARE`` RW     core: 0     as ``SALU0_COMPARE``
 ========= ================= ====== =========== ===================================
 
-``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
+The staging registers are unknown after power-up until software writes
+them. ``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
 leaves it. ``CORE_RESET`` is set by every core reset. ``ROLE_ERROR`` is set
 by a refused role change (section 5.2). ``SALUn_SPACING`` is set when ALU
 *n* drops an operation that came one beat after the one it executed.
@@ -343,7 +354,7 @@ Table read, or lane-3 write, of a way or    a beat that is idle or whose profile
 action block                                from the block's
 Table access of a stateful block            a beat that carries no operation of the owning
                                             ALU, where the beats just before and just after
-                                            carry none either
+                                            carry none either, counting dropped operations
 =========================================== ===============================================
 
 Because a stateful access needs three consecutive beats without an
@@ -404,7 +415,10 @@ completion the ``clk_cfg`` side has not yet seen is dropped by the core.
 The ``clk_cfg`` side still holds its request, so the core accepts it again
 after the reset and serves it then. Every access can be served twice with
 the same outcome, because a read has no side effect and a write stores the
-same value again. A table write that was pending, or is served again, writes the
+same value again. The one exception is a stateful lane write, whose
+second service overwrites any operation made on that word between the two
+services. No operation can follow the reset itself, because the reset
+disables both ALUs. A table write that was pending, or is served again, writes the
 word that software staged. Beats on the west pins are ignored while the core
 is in reset.
 
