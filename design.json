@@ -18,25 +18,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mau_cluster_tb",
-    "files": ["tb/mau_cluster_tb.sv"],
+    "files": [
+      "tb/mau_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stateful",
+      "+test=stateful_regs",
+      "+test=tables",
+      "+test=config",
+      "+test=lanes",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=models",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mau_ref.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mau_cluster.func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mau_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -291,7 +291,10 @@ answering blocks are ORed, and lanes that no block fills are 0.
 
 A block's role changes only to or from off. A write of ``BLK_CFG0`` that
 would change one active role (way, action or stateful) into another active
-role is refused as a whole and sets ``STATUS.ROLE_ERROR``. Every other
+role is refused as a whole and sets ``STATUS.ROLE_ERROR``. A write of
+``BLK_CFG0`` or ``BLK_CFG1`` after which two stateful blocks would have the
+same owning ALU and the same stateful bank is refused in the same way,
+because an operation keeps one word for each bank and row. Every other
 configuration write is accepted, including changes of other fields while
 the block is active.
 
@@ -302,11 +305,10 @@ A valid beat whose profile equals ``SALUn_CTRL.profile`` while
 ``SALUn_CTRL.enable`` is 1 is an operation of ALU *n*. Both ALUs may take
 one beat. The operation addresses bank ``w_sidx[15:10]``, row
 ``w_sidx[9:2]`` and lane ``w_sidx[1:0]``. It reads the 32-bit stored value
-*old* from every stateful block owned by ALU *n* whose stateful bank equals
-the index's bank (the OR of their lanes when there are several, 0 when
-there is none), computes *new* from *old* and ``w_operand`` by the ALU's
-opcode, and writes *new* into that lane of each of those blocks. The other
-lanes are unchanged.
+*old* from the stateful block owned by ALU *n* whose stateful bank equals
+the index's bank (0 when there is none), computes *new* from *old* and
+``w_operand`` by the ALU's opcode, and writes *new* into that lane of the
+block. The other lanes are unchanged.
 
 ======= ========================= ===========================================
 Opcode  Operation                 *new*
@@ -392,8 +394,9 @@ Two operations of one ALU one beat apart      The second is dropped and sets its
 Both ALUs on one beat                         Both execute, on their own blocks;
                                               ``e_stateful`` is the OR of the two old values.
 Both ALUs owning one block                    Not possible: a block has one owner.
-Two stateful blocks of one ALU with one bank  Both are read and written; *old* is the OR of
-                                              their lanes.
+Two stateful blocks of one ALU with one bank  Not possible: the configuration write that
+                                              would make it is refused and sets
+                                              ``STATUS.ROLE_ERROR``.
 Action blocks filling one lane                Their results are ORed.
 Role change between two active roles          Refused, ``STATUS.ROLE_ERROR`` set.
 Role change through off under traffic         Lookups before the first write use the old role,

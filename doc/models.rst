@@ -19,8 +19,7 @@ and ``clk_core`` with both resets. Each model is sized so that requests
 just collide, and each rule that the models needed and that the
 specification leaves open is stated in sections 2.4 and 3.4. These rules
 are part of the specification and bind the RTL. Section 6 describes the
-transaction-level reference model that the testbench checks the block
-against.
+transaction-level reference model of the specification.
 
 The Murphi models are checked with Rumur, whose C output is compiled with
 ``cc -O2 -mcx16`` and run with 4 threads. ``make model`` builds and runs
@@ -414,10 +413,11 @@ operations every three beats while ``rst_cfg_n`` pulses.
 6. Reference model
 ==================
 
-The testbench predicts the east outputs and the register read data with a
-transaction-level reference model in Python (``model/mau_ref.py``), which
-follows the interface specification beat by beat and has no notion of
-cycles inside the block. ``MauRef.beat()`` takes the next west beat and, if
+The reference model in Python (``model/mau_ref.py``) follows the
+interface specification beat by beat and has no notion of cycles inside
+the block. The testbench cannot call it, because the bench runs without
+DPI or file access, so it carries its own model in SystemVerilog, written
+from the same specification. ``MauRef.beat()`` takes the next west beat and, if
 one rides it, a register access, and returns the east outputs of that beat
 and the read data of the access. An idle beat is ``MauRef.beat()`` without
 a beat. ``MauRef.reset_core()`` applies a core reset.
@@ -441,10 +441,8 @@ The model raises an error when an access rides a beat that does not leave
 its target free, so a testbench that places accesses wrongly fails at
 once. ``MauRef.leaves_free()`` applies the rule of the interface
 specification (section 6.1) to a beat and its two neighbours, which lets
-the testbench bound the beat that an accepted access can ride. Because
-that beat depends on the handshake timing, the testbench compares a
-register read against every beat between the rise of ``cfg_req`` and the
-rise of ``cfg_ack`` that leaves the target free. The staging registers
+a user of the model bound the beat that an accepted access can ride.
+The staging registers
 have no reset and start at 0 in the model, so no test reads them before
 writing them.
 

@@ -1,0 +1,3730 @@
+// --------------------------------------------------------------------
+// mau_cluster_tb.sv
+// Self-checking top-level testbench of mau_cluster
+// --------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mau_cluster_tb;
+
+  // ------------------------------------------------------------------
+  // Constants and types
+  // ------------------------------------------------------------------
+
+  localparam int NB        = 12;
+  localparam int LATENCY   = 11;
+  localparam int RING      = 64;
+  localparam int MAX_PRINT = 30;
+  localparam int UNSEEN    = -1000000;
+
+  localparam logic [31:0] POLY_A    = 32'h04C1_1DB7;
+  localparam logic [31:0] POLY_B    = 32'h1EDC_6F41;
+  localparam logic [31:0] ID_VALUE  = 32'h4D43_0100 | 32'(NB);
+  localparam logic [31:0] CFG0_MASK = 32'h00FF_1F13;
+  localparam logic [31:0] CFG1_MASK = 32'h3F1F_73FF;
+  localparam logic [31:0] CTRL_MASK = 32'h0001_07FF;
+  localparam logic [7:0]  DEAD      = 8'hEE;
+
+  localparam logic [15:0] A_ID     = 16'h0000;
+  localparam logic [15:0] A_STATUS = 16'h0001;
+  localparam logic [15:0] A_STAGE0 = 16'h0004;
+  localparam logic [15:0] A_CTRL0  = 16'h0008;
+  localparam logic [15:0] A_CMP0   = 16'h0009;
+  localparam logic [15:0] A_CTRL1  = 16'h000A;
+  localparam logic [15:0] A_CMP1   = 16'h000B;
+
+  localparam int K_NONE = 0;
+  localparam int K_CFG0 = 1;
+  localparam int K_CFG1 = 2;
+  localparam int K_CTRL = 3;
+  localparam int K_CMP  = 4;
+  localparam int K_WORD = 5;
+  localparam int K_LANE = 6;
+
+  localparam int C_IDLE     = 0;
+  localparam int C_WAIT_ACK = 1;
+  localparam int C_HOLD     = 2;
+  localparam int C_WAIT_LOW = 3;
+
+  typedef struct packed {
+    logic        valid;
+    logic [47:0] key;
+    logic [7:0]  profile;
+    logic [15:0] sidx;
+    logic [31:0] operand;
+  } beat_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic         hit;
+    logic [11:0]  ptr;
+    logic [255:0] data;
+    logic [31:0]  stateful;
+  } result_t;
+
+  typedef struct packed {
+    logic [1:0]       exec;
+    logic [1:0]       drop;
+    logic [1:0][15:0] blocks;
+    logic [1:0][7:0]  row;
+    logic [1:0][1:0]  lane;
+    logic [1:0][31:0] oldv;
+    logic [1:0][31:0] newv;
+  } effect_t;
+
+  typedef struct packed {
+    logic        two;
+    logic        zero_ok;
+    logic        miss_ok;
+    logic [31:0] acc;
+    logic [31:0] cycle;
+    beat_t       beat;
+    logic [15:0] access;
+    result_t     first;
+    result_t     second;
+  } expect_t;
+
+  typedef struct packed {
+    logic [3:0]   kind;
+    logic [3:0]   block;
+    logic [7:0]   row;
+    logic [1:0]   lane;
+    logic [31:0]  value;
+    logic [127:0] word;
+    logic [3:0]   word_known;
+    logic [3:0]   status_clear;
+    logic         role_error;
+    logic [3:0]   stage_write;
+    logic [31:0]  stage_value;
+  } delta_t;
+
+  typedef struct packed {
+    logic        we;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [7:0]  hold_ack;
+  } request_t;
+
+  // ------------------------------------------------------------------
+  // Pins and design
+  // ------------------------------------------------------------------
+
+  logic         clk_core;
+  logic         clk_cfg;
+  logic         rst_core_n;
+  logic         rst_cfg_n;
+  logic         scan_en;
+  logic [23:0]  scan_in;
+  wire  [23:0]  scan_out;
+
+  logic         w_valid;
+  logic [47:0]  w_key;
+  logic [7:0]   w_profile;
+  logic [15:0]  w_sidx;
+  logic [31:0]  w_operand;
+
+  wire          e_valid;
+  wire          e_hit;
+  wire  [11:0]  e_action_ptr;
+  wire  [255:0] e_action_data;
+  wire  [31:0]  e_stateful;
+
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  wire          cfg_ack;
+  wire  [31:0]  cfg_rdata;
+
+  mau_cluster dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_cfg       (clk_cfg),
+    .rst_cfg_n     (rst_cfg_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .w_valid       (w_valid),
+    .w_key         (w_key),
+    .w_profile     (w_profile),
+    .w_sidx        (w_sidx),
+    .w_operand     (w_operand),
+    .e_valid       (e_valid),
+    .e_hit         (e_hit),
+    .e_action_ptr  (e_action_ptr),
+    .e_action_data (e_action_data),
+    .e_stateful    (e_stateful),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata)
+  );
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  real core_skew_ns;
+  int  period_ps;
+
+  initial begin
+    clk_core = 1'b0;
+    period_ns = 0.909;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    core_high_ns = real'(period_ps / 2) / 1000.0;
+    core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    core_skew_ns = real'(period_ps / 4) / 1000.0;
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // clk_cfg starts at an odd phase so that its edges drift against clk_core
+  initial begin
+    clk_cfg = 1'b0;
+    #(1.337);
+    forever begin
+      #(2.5) clk_cfg = 1'b1;
+      #(2.5) clk_cfg = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reference state
+  // ------------------------------------------------------------------
+
+  logic [127:0] mem        [NB][256];
+  logic [3:0]   mem_known  [NB][256];
+  logic [31:0]  blk_cfg0   [NB];
+  logic [31:0]  blk_cfg1   [NB];
+  logic [31:0]  salu_ctrl  [2];
+  logic [31:0]  salu_cmp   [2];
+  logic [3:0]   status;
+  logic [31:0]  stage      [4];
+  logic [3:0]   stage_known;
+  logic [1:0]   alu_prev;
+
+  // access in flight
+  bit           pend_write;
+  delta_t       pend;
+  int           pend_id;
+  logic [15:0]  pend_addr;
+  logic [31:0]  pend_wdata;
+  bit           pend_orphan;
+  bit           orphan_either;
+  bit           pend_pinned;
+  bit           pin_applied;
+  bit           pend_read;
+  logic [15:0]  read_addr;
+  logic [31:0]  read_cand [$];
+  bit           read_blind;
+  bit           switched [int];
+
+  // lanes left uncertain by a core reset
+  logic [31:0]  unc_list [int][$];
+
+  // operation log for the reset window
+  effect_t      op_log       [RING];
+  int           op_log_cycle [RING];
+  logic [31:0]  op_log_prior [RING][2][NB];
+
+  // expected east bus by output cycle
+  expect_t      ring [RING];
+
+  // ------------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------------
+
+  int           cyc;
+  int           ccyc;
+  int           errors;
+  int           max_cycles;
+  string        test_name;
+
+  int           core_reset_request;
+  int           rst_left;
+  int           c_fall;
+  int           c_rise;
+  int           cfg_reset_request;
+  int           cr_left;
+  int           cr_fall;
+  int           cr_rise;
+
+  // register port requester
+  request_t     cfg_q [$];
+  request_t     cur_req;
+  int           cstate;
+  int           cwait;
+  int           chold;
+  int           cfg_timeout;
+  int           posted;
+  int           completed;
+  logic [31:0]  results [int];
+  bit           aborted [int];
+  logic [31:0]  rdata_exp;
+  bit           rdata_valid;
+  real          req_time;
+  real          ack_time;
+
+  // traffic generator
+  beat_t        script_q [$];
+  bit           pin_q [$];
+  bit           script_strict;
+  bit           gen_on;
+  int           gen_idle_pct;
+  int           gen_hit_pct;
+  logic [7:0]   gen_profiles [$];
+  logic [7:0]   gen_op_profile [2];
+  int           gen_op_pct [2];
+  int           gen_op_gap [2];
+  int           gen_small_pct;
+  int           last_op [2];
+  // These arrays of queues are indexed by function arguments only, because
+  // in Verilator 5.046 a loop index that selects the element mixes them up.
+  logic [47:0]  hit_pool  [256][$];
+  logic [47:0]  miss_pool [256][$];
+  logic [11:0]  ptr_pool  [256][$];
+  logic [15:0]  sidx_pool [2][$];
+  logic [127:0] plan_word [int];
+  bit           ptr_in_turn;
+  int           ptr_turn;
+
+  // throughput and latency
+  bit           probe_wait;
+  int           probe_cycle;
+  bit           lat_armed;
+  int           latency_seen;
+  bit           counting;
+  int           window_count;
+  int           last_valid_beat;
+
+  // statistics
+  int           n_beats;
+  int           n_hits;
+  int           n_data;
+  int           n_ops [2];
+  int           n_drops [2];
+  int           n_both;
+  int           n_dual;
+  int           n_demoted;
+  int           n_results;
+  int           n_reads;
+  int           n_writes;
+  int           n_switch;
+  bit           lane_seen [3][8];
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= MAX_PRINT) $display("ERROR cycle %0d: %s", cyc, msg);
+    if (errors == MAX_PRINT) $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic string fmt_result(result_t r);
+    return $sformatf("valid %0b hit %0b ptr %03h stateful %08h data %064h",
+                     r.valid, r.hit, r.ptr, r.stateful, r.data);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Small helpers
+  // ------------------------------------------------------------------
+
+  function automatic logic [47:0] rand48();
+    return {16'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic logic [127:0] rand128();
+    return {32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic logic [31:0] crc32(logic [47:0] key, logic [31:0] poly);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 47; i >= 0; i--) begin
+      feedback = crc[31] ^ key[i];
+      crc = crc << 1;
+      if (feedback) crc = crc ^ poly;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] row_of(logic [31:0] c0, logic [31:0] crc_a, logic [31:0] crc_b);
+    logic [31:0] crc;
+    crc = c0[4] ? crc_b : crc_a;
+    return 8'(crc >> c0[12:8]);
+  endfunction
+
+  function automatic logic [31:0] alu(logic [2:0] opcode, logic [31:0] old, logic [31:0] operand,
+                                      logic [31:0] compare);
+    case (opcode)
+      3'd0:    return old + operand;
+      3'd1:    return old - operand;
+      3'd2:    return (old < operand) ? old : operand;
+      3'd3:    return (old > operand) ? old : operand;
+      3'd4:    return (old == compare) ? operand : old;
+      default: return old;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] blk_addr(int b, int r);
+    return 16'h4000 + 16'(16 * b + r);
+  endfunction
+
+  function automatic logic [15:0] tbl_addr(int b, int row, int lane);
+    return {2'b11, 4'(b), 8'(row), 2'(lane)};
+  endfunction
+
+  function automatic logic [15:0] sidx_of(int bank, int row, int lane);
+    return {6'(bank), 8'(row), 2'(lane)};
+  endfunction
+
+  function automatic int unc_key(int b, int row, int lane);
+    return b * 1024 + row * 4 + lane;
+  endfunction
+
+  // configuration words
+  function automatic logic [31:0] f_way(logic [7:0] profile, bit hash, int offset);
+    return {8'h00, profile, 3'b000, 5'(offset), 3'b000, hash, 2'b00, 2'd1};
+  endfunction
+
+  function automatic logic [31:0] f_action(logic [7:0] profile);
+    return {8'h00, profile, 14'h0000, 2'd2};
+  endfunction
+
+  function automatic logic [31:0] f_state(logic [7:0] profile);
+    return {8'h00, profile, 14'h0000, 2'd3};
+  endfunction
+
+  function automatic logic [31:0] f_act1(int width, int lane, int bank);
+    return {12'h000, 4'(bank), 1'b0, 3'(lane), 2'b00, 2'(width), 8'h00};
+  endfunction
+
+  function automatic logic [31:0] f_state1(int owner, int bank);
+    return {2'b00, 6'(bank), 3'b000, 1'(owner), 20'h00000};
+  endfunction
+
+  function automatic logic [31:0] f_ctrl(logic [7:0] profile, int opcode, bit enable);
+    return {15'h0000, enable, 5'h00, 3'(opcode), profile};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: views with and without the access in flight
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] cfg0_of(int b, bit alt);
+    if (alt && pend_write && pend.kind == K_CFG0 && int'(pend.block) == b) return pend.value;
+    return blk_cfg0[b];
+  endfunction
+
+  function automatic logic [31:0] cfg1_of(int b, bit alt);
+    if (alt && pend_write && pend.kind == K_CFG1 && int'(pend.block) == b) return pend.value;
+    return blk_cfg1[b];
+  endfunction
+
+  function automatic logic [31:0] ctrl_of(int n, bit alt);
+    if (alt && pend_write && pend.kind == K_CTRL && int'(pend.block) == n) return pend.value;
+    return salu_ctrl[n];
+  endfunction
+
+  function automatic logic [31:0] cmp_of(int n, bit alt);
+    if (alt && pend_write && pend.kind == K_CMP && int'(pend.block) == n) return pend.value;
+    return salu_cmp[n];
+  endfunction
+
+  function automatic logic [127:0] word_of(int b, int row, bit alt, output logic [3:0] known);
+    logic [127:0] word;
+    word = mem[b][row];
+    known = mem_known[b][row];
+    if (alt && pend_write && int'(pend.block) == b && int'(pend.row) == row) begin
+      if (pend.kind == K_WORD) begin
+        word = pend.word;
+        known = pend.word_known;
+      end else if (pend.kind == K_LANE) begin
+        word[32 * pend.lane +: 32] = pend.value;
+        known[pend.lane] = 1'b1;
+      end
+    end
+    return word;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: one beat
+  // ------------------------------------------------------------------
+
+  function automatic void eval_beat(input beat_t bt, input bit alt, input logic [31:0] crc_a,
+                                    input logic [31:0] crc_b, output result_t res,
+                                    output effect_t eff, output bit unknown);
+    logic [127:0] word;
+    logic [3:0]   known;
+    logic [31:0]  c0;
+    logic [31:0]  c1;
+    logic [31:0]  ctrl;
+    logic [31:0]  old;
+    logic [7:0]   row;
+    logic [63:0]  entry;
+    int           part;
+    int           lanes;
+    int           lane;
+
+    res = '0;
+    eff = '0;
+    unknown = 1'b0;
+    if (!bt.valid) return;
+    res.valid = 1'b1;
+
+    // way compare, first hit
+    for (int b = 0; b < NB; b++) begin
+      if (res.hit) break;
+      c0 = cfg0_of(b, alt);
+      if (c0[1:0] != 2'd1 || c0[23:16] != bt.profile) continue;
+      c1 = cfg1_of(b, alt);
+      row = row_of(c0, crc_a, crc_b);
+      word = word_of(b, row, alt, known);
+      if (known != 4'hF) begin
+        unknown = 1'b1;
+        continue;
+      end
+      for (int e = 0; e < 2; e++) begin
+        entry = word[64 * e +: 64];
+        if (!res.hit && entry[63] && entry[47:0] == bt.key && c1[entry[62:60]]) begin
+          res.hit = 1'b1;
+          res.ptr = entry[59:48];
+        end
+      end
+    end
+
+    // action data
+    if (res.hit) begin
+      for (int b = 0; b < NB; b++) begin
+        c0 = cfg0_of(b, alt);
+        if (c0[1:0] != 2'd2 || c0[23:16] != bt.profile) continue;
+        c1 = cfg1_of(b, alt);
+        if (c1[9:8] == 2'd0) begin
+          if (res.ptr[11:10] != c1[17:16]) continue;
+          row = res.ptr[9:2];
+          part = int'(res.ptr[1:0]);
+          lanes = 1;
+        end else if (c1[9:8] == 2'd1) begin
+          if (res.ptr[11:9] != c1[18:16]) continue;
+          row = res.ptr[8:1];
+          part = int'(res.ptr[0]);
+          lanes = 2;
+        end else begin
+          if (res.ptr[11:8] != c1[19:16]) continue;
+          row = res.ptr[7:0];
+          part = 0;
+          lanes = 4;
+        end
+        word = word_of(b, row, alt, known);
+        if (!alt) lane_seen[lanes == 4 ? 2 : lanes - 1][c1[14:12]] = 1'b1;
+        for (int j = 0; j < lanes; j++) begin
+          if (!known[part * lanes + j]) unknown = 1'b1;
+          lane = (int'(c1[14:12]) + j) % 8;
+          res.data[32 * lane +: 32] = res.data[32 * lane +: 32] | word[32 * (part * lanes + j) +: 32];
+        end
+      end
+    end
+
+    // stateful ALUs
+    for (int n = 0; n < 2; n++) begin
+      ctrl = ctrl_of(n, alt);
+      if (!ctrl[16] || ctrl[7:0] != bt.profile) continue;
+      if (alu_prev[n]) begin
+        eff.drop[n] = 1'b1;
+        continue;
+      end
+      eff.exec[n] = 1'b1;
+      eff.row[n] = bt.sidx[9:2];
+      eff.lane[n] = bt.sidx[1:0];
+      old = '0;
+      for (int b = 0; b < NB; b++) begin
+        c0 = cfg0_of(b, alt);
+        c1 = cfg1_of(b, alt);
+        if (c0[1:0] == 2'd3 && int'(c1[20]) == n && c1[29:24] == bt.sidx[15:10]) begin
+          eff.blocks[n][b] = 1'b1;
+          word = word_of(b, int'(bt.sidx[9:2]), alt, known);
+          if (!known[bt.sidx[1:0]]) unknown = 1'b1;
+          old = old | word[32 * bt.sidx[1:0] +: 32];
+        end
+      end
+      eff.oldv[n] = old;
+      eff.newv[n] = alu(ctrl[10:8], old, bt.operand, cmp_of(n, alt));
+      res.stateful = res.stateful | old;
+    end
+  endfunction
+
+  function automatic void commit_effect(effect_t eff);
+    int slot;
+    slot = cyc % RING;
+    op_log[slot] = eff;
+    op_log_cycle[slot] = cyc;
+    for (int n = 0; n < 2; n++) begin
+      if (!eff.exec[n]) continue;
+      for (int b = 0; b < NB; b++) begin
+        if (!eff.blocks[n][b]) continue;
+        op_log_prior[slot][n][b] = mem[b][eff.row[n]][32 * eff.lane[n] +: 32];
+        mem[b][eff.row[n]][32 * eff.lane[n] +: 32] = eff.newv[n];
+      end
+    end
+    alu_prev = eff.exec;
+    if (eff.drop[0]) status[2] = 1'b1;
+    if (eff.drop[1]) status[3] = 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: register map
+  // ------------------------------------------------------------------
+
+  function automatic delta_t plan_write(logic [15:0] addr, logic [31:0] wdata);
+    delta_t      d;
+    int          b;
+    logic [31:0] value;
+    d = '0;
+    case (addr[15:14])
+      2'b00: begin
+        case (int'(addr[13:0]))
+          1: d.status_clear = wdata[3:0];
+          4, 5, 6, 7: begin
+            d.stage_write[addr[1:0]] = 1'b1;
+            d.stage_value = wdata;
+          end
+          8, 10: begin
+            d.kind = 4'(K_CTRL);
+            d.block = 4'(addr[1]);
+            d.value = wdata & CTRL_MASK;
+          end
+          9, 11: begin
+            d.kind = 4'(K_CMP);
+            d.block = 4'(addr[1]);
+            d.value = wdata;
+          end
+          default: ;
+        endcase
+      end
+      2'b01: begin
+        b = int'(addr[7:4]);
+        if (addr[13:8] == 6'd0 && b < NB) begin
+          if (addr[3:0] == 4'd0) begin
+            value = wdata & CFG0_MASK;
+            if (blk_cfg0[b][1:0] != 2'd0 && value[1:0] != 2'd0 && value[1:0] != blk_cfg0[b][1:0]) begin
+              d.role_error = 1'b1;
+            end else begin
+              d.kind = 4'(K_CFG0);
+              d.block = 4'(b);
+              d.value = value;
+            end
+          end else if (addr[3:0] == 4'd1) begin
+            d.kind = 4'(K_CFG1);
+            d.block = 4'(b);
+            d.value = wdata & CFG1_MASK;
+          end
+        end
+      end
+      2'b11: begin
+        b = int'(addr[13:10]);
+        if (b < NB) begin
+          d.block = 4'(b);
+          d.row = addr[9:2];
+          d.lane = addr[1:0];
+          if (blk_cfg0[b][1:0] == 2'd3) begin
+            d.kind = 4'(K_LANE);
+            d.value = wdata;
+          end else begin
+            d.stage_write[addr[1:0]] = 1'b1;
+            d.stage_value = wdata;
+            if (addr[1:0] == 2'd3) begin
+              d.kind = 4'(K_WORD);
+              d.word = {wdata, stage[2], stage[1], stage[0]};
+              d.word_known = {1'b1, stage_known[2:0]};
+            end
+          end
+        end
+      end
+      default: ;
+    endcase
+    return d;
+  endfunction
+
+  function automatic void commit_delta(delta_t d);
+    case (int'(d.kind))
+      K_CFG0: blk_cfg0[d.block] = d.value;
+      K_CFG1: blk_cfg1[d.block] = d.value;
+      K_CTRL: salu_ctrl[d.block] = d.value;
+      K_CMP:  salu_cmp[d.block] = d.value;
+      K_WORD: begin
+        mem[d.block][d.row] = d.word;
+        mem_known[d.block][d.row] = d.word_known;
+      end
+      K_LANE: begin
+        mem[d.block][d.row][32 * d.lane +: 32] = d.value;
+        mem_known[d.block][d.row][d.lane] = 1'b1;
+        if (unc_list.exists(unc_key(d.block, d.row, d.lane))) unc_list.delete(unc_key(d.block, d.row, d.lane));
+      end
+      default: ;
+    endcase
+    status = status & ~d.status_clear;
+    if (d.role_error) status[1] = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      if (d.stage_write[l]) begin
+        stage[l] = d.stage_value;
+        stage_known[l] = 1'b1;
+      end
+    end
+  endfunction
+
+  // returns 0 when the word behind the address is not known
+  function automatic bit read_value(input logic [15:0] addr, input bit alt, output logic [31:0] value);
+    logic [127:0] word;
+    logic [3:0]   known;
+    int           b;
+    value = '0;
+    case (addr[15:14])
+      2'b00: begin
+        case (int'(addr[13:0]))
+          0:          value = ID_VALUE;
+          1:          value = {28'd0, status};
+          4, 5, 6, 7: begin
+            value = stage[addr[1:0]];
+            return stage_known[addr[1:0]];
+          end
+          8, 10:      value = ctrl_of(int'(addr[1]), alt);
+          9, 11:      value = cmp_of(int'(addr[1]), alt);
+          default:    value = '0;
+        endcase
+      end
+      2'b01: begin
+        b = int'(addr[7:4]);
+        if (addr[13:8] == 6'd0 && b < NB) begin
+          if (addr[3:0] == 4'd0) value = cfg0_of(b, alt);
+          if (addr[3:0] == 4'd1) value = cfg1_of(b, alt);
+        end
+      end
+      2'b11: begin
+        b = int'(addr[13:10]);
+        if (b < NB) begin
+          word = word_of(b, int'(addr[9:2]), alt, known);
+          value = word[32 * addr[1:0] +: 32];
+          return known[addr[1:0]];
+        end
+      end
+      default: ;
+    endcase
+    return 1'b1;
+  endfunction
+
+  function automatic void add_cand(logic [31:0] value);
+    foreach (read_cand[i]) if (read_cand[i] == value) return;
+    read_cand.push_back(value);
+  endfunction
+
+  function automatic void read_sample();
+    logic [31:0] value;
+    int          key;
+    for (int alt = 0; alt < 2; alt++) begin
+      if (alt == 1 && !pend_write) break;
+      if (read_value(read_addr, alt[0], value)) begin
+        add_cand(value);
+      end else begin
+        key = unc_key(int'(read_addr[13:10]), int'(read_addr[9:2]), int'(read_addr[1:0]));
+        if (unc_list.exists(key)) foreach (unc_list[key][i]) add_cand(unc_list[key][i]);
+        else read_blind = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void model_reset();
+    for (int b = 0; b < NB; b++) begin
+      blk_cfg0[b] = '0;
+      blk_cfg1[b] = '0;
+    end
+    salu_ctrl[0] = '0;
+    salu_ctrl[1] = '0;
+    salu_cmp[0] = '0;
+    salu_cmp[1] = '0;
+    status = 4'b0001;
+    alu_prev = '0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: register accesses
+  // ------------------------------------------------------------------
+
+  function automatic void access_begin(request_t r);
+    if (r.we) begin
+      n_writes++;
+      if (pend_write) begin
+        fail("bench: a write was started while another write is unresolved");
+        return;
+      end
+      pend = plan_write(r.addr, r.wdata);
+      pend_write = 1'b1;
+      pend_id++;
+      pend_addr = r.addr;
+      pend_wdata = r.wdata;
+    end else begin
+      n_reads++;
+      pend_read = 1'b1;
+      read_addr = r.addr;
+      read_cand.delete();
+      read_blind = 1'b0;
+      read_sample();
+    end
+  endfunction
+
+  function automatic void resolve_orphan(bit applied);
+    if (applied) commit_delta(pend);
+    pend_write = 1'b0;
+    pend_orphan = 1'b0;
+    orphan_either = 1'b0;
+  endfunction
+
+  function automatic void access_end(request_t r, logic [31:0] rdata);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          match;
+    int          key;
+    if (r.we) begin
+      if (rdata != 32'd0) fail($sformatf("cfg_rdata %08h after the write of %04h, expected 0", rdata, r.addr));
+      if (pend_pinned) begin
+        if (!pin_applied) begin
+          fail($sformatf("write of %04h acknowledged before the only beat that leaves its target free", r.addr));
+          commit_delta(pend);
+        end
+        pend_write = 1'b0;
+        pend_pinned = 1'b0;
+        pin_applied = 1'b0;
+        return;
+      end
+      if (pend_orphan) begin
+        fail("bench: write completed while an orphaned write is unresolved");
+        resolve_orphan(1'b1);
+      end
+      commit_delta(pend);
+      pend_write = 1'b0;
+      return;
+    end
+
+    if (read_blind && read_cand.size() == 0) begin
+      fail($sformatf("bench: read of %04h whose value the bench does not know (known %b role %0d)", r.addr,
+                     mem_known[r.addr[13:10]][r.addr[9:2]], blk_cfg0[r.addr[13:10]][1:0]));
+    end else begin
+      match = 1'b0;
+      foreach (read_cand[i]) if (read_cand[i] == rdata) match = 1'b1;
+      if (!match) begin
+        fail($sformatf("cfg read of %04h returned %08h, expected %08h%s", r.addr, rdata, read_cand[0],
+                       read_cand.size() > 1 ? $sformatf(" or one of %0d other values", read_cand.size() - 1) : ""));
+        if (r.addr[15:14] == 2'b11 && int'(r.addr[13:10]) < NB && errors <= MAX_PRINT) begin
+          for (int b = 0; b < NB; b++) begin
+            if (blk_cfg0[b][1:0] == 2'd3 && blk_cfg1[b][29:20] == blk_cfg1[r.addr[13:10]][29:20]) begin
+              $display("      block %0d row %0d holds %032h", b, r.addr[9:2], mem[b][r.addr[9:2]]);
+            end
+          end
+        end
+      end
+    end
+
+    // a read of an uncertain lane settles it
+    if (r.addr[15:14] == 2'b11 && int'(r.addr[13:10]) < NB) begin
+      key = unc_key(int'(r.addr[13:10]), int'(r.addr[9:2]), int'(r.addr[1:0]));
+      if (unc_list.exists(key) && !mem_known[r.addr[13:10]][r.addr[9:2]][r.addr[1:0]]) begin
+        mem[r.addr[13:10]][r.addr[9:2]][32 * r.addr[1:0] +: 32] = rdata;
+        mem_known[r.addr[13:10]][r.addr[9:2]][r.addr[1:0]] = 1'b1;
+        unc_list.delete(key);
+      end
+    end
+    pend_read = 1'b0;
+
+    // the access after a clk_cfg reset is served only once the orphan has finished
+    if (pend_orphan) begin
+      if (orphan_either && r.addr == pend_addr) begin
+        void'(read_value(r.addr, 1'b0, old_value));
+        void'(read_value(r.addr, 1'b1, new_value));
+        resolve_orphan(rdata == new_value && rdata != old_value);
+      end else if (!orphan_either) begin
+        resolve_orphan(1'b1);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core reset in the model
+  // ------------------------------------------------------------------
+
+  function automatic void on_core_reset();
+    effect_t eff;
+    int      slot;
+    int      key;
+    int      row;
+    int      lane;
+
+    // results in flight are flushed once the synchronized reset acts
+    for (int t = cyc + 2; t < cyc + LATENCY; t++) begin
+      if (t <= cyc + 4) ring[t % RING].zero_ok = 1'b1;
+      else begin
+        ring[t % RING] = '0;
+        ring[t % RING].cycle = t - LATENCY;
+      end
+    end
+
+    // operations that may or may not have reached the macro
+    for (int t = cyc - LATENCY; t < cyc; t++) begin
+      if (t < 0) continue;
+      slot = t % RING;
+      if (op_log_cycle[slot] != t) continue;
+      eff = op_log[slot];
+      for (int n = 0; n < 2; n++) begin
+        if (!eff.exec[n]) continue;
+        row = int'(eff.row[n]);
+        lane = int'(eff.lane[n]);
+        for (int b = 0; b < NB; b++) begin
+          if (!eff.blocks[n][b]) continue;
+          key = unc_key(b, row, lane);
+          if (!unc_list.exists(key)) unc_list[key].push_back(op_log_prior[slot][n][b]);
+          unc_list[key].push_back(eff.newv[n]);
+          mem_known[b][row][lane] = 1'b0;
+        end
+      end
+    end
+
+    model_reset();
+
+    // an access in flight is served again after the reset
+    if (pend_pinned) fail("bench: core reset with a pinned write in flight");
+    if (pend_write) begin
+      if (pend_orphan) fail("bench: core reset with an orphaned write");
+      if (!(pend.kind == K_WORD || (pend.kind == K_NONE && pend.status_clear == 0 && !pend.role_error))) begin
+        fail($sformatf("bench: core reset while a write of %04h is in flight is not modelled", pend_addr));
+      end
+      pend = plan_write(pend_addr, pend_wdata);
+      pend_id++;
+    end
+    if (pend_read) read_sample();
+    last_op[0] = UNSEEN;
+    last_op[1] = UNSEEN;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Traffic generator
+  // ------------------------------------------------------------------
+
+  function automatic beat_t random_idle();
+    beat_t b;
+    b.valid = 1'b0;
+    b.key = rand48();
+    b.profile = 8'($urandom);
+    b.sidx = 16'($urandom);
+    b.operand = $urandom;
+    return b;
+  endfunction
+
+  function automatic logic [47:0] pick_key(logic [7:0] profile);
+    int hits;
+    int misses;
+    hits = hit_pool[profile].size();
+    misses = miss_pool[profile].size();
+    if (hits > 0 && (misses == 0 || $urandom_range(99) < 32'(gen_hit_pct))) return hit_pool[profile][$urandom_range(hits - 1)];
+    if (misses > 0) return miss_pool[profile][$urandom_range(misses - 1)];
+    return rand48();
+  endfunction
+
+  function automatic logic [31:0] pick_operand();
+    if ($urandom_range(99) < 32'(gen_small_pct)) return 32'($urandom_range(15));
+    return $urandom;
+  endfunction
+
+  function automatic bit op_profile(int n, logic [7:0] profile);
+    logic [31:0] ctrl;
+    ctrl = ctrl_of(n, 1'b0);
+    if (ctrl[16] && ctrl[7:0] == profile) return 1'b1;
+    ctrl = ctrl_of(n, 1'b1);
+    return pend_write && ctrl[16] && ctrl[7:0] == profile;
+  endfunction
+
+  function automatic beat_t gen_beat();
+    beat_t b;
+    bit    want [2];
+    int    n;
+    b = random_idle();
+    if (!gen_on) return b;
+    if (gen_idle_pct > 0 && $urandom_range(99) < 32'(gen_idle_pct)) return b;
+    b.valid = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      want[i] = gen_op_pct[i] > 0 && sidx_pool[i].size() > 0 && cyc - last_op[i] >= gen_op_gap[i]
+                && $urandom_range(99) < 32'(gen_op_pct[i]);
+    end
+    if (want[0] && want[1]) want[$urandom_range(1)] = 1'b0;
+    if (want[0] || want[1]) begin
+      n = want[0] ? 0 : 1;
+      b.profile = gen_op_profile[n];
+      b.sidx = sidx_pool[n][$urandom_range(sidx_pool[n].size() - 1)];
+      b.operand = pick_operand();
+    end else if (gen_profiles.size() > 0) begin
+      b.profile = gen_profiles[$urandom_range(gen_profiles.size() - 1)];
+      b.operand = pick_operand();
+    end else begin
+      b.valid = 1'b0;
+      return b;
+    end
+    b.key = pick_key(b.profile);
+
+    // a profile shared with an ALU keeps that ALU's spacing
+    for (int i = 0; i < 2; i++) begin
+      if (op_profile(i, b.profile) && cyc - last_op[i] < gen_op_gap[i]) b.valid = 1'b0;
+    end
+    return b;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // East check
+  // ------------------------------------------------------------------
+
+  function automatic void check_east();
+    result_t got;
+    result_t miss;
+    expect_t x;
+    bit      ok;
+
+    got = {e_valid, e_hit, e_action_ptr, e_action_data, e_stateful};
+    x = ring[cyc % RING];
+    if (cyc < 5) return;
+
+    miss = '0;
+    miss.valid = 1'b1;
+    ok = 1'b0;
+    if (x.two && x.first != x.second) begin
+      if (got == x.second) begin
+        ok = 1'b1;
+        if (!switched.exists(int'(x.acc))) n_switch++;
+        switched[int'(x.acc)] = 1'b1;
+      end else if (got == x.first) begin
+        if (switched.exists(int'(x.acc))) begin
+          fail($sformatf("beat of cycle %0d sees the state before a register write that an earlier beat already saw",
+                         x.cycle));
+          ok = 1'b1;
+        end else begin
+          ok = 1'b1;
+        end
+      end
+    end else if (got == x.first) begin
+      ok = 1'b1;
+    end
+    if (!ok && x.zero_ok && got == '0) ok = 1'b1;
+    if (!ok && x.miss_ok && got == miss) ok = 1'b1;
+    if (!ok && errors < 4) begin
+      for (int k = 6; k >= 1; k--) begin
+        expect_t y;
+        y = ring[(cyc - k) % RING];
+        $display("      beat of cycle %0d: valid %0b key %012h profile %02h sidx %04h operand %08h stateful %08h",
+                 y.cycle, y.beat.valid, y.beat.key, y.beat.profile, y.beat.sidx, y.beat.operand, y.first.stateful);
+      end
+    end
+    if (!ok) begin
+      fail($sformatf("east bus of the beat of cycle %0d (valid %0b key %012h profile %02h sidx %04h operand %08h%s)\n      got      %s\n      expected %s%s",
+                     x.cycle, x.beat.valid, x.beat.key, x.beat.profile, x.beat.sidx, x.beat.operand,
+                     x.two ? $sformatf(", write of %04h in flight", x.access) : "",
+                     fmt_result(got), fmt_result(x.first),
+                     (x.two && x.first != x.second) ? $sformatf("\n      or       %s", fmt_result(x.second)) : ""));
+    end
+
+    if (got.valid) n_results++;
+    if (lat_armed && got.valid) begin
+      latency_seen = cyc - probe_cycle;
+      lat_armed = 1'b0;
+      counting = 1'b1;
+    end
+    if (counting && got.valid) window_count++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core domain: reset pin and one beat per cycle
+  // ------------------------------------------------------------------
+
+  function automatic void core_reset_pin();
+    if (rst_core_n && core_reset_request > 0) begin
+      rst_core_n = 1'b0;
+      c_fall = cyc;
+      $display("INFO core reset pin low in cycle %0d", cyc);
+      rst_left = core_reset_request;
+      core_reset_request = 0;
+      on_core_reset();
+    end else if (!rst_core_n) begin
+      rst_left--;
+      if (rst_left <= 0) begin
+        rst_core_n = 1'b1;
+        c_rise = cyc;
+        $display("INFO core reset pin high in cycle %0d", cyc);
+      end
+    end
+  endfunction
+
+  function automatic void core_step();
+    beat_t       bt;
+    bit          scripted;
+    bit          pinned;
+    bit          ignored;
+    logic [31:0] crc_a;
+    logic [31:0] crc_b;
+    result_t     r0;
+    result_t     r1;
+    effect_t     e0;
+    effect_t     e1;
+    bit          u0;
+    bit          u1;
+    bit          conflict;
+    expect_t     x;
+
+    scripted = script_q.size() > 0;
+    pinned = 1'b0;
+    if (scripted) begin
+      bt = script_q.pop_front();
+      pinned = pin_q.pop_front();
+    end else begin
+      bt = gen_beat();
+    end
+
+    // the first cycle after a core reset always carries a beat
+    if (c_rise >= c_fall && cyc == c_rise + 2) bt.valid = 1'b1;
+
+    ignored = !rst_core_n || (c_rise >= c_fall && cyc - c_rise <= 1);
+    x = '0;
+    x.cycle = cyc;
+    x.acc = pend_id;
+    if (ignored) begin
+      x.miss_ok = rst_core_n && bt.valid;
+    end else begin
+      // a pinned write takes effect on the one beat that leaves its target free
+      if (pinned) begin
+        if (pend_write && pend_pinned && !pin_applied) begin
+          commit_delta(pend);
+          pend_write = 1'b0;
+          pin_applied = 1'b1;
+        end else begin
+          fail("bench: pinned beat without a pinned write in flight");
+        end
+      end
+      crc_a = crc32(bt.key, POLY_A);
+      crc_b = crc32(bt.key, POLY_B);
+      eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0);
+      r1 = r0;
+      e1 = e0;
+      u1 = 1'b0;
+      if (pend_write && !pend_pinned) eval_beat(bt, 1'b1, crc_a, crc_b, r1, e1, u1);
+      conflict = 1'b0;
+      if (pend_write && !pend_pinned && pend.kind == K_LANE) begin
+        for (int n = 0; n < 2; n++) begin
+          if (e0.exec[n] && e0.blocks[n][pend.block] && e0.row[n] == pend.row && e0.lane[n] == pend.lane) conflict = 1'b1;
+        end
+      end
+
+      // a beat the model cannot predict is turned into a lookup of an unused profile
+      if (bt.valid && (u0 || u1 || e0 != e1 || conflict)) begin
+        if (scripted && script_strict) begin
+          fail($sformatf("bench: scripted beat of cycle %0d cannot be predicted (unknown %0b%0b, diverges %0b)",
+                         cyc, u0, u1, e0 != e1 || conflict));
+        end
+        n_demoted++;
+        bt.profile = DEAD;
+        eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0);
+        r1 = r0;
+        e1 = e0;
+      end
+
+      commit_effect(e0);
+      for (int n = 0; n < 2; n++) begin
+        if (e0.exec[n] || e0.drop[n]) last_op[n] = cyc;
+        if (e0.exec[n]) n_ops[n]++;
+        if (e0.drop[n]) n_drops[n]++;
+      end
+      if (e0.exec == 2'b11) n_both++;
+      x.first = r0;
+      x.second = r1;
+      x.two = pend_write && !pend_pinned && r0 != r1;
+      if (x.two) n_dual++;
+      if (bt.valid) begin
+        n_beats++;
+        last_valid_beat = cyc;
+        if (r0.hit) n_hits++;
+        if (r0.data != '0) n_data++;
+        if (probe_wait) begin
+          probe_wait = 1'b0;
+          probe_cycle = cyc;
+          lat_armed = 1'b1;
+        end
+      end
+      if (pend_read) read_sample();
+    end
+    x.beat = bt;
+    x.access = pend_addr;
+    ring[(cyc + LATENCY) % RING] = x;
+
+    w_valid = bt.valid;
+    w_key = bt.key;
+    w_profile = bt.profile;
+    w_sidx = bt.sidx;
+    w_operand = bt.operand;
+  endfunction
+
+  initial begin : core_loop
+    cyc = 0;
+    errors = 0;
+    max_cycles = 400000;
+    rst_core_n = 1'b0;
+    rst_left = 10;
+    c_fall = 0;
+    c_rise = UNSEEN;
+    core_reset_request = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    w_valid = 1'b0;
+    w_key = '0;
+    w_profile = '0;
+    w_sidx = '0;
+    w_operand = '0;
+    for (int i = 0; i < RING; i++) begin
+      ring[i] = '0;
+      op_log[i] = '0;
+      op_log_cycle[i] = UNSEEN;
+    end
+    forever begin
+      @(posedge clk_core);
+      #(core_skew_ns);
+      cyc++;
+      if (cyc > max_cycles) begin
+        $display("BENCH FAIL watchdog at cycle %0d in test %s", cyc, test_name);
+        $finish;
+      end
+      check_east();
+      core_reset_pin();
+      core_step();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register port requester and checker
+  // ------------------------------------------------------------------
+
+  function automatic void cfg_reset_pin();
+    if (rst_cfg_n && cfg_reset_request > 0) begin
+      rst_cfg_n = 1'b0;
+      cr_fall = ccyc;
+      $display("INFO clk_cfg reset pin low in clk_cfg cycle %0d (core cycle %0d)", ccyc, cyc);
+      cr_left = cfg_reset_request;
+      cfg_reset_request = 0;
+
+      // the requester is reset with the port, an accepted access is finished by the core
+      if (cstate == C_WAIT_ACK) begin
+        if (cur_req.we) pend_orphan = 1'b1;
+        else pend_read = 1'b0;
+        aborted[completed] = 1'b1;
+        results[completed] = '0;
+        completed++;
+      end else if (cstate != C_IDLE) begin
+        completed++;
+      end
+      cstate = C_IDLE;
+      cfg_req = 1'b0;
+      rdata_valid = 1'b0;
+    end else if (!rst_cfg_n) begin
+      cr_left--;
+      if (cr_left <= 0) begin
+        rst_cfg_n = 1'b1;
+        cr_rise = ccyc;
+        $display("INFO clk_cfg reset pin high in clk_cfg cycle %0d (core cycle %0d)", ccyc, cyc);
+      end
+    end
+  endfunction
+
+  function automatic void cfg_start();
+    if (cfg_q.size() == 0) return;
+    cur_req = cfg_q.pop_front();
+    cfg_we = cur_req.we;
+    cfg_addr = cur_req.addr;
+    cfg_wdata = cur_req.wdata;
+    cfg_req = 1'b1;
+    req_time = $realtime;
+    access_begin(cur_req);
+    cstate = C_WAIT_ACK;
+    cwait = 0;
+  endfunction
+
+  function automatic void cfg_scramble();
+    cfg_we = 1'($urandom);
+    cfg_addr = 16'($urandom);
+    cfg_wdata = $urandom;
+  endfunction
+
+  function automatic void cfg_step();
+    logic        ack;
+    logic [31:0] rdata;
+    ack = cfg_ack;
+    rdata = cfg_rdata;
+
+    if (!rst_cfg_n || (cr_rise >= cr_fall && ccyc < cr_rise + 2)) begin
+      if (ccyc >= cr_fall + 3 && ack) fail("cfg_ack high while the register port is in reset");
+      return;
+    end
+
+    if (rdata_valid && cstate != C_WAIT_LOW && !(cstate == C_WAIT_ACK && ack) && rdata != rdata_exp) begin
+      fail($sformatf("cfg_rdata changed to %08h without a completed access, held %08h", rdata, rdata_exp));
+      rdata_exp = rdata;
+    end
+
+    case (cstate)
+      C_IDLE: begin
+        if (ack) fail("cfg_ack high without a request");
+        cfg_start();
+      end
+      C_WAIT_ACK: begin
+        if (!ack) begin
+          cwait++;
+          if (cwait > cfg_timeout) begin
+            $display("BENCH FAIL register access to %04h not acknowledged in %0d clk_cfg cycles (test %s)",
+                     cur_req.addr, cfg_timeout, test_name);
+            $finish;
+          end
+        end else begin
+          ack_time = $realtime;
+          access_end(cur_req, rdata);
+          results[completed] = rdata;
+          rdata_exp = rdata;
+          rdata_valid = 1'b1;
+          if (cur_req.hold_ack > 0) begin
+            chold = int'(cur_req.hold_ack);
+            cstate = C_HOLD;
+          end else begin
+            cfg_req = 1'b0;
+            cstate = C_WAIT_LOW;
+          end
+          cfg_scramble();
+        end
+      end
+      C_HOLD: begin
+        if (!ack) fail("cfg_ack fell while cfg_req was high");
+        chold--;
+        if (chold <= 0) begin
+          cfg_req = 1'b0;
+          cstate = C_WAIT_LOW;
+        end
+      end
+      default: begin
+        if (ack) begin
+          fail("cfg_ack still high in the cycle after cfg_req fell");
+        end else begin
+          completed++;
+          cstate = C_IDLE;
+          cfg_start();
+        end
+      end
+    endcase
+  endfunction
+
+  initial begin : cfg_loop
+    ccyc = 0;
+    rst_cfg_n = 1'b0;
+    cr_left = 6;
+    cr_fall = 0;
+    cr_rise = UNSEEN;
+    cfg_reset_request = 0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    cstate = C_IDLE;
+    cfg_timeout = 3000;
+    posted = 0;
+    completed = 0;
+    rdata_valid = 1'b0;
+    rdata_exp = '0;
+    forever begin
+      @(posedge clk_cfg);
+      #(1.0);
+      ccyc++;
+      cfg_reset_pin();
+      cfg_step();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Test helpers: time and register port
+  // ------------------------------------------------------------------
+
+  // Loops in tasks are kept rolled, because unrolled loops around the
+  // register-port tasks make the generated C++ too large to compile.
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cfg_cycles(int n);
+    repeat (n) @(posedge clk_cfg);
+  endtask
+
+  task automatic wait_script();
+    while (script_q.size() > 0) @(posedge clk_core);
+    wait_cycles(2);
+  endtask
+
+  task automatic drain();
+    gen_on = 1'b0;
+    wait_script();
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  task automatic cfg_post(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output int ticket,
+                          input int hold = 0);
+    request_t r;
+    r.we = we;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.hold_ack = 8'(hold);
+    ticket = posted;
+    posted++;
+    cfg_q.push_back(r);
+  endtask
+
+  task automatic cfg_wait(input int ticket, output logic [31:0] rdata);
+    while (completed <= ticket) @(posedge clk_cfg);
+    rdata = results[ticket];
+  endtask
+
+  task automatic cfg_write(logic [15:0] addr, logic [31:0] wdata);
+    int          ticket;
+    logic [31:0] rdata;
+    cfg_post(1'b1, addr, wdata, ticket);
+    cfg_wait(ticket, rdata);
+  endtask
+
+  task automatic cfg_read(input logic [15:0] addr, output logic [31:0] rdata);
+    int ticket;
+    cfg_post(1'b0, addr, '0, ticket);
+    cfg_wait(ticket, rdata);
+  endtask
+
+  // checked by the model, the value is not needed
+  task automatic cfg_check(logic [15:0] addr);
+    logic [31:0] rdata;
+    cfg_read(addr, rdata);
+  endtask
+
+  task automatic expect_read(logic [15:0] addr, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    cfg_read(addr, rdata);
+    if (rdata !== expected) fail($sformatf("%s: read %04h gave %08h, expected %08h", what, addr, rdata, expected));
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    core_reset_request = low_cycles;
+    while (core_reset_request > 0 || !rst_core_n) @(posedge clk_core);
+  endtask
+
+  task automatic cfg_reset(int low_cycles);
+    cfg_reset_request = low_cycles;
+    while (cfg_reset_request > 0 || !rst_cfg_n) @(posedge clk_cfg);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers: configuration and tables
+  // ------------------------------------------------------------------
+
+  task automatic set_block(int b, logic [31:0] c0, logic [31:0] c1);
+    if (blk_cfg0[b][1:0] != 2'd0 && c0[1:0] != blk_cfg0[b][1:0]) cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
+    cfg_write(blk_addr(b, 1), c1);
+    cfg_write(blk_addr(b, 0), c0);
+  endtask
+
+  task automatic block_off(int b);
+    cfg_write(blk_addr(b, 0), 32'h0);
+  endtask
+
+  // stateful blocks take one lane at a time through their ALU
+  task automatic load_word(int b, int row, logic [127:0] word);
+    if (blk_cfg0[b][1:0] == 2'd3) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) cfg_write(tbl_addr(b, row, l), word[32 * l +: 32]);
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) begin
+      if (!stage_known[l] || stage[l] != word[32 * l +: 32]) begin
+        if ($urandom_range(3) == 0) cfg_write(A_STAGE0 + 16'(l), word[32 * l +: 32]);
+        else cfg_write(tbl_addr(b, row, l), word[32 * l +: 32]);
+      end
+    end
+    cfg_write(tbl_addr(b, row, 3), word[127:96]);
+  endtask
+
+  function automatic void plan_row(int b, int row, bit random_fill);
+    int key;
+    key = b * 256 + row;
+    if (plan_word.exists(key)) return;
+    if (mem_known[b][row] == 4'hF) plan_word[key] = mem[b][row];
+    else plan_word[key] = random_fill ? rand128() : '0;
+  endfunction
+
+  task automatic flush_plan();
+    int keys [$];
+    /*verilator unroll_disable*/
+    foreach (plan_word[k]) keys.push_back(k);
+    /*verilator unroll_disable*/
+    foreach (keys[i]) load_word(keys[i] / 256, keys[i] % 256, plan_word[keys[i]]);
+    plan_word.delete();
+  endtask
+
+  function automatic int pick_version(logic [7:0] mask);
+    int allowed [$];
+    for (int v = 0; v < 8; v++) if (mask[v]) allowed.push_back(v);
+    if (allowed.size() == 0) return $urandom_range(7);
+    return allowed[$urandom_range(allowed.size() - 1)];
+  endfunction
+
+  function automatic logic [11:0] pick_ptr(logic [7:0] profile);
+    if (ptr_pool[profile].size() == 0) return 12'($urandom);
+    if (ptr_in_turn) begin
+      ptr_turn++;
+      return ptr_pool[profile][ptr_turn % ptr_pool[profile].size()];
+    end
+    return ptr_pool[profile][$urandom_range(ptr_pool[profile].size() - 1)];
+  endfunction
+
+  function automatic void way_list(logic [7:0] profile, ref int ways [$]);
+    ways.delete();
+    for (int b = 0; b < NB; b++) begin
+      if (blk_cfg0[b][1:0] == 2'd1 && blk_cfg0[b][23:16] == profile) ways.push_back(b);
+    end
+  endfunction
+
+  // Keys are drawn until their rows in every way of the profile fall in
+  // the chosen row sets, so that no lookup reads a word the bench has not
+  // written. Ways with one hash and offset share one row set.
+  task automatic plan_ways(logic [7:0] profile, int rows_per_way, int nhit, int nmiss, int decoy_pct = 8);
+    int          ways [$];
+    bit          chosen [NB][256];
+    logic [7:0]  rows [NB];
+    logic [47:0] key;
+    logic [31:0] crc_a;
+    logic [31:0] crc_b;
+    logic [63:0] entry;
+    int          hits;
+    int          misses;
+    int          tries;
+    int          start;
+    int          w;
+    int          k;
+    int          row;
+    bit          ok;
+    bit          placed;
+    bit          decoy;
+
+    way_list(profile, ways);
+    if (ways.size() == 0) return;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) for (int r = 0; r < 256; r++) chosen[b][r] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (ways[i]) begin
+      ok = 1'b0;
+      /*verilator unroll_disable*/
+      for (int j = 0; j < i; j++) begin
+        if (!ok && blk_cfg0[ways[j]][12:8] == blk_cfg0[ways[i]][12:8] && blk_cfg0[ways[j]][4] == blk_cfg0[ways[i]][4]) begin
+          /*verilator unroll_disable*/
+          for (int r = 0; r < 256; r++) chosen[ways[i]][r] = chosen[ways[j]][r];
+          ok = 1'b1;
+        end
+      end
+      if (!ok) begin
+        /*verilator unroll_disable*/
+        for (int r = 0; r < rows_per_way; r++) chosen[ways[i]][$urandom_range(255)] = 1'b1;
+      end
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 256; r++) if (chosen[ways[i]][r]) plan_row(ways[i], r, 1'b0);
+    end
+
+    hits = 0;
+    misses = 0;
+    tries = 0;
+    while ((hits < nhit || misses < nmiss) && tries < 300000) begin
+      tries++;
+      key = rand48();
+      crc_a = crc32(key, POLY_A);
+      crc_b = crc32(key, POLY_B);
+      ok = 1'b1;
+      /*verilator unroll_disable*/
+      foreach (ways[i]) begin
+        rows[i] = row_of(blk_cfg0[ways[i]], crc_a, crc_b);
+        if (!chosen[ways[i]][rows[i]]) ok = 1'b0;
+      end
+      if (!ok) continue;
+      if (hits < nhit) begin
+        start = $urandom_range(ways.size() - 1);
+        placed = 1'b0;
+        decoy = $urandom_range(99) < 32'(decoy_pct);
+        /*verilator unroll_disable*/
+        for (int j = 0; j < ways.size() && !placed; j++) begin
+          w = ways[(start + j) % ways.size()];
+          row = int'(rows[(start + j) % ways.size()]);
+          k = w * 256 + row;
+          /*verilator unroll_disable*/
+          for (int e = 0; e < 2 && !placed; e++) begin
+            if (plan_word[k][64 * e + 63]) continue;
+            entry = {1'b1, 3'(pick_version(blk_cfg1[w][7:0])), pick_ptr(profile), key};
+            if (decoy) begin
+              if (blk_cfg1[w][7:0] != 8'hFF && $urandom_range(1) == 1) begin
+                /*verilator unroll_disable*/
+                for (int v = 0; v < 8; v++) if (!blk_cfg1[w][v]) entry[62:60] = 3'(v);
+              end else begin
+                entry[63] = 1'b0;
+              end
+            end
+            plan_word[k][64 * e +: 64] = entry;
+            placed = 1'b1;
+          end
+        end
+        if (placed) begin
+          hits++;
+          if (decoy) miss_pool[profile].push_back(key);
+          else hit_pool[profile].push_back(key);
+        end
+      end else begin
+        misses++;
+        miss_pool[profile].push_back(key);
+      end
+    end
+    if (hits < nhit) $display("INFO profile %02h: %0d of %0d entries placed", profile, hits, nhit);
+  endtask
+
+  function automatic bit action_row(int b, logic [11:0] ptr, output int row);
+    logic [31:0] c1;
+    c1 = blk_cfg1[b];
+    row = 0;
+    if (c1[9:8] == 2'd0) begin
+      row = int'(ptr[9:2]);
+      return ptr[11:10] == c1[17:16];
+    end
+    if (c1[9:8] == 2'd1) begin
+      row = int'(ptr[8:1]);
+      return ptr[11:9] == c1[18:16];
+    end
+    row = int'(ptr[7:0]);
+    return ptr[11:8] == c1[19:16];
+  endfunction
+
+  function automatic void plan_actions(logic [7:0] profile);
+    int row;
+    foreach (ptr_pool[profile][i]) begin
+      for (int b = 0; b < NB; b++) begin
+        if (blk_cfg0[b][1:0] != 2'd2 || blk_cfg0[b][23:16] != profile) continue;
+        if (action_row(b, ptr_pool[profile][i], row)) plan_row(b, row, 1'b1);
+      end
+    end
+  endfunction
+
+  function automatic void add_ptrs(logic [7:0] profile, int base, int count, int stride);
+    for (int i = 0; i < count; i++) ptr_pool[profile].push_back(12'(base + i * stride));
+  endfunction
+
+  function automatic logic [127:0] small_word(int small_pct);
+    logic [127:0] word;
+    word = rand128();
+    for (int l = 0; l < 4; l++) if ($urandom_range(99) < 32'(small_pct)) word[32 * l +: 32] = 32'($urandom_range(15));
+    return word;
+  endfunction
+
+  // fresh values for stateful rows, written now or by the next flush
+  function automatic void plan_state(int b, int row, int small_pct);
+    plan_word[b * 256 + row] = small_word(small_pct);
+  endfunction
+
+  function automatic void add_sidx(int n, int bank, int row);
+    for (int l = 0; l < 4; l++) sidx_pool[n].push_back(sidx_of(bank, row, l));
+  endfunction
+
+  function automatic void clear_pools();
+    for (int p = 0; p < 256; p++) begin
+      hit_pool[p].delete();
+      miss_pool[p].delete();
+      ptr_pool[p].delete();
+    end
+    sidx_pool[0].delete();
+    sidx_pool[1].delete();
+  endfunction
+
+  // finds the way word holding a key, -1 when there is none
+  function automatic int find_entry(logic [7:0] profile, logic [47:0] key, output int row, output int e);
+    logic [31:0] crc_a;
+    logic [31:0] crc_b;
+    logic [63:0] entry;
+    crc_a = crc32(key, POLY_A);
+    crc_b = crc32(key, POLY_B);
+    row = 0;
+    e = 0;
+    for (int b = 0; b < NB; b++) begin
+      if (blk_cfg0[b][1:0] != 2'd1 || blk_cfg0[b][23:16] != profile) continue;
+      row = int'(row_of(blk_cfg0[b], crc_a, crc_b));
+      if (mem_known[b][row] != 4'hF) continue;
+      for (e = 0; e < 2; e++) begin
+        entry = mem[b][row][64 * e +: 64];
+        if (entry[47:0] == key && entry[63]) return b;
+      end
+    end
+    return -1;
+  endfunction
+
+  // clears the valid bit of a hit key's entry
+  task automatic delete_key(logic [7:0] profile, int index);
+    logic [47:0]  key;
+    logic [127:0] word;
+    int           b;
+    int           row;
+    int           e;
+    key = hit_pool[profile][index];
+    b = find_entry(profile, key, row, e);
+    if (b < 0) return;
+    word = mem[b][row];
+    word[64 * e + 63] = 1'b0;
+    hit_pool[profile].delete(index);
+    miss_pool[profile].push_back(key);
+    load_word(b, row, word);
+  endtask
+
+  // new entries in known rows
+  task automatic install_keys(logic [7:0] profile, int count);
+    int           ways [$];
+    logic [47:0]  key;
+    logic [31:0]  crc_a;
+    logic [31:0]  crc_b;
+    logic [127:0] word;
+    int           rows [NB];
+    int           done;
+    int           tries;
+    bit           ok;
+    way_list(profile, ways);
+    if (ways.size() == 0) return;
+    done = 0;
+    tries = 0;
+    while (done < count && tries < 300000) begin
+      tries++;
+      key = rand48();
+      crc_a = crc32(key, POLY_A);
+      crc_b = crc32(key, POLY_B);
+      ok = 1'b1;
+      /*verilator unroll_disable*/
+      foreach (ways[i]) begin
+        rows[i] = int'(row_of(blk_cfg0[ways[i]], crc_a, crc_b));
+        if (mem_known[ways[i]][rows[i]] != 4'hF) ok = 1'b0;
+      end
+      if (!ok) continue;
+      ok = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (ways[i]) begin
+        word = mem[ways[i]][rows[i]];
+        /*verilator unroll_disable*/
+        for (int e = 0; e < 2 && !ok; e++) begin
+          if (word[64 * e + 63]) continue;
+          word[64 * e +: 64] = {1'b1, 3'(pick_version(blk_cfg1[ways[i]][7:0])), pick_ptr(profile), key};
+          ok = 1'b1;
+          hit_pool[profile].push_back(key);
+          load_word(ways[i], rows[i], word);
+          done++;
+        end
+        if (ok) break;
+      end
+    end
+  endtask
+
+  // moves an entry to another way, as software does for a cuckoo move
+  task automatic move_key(logic [7:0] profile, int index);
+    int           ways [$];
+    logic [47:0]  key;
+    logic [31:0]  crc_a;
+    logic [31:0]  crc_b;
+    logic [127:0] word;
+    logic [63:0]  entry;
+    int           b;
+    int           row;
+    int           e;
+    int           target_row;
+    way_list(profile, ways);
+    key = hit_pool[profile][index];
+    b = find_entry(profile, key, row, e);
+    if (b < 0) return;
+    entry = mem[b][row][64 * e +: 64];
+    crc_a = crc32(key, POLY_A);
+    crc_b = crc32(key, POLY_B);
+    /*verilator unroll_disable*/
+    foreach (ways[i]) begin
+      if (ways[i] == b) continue;
+      target_row = int'(row_of(blk_cfg0[ways[i]], crc_a, crc_b));
+      if (mem_known[ways[i]][target_row] != 4'hF) continue;
+      word = mem[ways[i]][target_row];
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 2; t++) begin
+        if (word[64 * t + 63]) continue;
+        word[64 * t +: 64] = entry;
+        word[64 * t + 62 -: 3] = 3'(pick_version(blk_cfg1[ways[i]][7:0]));
+        load_word(ways[i], target_row, word);
+        word = mem[b][row];
+        word[64 * e + 63] = 1'b0;
+        load_word(b, row, word);
+        return;
+      end
+    end
+  endtask
+
+  // reads back every lane that a core reset left uncertain
+  task automatic settle_uncertain();
+    int keys [$];
+    /*verilator unroll_disable*/
+    foreach (unc_list[k]) keys.push_back(k);
+    /*verilator unroll_disable*/
+    foreach (keys[i]) cfg_check(tbl_addr(keys[i] / 1024, (keys[i] / 4) % 256, keys[i] % 4));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers: scripted beats
+  // ------------------------------------------------------------------
+
+  function automatic beat_t mk_idle();
+    return random_idle();
+  endfunction
+
+  function automatic beat_t mk_look(logic [7:0] profile);
+    beat_t b;
+    b = random_idle();
+    b.valid = 1'b1;
+    b.profile = profile;
+    b.key = pick_key(profile);
+    return b;
+  endfunction
+
+  function automatic beat_t mk_op(logic [7:0] profile, int bank, int row, int lane, logic [31:0] operand);
+    beat_t b;
+    b = mk_look(profile);
+    b.sidx = sidx_of(bank, row, lane);
+    b.operand = operand;
+    return b;
+  endfunction
+
+  function automatic void put(beat_t b);
+    script_q.push_back(b);
+    pin_q.push_back(1'b0);
+  endfunction
+
+  function automatic void put_pinned(beat_t b);
+    script_q.push_back(b);
+    pin_q.push_back(1'b1);
+  endfunction
+
+  function automatic void put_idle(int n);
+    for (int i = 0; i < n; i++) put(mk_idle());
+  endfunction
+
+  // filler beats that carry no operation: idle beats or lookups
+  function automatic void put_fill(int n, logic [7:0] profile);
+    for (int i = 0; i < n; i++) begin
+      if ($urandom_range(1) == 1) put(mk_look(profile));
+      else put(mk_idle());
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test helpers: register map sweep
+  // ------------------------------------------------------------------
+
+  task automatic sweep_registers();
+    logic [31:0] keep;
+    expect_read(A_ID, ID_VALUE, "ID");
+    cfg_write(A_ID, 32'hFFFF_FFFF);
+    expect_read(A_ID, ID_VALUE, "ID after a write");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      cfg_write(A_STAGE0 + 16'(i), $urandom);
+      cfg_check(A_STAGE0 + 16'(i));
+    end
+    keep = salu_ctrl[0];
+    cfg_write(A_CTRL0, 32'hFFFF_FFFF);
+    expect_read(A_CTRL0, CTRL_MASK, "SALU0_CTRL unused bits");
+    cfg_write(A_CTRL0, keep);
+    keep = salu_ctrl[1];
+    cfg_write(A_CTRL1, 32'hFFFE_F8FF);
+    cfg_check(A_CTRL1);
+    cfg_write(A_CTRL1, keep);
+    keep = salu_cmp[0];
+    cfg_write(A_CMP0, 32'hA5C3_0F96);
+    cfg_check(A_CMP0);
+    cfg_write(A_CMP0, keep);
+    keep = salu_cmp[1];
+    cfg_write(A_CMP1, 32'h5A3C_F069);
+    cfg_check(A_CMP1);
+    cfg_write(A_CMP1, keep);
+
+    // unmapped, reserved and absent blocks
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] addr;
+      case (i)
+        0: addr = 16'h0002;
+        1: addr = 16'h0003;
+        2: addr = 16'h000C;
+        3: addr = 16'h3FFF;
+        4: addr = 16'h8000 | 16'($urandom_range(16'h3FFF));
+        5: addr = blk_addr(NB + $urandom_range(15 - NB), $urandom_range(1));
+        6: addr = blk_addr($urandom_range(NB - 1), 2 + $urandom_range(13));
+        default: addr = tbl_addr(NB + $urandom_range(15 - NB), $urandom_range(255), $urandom_range(3));
+      endcase
+      cfg_write(addr, $urandom);
+      cfg_check(addr);
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(A_STAGE0 + 16'(l));
+
+    // block registers keep only their fields
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      cfg_check(blk_addr(b, 0));
+      cfg_check(blk_addr(b, 1));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: workload
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    int          stream;
+    int          rows [$];
+    int          row;
+    real         rate;
+    logic [31:0] rdata;
+
+    // roles
+    set_block(0, f_way(8'h11, 1'b0, 0), 32'h0000_00FF);
+    set_block(1, f_way(8'h11, 1'b1, 5), 32'h0000_003F);
+    set_block(2, f_way(8'h22, 1'b1, 0), 32'h0000_00FF);
+    set_block(3, f_way(8'h44, 1'b0, 24), 32'h0000_00F0);
+    set_block(4, f_action(8'h11), f_act1(0, 0, 0));
+    set_block(5, f_action(8'h11), f_act1(1, 7, 1));
+    set_block(6, f_action(8'h11), f_act1(2, 6, 4));
+    set_block(7, f_action(8'h22), f_act1(3, 2, 1));
+    set_block(8, f_action(8'h44), f_act1(1, 3, 2));
+    cfg_write(blk_addr(9, 1), f_state1(0, 5));
+    cfg_write(blk_addr(10, 1), f_state1(0, 6));
+    cfg_write(blk_addr(11, 1), f_state1(1, 9));
+
+    // action pointers
+    add_ptrs(8'h11, 4 * $urandom_range(100), 8, 1);
+    add_ptrs(8'h11, 12'h200 + 2 * $urandom_range(100), 6, 1);
+    add_ptrs(8'h11, 12'h400 + $urandom_range(200), 6, 3);
+    add_ptrs(8'h11, 12'h800, 2, 12'h700);
+    add_ptrs(8'h22, 12'h100 + $urandom_range(200), 8, 5);
+    add_ptrs(8'h22, 12'hE00, 1, 1);
+    add_ptrs(8'h44, 12'h400 + $urandom_range(400), 8, 7);
+
+    plan_ways(8'h11, 24, 32, 12);
+    plan_ways(8'h22, 16, 16, 6);
+    plan_ways(8'h44, 12, 12, 6);
+    plan_actions(8'h11);
+    plan_actions(8'h22);
+    plan_actions(8'h44);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++) begin
+        row = $urandom_range(255);
+        plan_state(9 + j, row, 30);
+        add_sidx(j / 2, j == 2 ? 9 : 5 + j, row);
+        rows.push_back(row);
+      end
+    end
+    add_sidx(0, 7, 3);
+    add_sidx(1, 10, 77);
+    flush_plan();
+    cfg_write(blk_addr(9, 0), f_state(8'h22));
+    cfg_write(blk_addr(10, 0), f_state(8'h00));
+    cfg_write(blk_addr(11, 0), f_state(8'h33));
+    cfg_write(A_CTRL0, f_ctrl(8'h22, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h33, 3, 1'b1));
+
+    // back-to-back stream
+    gen_profiles = '{8'h11, 8'h11, 8'h11, 8'h44};
+    gen_op_profile[0] = 8'h22;
+    gen_op_profile[1] = 8'h33;
+    gen_op_pct[0] = 45;
+    gen_op_pct[1] = 35;
+    gen_op_gap[0] = 2;
+    gen_op_gap[1] = 2;
+    gen_idle_pct = 0;
+    gen_hit_pct = 75;
+    gen_small_pct = 20;
+    stream = 4500;
+    wait_cycles(LATENCY + 10);
+    probe_wait = 1'b1;
+    gen_on = 1'b1;
+    wait_cycles(150);
+
+    // register traffic riding the stream
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      cfg_check(tbl_addr(9, rows[3 * $urandom_range(5)], $urandom_range(3)));
+      cfg_check(tbl_addr(11, rows[3 * $urandom_range(5) + 2], $urandom_range(3)));
+    end
+    install_keys(8'h11, 3);
+    install_keys(8'h44, 1);
+    delete_key(8'h11, $urandom_range(hit_pool[8'h11].size() - 1));
+    move_key(8'h11, $urandom_range(hit_pool[8'h11].size() - 1));
+    cfg_write(A_CTRL1, f_ctrl(8'h33, 2, 1'b1));
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) cfg_check(blk_addr(b, 0));
+    plan_word[6 * 256 + int'(ptr_pool[8'h11][14][7:0])] = rand128();
+    flush_plan();
+    cfg_write(tbl_addr(10, rows[7], 1), $urandom);
+    delete_key(8'h22, 0);
+    cfg_check(A_STATUS);
+    while (cyc < probe_cycle + stream) @(posedge clk_core);
+    gen_on = 1'b0;
+    drain();
+    counting = 1'b0;
+
+    rate = real'(window_count) / real'(last_valid_beat - probe_cycle + 1);
+    $display("INFO stream of %0d beats from cycle %0d, %0d results", last_valid_beat - probe_cycle + 1, probe_cycle,
+             window_count);
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("FIGURE key_to_result_cycles %0d", latency_seen);
+    if (latency_seen != LATENCY) fail($sformatf("key to result took %0d cycles, expected %0d", latency_seen, LATENCY));
+    if (rate < 1.0) fail($sformatf("stream delivered %0.3f results per cycle", rate));
+
+    cfg_read(A_STATUS, rdata);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) cfg_check(tbl_addr(10, rows[7], i));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers: saved configuration
+  // ------------------------------------------------------------------
+
+  logic [31:0] saved_cfg0 [NB];
+  logic [31:0] saved_cfg1 [NB];
+  logic [31:0] saved_ctrl [2];
+  logic [31:0] saved_cmp  [2];
+
+  function automatic void save_config();
+    for (int b = 0; b < NB; b++) begin
+      saved_cfg0[b] = blk_cfg0[b];
+      saved_cfg1[b] = blk_cfg1[b];
+    end
+    for (int n = 0; n < 2; n++) begin
+      saved_ctrl[n] = salu_ctrl[n];
+      saved_cmp[n] = salu_cmp[n];
+    end
+  endfunction
+
+  task automatic restore_config();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      if (saved_cfg1[b] != blk_cfg1[b]) cfg_write(blk_addr(b, 1), saved_cfg1[b]);
+      if (saved_cfg0[b] != blk_cfg0[b]) cfg_write(blk_addr(b, 0), saved_cfg0[b]);
+    end
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 2; n++) begin
+      if (saved_cmp[n] != salu_cmp[n]) cfg_write(n == 0 ? A_CMP0 : A_CMP1, saved_cmp[n]);
+      if (saved_ctrl[n] != salu_ctrl[n]) cfg_write(n == 0 ? A_CTRL0 : A_CTRL1, saved_ctrl[n]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers: stateful scripts
+  // ------------------------------------------------------------------
+
+  // n operations on the targets in turn, with fill beats between them
+  function automatic void op_run(logic [7:0] profile, logic [15:0] targets [$], int n, int min_fill,
+                                 int max_fill, logic [7:0] fill_profile, int small_pct = 50);
+    logic [31:0] operand;
+    for (int i = 0; i < n; i++) begin
+      operand = ($urandom_range(99) < 32'(small_pct)) ? 32'($urandom_range(15)) : $urandom;
+      put(mk_op(profile, int'(targets[i % targets.size()][15:10]), int'(targets[i % targets.size()][9:2]),
+                int'(targets[i % targets.size()][1:0]), operand));
+      put_fill($urandom_range(max_fill, min_fill), fill_profile);
+    end
+  endfunction
+
+  function automatic void op_list(logic [7:0] profile, logic [15:0] target, logic [31:0] operands [$], int fill,
+                                  logic [7:0] fill_profile);
+    foreach (operands[i]) begin
+      put(mk_op(profile, int'(target[15:10]), int'(target[9:2]), int'(target[1:0]), operands[i]));
+      put_fill(fill, fill_profile);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test: stateful
+  // ------------------------------------------------------------------
+
+  task automatic test_stateful();
+    int          rows [$];
+    int          owner [6];
+    int          bank [6];
+    logic [15:0] targets [$];
+    logic [31:0] operands [$];
+    int          ticket;
+
+    // ALU0 owns banks 5, 6 and 7 (two blocks), ALU1 banks 5 and 6
+    rows = '{3, 9, 10, 77, 200};
+    owner = '{0, 0, 0, 0, 1, 1};
+    bank = '{5, 6, 7, 7, 5, 6};
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 6; b++) begin
+      cfg_write(blk_addr(b, 1), f_state1(owner[b], bank[b]));
+      /*verilator unroll_disable*/
+      foreach (rows[i]) plan_state(b, rows[i], 60);
+    end
+    set_block(6, f_way(8'h50, 1'b1, 8), 32'h0000_00FF);
+    set_block(7, f_action(8'h50), f_act1(1, 7, 0));
+    set_block(8, f_way(8'h71, 1'b0, 16), 32'h0000_00FF);
+    add_ptrs(8'h50, $urandom_range(400), 6, 3);
+    plan_ways(8'h50, 8, 10, 4);
+    plan_ways(8'h71, 8, 8, 4);
+    plan_actions(8'h50);
+    flush_plan();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 6; b++) cfg_write(blk_addr(b, 0), f_state(8'($urandom)));
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 6; b++) begin
+      cfg_check(blk_addr(b, 0));
+      cfg_check(blk_addr(b, 1));
+    end
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+    script_strict = 1'b1;
+
+    // add chains on one word
+    targets = '{sidx_of(5, 9, 1)};
+    op_run(8'h50, targets, 8, 1, 1, 8'h71);
+    op_run(8'h50, targets, 8, 1, 3, 8'h71);
+    targets = '{sidx_of(5, 9, 1), sidx_of(5, 10, 1), sidx_of(5, 9, 2)};
+    op_run(8'h50, targets, 12, 1, 2, 8'h71);
+    wait_script();
+
+    // one row in two banks
+    targets = '{sidx_of(5, 9, 0), sidx_of(6, 9, 0)};
+    op_run(8'h50, targets, 12, 1, 1, 8'h71);
+    op_run(8'h50, targets, 8, 1, 3, 8'h71);
+    targets = '{sidx_of(6, 200, 3), sidx_of(7, 200, 3), sidx_of(5, 200, 3)};
+    op_run(8'h50, targets, 9, 1, 2, 8'h71);
+    targets = '{sidx_of(1, 9, 0), sidx_of(5, 9, 3), sidx_of(1, 9, 0)};
+    op_run(8'h50, targets, 6, 1, 1, 8'h71);
+    wait_script();
+
+    // two blocks of bank 7 answer together
+    targets = '{sidx_of(7, 9, 0), sidx_of(7, 9, 1), sidx_of(7, 9, 0)};
+    op_run(8'h50, targets, 6, 1, 2, 8'h71);
+    wait_script();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) begin
+      cfg_check(tbl_addr(2, 9, l));
+      cfg_check(tbl_addr(3, 9, l));
+    end
+
+    // two blocks sharing a bank
+    cfg_write(tbl_addr(2, 9, 3), 32'h0000_00F0);
+    cfg_write(tbl_addr(3, 9, 3), 32'h0000_000F);
+    cfg_check(tbl_addr(2, 9, 3));
+    cfg_check(tbl_addr(3, 9, 3));
+    ops_spaced(30, 2, 1'b0);
+    pend_pinned = 1'b1;
+    cfg_post(1'b1, tbl_addr(2, 9, 3), 32'h0000_0300, ticket);
+    ops_spaced(20, 2, 1'b0);
+    put(mk_op(8'h50, 7, 3, 3, 32'd1));
+    put_fill(1, 8'h71);
+    put_pinned(mk_idle());
+    put_fill(1, 8'h71);
+    put(mk_op(8'h50, 7, 9, 3, 32'd1));
+    put_fill(1, 8'h71);
+    put(mk_op(8'h50, 7, 9, 3, 32'd1));
+    put_fill(40, 8'h71);
+    expect_done(ticket, "lane write to one of two blocks of a bank");
+    wait_script();
+    cfg_check(tbl_addr(2, 9, 3));
+    cfg_check(tbl_addr(3, 9, 3));
+
+    // other lanes left unchanged
+    cfg_write(tbl_addr(2, 10, 1), 32'h0000_1100);
+    cfg_write(tbl_addr(3, 10, 1), 32'h0000_0022);
+    put(mk_op(8'h50, 7, 10, 0, 32'd1));
+    put_fill(8, 8'h71);
+    wait_script();
+    for (int l = 0; l < 4; l++) begin
+      cfg_check(tbl_addr(2, 10, l));
+      cfg_check(tbl_addr(3, 10, l));
+    end
+
+    // spacing drops
+    put(mk_op(8'h50, 5, 3, 0, 1));
+    put(mk_op(8'h50, 5, 3, 0, 2));
+    put(mk_op(8'h50, 5, 3, 0, 4));
+    put_fill(3, 8'h71);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++) put(mk_op(8'h50, 5, 3, 1, 32'(i + 1)));
+    put_fill(2, 8'h71);
+    put(mk_op(8'h50, 63, 3, 0, 5));
+    put(mk_op(8'h50, 5, 3, 2, 6));
+    put_fill(2, 8'h71);
+    wait_script();
+    cfg_check(A_STATUS);
+    cfg_write(A_STATUS, 32'h4);
+    cfg_check(A_STATUS);
+    put(mk_op(8'h60, 5, 3, 0, 1));
+    put(mk_op(8'h60, 5, 3, 0, 2));
+    put_fill(2, 8'h71);
+    put(mk_op(8'h60, 6, 3, 0, 1));
+    put(mk_op(8'h50, 6, 3, 0, 1));
+    put(mk_op(8'h60, 6, 3, 0, 1));
+    put(mk_op(8'h50, 6, 3, 0, 1));
+    put_fill(2, 8'h71);
+    wait_script();
+    cfg_check(A_STATUS);
+    cfg_write(A_STATUS, 32'hF);
+    cfg_check(A_STATUS);
+
+    // both ALUs on one beat
+    cfg_write(A_CTRL1, f_ctrl(8'h50, 0, 1'b1));
+    targets = '{sidx_of(5, 9, 2), sidx_of(6, 10, 3), sidx_of(7, 9, 0), sidx_of(5, 77, 1)};
+    op_run(8'h50, targets, 16, 1, 2, 8'h71);
+    wait_script();
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+
+    // counter subtract through zero
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 1, 1'b1));
+    cfg_write(tbl_addr(0, 10, 2), 32'd3);
+    operands = '{1, 1, 1, 1, 1, 1};
+    op_list(8'h50, sidx_of(5, 10, 2), operands, 1, 8'h71);
+    wait_script();
+    expect_read(tbl_addr(0, 10, 2), 32'hFFFF_FFFD, "counter after six decrements from 3");
+    targets = '{sidx_of(5, 10, 0), sidx_of(6, 10, 0)};
+    op_run(8'h50, targets, 10, 1, 2, 8'h71, 100);
+    wait_script();
+
+    // compare-and-set against the compare register
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 4, 1'b1));
+    cfg_write(A_CMP0, 32'd5);
+    cfg_write(tbl_addr(0, 77, 0), 32'd5);
+    operands = '{5, 9, 7, 5};
+    op_list(8'h50, sidx_of(5, 77, 0), operands, 1, 8'h71);
+    wait_script();
+    expect_read(tbl_addr(0, 77, 0), 32'd9, "compare-and-set chain");
+    cfg_write(A_CMP0, 32'd9);
+    operands = '{3, 5, 9};
+    op_list(8'h50, sidx_of(5, 77, 0), operands, 2, 8'h71);
+    wait_script();
+    cfg_check(tbl_addr(0, 77, 0));
+
+    // minimum, maximum, no operation
+    /*verilator unroll_disable*/
+    for (int opcode = 2; opcode < 8; opcode++) begin
+      cfg_write(A_CTRL0, f_ctrl(8'h50, opcode, 1'b1));
+      cfg_write(A_CTRL1, f_ctrl(8'h60, 9 - opcode, 1'b1));
+      targets = '{sidx_of(5, 3, 3), sidx_of(7, 77, 2), sidx_of(5, 3, 3)};
+      op_run(8'h50, targets, 9, 1, 2, 8'h71, 70);
+      targets = '{sidx_of(6, 200, 1), sidx_of(5, 200, 1)};
+      op_run(8'h60, targets, 6, 1, 2, 8'h71, 70);
+      wait_script();
+    end
+
+    // disabled ALU
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b0));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) put(mk_op(8'h50, 5, 9, 0, 7));
+    put_fill(2, 8'h71);
+    wait_script();
+    cfg_check(A_STATUS);
+
+    // register accesses between operations
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    cfg_write(tbl_addr(1, 9, 0), 32'h1000_0000);
+    targets = '{sidx_of(6, 9, 0)};
+    op_run(8'h50, targets, 3, 1, 1, 8'h71);
+    wait_script();
+    cfg_check(tbl_addr(1, 9, 0));
+    cfg_check(tbl_addr(4, 9, 0));
+
+    // random operations
+    script_strict = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (rows[i]) begin
+      add_sidx(0, 5, rows[i]);
+      add_sidx(0, 6, rows[i]);
+      add_sidx(0, 7, rows[i]);
+      add_sidx(1, 5, rows[i]);
+      add_sidx(1, 6, rows[i]);
+    end
+    add_sidx(0, 40, 1);
+    add_sidx(1, 9, 1);
+    gen_profiles = '{8'h71, 8'h50};
+    gen_op_profile[0] = 8'h50;
+    gen_op_profile[1] = 8'h60;
+    gen_op_pct[0] = 60;
+    gen_op_pct[1] = 50;
+    gen_idle_pct = 15;
+    gen_small_pct = 50;
+    gen_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(150);
+      cfg_write(A_CTRL0, f_ctrl(8'h50, $urandom_range(4), 1'b1));
+      cfg_write(A_CMP1, 32'($urandom_range(15)));
+      cfg_write(A_CTRL1, f_ctrl(8'h60, $urandom_range(4), 1'b1));
+      cfg_check(tbl_addr($urandom_range(5), rows[$urandom_range(4)], $urandom_range(3)));
+      cfg_write(tbl_addr($urandom_range(5), rows[$urandom_range(4)], $urandom_range(3)), 32'($urandom_range(15)));
+    end
+    drain();
+    /*verilator unroll_disable*/
+    foreach (rows[i]) for (int b = 0; b < 6; b++) cfg_check(tbl_addr(b, rows[i], i % 4));
+    cfg_check(A_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: stateful_regs
+  // ------------------------------------------------------------------
+
+  // ALU0 operations one or two beats apart, so that no beat has both
+  // neighbours free of them
+  function automatic void dense_ops(int cycles, logic [15:0] targets [$], int min_fill, int max_fill,
+                                    bit idle_only, bit alu1_fill);
+    int t;
+    int last1;
+    int fill;
+    logic [15:0] target;
+    t = 0;
+    last1 = -10;
+    while (t < cycles) begin
+      target = targets[$urandom_range(targets.size() - 1)];
+      put(mk_op(8'h50, int'(target[15:10]), int'(target[9:2]), int'(target[1:0]), 32'($urandom_range(15))));
+      t++;
+      fill = $urandom_range(max_fill, min_fill);
+      for (int g = 0; g < fill; g++) begin
+        if (alu1_fill && t - last1 >= 2 && $urandom_range(1) == 1) begin
+          put(mk_op(8'h60, 1, $urandom_range(7), $urandom_range(3), 32'($urandom_range(15))));
+          last1 = t;
+        end else if (idle_only || $urandom_range(1) == 1) begin
+          put(mk_idle());
+        end else begin
+          put(mk_look(8'h70));
+        end
+        t++;
+      end
+    end
+  endfunction
+
+  function automatic void put_looks(int n, logic [7:0] profile);
+    for (int i = 0; i < n; i++) put(mk_look(profile));
+  endfunction
+
+  task automatic expect_pending(int ticket, string what);
+    while (script_q.size() > 20) @(posedge clk_core);
+    if (completed > ticket) fail($sformatf("%s completed although no beat left its target free", what));
+  endtask
+
+  task automatic expect_done(int ticket, string what);
+    while (completed <= ticket && script_q.size() > 0) @(posedge clk_core);
+    if (completed <= ticket) fail($sformatf("%s did not complete while the traffic left its target free", what));
+  endtask
+
+  // last operation before a gap
+  function automatic void put_dense_op(logic [15:0] targets [$]);
+    logic [15:0] target;
+    target = targets[$urandom_range(targets.size() - 1)];
+    put(mk_op(8'h50, int'(target[15:10]), int'(target[9:2]), int'(target[1:0]), 32'($urandom_range(15))));
+  endfunction
+
+  function automatic int known_row(int b);
+    for (int r = 0; r < 256; r++) if (mem_known[b][r] == 4'hF) return r;
+    return -1;
+  endfunction
+
+  task automatic test_stateful_regs();
+    logic [15:0]  targets [$];
+    logic [127:0] word;
+    int           ticket;
+    int           ticket2;
+    int           row;
+
+    // ALU0 owns banks 1 and 2, ALU1 bank 1
+    cfg_write(blk_addr(0, 1), f_state1(0, 1));
+    cfg_write(blk_addr(1, 1), f_state1(1, 1));
+    cfg_write(blk_addr(6, 1), f_state1(0, 2));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 8; r++) begin
+      plan_state(0, r, 50);
+      plan_state(1, r, 50);
+      plan_state(6, r, 50);
+    end
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) plan_row(5, r, 1'b1);
+    set_block(2, f_way(8'h70, 1'b0, 3), 32'h0000_00FF);
+    set_block(3, f_action(8'h70), f_act1(0, 4, 0));
+    set_block(4, f_way(8'h60, 1'b1, 12), 32'h0000_00FF);
+    add_ptrs(8'h70, $urandom_range(12'h300), 8, 2);
+    plan_ways(8'h70, 8, 10, 4);
+    plan_ways(8'h60, 8, 8, 4);
+    plan_actions(8'h70);
+    flush_plan();
+    cfg_write(blk_addr(0, 0), f_state(8'h50));
+    cfg_write(blk_addr(1, 0), f_state(8'h60));
+    cfg_write(blk_addr(6, 0), f_state(8'h70));
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+    script_strict = 1'b1;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 8; r++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) begin
+        if (!(r == 2 && l == 3)) targets.push_back(sidx_of(1, r, l));
+        targets.push_back(sidx_of(2, r, l));
+      end
+    end
+
+    // write held, then the first gap
+    dense_ops(700, targets, 1, 2, 1'b0, 1'b1);
+    wait_cycles(40);
+    cfg_post(1'b1, tbl_addr(0, 2, 3), 32'hC0DE_0001, ticket);
+    expect_pending(ticket, "stateful write under operations every two or three beats");
+    put_dense_op(targets);
+    put_fill(3, 8'h70);
+    dense_ops(300, targets, 1, 2, 1'b0, 1'b1);
+    expect_done(ticket, "stateful write after a three-beat gap");
+    wait_script();
+
+    // read held by idle, idle, operation
+    dense_ops(600, targets, 2, 2, 1'b1, 1'b0);
+    wait_cycles(40);
+    cfg_post(1'b0, tbl_addr(0, 2, 3), '0, ticket);
+    expect_pending(ticket, "stateful read under an operation every three beats");
+    put_dense_op(targets);
+    put_idle(3);
+    dense_ops(300, targets, 2, 2, 1'b1, 1'b0);
+    expect_done(ticket, "stateful read after three idle beats");
+    wait_script();
+
+    // riding an ALU1 operation
+    dense_ops(600, targets, 1, 2, 1'b0, 1'b1);
+    wait_cycles(40);
+    cfg_post(1'b1, tbl_addr(0, 2, 3), 32'hC0DE_0002, ticket);
+    expect_pending(ticket, "stateful write before the ALU1 beat");
+    put_dense_op(targets);
+    put(mk_look(8'h70));
+    put(mk_op(8'h60, 1, 5, 0, 32'd3));
+    put(mk_look(8'h70));
+    dense_ops(300, targets, 1, 2, 1'b0, 1'b1);
+    expect_done(ticket, "stateful write riding an ALU1 operation");
+    wait_script();
+    targets.push_back(sidx_of(1, 2, 3));
+    dense_ops(40, targets, 1, 2, 1'b0, 1'b1);
+    wait_script();
+    targets.delete(targets.size() - 1);
+
+    // ALU1 words are free under ALU0 operations
+    dense_ops(600, targets, 1, 2, 1'b0, 1'b0);
+    wait_cycles(40);
+    cfg_post(1'b1, tbl_addr(1, 6, 1), 32'hC0DE_0003, ticket);
+    expect_done(ticket, "ALU1 write under ALU0 operations");
+    dense_ops(300, targets, 1, 2, 1'b0, 1'b0);
+    cfg_post(1'b0, tbl_addr(1, 6, 1), '0, ticket);
+    expect_done(ticket, "ALU1 read under ALU0 operations");
+    wait_script();
+
+    // ALU1 on every beat
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 500; i++) put(mk_op(8'h60, 1, $urandom_range(7), $urandom_range(3), 32'($urandom_range(15))));
+    wait_cycles(40);
+    cfg_post(1'b1, tbl_addr(0, 4, 1), 32'hC0DE_0004, ticket);
+    expect_done(ticket, "ALU0 write under ALU1 beats");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++) put(mk_op(8'h60, 1, $urandom_range(7), $urandom_range(3), 32'($urandom_range(15))));
+    cfg_post(1'b0, tbl_addr(6, 3, 2), '0, ticket);
+    cfg_post(1'b1, blk_addr(9, 1), $urandom, ticket2);
+    expect_done(ticket2, "ALU0 read and configuration write under ALU1 beats");
+    wait_script();
+    cfg_check(A_STATUS);
+    cfg_write(A_STATUS, 32'hF);
+
+    // ALU1 on every other beat
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++) begin
+      put(mk_op(8'h60, 1, $urandom_range(7), $urandom_range(3), 32'($urandom_range(15))));
+      put(mk_look(8'h70));
+    end
+    wait_cycles(20);
+    cfg_post(1'b1, tbl_addr(0, 5, 0), 32'hC0DE_0005, ticket);
+    cfg_post(1'b0, tbl_addr(6, 5, 0), '0, ticket2);
+    expect_done(ticket2, "register accesses under ALU1 every other beat");
+    wait_script();
+    cfg_write(A_STATUS, 32'hF);
+    cfg_check(A_STATUS);
+
+    // way word waits, staging does not
+    row = known_row(2);
+    word = mem[2][row];
+    word[63:0] = {1'b1, 3'd2, 12'h123, rand48()};
+    put_looks(900, 8'h70);
+    wait_cycles(20);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) begin
+      cfg_post(1'b1, tbl_addr(2, row, l), word[32 * l +: 32], ticket);
+      expect_done(ticket, "staging write under traffic of the block's profile");
+      put_looks(100, 8'h70);
+    end
+    cfg_post(1'b1, tbl_addr(2, row, 3), word[127:96], ticket);
+    expect_pending(ticket, "way word write under traffic of the block's profile");
+    put(mk_look(8'h60));
+    put_looks(300, 8'h70);
+    expect_done(ticket, "way word write after a beat of another profile");
+    wait_script();
+
+    // action word waits
+    row = known_row(3);
+    put_looks(600, 8'h70);
+    wait_cycles(20);
+    cfg_post(1'b0, tbl_addr(3, row, 1), '0, ticket);
+    expect_pending(ticket, "action word read under traffic of the block's profile");
+    put(mk_idle());
+    put_looks(300, 8'h70);
+    expect_done(ticket, "action word read after an idle beat");
+    wait_script();
+
+    // accesses that take any beat
+    put_looks(900, 8'h70);
+    wait_cycles(20);
+    cfg_post(1'b0, tbl_addr(5, 1, 2), '0, ticket);
+    expect_done(ticket, "off block read");
+    cfg_post(1'b1, tbl_addr(5, 2, 3), $urandom, ticket);
+    expect_done(ticket, "off block write");
+    cfg_post(1'b1, blk_addr(2, 1), 32'h0000_00F7, ticket);
+    expect_done(ticket, "configuration write");
+    cfg_post(1'b0, blk_addr(3, 1), '0, ticket);
+    expect_done(ticket, "configuration read");
+    cfg_post(1'b0, tbl_addr(0, 2, 3), '0, ticket);
+    expect_done(ticket, "stateful read without operations");
+    wait_script();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(tbl_addr(5, 2, l));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers: single entries
+  // ------------------------------------------------------------------
+
+  // a key whose rows are known in every way of the profile and whose
+  // listed slots (block, entry) are free
+  function automatic logic [47:0] free_key(logic [7:0] profile, int blocks [$], int entries [$]);
+    int          ways [$];
+    logic [47:0] key;
+    logic [31:0] crc_a;
+    logic [31:0] crc_b;
+    int          row;
+    bit          ok;
+    way_list(profile, ways);
+    for (int tries = 0; tries < 400000; tries++) begin
+      key = rand48();
+      crc_a = crc32(key, POLY_A);
+      crc_b = crc32(key, POLY_B);
+      ok = 1'b1;
+      foreach (ways[i]) if (mem_known[ways[i]][row_of(blk_cfg0[ways[i]], crc_a, crc_b)] != 4'hF) ok = 1'b0;
+      foreach (blocks[i]) begin
+        row = int'(row_of(blk_cfg0[blocks[i]], crc_a, crc_b));
+        if (mem_known[blocks[i]][row] != 4'hF || mem[blocks[i]][row][64 * entries[i] + 63]) ok = 1'b0;
+      end
+      if (ok) return key;
+    end
+    fail($sformatf("bench: no free key found for profile %02h", profile));
+    return key;
+  endfunction
+
+  task automatic put_entry(int b, logic [47:0] key, int e, logic [63:0] entry);
+    logic [127:0] word;
+    int           row;
+    row = int'(row_of(blk_cfg0[b], crc32(key, POLY_A), crc32(key, POLY_B)));
+    word = mem[b][row];
+    word[64 * e +: 64] = entry;
+    load_word(b, row, word);
+  endtask
+
+  function automatic logic [63:0] mk_entry(bit valid, int version, logic [11:0] ptr, logic [47:0] key);
+    return {valid, 3'(version), ptr, key};
+  endfunction
+
+  function automatic void put_key_looks(logic [7:0] profile, logic [47:0] keys [$], int rounds);
+    beat_t b;
+    for (int r = 0; r < rounds; r++) begin
+      foreach (keys[i]) begin
+        b = mk_look(profile);
+        b.key = keys[i];
+        put(b);
+      end
+    end
+  endfunction
+
+  // a pointer that block b answers
+  function automatic logic [11:0] ptr_for(int b);
+    logic [31:0] c1;
+    c1 = blk_cfg1[b];
+    if (c1[9:8] == 2'd0) return {c1[17:16], 10'($urandom)};
+    if (c1[9:8] == 2'd1) return {c1[18:16], 9'($urandom)};
+    return {c1[19:16], 8'($urandom)};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test: tables
+  // ------------------------------------------------------------------
+
+  task automatic test_tables();
+    logic [47:0]  key;
+    logic [47:0]  keys [$];
+    logic [127:0] word;
+    int           blocks [$];
+    int           entries [$];
+    int           b;
+    int           row;
+    int           e;
+
+    set_block(0, f_way(8'h11, 1'b0, 0), 32'h0000_00FF);
+    set_block(1, f_way(8'h11, 1'b1, 4), 32'h0000_00FF);
+    set_block(2, f_way(8'h11, 1'b0, 0), 32'h0000_00FF);
+    set_block(3, f_way(8'h22, 1'b1, 24), 32'h0000_000F);
+    set_block(4, f_action(8'h11), f_act1(2, 0, 0));
+    set_block(5, f_action(8'h22), f_act1(0, 4, 0));
+    set_block(6, f_way(8'h33, 1'b0, 11), 32'h0000_00FF);
+    set_block(7, f_action(8'h33), f_act1(1, 5, 0));
+    add_ptrs(8'h11, $urandom_range(200), 8, 1);
+    add_ptrs(8'h22, $urandom_range(12'h300), 8, 4);
+    add_ptrs(8'h33, $urandom_range(12'h100), 8, 2);
+    plan_ways(8'h11, 16, 20, 8);
+    plan_ways(8'h22, 16, 12, 6);
+    plan_ways(8'h33, 16, 12, 6);
+    plan_actions(8'h11);
+    plan_actions(8'h22);
+    plan_actions(8'h33);
+    flush_plan();
+    gen_profiles = '{8'h11, 8'h22, 8'h33};
+    gen_idle_pct = 10;
+    gen_hit_pct = 70;
+    gen_on = 1'b1;
+
+    // first hit: lowest block, then entry 0
+    blocks = '{2, 0};
+    entries = '{0, 1};
+    key = free_key(8'h11, blocks, entries);
+    put_entry(2, key, 0, mk_entry(1'b1, 0, pick_ptr(8'h11), key));
+    put_entry(0, key, 1, mk_entry(1'b1, 1, pick_ptr(8'h11), key));
+    keys.push_back(key);
+    blocks = '{1, 2};
+    entries = '{0, 1};
+    key = free_key(8'h11, blocks, entries);
+    put_entry(1, key, 0, mk_entry(1'b1, 2, pick_ptr(8'h11), key));
+    put_entry(2, key, 1, mk_entry(1'b1, 3, pick_ptr(8'h11), key));
+    keys.push_back(key);
+    blocks = '{0, 0};
+    entries = '{0, 1};
+    key = free_key(8'h11, blocks, entries);
+    row = int'(row_of(blk_cfg0[0], crc32(key, POLY_A), crc32(key, POLY_B)));
+    word = mem[0][row];
+    word[63:0] = mk_entry(1'b1, 4, pick_ptr(8'h11), key);
+    word[127:64] = mk_entry(1'b1, 5, pick_ptr(8'h11), key);
+    load_word(0, row, word);
+    keys.push_back(key);
+    blocks = '{0, 1};
+    entries = '{0, 1};
+    key = free_key(8'h11, blocks, entries);
+    put_entry(0, key, 0, mk_entry(1'b0, 6, pick_ptr(8'h11), key));
+    put_entry(1, key, 1, mk_entry(1'b1, 7, pick_ptr(8'h11), key));
+    keys.push_back(key);
+    put_key_looks(8'h11, keys, 6);
+    wait_script();
+    /*verilator unroll_disable*/
+    foreach (keys[i]) hit_pool[8'h11].push_back(keys[i]);
+
+    // entry delete and restore
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      key = hit_pool[8'h33][i];
+      b = find_entry(8'h33, key, row, e);
+      if (b < 0) continue;
+      keys = '{key};
+      word = mem[b][row];
+      word[64 * e + 63] = 1'b0;
+      load_word(b, row, word);
+      put_key_looks(8'h33, keys, 4);
+      wait_script();
+      word[64 * e + 63] = 1'b1;
+      load_word(b, row, word);
+      put_key_looks(8'h33, keys, 4);
+      wait_script();
+    end
+    delete_key(8'h33, 0);
+
+    // version mask under traffic
+    keys.delete();
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 8; v++) begin
+      blocks = '{3};
+      entries = '{v % 2};
+      key = free_key(8'h22, blocks, entries);
+      put_entry(3, key, v % 2, mk_entry(1'b1, v, pick_ptr(8'h22), key));
+      keys.push_back(key);
+    end
+    put_key_looks(8'h22, keys, 12);
+    cfg_write(blk_addr(3, 1), 32'h0000_00F0);
+    put_key_looks(8'h22, keys, 12);
+    cfg_write(blk_addr(3, 1), 32'h0000_0081);
+    put_key_looks(8'h22, keys, 4);
+    wait_script();
+    /*verilator unroll_disable*/
+    foreach (keys[i]) hit_pool[8'h22].push_back(keys[i]);
+
+    // cuckoo moves under traffic
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) move_key(8'h11, $urandom_range(hit_pool[8'h11].size() - 1));
+    install_keys(8'h11, 2);
+    install_keys(8'h33, 2);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      b = i % 2 == 0 ? $urandom_range(3) : 4 + $urandom_range(1);
+      row = known_row(b);
+      if (row >= 0) for (int l = 0; l < 4; l++) cfg_check(tbl_addr(b, row, l));
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(A_STAGE0 + 16'(l));
+    wait_cycles(200);
+
+    // table load after a core reset
+    keys.delete();
+    blocks.delete();
+    entries.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) keys.push_back(free_key(8'h11, blocks, entries));
+    save_config();
+    core_reset(5);
+    wait_cycles(4);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      key = keys[i];
+      row = int'(row_of(saved_cfg0[0], crc32(key, POLY_A), crc32(key, POLY_B)));
+      word = rand128();
+      word[63:0] = mk_entry(1'b1, $urandom_range(7), pick_ptr(8'h11), key);
+      word[127] = 1'b0;
+      load_word(0, row, word);
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) cfg_check(tbl_addr(0, row, l));
+      hit_pool[8'h11].push_back(key);
+    end
+    restore_config();
+    wait_cycles(600);
+    cfg_check(A_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: config
+  // ------------------------------------------------------------------
+
+  task automatic test_config();
+    logic [7:0]  profile;
+    logic [31:0] c0;
+    logic [31:0] c1;
+    int          role;
+    int          rows [$];
+    int          found;
+    bit          seen [NB][4];
+
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) for (int r = 0; r < 4; r++) seen[b][r] = 1'b0;
+    sweep_registers();
+
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 3; phase++) begin
+      profile = 8'h80 + 8'(phase);
+
+      // next role through off, under traffic
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) begin
+        role = ((b + phase) % 3) + 1;
+        if (blk_cfg0[b][1:0] != 2'd0) cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
+        if (role == 1) begin
+          c0 = f_way(profile, 1'(phase), 3 * phase + 2);
+          c1 = (b % 4 == 0) ? 32'h0000_00FE : 32'h0000_00FF;
+        end else if (role == 2) begin
+          c0 = f_action(profile);
+          c1 = f_act1(b % 3, (3 * b + phase) % 8, (b + phase) % 4);
+        end else begin
+          c0 = f_state(profile);
+          c1 = f_state1(b % 2, 10 + b);
+          /*verilator unroll_disable*/
+          for (int r = 0; r < 2; r++) plan_state(b, 16 * r + b, 40);
+          flush_plan();
+        end
+        cfg_write(blk_addr(b, 1), c1);
+        cfg_write(blk_addr(b, 0), c0);
+        seen[b][role] = 1'b1;
+      end
+      cfg_write(A_CTRL0, f_ctrl(8'h90 + 8'(phase), phase, 1'b1));
+      cfg_write(A_CTRL1, f_ctrl(8'hA0 + 8'(phase), phase + 1, 1'b1));
+      cfg_write(A_CMP0, 32'd3);
+      cfg_write(A_CMP1, 32'd4);
+
+      // tables of this phase
+      gen_on = 1'b0;
+      wait_cycles(LATENCY + 2);
+      clear_pools();
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) begin
+        if (blk_cfg0[b][1:0] == 2'd2) begin
+          ptr_pool[profile].push_back(ptr_for(b));
+          ptr_pool[profile].push_back(ptr_for(b));
+        end
+        if (blk_cfg0[b][1:0] == 2'd3) begin
+          add_sidx(int'(blk_cfg1[b][20]), 10 + b, b);
+          add_sidx(int'(blk_cfg1[b][20]), 10 + b, 16 + b);
+        end
+      end
+      ptr_pool[profile].push_back(12'hFFF);
+      plan_ways(profile, 6, 16, 6);
+      plan_actions(profile);
+      flush_plan();
+      gen_profiles = '{profile};
+      gen_op_profile[0] = 8'h90 + 8'(phase);
+      gen_op_profile[1] = 8'hA0 + 8'(phase);
+      gen_op_pct[0] = 30;
+      gen_op_pct[1] = 30;
+      gen_idle_pct = 5;
+      gen_hit_pct = 80;
+      gen_on = 1'b1;
+      wait_cycles(300);
+
+      // refused role changes
+      /*verilator unroll_disable*/
+      for (int r = 1; r < 4; r++) begin
+        found = -1;
+        /*verilator unroll_disable*/
+        for (int b = 0; b < NB; b++) if (found < 0 && blk_cfg0[b][1:0] == 2'(r)) found = b;
+        /*verilator unroll_disable*/
+        for (int other = 1; other < 4; other++) begin
+          if (other == r) continue;
+          cfg_write(blk_addr(found, 0), (blk_cfg0[found] & ~32'h3) | 32'(other) | 32'h0000_0F00);
+          cfg_check(blk_addr(found, 0));
+          cfg_check(A_STATUS);
+        end
+        cfg_write(A_STATUS, 32'h2);
+        cfg_check(A_STATUS);
+      end
+
+      // field changes of active blocks
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) begin
+        if (blk_cfg0[b][1:0] == 2'd1) begin
+          cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ 32'h0000_0003);
+          cfg_write(blk_addr(b, 0), blk_cfg0[b]);
+        end
+        if (blk_cfg0[b][1:0] == 2'd2) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ 32'h0000_5000);
+      end
+
+      // off and back under traffic
+      found = -1;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) if (found < 0 && blk_cfg0[b][1:0] == 2'd1) found = b;
+      c0 = blk_cfg0[found];
+      cfg_write(blk_addr(found, 0), c0 & ~32'h3);
+      wait_cycles(40);
+      cfg_write(blk_addr(found, 0), c0);
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) cfg_check(blk_addr(b, 1));
+      wait_cycles(300);
+    end
+
+    drain();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      /*verilator unroll_disable*/
+      for (int r = 1; r < 4; r++) if (!seen[b][r]) fail($sformatf("bench: block %0d never had role %0d", b, r));
+    end
+    sweep_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: lanes
+  // ------------------------------------------------------------------
+
+  task automatic test_lanes();
+    int width [NB];
+    int lane [NB];
+    int bank [NB];
+
+    // widths, start lanes and banks
+    width = '{0, 2, 2, 2, 1, 0, 1, 2, 0, 1, 0, 2};
+    lane  = '{0, 5, 6, 7, 7, 7, 0, 4, 6, 1, 2, 3};
+    bank  = '{0, 1, 2, 3, 4, 3, 5, 0, 0, 1, 2, 12};
+    set_block(0, f_way(8'h11, 1'b1, 7), 32'h0000_00FF);
+    /*verilator unroll_disable*/
+    for (int b = 1; b < NB; b++) set_block(b, f_action(8'h11), f_act1(width[b], lane[b], bank[b]));
+    /*verilator unroll_disable*/
+    for (int b = 1; b < NB; b++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++) ptr_pool[8'h11].push_back(ptr_for(b));
+    end
+    ptr_pool[8'h11].push_back(12'hD55);
+    ptr_in_turn = 1'b1;
+    plan_ways(8'h11, 24, 48, 6, 0);
+    plan_actions(8'h11);
+    flush_plan();
+    gen_profiles = '{8'h11};
+    gen_idle_pct = 5;
+    gen_hit_pct = 85;
+    gen_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 4; phase++) begin
+      if (phase > 0) begin
+        /*verilator unroll_disable*/
+        for (int b = 1; b < NB; b++) cfg_write(blk_addr(b, 1), f_act1(width[b], (lane[b] + 3 * phase) % 8, bank[b]));
+      end
+      wait_cycles(600);
+    end
+    drain();
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 3; w++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 8; l++) begin
+        if (!lane_seen[w][l]) fail($sformatf("bench: no %0d-bit result placed at lane %0d", 32 << w, l));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: core_reset
+  // ------------------------------------------------------------------
+
+  // word of block b with a new entry for key
+  function automatic logic [127:0] word_with_key(int b, logic [47:0] key, output int row);
+    logic [127:0] word;
+    row = int'(row_of(blk_cfg0[b], crc32(key, POLY_A), crc32(key, POLY_B)));
+    word = mem[b][row];
+    if (!word[63]) word[63:0] = mk_entry(1'b1, $urandom_range(7), pick_ptr(8'h11), key);
+    else word[127:64] = mk_entry(1'b1, $urandom_range(7), pick_ptr(8'h11), key);
+    return word;
+  endfunction
+
+  task automatic stage_word(logic [127:0] word, int b, int row);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) begin
+      if ($urandom_range(1) == 1) cfg_write(A_STAGE0 + 16'(l), word[32 * l +: 32]);
+      else cfg_write(tbl_addr(b, row, l), word[32 * l +: 32]);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [47:0]  key;
+    logic [47:0]  keys [$];
+    logic [127:0] word;
+    logic [31:0]  rdata;
+    int           blocks [$];
+    int           entries [$];
+    int           row;
+    int           ticket;
+
+    set_block(0, f_way(8'h11, 1'b0, 0), 32'h0000_00FF);
+    set_block(1, f_way(8'h11, 1'b1, 9), 32'h0000_00FF);
+    set_block(2, f_action(8'h11), f_act1(2, 6, 0));
+    set_block(5, f_action(8'h11), f_act1(0, 1, 0));
+    cfg_write(blk_addr(3, 1), f_state1(0, 2));
+    cfg_write(blk_addr(4, 1), f_state1(1, 3));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 6; r++) begin
+      plan_state(3, r, 40);
+      plan_state(4, r, 40);
+      add_sidx(0, 2, r);
+      add_sidx(1, 3, r);
+    end
+    add_ptrs(8'h11, $urandom_range(200), 8, 1);
+    plan_ways(8'h11, 16, 20, 8);
+    plan_actions(8'h11);
+    flush_plan();
+    cfg_write(blk_addr(3, 0), f_state(8'h22));
+    cfg_write(blk_addr(4, 0), f_state(8'h33));
+    cfg_write(A_CTRL0, f_ctrl(8'h22, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h33, 1, 1'b1));
+    cfg_write(A_CMP0, 32'd7);
+    save_config();
+    gen_profiles = '{8'h11};
+    gen_op_profile[0] = 8'h22;
+    gen_op_profile[1] = 8'h33;
+    gen_op_pct[0] = 40;
+    gen_op_pct[1] = 40;
+    gen_idle_pct = 0;
+    gen_on = 1'b1;
+    wait_cycles(200);
+
+    // reset between staging and commit
+    key = free_key(8'h11, blocks, entries);
+    word = word_with_key(0, key, row);
+    stage_word(word, 0, row);
+    core_reset(6);
+    while (cyc < c_rise + 2) @(posedge clk_core);
+    expect_read(A_STATUS, 32'h1, "STATUS in the first access after a core reset");
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      expect_read(blk_addr(b, 0), 32'h0, "BLK_CFG0 after a core reset");
+      expect_read(blk_addr(b, 1), 32'h0, "BLK_CFG1 after a core reset");
+    end
+    expect_read(A_CTRL0, 32'h0, "SALU0_CTRL after a core reset");
+    expect_read(A_CMP0, 32'h0, "SALU0_COMPARE after a core reset");
+    expect_read(A_CTRL1, 32'h0, "SALU1_CTRL after a core reset");
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) expect_read(A_STAGE0 + 16'(l), word[32 * l +: 32], "staging after a core reset");
+    settle_uncertain();
+    cfg_write(tbl_addr(0, row, 3), word[127:96]);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) expect_read(tbl_addr(0, row, l), word[32 * l +: 32], "word committed after a core reset");
+    hit_pool[8'h11].push_back(key);
+    restore_config();
+    wait_cycles(300);
+    cfg_write(A_STATUS, 32'h1);
+    expect_read(A_STATUS, 32'h0, "STATUS after clearing CORE_RESET");
+
+    // reset while a commit waits
+    gen_op_pct[0] = 0;
+    gen_op_pct[1] = 0;
+    wait_cycles(20);
+    key = free_key(8'h11, blocks, entries);
+    word = word_with_key(0, key, row);
+    stage_word(word, 0, row);
+    cfg_post(1'b1, tbl_addr(0, row, 3), word[127:96], ticket);
+    wait_cycles(60);
+    if (completed > ticket) fail("way word commit completed while every beat had the block's profile");
+    core_reset(5);
+    cfg_wait(ticket, rdata);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) expect_read(tbl_addr(0, row, l), word[32 * l +: 32], "commit served again after a core reset");
+    hit_pool[8'h11].push_back(key);
+    restore_config();
+    gen_op_pct[0] = 40;
+    gen_op_pct[1] = 40;
+    wait_cycles(300);
+
+    // reset during accesses
+    cfg_post(1'b0, blk_addr(2, 1), '0, ticket);
+    wait_cycles($urandom_range(20, 2));
+    core_reset(4);
+    cfg_wait(ticket, rdata);
+    cfg_post(1'b1, A_STAGE0 + 16'd1, 32'h5EED_0001, ticket);
+    wait_cycles($urandom_range(20, 2));
+    core_reset(4);
+    cfg_wait(ticket, rdata);
+    expect_read(A_STAGE0 + 16'd1, 32'h5EED_0001, "staging write across a core reset");
+    settle_uncertain();
+    restore_config();
+    wait_cycles(200);
+
+    // two resets, then a table load
+    keys.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) keys.push_back(free_key(8'h11, blocks, entries));
+    core_reset(4);
+    wait_cycles(3);
+    core_reset(6);
+    settle_uncertain();
+    /*verilator unroll_disable*/
+    foreach (keys[i]) begin
+      row = int'(row_of(saved_cfg0[1], crc32(keys[i], POLY_A), crc32(keys[i], POLY_B)));
+      word = rand128();
+      word[127:64] = mk_entry(1'b1, $urandom_range(7), pick_ptr(8'h11), keys[i]);
+      word[63] = 1'b0;
+      load_word(1, row, word);
+      hit_pool[8'h11].push_back(keys[i]);
+    end
+    restore_config();
+    wait_cycles(400);
+
+    // reset with the west bus idle
+    drain();
+    core_reset(4);
+    wait_cycles(20);
+    cfg_check(A_STATUS);
+    restore_config();
+    gen_on = 1'b1;
+    wait_cycles(200);
+    cfg_write(A_STATUS, 32'hF);
+    cfg_check(A_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: cfg_reset
+  // ------------------------------------------------------------------
+
+  task automatic test_cfg_reset();
+    logic [31:0] rdata;
+    int          ticket;
+
+    cfg_write(blk_addr(0, 1), f_state1(0, 1));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 6; r++) plan_state(0, r, 40);
+    set_block(1, f_way(8'h70, 1'b0, 6), 32'h0000_00FF);
+    set_block(2, f_action(8'h70), f_act1(1, 2, 0));
+    add_ptrs(8'h70, $urandom_range(12'h100), 6, 3);
+    plan_ways(8'h70, 12, 14, 6);
+    plan_actions(8'h70);
+    flush_plan();
+    cfg_write(blk_addr(0, 0), f_state(8'h50));
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 5; r++) add_sidx(0, 1, r);
+    gen_profiles = '{8'h70};
+    gen_op_profile[0] = 8'h50;
+    gen_op_pct[0] = 100;
+    gen_idle_pct = 0;
+    gen_on = 1'b1;
+    wait_cycles(100);
+
+    // reset during a held write
+    cfg_post(1'b1, tbl_addr(0, 5, 2), 32'hFACE_0001, ticket);
+    wait_cfg_cycles(10);
+    if (completed > ticket) fail("stateful write completed under operations every other beat");
+    cfg_reset(5);
+    cfg_post(1'b0, blk_addr(1, 0), '0, ticket);
+    wait_cycles(150);
+    if (completed > ticket) fail("request after a clk_cfg reset completed while the core still held the old access");
+    gen_op_pct[0] = 0;
+    cfg_wait(ticket, rdata);
+    expect_read(tbl_addr(0, 5, 2), 32'hFACE_0001, "held write finished after a clk_cfg reset");
+    gen_op_pct[0] = 100;
+    wait_cycles(60);
+
+    // reset during a held read
+    cfg_post(1'b0, tbl_addr(0, 4, 1), '0, ticket);
+    wait_cfg_cycles(10);
+    cfg_reset(4);
+    cfg_post(1'b0, blk_addr(2, 1), '0, ticket);
+    wait_cycles(100);
+    if (completed > ticket) fail("request after a clk_cfg reset completed while the core still held a read");
+    gen_op_pct[0] = 0;
+    cfg_wait(ticket, rdata);
+    gen_op_pct[0] = 100;
+    wait_cycles(60);
+
+    // reset without an access
+    cfg_reset(4);
+    expect_read(A_ID, ID_VALUE, "ID in the first access after a clk_cfg reset");
+    wait_cycles(50);
+
+    // reset during a short access
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      orphan_either = 1'b1;
+      cfg_post(1'b1, A_CMP1, $urandom, ticket);
+      wait_cfg_cycles($urandom_range(4));
+      cfg_reset(4);
+      cfg_check(A_CMP1);
+      orphan_either = 1'b0;
+      wait_cycles($urandom_range(40));
+    end
+
+    // reset while cfg_ack is high
+    cfg_post(1'b0, blk_addr(2, 1), '0, ticket, 8);
+    while (cstate != C_HOLD) @(posedge clk_cfg);
+    cfg_reset(4);
+    cfg_check(blk_addr(1, 1));
+    cfg_post(1'b1, A_CMP0, 32'h0BAD_CAFE, ticket, 5);
+    cfg_wait(ticket, rdata);
+    cfg_check(A_CMP0);
+    wait_cycles(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: random
+  // ------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [7:0]  profiles [3];
+    bit          pair_hash [3][2];
+    int          pair_offset [3][2];
+    logic [31:0] c0;
+    logic [31:0] c1;
+    int          p;
+    int          role;
+    int          b;
+    int          row;
+    int          ways [$];
+    int          rows [NB][4];
+    bit          state_block [NB];
+
+    profiles = '{8'h21, 8'h22, 8'h23};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 2; j++) begin
+        pair_hash[i][j] = 1'($urandom);
+        pair_offset[i][j] = $urandom_range(24);
+      end
+    end
+
+    // random roles and unused fields
+    /*verilator unroll_disable*/
+    for (b = 0; b < NB; b++) begin
+      role = $urandom_range(9);
+      role = role < 4 ? 1 : role < 7 ? 2 : role < 9 ? 3 : 0;
+      p = $urandom_range(2);
+      c1 = $urandom & CFG1_MASK;
+      if (role == 1) begin
+        c0 = f_way(profiles[p], pair_hash[p][b % 2], pair_offset[p][b % 2]);
+        c1[7:0] = 8'($urandom) | 8'h81;
+      end else if (role == 2) begin
+        c0 = f_action(profiles[p]) | ($urandom & 32'h0000_1F10);
+        c1[19:8] = f_act1($urandom_range(3), $urandom_range(7), $urandom_range(3))[19:8];
+      end else begin
+        c0 = {8'h00, 8'($urandom), 3'b000, 5'($urandom), 3'b000, 1'($urandom), 2'b00, 2'(role)};
+        c1[29:20] = f_state1($urandom_range(1), $urandom_range(3))[29:20];
+      end
+      state_block[b] = role == 3;
+      if (role == 3) begin
+        cfg_write(blk_addr(b, 1), c1);
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 4; r++) begin
+          rows[b][r] = $urandom_range(255);
+          plan_state(b, rows[b][r], 50);
+        end
+      end else begin
+        set_block(b, c0, c1);
+      end
+    end
+
+    // tables
+    /*verilator unroll_disable*/
+    for (b = 0; b < NB; b++) begin
+      if (blk_cfg0[b][1:0] == 2'd2) begin
+        ptr_pool[blk_cfg0[b][23:16]].push_back(ptr_for(b));
+        ptr_pool[blk_cfg0[b][23:16]].push_back(ptr_for(b));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      ptr_pool[profiles[i]].push_back(12'($urandom));
+      plan_ways(profiles[i], 16, 14, 6);
+      plan_actions(profiles[i]);
+    end
+    flush_plan();
+
+    // stateful blocks and ALUs
+    gen_op_profile[0] = $urandom_range(1) ? 8'h22 : 8'h31;
+    gen_op_profile[1] = $urandom_range(1) ? 8'h23 : 8'h32;
+    /*verilator unroll_disable*/
+    for (b = 0; b < NB; b++) begin
+      if (state_block[b]) begin
+        c0 = {8'h00, 8'($urandom), 3'b000, 5'($urandom), 3'b000, 1'($urandom), 2'b00, 2'd3};
+        cfg_write(blk_addr(b, 0), c0);
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 4; r++) add_sidx(int'(blk_cfg1[b][20]), int'(blk_cfg1[b][29:24]), rows[b][r]);
+      end
+    end
+    add_sidx(0, 50, 1);
+    add_sidx(1, 51, 2);
+    cfg_write(A_CMP0, 32'($urandom_range(15)));
+    cfg_write(A_CMP1, 32'($urandom_range(15)));
+    cfg_write(A_CTRL0, f_ctrl(gen_op_profile[0], $urandom_range(7), 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(gen_op_profile[1], $urandom_range(7), 1'b1));
+
+    gen_profiles = '{8'h21, 8'h22, 8'h23};
+    gen_op_pct[0] = 35;
+    gen_op_pct[1] = 35;
+    gen_op_gap[0] = 2 + $urandom_range(1);
+    gen_op_gap[1] = 2;
+    gen_idle_pct = 10;
+    gen_hit_pct = 70;
+    gen_small_pct = 50;
+    gen_on = 1'b1;
+
+    // register accesses under traffic
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 70; i++) begin
+      b = $urandom_range(NB - 1);
+      p = $urandom_range(2);
+      case ($urandom_range(11))
+        0: begin
+          row = known_row(b);
+          if (row >= 0) cfg_check(tbl_addr(b, row, $urandom_range(3)));
+        end
+        1: begin
+          cfg_check(blk_addr(b, $urandom_range(1)));
+          cfg_check(16'($urandom_range(11)));
+        end
+        2: install_keys(profiles[p], 1);
+        3: if (hit_pool[profiles[p]].size() > 2) delete_key(profiles[p], $urandom_range(hit_pool[profiles[p]].size() - 1));
+        4: if (hit_pool[profiles[p]].size() > 0) move_key(profiles[p], $urandom_range(hit_pool[profiles[p]].size() - 1));
+        5: if (blk_cfg0[b][1:0] == 2'd1) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ (32'h1 << $urandom_range(7)));
+        6: if (blk_cfg0[b][1:0] == 2'd2) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ (32'h1000 << $urandom_range(2)));
+        7: if (blk_cfg0[b][1:0] != 2'd0) cfg_write(blk_addr(b, 0), blk_cfg0[b] ^ 32'h3);
+        8: if (blk_cfg0[b][1:0] != 2'd0) begin
+          c0 = blk_cfg0[b];
+          cfg_write(blk_addr(b, 0), c0 & ~32'h3);
+          wait_cycles($urandom_range(30));
+          cfg_write(blk_addr(b, 0), c0);
+        end
+        9: begin
+          cfg_write(p == 1 ? A_CTRL1 : A_CTRL0, f_ctrl(gen_op_profile[p == 1], $urandom_range(7), 1'b1));
+          cfg_write(p == 1 ? A_CMP1 : A_CMP0, 32'($urandom_range(15)));
+        end
+        10: if (blk_cfg0[b][1:0] == 2'd3) cfg_write(tbl_addr(b, rows[b][$urandom_range(3)], $urandom_range(3)), 32'($urandom_range(15)));
+        default: begin
+          cfg_check(A_STATUS);
+          cfg_write(A_STATUS, 32'h2);
+        end
+      endcase
+      wait_cycles($urandom_range(60));
+    end
+    drain();
+    /*verilator unroll_disable*/
+    for (b = 0; b < NB; b++) begin
+      if (blk_cfg0[b][1:0] == 2'd3) for (int r = 0; r < 4; r++) cfg_check(tbl_addr(b, rows[b][r], r));
+    end
+    cfg_check(A_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: models
+  // ------------------------------------------------------------------
+
+  function automatic void case_start(string name);
+    $display("INFO case %s", name);
+  endfunction
+
+  // ALU0 operations on rows 8 to 15 of bank 0 at a fixed spacing
+  function automatic void ops_spaced(int n, int spacing, bit idle_only);
+    for (int i = 0; i < n; i++) begin
+      put(mk_op(8'h50, 0, 8 + $urandom_range(7), $urandom_range(3), 32'($urandom_range(15))));
+      if (idle_only) put_idle(spacing - 1);
+      else put_fill(spacing - 1, 8'h70);
+    end
+  endfunction
+
+  task automatic wait_req_raised();
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+  endtask
+
+  task automatic test_models();
+    logic [127:0] word;
+    logic [31:0]  rdata;
+    int           ticket;
+    int           ticket2;
+    int           row;
+
+    cfg_write(blk_addr(0, 1), f_state1(0, 0));
+    cfg_write(blk_addr(1, 1), f_state1(0, 1));
+    cfg_write(blk_addr(4, 1), f_state1(1, 0));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 16; r++) begin
+      plan_state(0, r, 50);
+      plan_state(1, r, 50);
+      plan_state(4, r, 50);
+    end
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 8; r++) plan_row(3, r, 1'b1);
+    set_block(2, f_way(8'h70, 1'b0, 5), 32'h0000_00FF);
+    set_block(5, f_action(8'h70), f_act1(1, 3, 0));
+    add_ptrs(8'h70, $urandom_range(12'h1F0), 6, 2);
+    plan_ways(8'h70, 10, 10, 4);
+    plan_actions(8'h70);
+    flush_plan();
+    cfg_write(blk_addr(0, 0), f_state(8'h50));
+    cfg_write(blk_addr(1, 0), f_state(8'h50));
+    cfg_write(blk_addr(4, 0), f_state(8'h60));
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+    save_config();
+    script_strict = 1'b1;
+
+    // pipeline counterexamples P1 to P5
+    case_start("salu_bypass_two_apart");
+    put(mk_op(8'h50, 0, 4, 0, 32'd5));
+    put(mk_op(8'h50, 0, 4, 0, 32'd7));
+    put(mk_op(8'h50, 0, 4, 0, 32'd9));
+    put_fill(6, 8'h70);
+    case_start("salu_bypass_older_entry");
+    put(mk_op(8'h50, 0, 4, 1, 32'd3));
+    put_idle(1);
+    put(mk_op(8'h50, 1, 4, 1, 32'd4));
+    put_idle(1);
+    put(mk_op(8'h50, 0, 4, 1, 32'd6));
+    put_fill(6, 8'h70);
+    case_start("salu_bypass_newest");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      put(mk_op(8'h50, 0, 5, 1, 32'(i + 1)));
+      put_fill(1, 8'h70);
+    end
+    put_fill(6, 8'h70);
+    case_start("salu_bypass_bank");
+    put(mk_op(8'h50, 0, 6, 2, 32'd11));
+    put_idle(2);
+    put(mk_op(8'h50, 1, 6, 2, 32'd13));
+    put_idle(1);
+    put(mk_op(8'h50, 0, 6, 2, 32'd17));
+    put_fill(6, 8'h70);
+    case_start("salu_write_deferred");
+    put(mk_op(8'h50, 0, 7, 3, 32'd2));
+    put_idle(3);
+    put(mk_op(8'h50, 0, 7, 3, 32'd4));
+    put_fill(3, 8'h70);
+    put(mk_op(8'h50, 0, 7, 0, 32'd6));
+    put_fill(3, 8'h70);
+    put(mk_op(8'h50, 0, 9, 1, 32'd8));
+    put_fill(6, 8'h70);
+    wait_script();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      cfg_check(tbl_addr(0, 4, l));
+      cfg_check(tbl_addr(1, 4, l));
+    end
+
+    // P6: idle, idle, operation
+    case_start("salu_access_before_op");
+    ops_spaced(30, 2, 1'b0);
+    cfg_post(1'b1, tbl_addr(0, 4, 2), 32'hA11C_E006, ticket);
+    ops_spaced(10, 2, 1'b1);
+    put_idle(1);
+    ops_spaced(40, 2, 1'b0);
+    expect_pending(ticket, "stateful write before idle, idle, operation");
+    put(mk_op(8'h50, 0, 10, 0, 32'd1));
+    put_fill(3, 8'h70);
+    ops_spaced(40, 2, 1'b0);
+    expect_done(ticket, "stateful write after idle, idle, operation");
+    wait_script();
+
+    // P7: read pending after an add
+    case_start("salu_access_after_op");
+    ops_spaced(30, 2, 1'b0);
+    cfg_post(1'b0, tbl_addr(0, 4, 2), '0, ticket);
+    ops_spaced(20, 2, 1'b1);
+    put(mk_op(8'h50, 0, 4, 0, 32'd1));
+    put_idle(1);
+    put(mk_op(8'h50, 0, 4, 1, 32'd2));
+    put_idle(2);
+    ops_spaced(40, 2, 1'b0);
+    expect_pending(ticket, "stateful read after an operation");
+    put(mk_op(8'h50, 0, 11, 0, 32'd1));
+    put_fill(3, 8'h70);
+    ops_spaced(40, 2, 1'b0);
+    expect_done(ticket, "stateful read at the first gap");
+    wait_script();
+
+    // P8: lane write between two adds
+    case_start("salu_lane_write_then_op");
+    ops_spaced(30, 2, 1'b0);
+    pend_pinned = 1'b1;
+    cfg_post(1'b1, tbl_addr(0, 7, 1), 32'hA11C_E008, ticket);
+    ops_spaced(30, 2, 1'b0);
+    put(mk_op(8'h50, 0, 7, 1, 32'd5));
+    put(mk_look(8'h70));
+    put_pinned(mk_idle());
+    put(mk_look(8'h70));
+    put(mk_op(8'h50, 0, 7, 0, 32'd6));
+    put_idle(1);
+    put(mk_op(8'h50, 0, 7, 1, 32'd7));
+    put_idle(1);
+    ops_spaced(30, 2, 1'b0);
+    expect_done(ticket, "stateful lane write on its only free beat");
+    wait_script();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(tbl_addr(0, 7, l));
+
+    // P9: starved access
+    case_start("salu_access_starved");
+    ops_spaced(200, 3, 1'b1);
+    wait_cycles(30);
+    cfg_post(1'b0, tbl_addr(0, 7, 1), '0, ticket);
+    expect_pending(ticket, "stateful read under an operation every third beat");
+    put(mk_op(8'h50, 0, 12, 0, 32'd1));
+    put_idle(3);
+    ops_spaced(60, 3, 1'b1);
+    expect_done(ticket, "stateful read after a gap of three beats");
+    wait_script();
+
+    // H1: clk_cfg reset after cfg_req
+    gen_profiles = '{8'h70};
+    gen_idle_pct = 10;
+    gen_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      case_start("cfg_reset_after_req");
+      if (i % 2 == 0) begin
+        orphan_either = 1'b1;
+        cfg_post(1'b1, A_CMP1, $urandom, ticket);
+      end else begin
+        cfg_post(1'b0, tbl_addr(3, i, 2), '0, ticket);
+      end
+      while (cstate != C_WAIT_ACK) @(posedge clk_cfg);
+      cfg_reset(4);
+      cfg_post(1'b0, blk_addr(5, 1), '0, ticket2);
+      cfg_wait(ticket2, rdata);
+      cfg_check(A_CMP1);
+      orphan_either = 1'b0;
+      cfg_check(blk_addr(2, 0));
+    end
+
+    // H2, H3: core reset after done
+    /*verilator unroll_disable*/
+    for (int delay = 4; delay < 64; delay += 3) begin
+      case_start($sformatf("core_reset_after_done, reset %0d cycles after cfg_req", delay));
+      row = delay % 8;
+      word = rand128();
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 3; l++) cfg_write(A_STAGE0 + 16'(l), word[32 * l +: 32]);
+      cfg_post(1'b1, tbl_addr(3, row, 3), word[127:96], ticket);
+      wait_req_raised();
+      wait_cycles(delay);
+      core_reset(4);
+      cfg_wait(ticket, rdata);
+      cfg_post(1'b1, tbl_addr(3, (row + 1) % 8, 0), $urandom, ticket);
+      cfg_post(1'b1, tbl_addr(3, (row + 1) % 8, 3), $urandom, ticket);
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) expect_read(tbl_addr(3, row, l), word[32 * l +: 32], "table write around a core reset");
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) cfg_check(tbl_addr(3, (row + 1) % 8, l));
+      cfg_check(A_STATUS);
+      cfg_write(A_STATUS, 32'h1);
+    end
+
+    // H6: core reset after a read
+    /*verilator unroll_disable*/
+    for (int delay = 4; delay < 64; delay += 3) begin
+      case_start($sformatf("core_reset_after_read, reset %0d cycles after cfg_req", delay));
+      if (delay % 2 == 0) cfg_post(1'b0, tbl_addr(3, delay % 8, delay % 4), '0, ticket);
+      else cfg_post(1'b0, A_STAGE0 + 16'(delay % 4), '0, ticket);
+      wait_req_raised();
+      wait_cycles(delay);
+      core_reset(4);
+      cfg_wait(ticket, rdata);
+      cfg_check(A_ID);
+    end
+    cfg_write(A_STATUS, 32'h1);
+    restore_config();
+    gen_on = 1'b0;
+    wait_cycles(LATENCY + 2);
+
+    // H4, H5: clk_cfg reset during a held access
+    case_start("cfg_reset_during_access");
+    ops_spaced(300, 3, 1'b0);
+    wait_cycles(40);
+    cfg_post(1'b1, tbl_addr(0, 6, 3), 32'hA11C_E004, ticket);
+    wait_cfg_cycles(10);
+    if (completed > ticket) fail("stateful write completed under an operation every third beat");
+    cfg_reset(4);
+    cfg_post(1'b0, blk_addr(5, 1), '0, ticket2);
+    wait_cycles(100);
+    if (completed > ticket2) fail("request after a clk_cfg reset completed while the core still held the old access");
+    expect_pending(ticket2, "request behind a held access");
+    put(mk_op(8'h50, 0, 13, 0, 32'd1));
+    put_fill(3, 8'h70);
+    ops_spaced(60, 3, 1'b0);
+    expect_done(ticket2, "request behind a held access after the gap");
+    wait_script();
+    expect_read(tbl_addr(0, 6, 3), 32'hA11C_E004, "held write finished after a clk_cfg reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // One process per test
+  // ------------------------------------------------------------------
+
+  // Each test runs in its own process, so that the simulator compiles
+  // it as a function of its own rather than as one very large one.
+  event test_start;
+  bit   test_finished;
+
+  initial begin : run_workload
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_stateful
+    @(test_start);
+    if (test_name == "stateful") begin
+      test_stateful();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_stateful_regs
+    @(test_start);
+    if (test_name == "stateful_regs") begin
+      test_stateful_regs();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_tables
+    @(test_start);
+    if (test_name == "tables") begin
+      test_tables();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_config
+    @(test_start);
+    if (test_name == "config") begin
+      test_config();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_lanes
+    @(test_start);
+    if (test_name == "lanes") begin
+      test_lanes();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    @(test_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_cfg_reset
+    @(test_start);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_models
+    @(test_start);
+    if (test_name == "models") begin
+      test_models();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    @(test_start);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+
+  task automatic print_summary();
+    $display("INFO beats %0d hits %0d with data %0d results %0d", n_beats, n_hits, n_data, n_results);
+    $display("INFO operations %0d/%0d dropped %0d/%0d both %0d", n_ops[0], n_ops[1], n_drops[0], n_drops[1], n_both);
+    $display("INFO register reads %0d writes %0d, beats with two outcomes %0d, switches seen %0d, demoted %0d",
+             n_reads, n_writes, n_dual, n_switch, n_demoted);
+  endtask
+
+  initial begin : main
+    int seed;
+    logic [31:0] rdata;
+
+    // known start for every variable
+    for (int b = 0; b < NB; b++) begin
+      for (int r = 0; r < 256; r++) begin
+        mem[b][r] = '0;
+        mem_known[b][r] = 4'h0;
+      end
+    end
+    for (int l = 0; l < 4; l++) stage[l] = '0;
+    stage_known = 4'h0;
+    model_reset();
+    pend_write = 1'b0;
+    pend = '0;
+    pend_id = 0;
+    pend_addr = '0;
+    pend_wdata = '0;
+    pend_orphan = 1'b0;
+    orphan_either = 1'b0;
+    pend_pinned = 1'b0;
+    pin_applied = 1'b0;
+    pend_read = 1'b0;
+    read_addr = '0;
+    read_blind = 1'b0;
+    script_strict = 1'b0;
+    gen_on = 1'b0;
+    gen_idle_pct = 0;
+    gen_hit_pct = 70;
+    gen_op_pct[0] = 0;
+    gen_op_pct[1] = 0;
+    gen_op_gap[0] = 2;
+    gen_op_gap[1] = 2;
+    gen_op_profile[0] = DEAD;
+    gen_op_profile[1] = DEAD;
+    gen_small_pct = 20;
+    ptr_in_turn = 1'b0;
+    ptr_turn = 0;
+    last_op[0] = UNSEEN;
+    last_op[1] = UNSEEN;
+    probe_wait = 1'b0;
+    probe_cycle = 0;
+    lat_armed = 1'b0;
+    latency_seen = -1;
+    counting = 1'b0;
+    window_count = 0;
+    last_valid_beat = 0;
+    n_beats = 0;
+    n_hits = 0;
+    n_data = 0;
+    n_ops[0] = 0;
+    n_ops[1] = 0;
+    n_drops[0] = 0;
+    n_drops[1] = 0;
+    n_both = 0;
+    n_dual = 0;
+    n_demoted = 0;
+    n_results = 0;
+    n_reads = 0;
+    n_writes = 0;
+    n_switch = 0;
+    for (int w = 0; w < 3; w++) for (int l = 0; l < 8; l++) lane_seen[w][l] = 1'b0;
+
+    test_finished = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    // power-up reset of both domains
+    while (!rst_core_n || !rst_cfg_n) @(posedge clk_core);
+    wait_cycles(4);
+    expect_read(A_STATUS, 32'h1, "STATUS after power-up");
+
+    case (test_name)
+      "workload", "stateful", "stateful_regs", "tables", "config", "lanes", "core_reset", "cfg_reset", "random", "models": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_finished = 1'b1;
+      end
+    endcase
+    -> test_start;
+    while (!test_finished) @(posedge clk_core);
+
+    drain();
+    wait_cfg_cycles(4);
+    if (cfg_q.size() > 0 || cstate != C_IDLE) fail("register accesses still queued at the end");
+    if (pend_write || pend_read) fail("a register access is unresolved at the end");
+    print_summary();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+endmodule
