@@ -1,0 +1,27 @@
+// --------------------------------------------------------------------
+// mau_sync.sv
+// Two-flop level synchronizer
+// --------------------------------------------------------------------
+
+module mau_sync #(
+    parameter logic RESET_VALUE = 1'b0
+) (
+    input  logic clk,
+    input  logic rst,
+    input  logic async_in,
+    output logic sync_out
+);
+
+    logic first_stage;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            first_stage <= RESET_VALUE;
+            sync_out    <= RESET_VALUE;
+        end else begin
+            first_stage <= async_in;
+            sync_out    <= first_stage;
+        end
+    end
+
+endmodule
