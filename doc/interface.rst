@@ -294,7 +294,12 @@ would change one active role (way, action or stateful) into another active
 role is refused as a whole and sets ``STATUS.ROLE_ERROR``. A write of
 ``BLK_CFG0`` or ``BLK_CFG1`` after which two stateful blocks would have the
 same owning ALU and the same stateful bank is refused in the same way,
-because an operation keeps one word for each bank and row. Every other
+because an operation keeps one word for each bank and row. A write of
+``BLK_CFG1`` that changes the owning ALU of a stateful block is refused in
+the same way, because the writes of the old owner may still be in flight
+when the new owner reads. Software therefore sets ``BLK_CFG1`` before it
+makes a block stateful, and moves a block to the other ALU through off.
+Every other
 configuration write is accepted, including changes of other fields while
 the block is active.
 
@@ -399,6 +404,7 @@ Two stateful blocks of one ALU with one bank  Not possible: the configuration wr
                                               ``STATUS.ROLE_ERROR``.
 Action blocks filling one lane                Their results are ORed.
 Role change between two active roles          Refused, ``STATUS.ROLE_ERROR`` set.
+Owner change of a stateful block              Refused, ``STATUS.ROLE_ERROR`` set.
 Role change through off under traffic         Lookups before the first write use the old role,
                                               lookups after the second use the new one.
 ============================================= =================================================

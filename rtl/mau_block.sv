@@ -20,6 +20,7 @@ module mau_block (
     input  logic               table_write,
     input  logic [7:0]         table_row,
     input  logic [1:0]         table_lane,
+    input  logic               readback_target,
     input  logic [127:0]       staging,
 
     input  logic [1:0]         cfg_role,
@@ -172,15 +173,15 @@ module mau_block (
     // ALU reads and action membership, P3 to P7
     // ----------------------------------------------------------------
 
-    // a register access through an ALU reads the addressed block only
     logic [1:0] state4;
     logic [1:0] state5;
-    logic act3;
-    logic act4;
-    logic act5;
-    logic act6;
-    logic act7;
+    logic       act3;
+    logic       act4;
+    logic       act5;
+    logic       act6;
+    logic       act7;
 
+    // a register access through an ALU reads the addressed block only
     always_ff @(posedge clk) begin
         if (rst) begin
             state_read <= '0;
@@ -310,6 +311,7 @@ module mau_block (
     logic [127:0] write_word;
     logic [127:0] rd_out;
 
+    // a block is written by its owning ALU only
     assign write_we   = |alu_write;
     assign write_row  = alu_write[1] ? alu_row[1] : alu_row[0];
     assign write_word = alu_write[1] ? alu_word[1] : alu_word[0];
@@ -373,15 +375,21 @@ module mau_block (
     assign state_word[0] = read_word & {128{state5[0]}};
     assign state_word[1] = read_word & {128{state5[1]}};
 
-    // The lane of a register read is held for the whole access. A local
-    // copy keeps its select fanout inside the block.
+    // The target and lane of a register read are held for the whole
+    // access. Local copies keep their fanout inside the block, and the
+    // lane loads only in the target block so that synthesis cannot merge
+    // the copies of all blocks into one register.
+    logic       readback_here;
     logic [1:0] readback_lane;
 
     always_ff @(posedge clk) begin
-        readback_lane <= table_lane;
+        readback_here <= readback_target;
+        if (readback_target) begin
+            readback_lane <= table_lane;
+        end
     end
 
-    assign read_lane = read_word[32*readback_lane +: 32];
+    assign read_lane = read_word[32*readback_lane +: 32] & {32{readback_here}};
 
     always_ff @(posedge clk) begin
         if (rst) begin

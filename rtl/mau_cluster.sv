@@ -112,6 +112,7 @@ module mau_cluster #(
     logic [1:0]                   spacing_drop;
     logic [NUM_BLOCKS-1:0]        m4_select;
     logic [NUM_BLOCKS-1:0]        m9_select;
+    logic [NUM_BLOCKS-1:0]        readback_target;
     logic                         table_write;
     logic [7:0]                   table_row;
     logic [1:0]                   table_lane;
@@ -159,6 +160,7 @@ module mau_cluster #(
         .spacing_drop      (spacing_drop),
         .m4_select         (m4_select),
         .m9_select         (m9_select),
+        .readback_target   (readback_target),
         .table_write       (table_write),
         .table_row         (table_row),
         .table_lane        (table_lane),
@@ -270,6 +272,7 @@ module mau_cluster #(
             .table_write      (table_write),
             .table_row        (table_row),
             .table_lane       (table_lane),
+            .readback_target  (readback_target[b]),
             .staging          (staging),
             .cfg_role         (cfg_role[b]),
             .cfg_hash_select  (cfg_hash_select[b]),
@@ -321,28 +324,28 @@ module mau_cluster #(
 
     for (genvar n = 0; n < 2; n++) begin : g_salu
         mau_salu #(.NUM_BLOCKS(NUM_BLOCKS)) u_salu (
-            .clk           (clk_core),
-            .rst           (south_rst),
-            .scan_en       (scan_en),
-            .op_exec       (op_exec[n]),
-            .access        (alu_access[n]),
-            .sidx          (sidx),
-            .operand       (operand),
-            .access_write  (table_we),
-            .access_row    (table_row),
-            .access_lane   (table_lane),
-            .access_bank   (table_state_bank),
-            .access_data   (table_wdata),
-            .block_read    (state_read[n]),
-            .block_word    (state_word[n]),
-            .cfg_opcode    (alu_opcode[n]),
-            .cfg_compare   (alu_compare[n]),
-            .load_p7       (load_p7),
-            .write_enable  (write_enable[n]),
-            .write_row     (write_row[n]),
-            .write_word    (write_word[n]),
-            .old           (alu_old[n]),
-            .stateful      (stateful7[n])
+            .clk            (clk_core),
+            .rst            (south_rst),
+            .scan_en        (scan_en),
+            .op_exec        (op_exec[n]),
+            .access         (alu_access[n]),
+            .sidx           (sidx),
+            .operand        (operand),
+            .access_write   (table_we),
+            .access_row     (table_row),
+            .access_lane    (table_lane),
+            .access_bank    (table_state_bank),
+            .access_data    (table_wdata),
+            .block_read     (state_read[n]),
+            .block_word     (state_word[n]),
+            .cfg_opcode     (alu_opcode[n]),
+            .cfg_compare    (alu_compare[n]),
+            .load_p7        (load_p7),
+            .write_enable   (write_enable[n]),
+            .write_row      (write_row[n]),
+            .write_word     (write_word[n]),
+            .old            (alu_old[n]),
+            .stateful       (stateful7[n])
         );
     end
 

@@ -26,6 +26,7 @@ module mau_regs #(
 
     output logic [NUM_BLOCKS-1:0]        m4_select,
     output logic [NUM_BLOCKS-1:0]        m9_select,
+    output logic [NUM_BLOCKS-1:0]        readback_target,
     output logic                         table_write,
     output logic [7:0]                   table_row,
     output logic [1:0]                   table_lane,
@@ -76,6 +77,7 @@ module mau_regs #(
     logic        active_next;
     logic        done_next;
     logic        decode_load;
+    logic        check_load;
     logic        held_we;
     logic [15:0] held_addr;
     logic [31:0] held_wdata;
@@ -96,13 +98,14 @@ module mau_regs #(
     assign done_next   = stage[11] | (done & req_sync);
 
     // Busy also follows the synchronized request, so it stays high through
-    // a core reset while the request is still seen. The access waits one
-    // cycle after acceptance for its decoded target.
+    // a core reset while the request is still seen. The access waits two
+    // cycles after acceptance for its decoded target and the refusal check.
     always_ff @(posedge clk) begin
         if (rst) begin
             busy        <= req_sync;
             active      <= 1'b0;
             decode_load <= 1'b0;
+            check_load  <= 1'b0;
             op_pending  <= 1'b0;
             done        <= 1'b0;
             stage       <= '0;
@@ -110,7 +113,8 @@ module mau_regs #(
             busy        <= req_sync | active_next | done_next;
             active      <= active_next;
             decode_load <= accept;
-            op_pending  <= decode_load | (op_pending & ~insert);
+            check_load  <= decode_load;
+            op_pending  <= check_load | (op_pending & ~insert);
             done        <= done_next;
             stage       <= {stage[10:3], insert};
         end
@@ -251,11 +255,40 @@ module mau_regs #(
     // Block configuration, canonical copy
     // ----------------------------------------------------------------
 
-    logic [1:0] new_role;
-    logic       role_refused;
+    // A write is refused when it turns one active role into another, or
+    // when two stateful blocks would share an owning ALU and a bank. The
+    // check takes two registered steps after acceptance.
+    logic                  cfg_write;
+    logic [1:0]            new_role;
+    logic                  new_owner;
+    logic [5:0]            new_bank;
+    logic                  role_clash;
+    logic [NUM_BLOCKS-1:0] bank_clash;
+    logic                  refuse;
+    logic                  check_clk;
 
-    assign new_role     = held_wdata[1:0];
-    assign role_refused = (cfg_role[cfg_block] != ROLE_OFF) & (new_role != ROLE_OFF) & (new_role != cfg_role[cfg_block]);
+    always_ff @(posedge decode_clk) begin
+        cfg_write  <= held_we & block_region & cfg_block_valid & (held_addr[3:1] == 3'd0);
+        new_role   <= held_addr[0] ? cfg_role[cfg_block] : held_wdata[1:0];
+        new_owner  <= held_addr[0] ? held_wdata[20] : cfg_owner[cfg_block];
+        new_bank   <= held_addr[0] ? held_wdata[29:24] : cfg_state_bank[cfg_block];
+        role_clash <= (cfg_role[cfg_block] != ROLE_OFF) & (held_wdata[1:0] != ROLE_OFF) & (held_wdata[1:0] != cfg_role[cfg_block]) & ~held_addr[0];
+    end
+
+    for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_clash
+        assign bank_clash[b] = (cfg_block != 4'(b)) & (cfg_role[b] == ROLE_STATE) & (cfg_owner[b] == new_owner) & (cfg_state_bank[b] == new_bank);
+    end
+
+    mau_clock_gate u_check_gate (
+        .clk       (clk),
+        .enable    (check_load),
+        .scan_en   (scan_en),
+        .gated_clk (check_clk)
+    );
+
+    always_ff @(posedge check_clk) begin
+        refuse <= cfg_write & (role_clash | ((new_role == ROLE_STATE) & (|bank_clash)));
+    end
 
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_block
         logic       block_write;
@@ -276,14 +309,14 @@ module mau_regs #(
 
         mau_clock_gate u_cfg0_gate (
             .clk       (clk),
-            .enable    ((block_write & ~held_addr[0] & ~role_refused) | rst),
+            .enable    ((block_write & ~held_addr[0] & ~refuse) | rst),
             .scan_en   (scan_en),
             .gated_clk (cfg0_clk)
         );
 
         mau_clock_gate u_cfg1_gate (
             .clk       (clk),
-            .enable    ((block_write & held_addr[0]) | rst),
+            .enable    ((block_write & held_addr[0] & ~refuse) | rst),
             .scan_en   (scan_en),
             .gated_clk (cfg1_clk)
         );
@@ -295,7 +328,7 @@ module mau_regs #(
                 offset      <= '0;
                 profile     <= '0;
             end else begin
-                role        <= new_role;
+                role        <= held_wdata[1:0];
                 hash_select <= held_wdata[4];
                 offset      <= held_wdata[12:8];
                 profile     <= held_wdata[23:16];
@@ -393,7 +426,7 @@ module mau_regs #(
     logic [3:0] status_set;
 
     assign status_clear = held_wdata[3:0] & {4{write_now & global_region & (global_index == 14'd1)}};
-    assign status_set   = {spacing_drop, write_now & block_region & cfg_block_valid & (held_addr[3:0] == 4'd0) & role_refused, 1'b0};
+    assign status_set   = {spacing_drop, insert & refuse, 1'b0};
 
     // a new event wins over a clear in the same cycle
     always_ff @(posedge clk) begin
@@ -452,10 +485,12 @@ module mau_regs #(
     end
 
     // table reads land at P5 (way, off), P6 (stateful) or P10 (action)
+    assign readback_target = m4_target | m9_target;
+
     always_comb begin
         table_value = '0;
         for (int b = 0; b < NUM_BLOCKS; b++) begin
-            table_value = table_value | (read_lane[b] & {32{m4_target[b] | m9_target[b]}});
+            table_value = table_value | read_lane[b];
         end
     end
 

@@ -76,9 +76,9 @@ module mau_salu #(
     logic                  valid5;
     logic                  op5;
     logic                  replace5;
+    logic [13:0]           address5;
     logic [1:0]            lane5;
     logic [31:0]           operand5;
-    logic [13:0]           address5;
     logic [NUM_BLOCKS-1:0] mask5;
     logic                  take_newer5;
     logic                  take_older5;
@@ -88,8 +88,10 @@ module mau_salu #(
     logic [NUM_BLOCKS-1:0] mask6;
     logic                  valid7;
     logic [13:0]           address7;
+    logic [NUM_BLOCKS-1:0] mask7;
     logic                  older_valid8;
     logic [13:0]           older_address;
+    logic [NUM_BLOCKS-1:0] older_mask;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -105,9 +107,9 @@ module mau_salu #(
         end
     end
 
-    // Writes of the operations two, three and four beats ahead may still
-    // be in flight at this read. Only operations that wrote a block take
-    // part, so an operation on a bank without blocks reads zero.
+    // Writes of the slots two, three and four beats ahead may still be in
+    // flight at this read. Only a slot that wrote the block read here is
+    // taken, so a slot on a bank without a block reads zero.
     always_ff @(posedge clk) begin
         replace4    <= replace3;
         address4    <= address3;
@@ -119,8 +121,9 @@ module mau_salu #(
         lane5       <= lane4;
         operand5    <= operand4;
         mask5       <= mask4;
-        take_newer5 <= valid6 & (|mask6) & (address6 == address4);
-        take_older5 <= (valid7 & (address7 == address4)) | (older_valid8 & (older_address == address4));
+        take_newer5 <= valid6 & (|(mask4 & mask6)) & (address6 == address4);
+        take_older5 <= (valid7 & (|(mask4 & mask7)) & (address7 == address4))
+                     | (older_valid8 & (|(mask4 & older_mask)) & (older_address == address4));
     end
 
     // ----------------------------------------------------------------
@@ -253,10 +256,9 @@ module mau_salu #(
                      | ({32{take_data}} & access_data)
                      | ({32{take_old}} & old);
 
-    // an operation on a bank without blocks writes nothing
-    logic [NUM_BLOCKS-1:0] mask7;
-    logic                  word7_clk;
+    logic word7_clk;
 
+    // an operation on a bank without a block writes nothing
     always_ff @(posedge clk) begin
         if (rst) begin
             valid7 <= 1'b0;
@@ -269,8 +271,8 @@ module mau_salu #(
         stateful <= old & {32{op6}};
     end
 
-    // Word, address and mask hold while no operation follows, so a
-    // deferred write is made from them one cycle later.
+    // Word, address and mask hold while no slot follows, so a deferred
+    // write is made from them one cycle later.
     mau_clock_gate u_word7_gate (
         .clk       (clk),
         .enable    (valid6),
@@ -323,6 +325,7 @@ module mau_salu #(
     always_ff @(posedge older_clk) begin
         older_word    <= word7;
         older_address <= address7;
+        older_mask    <= mask7;
     end
 
 endmodule
