@@ -177,7 +177,7 @@ Address   Name              Access Reset       Fields
 The staging registers are unknown after power-up until software writes
 them. ``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
 leaves it. ``CORE_RESET`` is set by every core reset. ``ROLE_ERROR`` is set
-by a refused role change (section 5.2). ``SALUn_SPACING`` is set when ALU
+by a refused configuration write (section 5.3). ``SALUn_SPACING`` is set when ALU
 *n* drops an operation that came one beat after the one it executed.
 
 4.3 Block configuration

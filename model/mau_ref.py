@@ -431,10 +431,24 @@ class MauRef:
             if old_role != ROLE_OFF and new_role != ROLE_OFF and old_role != new_role:
                 self.status |= STATUS_ROLE_ERROR
                 return 0
-            self._write_config(lambda c, b=block, v=value: setattr(c.blocks[b], "cfg0", v))
+            after = BlockConfig(value, current.cfg1)
         else:
             value = access.wdata & BLK_CFG1_MASK
-            self._write_config(lambda c, b=block, v=value: setattr(c.blocks[b], "cfg1", v))
+            after = BlockConfig(current.cfg0, value)
+            if current.role == ROLE_STATEFUL and after.owner != current.owner:
+                self.status |= STATUS_ROLE_ERROR
+                return 0
+
+        # one stateful block for each owner and bank
+        if after.role == ROLE_STATEFUL:
+            for other, cfg in enumerate(self.canonical.blocks):
+                if other != block and cfg.role == ROLE_STATEFUL and cfg.owner == after.owner \
+                        and cfg.stateful_bank == after.stateful_bank:
+                    self.status |= STATUS_ROLE_ERROR
+                    return 0
+
+        name = "cfg0" if register == 0 else "cfg1"
+        self._write_config(lambda c, b=block, n=name, v=value: setattr(c.blocks[b], n, v))
         return 0
 
     # A configuration write riding beat X reaches readback at once and the

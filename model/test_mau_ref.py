@@ -264,8 +264,8 @@ class StatefulTest(unittest.TestCase):
         self.bench.write(9 + 2 * alu, compare)
 
     def stateful(self, block, owner, bank):
-        self.bench.write(block_addr(block, 0), cfg0(3, 0))
         self.bench.write(block_addr(block, 1), owner << 20 | bank << 24)
+        self.bench.write(block_addr(block, 0), cfg0(3, 0))
 
     @staticmethod
     def sidx(bank, row, lane):
@@ -334,14 +334,30 @@ class StatefulTest(unittest.TestCase):
         self.assertEqual(self.bench.read(table_addr(3, 4, 0)), 0x101)
         self.assertEqual(self.bench.read(table_addr(10, 4, 0)), 0x024)
 
-    def test_two_blocks_one_bank(self):
+    def test_two_blocks_one_bank_refused(self):
         self.stateful(4, owner=0, bank=1)
-        self.bench.write(table_addr(4, 6, 3), 0xF0)
-        self.bench.write(table_addr(10, 6, 3), 0x0F)
-        self.bench.ref.idle(2)
-        self.assertEqual(self.op(1, 6, 3, 1).e_stateful, 0xFF)
-        self.assertEqual(self.bench.read(table_addr(4, 6, 3)), 0x100)
-        self.assertEqual(self.bench.read(table_addr(10, 6, 3)), 0x100)
+        self.assertEqual(self.bench.read(block_addr(4, 0)) & 0x3, 0)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, STATUS_ROLE_ERROR)
+
+        self.bench.write(0x0001, STATUS_ROLE_ERROR)
+        self.bench.write(block_addr(11, 1), 0 << 20 | 1 << 24)
+        self.assertEqual(self.bench.read(block_addr(11, 1)), 0 << 20 | 2 << 24)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, STATUS_ROLE_ERROR)
+
+        self.bench.write(0x0001, STATUS_ROLE_ERROR)
+        self.stateful(4, owner=1, bank=1)
+        self.assertEqual(self.bench.read(block_addr(4, 0)) & 0x3, 3)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, 0)
+
+    def test_owner_change_refused(self):
+        self.bench.write(block_addr(10, 1), 1 << 20 | 1 << 24)
+        self.assertEqual(self.bench.read(block_addr(10, 1)), 0 << 20 | 1 << 24)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, STATUS_ROLE_ERROR)
+
+        self.bench.write(block_addr(10, 0), cfg0(0, 0))
+        self.bench.write(block_addr(10, 1), 1 << 20 | 1 << 24)
+        self.bench.write(block_addr(10, 0), cfg0(3, 0))
+        self.assertEqual(self.bench.read(block_addr(10, 1)), 1 << 20 | 1 << 24)
 
     def test_lane_write_through_alu(self):
         for lane in range(4):

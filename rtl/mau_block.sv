@@ -269,9 +269,23 @@ module mau_block (
     // Request registers, loaded at P3 or P8
     // ----------------------------------------------------------------
 
-    // roles change only through off, so the two stages never meet
+    // Roles change only through off, so the two stages never meet. The
+    // check starts as in mau_sram, once the reset has been high on two
+    // edges in a row, and pauses during reset.
+    logic reset_previous;
+    logic reset_held;
+
+    initial begin
+        reset_previous = 1'b0;
+        reset_held     = 1'b0;
+    end
+
     always_ff @(posedge clk) begin
-        assert (!(request3 === 1'b1 && request8 === 1'b1));
+        reset_previous <= rst;
+        reset_held     <= reset_held | (rst & reset_previous);
+        if (reset_held & ~rst) begin
+            assert (!(request3 && request8));
+        end
     end
 
     logic       req_ce;
@@ -318,6 +332,7 @@ module mau_block (
 
     mau_sram u_sram (
         .clk      (clk),
+        .rst      (rst),
         .req_ce   (req_ce),
         .req_we   (req_we),
         .req_row  (req_row),

@@ -149,7 +149,7 @@ module mau_regs #(
     logic [13:0] global_index;
     logic [3:0]  cfg_block;
     logic [3:0]  target_block;
-    logic        cfg_block_valid;
+    logic        block_register_mapped;
     logic        table_valid;
     logic [1:0]  target_role;
     logic        target_off_or_way;
@@ -169,9 +169,10 @@ module mau_regs #(
     assign table_we      = held_we;
     assign table_wdata   = held_wdata;
 
-    assign cfg_block_valid = 32'(cfg_block) < NUM_BLOCKS;
-    assign table_valid     = table_region & (32'(target_block) < NUM_BLOCKS);
-    assign target_role     = cfg_role[target_block];
+    // only registers 0 and 1 of an existing block, with [13:8] zero
+    assign block_register_mapped = block_region & (held_addr[13:8] == 6'd0) & (32'(cfg_block) < NUM_BLOCKS) & (held_addr[3:1] == 3'd0);
+    assign table_valid           = table_region & (32'(target_block) < NUM_BLOCKS);
+    assign target_role           = cfg_role[target_block];
 
     assign target_off_or_way = (target_role == ROLE_OFF) | (target_role == ROLE_WAY);
     assign target_action     = target_role == ROLE_ACTION;
@@ -255,24 +256,27 @@ module mau_regs #(
     // Block configuration, canonical copy
     // ----------------------------------------------------------------
 
-    // A write is refused when it turns one active role into another, or
-    // when two stateful blocks would share an owning ALU and a bank. The
-    // check takes two registered steps after acceptance.
+    // A write is refused when it turns one active role into another, when
+    // it moves a stateful block to the other ALU, or when two stateful
+    // blocks would share an owning ALU and a bank. The check takes two
+    // registered steps after acceptance.
     logic                  cfg_write;
     logic [1:0]            new_role;
     logic                  new_owner;
     logic [5:0]            new_bank;
     logic                  role_clash;
+    logic                  owner_clash;
     logic [NUM_BLOCKS-1:0] bank_clash;
     logic                  refuse;
     logic                  check_clk;
 
     always_ff @(posedge decode_clk) begin
-        cfg_write  <= held_we & block_region & cfg_block_valid & (held_addr[3:1] == 3'd0);
-        new_role   <= held_addr[0] ? cfg_role[cfg_block] : held_wdata[1:0];
-        new_owner  <= held_addr[0] ? held_wdata[20] : cfg_owner[cfg_block];
-        new_bank   <= held_addr[0] ? held_wdata[29:24] : cfg_state_bank[cfg_block];
-        role_clash <= (cfg_role[cfg_block] != ROLE_OFF) & (held_wdata[1:0] != ROLE_OFF) & (held_wdata[1:0] != cfg_role[cfg_block]) & ~held_addr[0];
+        cfg_write   <= held_we & block_register_mapped;
+        new_role    <= held_addr[0] ? cfg_role[cfg_block] : held_wdata[1:0];
+        new_owner   <= held_addr[0] ? held_wdata[20] : cfg_owner[cfg_block];
+        new_bank    <= held_addr[0] ? held_wdata[29:24] : cfg_state_bank[cfg_block];
+        role_clash  <= (cfg_role[cfg_block] != ROLE_OFF) & (held_wdata[1:0] != ROLE_OFF) & (held_wdata[1:0] != cfg_role[cfg_block]) & ~held_addr[0];
+        owner_clash <= (cfg_role[cfg_block] == ROLE_STATE) & (held_wdata[20] != cfg_owner[cfg_block]) & held_addr[0];
     end
 
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_clash
@@ -287,7 +291,7 @@ module mau_regs #(
     );
 
     always_ff @(posedge check_clk) begin
-        refuse <= cfg_write & (role_clash | ((new_role == ROLE_STATE) & (|bank_clash)));
+        refuse <= cfg_write & (role_clash | owner_clash | ((new_role == ROLE_STATE) & (|bank_clash)));
     end
 
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_block
@@ -305,7 +309,7 @@ module mau_regs #(
         logic       owner;
         logic [5:0] state_bank;
 
-        assign block_write = write_now & block_region & (cfg_block == 4'(b)) & (held_addr[3:1] == 3'd0);
+        assign block_write = write_now & block_register_mapped & (cfg_block == 4'(b));
 
         mau_clock_gate u_cfg0_gate (
             .clk       (clk),
@@ -477,7 +481,7 @@ module mau_regs #(
             direct_value = '0;
         end else if (global_region) begin
             direct_value = global_value;
-        end else if (block_region & cfg_block_valid) begin
+        end else if (block_register_mapped) begin
             direct_value = block_value;
         end else begin
             direct_value = '0;

@@ -5,6 +5,7 @@
 
 module mau_sram (
     input  logic         clk,
+    input  logic         rst,
     input  logic         req_ce,
     input  logic         req_we,
     input  logic [7:0]   req_row,
@@ -36,10 +37,24 @@ module mau_sram (
     );
 
     // one request per edge
-    // Unknown levels before reset pass, so four-state runs do not fail
-    // ahead of the first reset edge.
+    // Flip-flops start unknown or random in simulation, the reset
+    // synchronizer's included. The check starts once the reset has been
+    // high on two edges in a row, so that the registers behind both
+    // requests have been reset, and pauses during reset.
+    logic reset_previous;
+    logic reset_held;
+
+    initial begin
+        reset_previous = 1'b0;
+        reset_held     = 1'b0;
+    end
+
     always_ff @(posedge clk) begin
-        assert (!(req_ce === 1'b1 && alu_we === 1'b1));
+        reset_previous <= rst;
+        reset_held     <= reset_held | (rst & reset_previous);
+        if (reset_held & ~rst) begin
+            assert (!(req_ce && alu_we));
+        end
     end
 
 endmodule
