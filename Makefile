@@ -41,7 +41,30 @@ coverage:
 # Continuous integration
 # --------------------------------------------------------------------
 
+# Each step runs in order and the first failure stops the run. The flow
+# goes through detailed placement, because the keep-out check needs legal
+# placement.
+CI_STEPS = model-test function mutants coverage place check-gp early check-floorplan check-reset selftest
+
 ci:
-	bash scripts/ci.sh
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "==== $$step failed"; \
+	        echo "ci: $$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 test: ci
+
+# --------------------------------------------------------------------
+# Early sign-off on the placed database
+# --------------------------------------------------------------------
+
+early:
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/early

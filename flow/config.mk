@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# config.mk
+# ORFS settings of mau_cluster
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = mau_cluster
+export DESIGN_NICKNAME = mau_cluster
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(abspath build/platform/asap7_7lm)
+export WORK_HOME       = build/flow
+export NUM_CORES       = 8
+
+NUM_BLOCKS            ?= 12
+export VERILOG_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_TOP_PARAMS = NUM_BLOCKS $(NUM_BLOCKS)
+export SDC_FILE        = constraints/mau_cluster.func.sdc
+export FLOW_SDC        = $(abspath constraints/mau_cluster.func.sdc)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LVT comes first, so flops, clock buffers and taps are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# Synthesis maps at SS. The macro has one typical view, read at both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The RTL uses SystemVerilog that Yosys's own reader refuses (packed
+# arrays returned from functions), so it is read with slang.
+export SYNTH_HDL_FRONTEND    = slang
+
+# Adders are left to ABC with the speed script. The stock adder map
+# builds them from FAx1 and HAxp5, which are slow at SS.
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_AREA              = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_HIERARCHICAL    = 0
+
+# DONT_USE_CELLS is given on make's command line in flow.mk, because the
+# platform overwrites it here.
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export CORE_UTIL_TARGET      = 46
+export PRE_FLOORPLAN_TCL     = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL    = flow/floorplan.tcl
+export TAPCELL_TCL           = flow/tapcell.tcl
+export PDN_TCL               = flow/pdn.tcl
+export POST_PDN_TCL          = flow/pdn.tcl
+export MACRO_ROWS_HALO_X     = 1.0
+export MACRO_ROWS_HALO_Y     = 1.08
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/place.tcl
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Port budgets follow the tree, so timing repair after CTS runs in the
+# hook, after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = flow/cts.tcl
+export POST_CTS_TCL          = flow/cts.tcl
+
+# SLVT BUFx12 throughout. Clock gates are clustered tightly, because the
+# stock 168 um clusters made their branch the slowest one, and every other
+# branch was then delayed to match it.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list BUFx12_ASAP7_75t_SL \
+                               -macro_clustering_size 8 -macro_clustering_max_diameter 40
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = flow/route.tcl
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = flow/final.tcl

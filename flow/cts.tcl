@@ -1,0 +1,205 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree hooks of mau_cluster
+# ----------------------------------------------------------------------
+
+# ORFS sources this file as PRE_CTS_TCL and again as POST_CTS_TCL, in one
+# session. Hooks run inside a procedure, so shared state is global.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+if {![info exists ::macro_clock_pins]} {
+
+    # ------------------------------------------------------------------
+    # Before the tree
+    # ------------------------------------------------------------------
+
+    # The platform's clock wire estimate (51 ohm/um) is well above the
+    # 19 ohm/um of M5, where the trunks run.
+    set_wire_rc -clock -layer M5
+
+    # Macro clock pins
+    # The tree builder would put the macros on a tree of their own, clocked
+    # apart from the registers around them. Their clock pins are taken off
+    # the net here and joined to the register tree once it is built.
+    set ::macro_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst  [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+    }
+    utl::info FLW 901 "cts: [llength $::macro_clock_pins] macro clock pins taken off the clock net"
+    return
+}
+
+# ----------------------------------------------------------------------
+# Root buffer at the clock pin
+# ----------------------------------------------------------------------
+
+# The tree builder puts its root buffers at the centres of their trees,
+# so the port's BUFx2 drove 80 um of wire and two roots (130 ps to the
+# first buffer output). One buffer beside the pin drives them instead.
+set root_master BUFx12_ASAP7_75t_SL
+set clock_pin   [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_box     [$clock_pin getBBox]
+set root_x      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y      [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+insert_buffer -net clk_core -buffer_cell $root_master -location [list $root_x $root_y] \
+    -buffer_name clkroot_clk_core -net_name clknet_root_clk_core
+
+# ----------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ----------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Leaf buffers below a net: buffers that drive flip-flops and nothing
+# else. Clock gates end the walk, so that a macro never lands behind one.
+# The clock gates' own branch, which the tree builder balances apart and
+# which also holds a few flip-flops, has no such leaves.
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    set seen [dict create [$root getName] 1]
+    while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set next [[$inst findITerm Y] getNet]
+            if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+            dict set seen [$next getName] 1
+            lappend nets $next
+            set flops 0
+            set others 0
+            foreach sink [$next getITerms] {
+                if {![$sink isInputSignal]} continue
+                set master [[$sink getInst] getMaster]
+                if {[is_buffer [$sink getInst]] || [$master isBlock] || [string match ICG* [$master getName]]} {
+                    incr others
+                } else {
+                    incr flops
+                }
+            }
+            if {$flops > 0 && $others == 0} {
+                lappend leaves $inst
+            }
+        }
+    }
+    return $leaves
+}
+
+# A macro clock pin (25 fF) on a tree net slowed every leaf below that net
+# and put 190 ps of skew between branches. Each macro gets a buffer of its
+# own instead, a copy of the buffer that feeds its nearest leaf, driven
+# from that buffer's input. The macro is then clocked about one leaf delay
+# ahead of its request and read registers, which helps hold at the macro
+# inputs (50 ps) and setup on the read path.
+set macro_count 0
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set inst  [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set root  [$block findNet $net_name]
+    lassign [pin_location $iterm] pin_x pin_y
+
+    set best  ""
+    set reach 0
+    foreach leaf [leaf_buffers $root] {
+        lassign [pin_location [$leaf findITerm A]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $reach} {
+            set best  $leaf
+            set reach $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 902 "cts: no leaf buffer below $net_name for $inst_name"
+    }
+
+    set model  $best
+    set feeder [[[$best findITerm A] getNet] getFirstOutput]
+    if {$feeder ne "NULL" && [is_buffer [$feeder getInst]]} {
+        set model [$feeder getInst]
+    }
+    set source [[$model findITerm A] getNet]
+
+    set name   "clkbuf_macro_${macro_count}_$net_name"
+    set buffer [odb::dbInst_create $block [$model getMaster] $name]
+    set net    [odb::dbNet_create $block "clknet_macro_${macro_count}_$net_name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_count
+
+    utl::info FLW 903 [format "cts: %s/%s by %s from %s (copy of %s, leaf %s at %.1f um)" \
+                           $inst_name $pin_name $name [$source getName] [$model getName] \
+                           [$best getName] [expr {double($reach) / $dbu}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean arrival of the tree, so the SDC
+# is read again once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+detailed_placement
+utl::info FLW 904 "Placement violations [check_placement -verbose]."
+global_connect
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach scene [sta::scenes] {
+    report_checks -path_delay min_max -scenes $scene -format end
+}
+report_checks -path_delay max -group_path_count 20 -format end \
+    > $::env(REPORTS_DIR)/4_cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end \
+    > $::env(REPORTS_DIR)/4_cts_hold_ends.rpt
+report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.rpt

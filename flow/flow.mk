@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Make targets of the physical flow
+# ----------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_BLOCKS    ?= 12
+FLOW_VARIANT  ?= $(if $(filter 12,$(NUM_BLOCKS)),base,blocks$(NUM_BLOCKS))
+FLOW_RESULTS   = build/flow/results/asap7/mau_cluster/$(FLOW_VARIANT)
+FLOW_LOGS      = build/flow/logs/asap7/mau_cluster/$(FLOW_VARIANT)
+FLOW_REPORTS   = build/flow/reports/asap7/mau_cluster/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# add to it. Synthesis maps every flop to DFFHQx4 otherwise, and that one
+# has no scan twin.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_BLOCKS=$(NUM_BLOCKS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: platform synth floorplan gp check-gp place cts route report-place picture
+
+# ----------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------
+
+platform:
+	python3 flow/make_platform.py --out build/platform/asap7_7lm
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+# ORFS follows the stages' own dependencies, so each target is one call.
+synth: platform
+	$(ORFS) synth
+
+floorplan: platform
+	$(ORFS) floorplan
+
+gp: platform
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory -f flow/flow.mk check-gp
+
+place: platform
+	$(ORFS) place
+
+cts: platform
+	$(ORFS) cts
+
+route: platform
+	$(ORFS) route
+
+# ----------------------------------------------------------------------
+# Checks after global placement
+# ----------------------------------------------------------------------
+
+CHECK_ODB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_SDC   ?= constraints/mau_cluster.func.sdc
+CHECK_STAMP  = $(FLOW_RESULTS)/3_3_check.pass
+
+check-gp: platform
+	rm -f $(CHECK_STAMP)
+	$(ORFS) run RUN_SCRIPT=flow/check_gp.tcl RUN_LOG_NAME_STEM=3_3_check \
+	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CHECK_SDC) CHECK_STAMP=$(abspath $(CHECK_STAMP))
+	test -f $(CHECK_STAMP)
+
+# ----------------------------------------------------------------------
+# Timing by stage, instances and Vt share
+# ----------------------------------------------------------------------
+
+REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+report-place: platform
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
+	    REPORT_ODB=$(abspath $(REPORT_ODB)) REPORT_FILE=$(abspath $(FLOW_REPORTS))/3_place_stages.rpt
+
+# ----------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------
+
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+picture: platform
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	    PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_FILE=$(abspath build/flow/mau_cluster_placed.png)
+
+# ----------------------------------------------------------------------
+# Routing, finishing and views
+# ----------------------------------------------------------------------
+
+.PHONY: grt final gds views eco clock-report selftest-clock picture-routed
+
+grt: platform
+	$(ORFS) grt
+
+final: platform
+	$(ORFS) finish
+
+gds: platform
+	$(ORFS) gds
+
+# Views
+VIEW_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+VIEW_GDS   ?= $(FLOW_RESULTS)/6_final.gds
+VIEW_DIR   ?= build/views
+VIEW_STEPS  = abstract func shift SS TT FF
+
+views: final
+	mkdir -p $(VIEW_DIR)
+	for step in $(VIEW_STEPS); do \
+	    $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step VIEW_STEP=$$step \
+	        VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) || exit 1; \
+	done
+	cp $(VIEW_GDS) $(VIEW_DIR)/mau_cluster.gds
+
+# Clock tree figures
+CLOCK_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_SDC     ?= constraints/mau_cluster.func.sdc
+CLOCK_DIR     ?= build/clock
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_TARGETS ?=
+
+clock-report: platform
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_$$corner \
+	        CLOCK_CORNER=$$corner CLOCK_ODB=$(abspath $(CLOCK_ODB)) CLOCK_SPEF=$(abspath $(CLOCK_SPEF)) \
+	        CLOCK_SDC=$(abspath $(CLOCK_SDC)) CLOCK_TARGETS=$(if $(CLOCK_TARGETS),$(abspath $(CLOCK_TARGETS))) \
+	        CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_$$corner.rpt || status=1; \
+	done; exit $$status
+
+# A target of 1 ps must fail.
+selftest-clock:
+	mkdir -p build/checks
+	if $(MAKE) --no-print-directory -f flow/flow.mk clock-report CLOCK_CORNERS=SS \
+	        CLOCK_TARGETS=tests/cases/clock_targets_1ps.tcl CLOCK_DIR=build/checks/clock_1ps \
+	        > build/checks/selftest_clock.log 2>&1; then \
+	    echo "build/checks/selftest_clock.log: a bad input passed"; exit 1; \
+	fi
+	grep -H "FAIL insertion" build/checks/clock_1ps/clock_SS.rpt
+
+# ECO on the routed database, written as a flow variant of its own
+ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
+ECO_ODB      ?= $(FLOW_RESULTS)/6_final.odb
+ECO_SPEF_DIR ?=
+
+eco: platform
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Picture of the routed design
+picture-routed: platform
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/picture_routed.tcl RUN_LOG_NAME_STEM=6_picture \
+	    PICTURE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath build/flow/mau_cluster_routed.png)
