@@ -41,6 +41,13 @@ module mau_cluster_tb;
   localparam int K_WORD = 5;
   localparam int K_LANE = 6;
 
+  // block kinds for coverage
+  localparam int KINDS         = 7;
+  localparam int KIND_WAY_A    = 0;
+  localparam int KIND_WAY_B    = 1;
+  localparam int KIND_ACTION   = 2;
+  localparam int KIND_STATEFUL = 5;
+
   localparam int C_IDLE     = 0;
   localparam int C_WAIT_ACK = 1;
   localparam int C_HOLD     = 2;
@@ -318,7 +325,11 @@ module mau_cluster_tb;
   int           n_reads;
   int           n_writes;
   int           n_switch;
+  int           n_refused;
   bit           lane_seen [3][8];
+  int           served [NB][KINDS];
+  int           req_cycle;
+  int           ack_cycle;
 
   // ------------------------------------------------------------------
   // Reporting
@@ -336,7 +347,7 @@ module mau_cluster_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Small helpers
+  // Small functions
   // ------------------------------------------------------------------
 
   function automatic logic [47:0] rand48();
@@ -464,7 +475,8 @@ module mau_cluster_tb;
 
   function automatic void eval_beat(input beat_t bt, input bit alt, input logic [31:0] crc_a,
                                     input logic [31:0] crc_b, output result_t res,
-                                    output effect_t eff, output bit unknown);
+                                    output effect_t eff, output bit unknown,
+                                    output logic [NB-1:0] used);
     logic [127:0] word;
     logic [3:0]   known;
     logic [31:0]  c0;
@@ -480,6 +492,7 @@ module mau_cluster_tb;
     res = '0;
     eff = '0;
     unknown = 1'b0;
+    used = '0;
     if (!bt.valid) return;
     res.valid = 1'b1;
 
@@ -500,6 +513,7 @@ module mau_cluster_tb;
         if (!res.hit && entry[63] && entry[47:0] == bt.key && c1[entry[62:60]]) begin
           res.hit = 1'b1;
           res.ptr = entry[59:48];
+          used[b] = 1'b1;
         end
       end
     end
@@ -527,6 +541,7 @@ module mau_cluster_tb;
           lanes = 4;
         end
         word = word_of(b, row, alt, known);
+        used[b] = 1'b1;
         if (!alt) lane_seen[lanes == 4 ? 2 : lanes - 1][c1[14:12]] = 1'b1;
         for (int j = 0; j < lanes; j++) begin
           if (!known[part * lanes + j]) unknown = 1'b1;
@@ -547,12 +562,14 @@ module mau_cluster_tb;
       eff.exec[n] = 1'b1;
       eff.row[n] = bt.sidx[9:2];
       eff.lane[n] = bt.sidx[1:0];
+      // One block at most: the configuration check refuses a shared bank.
       old = '0;
       for (int b = 0; b < NB; b++) begin
         c0 = cfg0_of(b, alt);
         c1 = cfg1_of(b, alt);
         if (c0[1:0] == 2'd3 && int'(c1[20]) == n && c1[29:24] == bt.sidx[15:10]) begin
           eff.blocks[n][b] = 1'b1;
+          used[b] = 1'b1;
           word = word_of(b, int'(bt.sidx[9:2]), alt, known);
           if (!known[bt.sidx[1:0]]) unknown = 1'b1;
           old = old | word[32 * bt.sidx[1:0] +: 32];
@@ -586,6 +603,40 @@ module mau_cluster_tb;
   // Reference model: register map
   // ------------------------------------------------------------------
 
+  // refused configurations
+  function automatic bit refused(int b, logic [31:0] c0, logic [31:0] c1);
+    logic [1:0] role;
+    role = blk_cfg0[b][1:0];
+    if (role != 2'd0 && c0[1:0] != 2'd0 && c0[1:0] != role) return 1'b1;
+    if (role == 2'd3 && c0[1:0] == 2'd3 && c1[20] != blk_cfg1[b][20]) return 1'b1;
+    if (c0[1:0] != 2'd3) return 1'b0;
+    for (int other = 0; other < NB; other++) begin
+      if (other != b && blk_cfg0[other][1:0] == 2'd3 && blk_cfg1[other][29:20] == c1[29:20]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int kind_of(int b);
+    case (blk_cfg0[b][1:0])
+      2'd1:    return blk_cfg0[b][4] ? KIND_WAY_B : KIND_WAY_A;
+      2'd2:    return KIND_ACTION + (blk_cfg1[b][9] ? 2 : int'(blk_cfg1[b][8]));
+      2'd3:    return KIND_STATEFUL + int'(blk_cfg1[b][20]);
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_WAY_A:      return "way on CRC-A";
+      KIND_WAY_B:      return "way on CRC-B";
+      KIND_ACTION:     return "32-bit action";
+      KIND_ACTION + 1: return "64-bit action";
+      KIND_ACTION + 2: return "128-bit action";
+      KIND_STATEFUL:   return "stateful of ALU0";
+      default:         return "stateful of ALU1";
+    endcase
+  endfunction
+
   function automatic delta_t plan_write(logic [15:0] addr, logic [31:0] wdata);
     delta_t      d;
     int          b;
@@ -617,7 +668,7 @@ module mau_cluster_tb;
         if (addr[13:8] == 6'd0 && b < NB) begin
           if (addr[3:0] == 4'd0) begin
             value = wdata & CFG0_MASK;
-            if (blk_cfg0[b][1:0] != 2'd0 && value[1:0] != 2'd0 && value[1:0] != blk_cfg0[b][1:0]) begin
+            if (refused(b, value, blk_cfg1[b])) begin
               d.role_error = 1'b1;
             end else begin
               d.kind = 4'(K_CFG0);
@@ -625,9 +676,14 @@ module mau_cluster_tb;
               d.value = value;
             end
           end else if (addr[3:0] == 4'd1) begin
-            d.kind = 4'(K_CFG1);
-            d.block = 4'(b);
-            d.value = wdata & CFG1_MASK;
+            value = wdata & CFG1_MASK;
+            if (refused(b, blk_cfg0[b], value)) begin
+              d.role_error = 1'b1;
+            end else begin
+              d.kind = 4'(K_CFG1);
+              d.block = 4'(b);
+              d.value = value;
+            end
           end
         end
       end
@@ -674,7 +730,10 @@ module mau_cluster_tb;
       default: ;
     endcase
     status = status & ~d.status_clear;
-    if (d.role_error) status[1] = 1'b1;
+    if (d.role_error) begin
+      status[1] = 1'b1;
+      n_refused++;
+    end
     for (int l = 0; l < 4; l++) begin
       if (d.stage_write[l]) begin
         stage[l] = d.stage_value;
@@ -1081,6 +1140,8 @@ module mau_cluster_tb;
     effect_t     e1;
     bit          u0;
     bit          u1;
+    logic [NB-1:0] used0;
+    logic [NB-1:0] used1;
     bit          conflict;
     expect_t     x;
 
@@ -1115,11 +1176,11 @@ module mau_cluster_tb;
       end
       crc_a = crc32(bt.key, POLY_A);
       crc_b = crc32(bt.key, POLY_B);
-      eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0);
+      eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0, used0);
       r1 = r0;
       e1 = e0;
       u1 = 1'b0;
-      if (pend_write && !pend_pinned) eval_beat(bt, 1'b1, crc_a, crc_b, r1, e1, u1);
+      if (pend_write && !pend_pinned) eval_beat(bt, 1'b1, crc_a, crc_b, r1, e1, u1, used1);
       conflict = 1'b0;
       if (pend_write && !pend_pinned && pend.kind == K_LANE) begin
         for (int n = 0; n < 2; n++) begin
@@ -1135,7 +1196,7 @@ module mau_cluster_tb;
         end
         n_demoted++;
         bt.profile = DEAD;
-        eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0);
+        eval_beat(bt, 1'b0, crc_a, crc_b, r0, e0, u0, used0);
         r1 = r0;
         e1 = e0;
       end
@@ -1154,6 +1215,7 @@ module mau_cluster_tb;
       if (bt.valid) begin
         n_beats++;
         last_valid_beat = cyc;
+        for (int b = 0; b < NB; b++) if (used0[b]) served[b][kind_of(b)]++;
         if (r0.hit) n_hits++;
         if (r0.data != '0) n_data++;
         if (probe_wait) begin
@@ -1253,6 +1315,7 @@ module mau_cluster_tb;
     cfg_wdata = cur_req.wdata;
     cfg_req = 1'b1;
     req_time = $realtime;
+    req_cycle = cyc;
     access_begin(cur_req);
     cstate = C_WAIT_ACK;
     cwait = 0;
@@ -1295,6 +1358,7 @@ module mau_cluster_tb;
           end
         end else begin
           ack_time = $realtime;
+          ack_cycle = cyc;
           access_end(cur_req, rdata);
           results[completed] = rdata;
           rdata_exp = rdata;
@@ -1356,7 +1420,7 @@ module mau_cluster_tb;
   end
 
   // ------------------------------------------------------------------
-  // Test helpers: time and register port
+  // Test support: time and register port
   // ------------------------------------------------------------------
 
   // Loops in tasks are kept rolled, because unrolled loops around the
@@ -1434,11 +1498,16 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers: configuration and tables
+  // Test support: configuration and tables
   // ------------------------------------------------------------------
 
+  // role or owner via off
   task automatic set_block(int b, logic [31:0] c0, logic [31:0] c1);
-    if (blk_cfg0[b][1:0] != 2'd0 && c0[1:0] != blk_cfg0[b][1:0]) cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
+    logic [1:0] role;
+    role = blk_cfg0[b][1:0];
+    if (role != 2'd0 && (c0[1:0] != role || (role == 2'd3 && c1[20] != blk_cfg1[b][20]))) begin
+      cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
+    end
     cfg_write(blk_addr(b, 1), c1);
     cfg_write(blk_addr(b, 0), c0);
   endtask
@@ -1519,6 +1588,7 @@ module mau_cluster_tb;
     int          misses;
     int          tries;
     int          start;
+    int          first;
     int          w;
     int          k;
     int          row;
@@ -1528,6 +1598,7 @@ module mau_cluster_tb;
 
     way_list(profile, ways);
     if (ways.size() == 0) return;
+    first = $urandom_range(ways.size() - 1);
     /*verilator unroll_disable*/
     for (int b = 0; b < NB; b++) for (int r = 0; r < 256; r++) chosen[b][r] = 1'b0;
     /*verilator unroll_disable*/
@@ -1565,7 +1636,7 @@ module mau_cluster_tb;
       end
       if (!ok) continue;
       if (hits < nhit) begin
-        start = $urandom_range(ways.size() - 1);
+        start = (hits + first) % ways.size();
         placed = 1'b0;
         decoy = $urandom_range(99) < 32'(decoy_pct);
         /*verilator unroll_disable*/
@@ -1618,12 +1689,14 @@ module mau_cluster_tb;
     return ptr[11:8] == c1[19:16];
   endfunction
 
-  function automatic void plan_actions(logic [7:0] profile);
+  // With every_block set, rows of blocks whose bank differs are filled too,
+  // so that a block answering a pointer it must not answer shows its data.
+  function automatic void plan_actions(logic [7:0] profile, bit every_block = 1'b0);
     int row;
     foreach (ptr_pool[profile][i]) begin
       for (int b = 0; b < NB; b++) begin
         if (blk_cfg0[b][1:0] != 2'd2 || blk_cfg0[b][23:16] != profile) continue;
-        if (action_row(b, ptr_pool[profile][i], row)) plan_row(b, row, 1'b1);
+        if (action_row(b, ptr_pool[profile][i], row) || every_block) plan_row(b, row, 1'b1);
       end
     end
   endfunction
@@ -1790,7 +1863,7 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers: scripted beats
+  // Test support: scripted beats
   // ------------------------------------------------------------------
 
   function automatic beat_t mk_idle();
@@ -1837,7 +1910,7 @@ module mau_cluster_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Test helpers: register map sweep
+  // Test support: register map sweep
   // ------------------------------------------------------------------
 
   task automatic sweep_registers();
@@ -1893,6 +1966,83 @@ module mau_cluster_tb;
       cfg_check(blk_addr(b, 0));
       cfg_check(blk_addr(b, 1));
     end
+  endtask
+
+  // Writes of ones to the other global addresses and to those one bit
+  // away from STATUS leave every STATUS bit set; only STATUS clears them.
+  task automatic sweep_status();
+    logic [15:0] addr;
+    cfg_write(blk_addr(0, 0), f_way(8'hC0, 1'b0, 0));
+    cfg_write(blk_addr(0, 0), f_action(8'hC0));
+    cfg_write(blk_addr(0, 0), 32'h0);
+    cfg_write(A_CTRL0, f_ctrl(8'hC0, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'hC1, 0, 1'b1));
+    put(mk_op(8'hC0, 63, 0, 0, 1));
+    put(mk_op(8'hC0, 63, 0, 0, 1));
+    put(mk_op(8'hC1, 63, 0, 0, 1));
+    put(mk_op(8'hC1, 63, 0, 0, 1));
+    put_idle(4);
+    wait_script();
+    cfg_write(A_CTRL0, 32'h0);
+    cfg_write(A_CTRL1, 32'h0);
+    expect_read(A_STATUS, 32'hF, "STATUS with every bit set");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 31; i++) begin
+      if (i < 16) addr = 16'(i);
+      else if (i < 30) addr = A_STATUS ^ (16'h1 << (i - 14));
+      else addr = 16'hC001;
+      if (addr == A_STATUS) continue;
+      cfg_write(addr, 32'hFFFF_FFFF);
+      expect_read(A_STATUS, 32'hF, $sformatf("STATUS after a write of ones to %04h", addr));
+      if (addr[15:14] != 2'b11) cfg_check(addr);
+    end
+    cfg_write(A_CTRL0, 32'h0);
+    cfg_write(A_CMP0, 32'h0);
+    cfg_write(A_CTRL1, 32'h0);
+    cfg_write(A_CMP1, 32'h0);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(A_STAGE0 + 16'(l));
+
+    // one bit at a time
+    cfg_write(A_STATUS, 32'h0);
+    expect_read(A_STATUS, 32'hF, "STATUS after a write of 0");
+    cfg_write(A_STATUS, 32'h4);
+    expect_read(A_STATUS, 32'hB, "STATUS after clearing SALU0_SPACING");
+    cfg_write(A_STATUS, 32'hFFFF_FFF1);
+    expect_read(A_STATUS, 32'hA, "STATUS after clearing CORE_RESET");
+    cfg_write(A_STATUS, 32'h8);
+    expect_read(A_STATUS, 32'h2, "STATUS after clearing SALU1_SPACING");
+    cfg_write(A_STATUS, 32'h2);
+    expect_read(A_STATUS, 32'h0, "STATUS after clearing ROLE_ERROR");
+  endtask
+
+  // Block registers at addresses that a decode ignoring one bit would
+  // reach: bits [13:8] set, or a register number above 1. The values would
+  // change the lookups if they landed.
+  task automatic sweep_block_aliases(int phase);
+    logic [15:0] addr;
+    logic [31:0] value;
+    int          reg_index;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        if (i < 2) begin
+          reg_index = i;
+          addr = blk_addr(b, i) | (16'h0100 << ((phase + 3 * i + b) % 6));
+        end else begin
+          reg_index = 2 + (2 * phase + i - 2) % 14;
+          addr = blk_addr(b, reg_index);
+        end
+        if (reg_index % 2 == 0) value = blk_cfg0[b] ^ 32'h00FF_1F10;
+        else value = blk_cfg1[b] ^ 32'h0F1F_73FF;
+        cfg_write(addr, value);
+        cfg_check(addr);
+      end
+      cfg_check(blk_addr(b, 0));
+      cfg_check(blk_addr(b, 1));
+    end
+    cfg_check(A_STATUS);
   endtask
 
   // ------------------------------------------------------------------
@@ -2008,7 +2158,7 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers: saved configuration
+  // Test support: saved configuration
   // ------------------------------------------------------------------
 
   logic [31:0] saved_cfg0 [NB];
@@ -2030,8 +2180,7 @@ module mau_cluster_tb;
   task automatic restore_config();
     /*verilator unroll_disable*/
     for (int b = 0; b < NB; b++) begin
-      if (saved_cfg1[b] != blk_cfg1[b]) cfg_write(blk_addr(b, 1), saved_cfg1[b]);
-      if (saved_cfg0[b] != blk_cfg0[b]) cfg_write(blk_addr(b, 0), saved_cfg0[b]);
+      if (saved_cfg1[b] != blk_cfg1[b] || saved_cfg0[b] != blk_cfg0[b]) set_block(b, saved_cfg0[b], saved_cfg1[b]);
     end
     /*verilator unroll_disable*/
     for (int n = 0; n < 2; n++) begin
@@ -2041,7 +2190,7 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers: stateful scripts
+  // Test support: stateful scripts
   // ------------------------------------------------------------------
 
   // n operations on the targets in turn, with fill beats between them
@@ -2074,18 +2223,21 @@ module mau_cluster_tb;
     int          bank [6];
     logic [15:0] targets [$];
     logic [31:0] operands [$];
+    logic [31:0] rdata;
     int          ticket;
 
-    // ALU0 owns banks 5, 6 and 7 (two blocks), ALU1 banks 5 and 6
+    // ALU0 owns banks 5 to 8, ALU1 banks 5 and 6
     rows = '{3, 9, 10, 77, 200};
     owner = '{0, 0, 0, 0, 1, 1};
-    bank = '{5, 6, 7, 7, 5, 6};
+    bank = '{5, 6, 7, 8, 5, 6};
     /*verilator unroll_disable*/
     for (int b = 0; b < 6; b++) begin
       cfg_write(blk_addr(b, 1), f_state1(owner[b], bank[b]));
       /*verilator unroll_disable*/
       foreach (rows[i]) plan_state(b, rows[i], 60);
     end
+    /*verilator unroll_disable*/
+    for (int b = 9; b < 11; b++) foreach (rows[i]) plan_state(b, rows[i], 60);
     set_block(6, f_way(8'h50, 1'b1, 8), 32'h0000_00FF);
     set_block(7, f_action(8'h50), f_act1(1, 7, 0));
     set_block(8, f_way(8'h71, 1'b0, 16), 32'h0000_00FF);
@@ -2117,27 +2269,114 @@ module mau_cluster_tb;
     targets = '{sidx_of(5, 9, 0), sidx_of(6, 9, 0)};
     op_run(8'h50, targets, 12, 1, 1, 8'h71);
     op_run(8'h50, targets, 8, 1, 3, 8'h71);
-    targets = '{sidx_of(6, 200, 3), sidx_of(7, 200, 3), sidx_of(5, 200, 3)};
-    op_run(8'h50, targets, 9, 1, 2, 8'h71);
+    targets = '{sidx_of(6, 200, 3), sidx_of(7, 200, 3), sidx_of(5, 200, 3), sidx_of(8, 200, 3)};
+    op_run(8'h50, targets, 12, 1, 2, 8'h71);
     targets = '{sidx_of(1, 9, 0), sidx_of(5, 9, 3), sidx_of(1, 9, 0)};
     op_run(8'h50, targets, 6, 1, 1, 8'h71);
     wait_script();
 
-    // two blocks of bank 7 answer together
-    targets = '{sidx_of(7, 9, 0), sidx_of(7, 9, 1), sidx_of(7, 9, 0)};
-    op_run(8'h50, targets, 6, 1, 2, 8'h71);
+    // shared bank refused on BLK_CFG0
+    targets = '{sidx_of(7, 9, 0), sidx_of(7, 10, 1), sidx_of(8, 9, 0), sidx_of(5, 3, 2)};
+    cfg_write(blk_addr(9, 0), 32'h005A_0A10);
+    cfg_write(blk_addr(9, 1), f_state1(0, 7));
+    cfg_write(blk_addr(10, 0), 32'h005B_0300);
+    cfg_write(blk_addr(10, 1), f_state1(1, 5));
+    op_run(8'h50, targets, 100, 1, 2, 8'h71);
+    cfg_write(blk_addr(9, 0), f_state(8'h5A));
+    expect_read(blk_addr(9, 0), 32'h005A_0A10, "BLK_CFG0 after a refused stateful role on a shared bank");
+    expect_read(A_STATUS, 32'h3, "STATUS after a refused stateful role on a shared bank");
+    cfg_write(A_STATUS, 32'h2);
+    cfg_write(blk_addr(10, 0), f_state(8'h5B) | 32'h0000_1F10);
+    expect_read(blk_addr(10, 0), 32'h005B_0300, "BLK_CFG0 after a refused stateful role of ALU1");
+    cfg_check(A_STATUS);
+    cfg_write(A_STATUS, 32'h2);
     wait_script();
     /*verilator unroll_disable*/
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < 4; l++) begin
+      cfg_check(tbl_addr(9, 9, l));
       cfg_check(tbl_addr(2, 9, l));
-      cfg_check(tbl_addr(3, 9, l));
     end
 
-    // two blocks sharing a bank
+    // same bank, other ALU
+    cfg_write(blk_addr(10, 1), f_state1(1, 7));
+    cfg_write(blk_addr(10, 0), f_state(8'h5B));
+    expect_read(blk_addr(10, 0), f_state(8'h5B), "BLK_CFG0 of a stateful block of ALU1 on a bank of ALU0");
+    cfg_check(A_STATUS);
+    cfg_write(A_CTRL1, f_ctrl(8'h50, 0, 1'b1));
+    targets = '{sidx_of(7, 9, 0), sidx_of(7, 10, 1), sidx_of(7, 9, 0), sidx_of(5, 9, 0)};
+    op_run(8'h50, targets, 12, 1, 2, 8'h71);
+    wait_script();
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+
+    // refused bank or owner
+    targets = '{sidx_of(7, 10, 2), sidx_of(8, 10, 2), sidx_of(9, 10, 2), sidx_of(8, 3, 0)};
+    op_run(8'h50, targets, 200, 1, 2, 8'h71);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      case (i)
+        0: cfg_write(blk_addr(3, 1), f_state1(0, 7));
+        1: cfg_write(blk_addr(3, 1), f_state1(0, 5) | 32'h0000_00FF);
+        2: cfg_write(blk_addr(3, 1), f_state1(1, 8));
+        default: cfg_write(blk_addr(3, 1), f_state1(1, 9));
+      endcase
+      expect_read(blk_addr(3, 1), f_state1(0, 8), "BLK_CFG1 after a refused bank or owner");
+      expect_read(A_STATUS, 32'h3, "STATUS after a refused bank or owner");
+      cfg_write(A_STATUS, 32'h2);
+    end
+    cfg_write(blk_addr(4, 1), f_state1(0, 5));
+    cfg_check(blk_addr(4, 1));
+    cfg_check(A_STATUS);
+    cfg_write(A_STATUS, 32'h2);
+    wait_script();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_check(tbl_addr(3, 10, l));
+
+    // other fields, free bank
+    cfg_write(blk_addr(3, 1), f_state1(0, 8) | 32'h0003_52A5);
+    cfg_write(blk_addr(3, 0), f_state(8'h3C) | 32'h0000_1F10);
+    cfg_write(blk_addr(3, 1), f_state1(0, 9));
+    expect_read(blk_addr(3, 1), f_state1(0, 9), "BLK_CFG1 after a move to a free bank");
+    cfg_check(blk_addr(3, 0));
+    cfg_check(A_STATUS);
+    targets = '{sidx_of(8, 10, 2), sidx_of(9, 10, 2), sidx_of(9, 9, 1)};
+    op_run(8'h50, targets, 9, 1, 2, 8'h71);
+    wait_script();
+
+    // owner change through off
+    cfg_write(blk_addr(3, 0), f_state(8'h3C) & ~32'h3);
+    cfg_write(blk_addr(3, 1), f_state1(1, 8));
+    cfg_write(blk_addr(3, 0), f_state(8'h3C));
+    expect_read(blk_addr(3, 1), f_state1(1, 8), "BLK_CFG1 after a move to ALU1 through off");
+    expect_read(blk_addr(3, 0), f_state(8'h3C), "BLK_CFG0 after a move to ALU1 through off");
+    cfg_check(A_STATUS);
+    targets = '{sidx_of(8, 10, 2), sidx_of(8, 9, 1)};
+    op_run(8'h60, targets, 6, 1, 2, 8'h71);
+    op_run(8'h50, targets, 4, 1, 2, 8'h71);
+    wait_script();
+    set_block(3, f_state(8'h3C), f_state1(0, 8));
+    cfg_check(blk_addr(3, 1));
+    cfg_check(A_STATUS);
+
+    // off blocks stay out
+    block_off(2);
+    cfg_write(blk_addr(9, 0), f_state(8'h5A));
+    expect_read(blk_addr(9, 0), f_state(8'h5A), "BLK_CFG0 of a stateful block on a bank left free");
+    targets = '{sidx_of(7, 9, 0), sidx_of(7, 10, 1)};
+    op_run(8'h50, targets, 6, 1, 2, 8'h71);
+    wait_script();
+    block_off(9);
+    cfg_write(blk_addr(2, 0), f_state(8'h11));
+    cfg_check(blk_addr(2, 0));
+    cfg_check(A_STATUS);
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      cfg_check(tbl_addr(2, 9, l));
+      cfg_check(tbl_addr(9, 9, l));
+    end
+
+    // lane write between operations
     cfg_write(tbl_addr(2, 9, 3), 32'h0000_00F0);
-    cfg_write(tbl_addr(3, 9, 3), 32'h0000_000F);
     cfg_check(tbl_addr(2, 9, 3));
-    cfg_check(tbl_addr(3, 9, 3));
     ops_spaced(30, 2, 1'b0);
     pend_pinned = 1'b1;
     cfg_post(1'b1, tbl_addr(2, 9, 3), 32'h0000_0300, ticket);
@@ -2150,10 +2389,10 @@ module mau_cluster_tb;
     put_fill(1, 8'h71);
     put(mk_op(8'h50, 7, 9, 3, 32'd1));
     put_fill(40, 8'h71);
-    expect_done(ticket, "lane write to one of two blocks of a bank");
+    expect_done(ticket, "lane write between operations on its word");
     wait_script();
-    cfg_check(tbl_addr(2, 9, 3));
-    cfg_check(tbl_addr(3, 9, 3));
+    cfg_read(tbl_addr(2, 9, 3), rdata);
+    if (rdata !== 32'h0000_0302) fail($sformatf("lane write then two adds gave %08h, expected 00000302", rdata));
 
     // other lanes left unchanged
     cfg_write(tbl_addr(2, 10, 1), 32'h0000_1100);
@@ -2262,8 +2501,10 @@ module mau_cluster_tb;
       add_sidx(0, 5, rows[i]);
       add_sidx(0, 6, rows[i]);
       add_sidx(0, 7, rows[i]);
+      add_sidx(0, 8, rows[i]);
       add_sidx(1, 5, rows[i]);
       add_sidx(1, 6, rows[i]);
+      add_sidx(1, 7, rows[i]);
     end
     add_sidx(0, 40, 1);
     add_sidx(1, 9, 1);
@@ -2283,10 +2524,13 @@ module mau_cluster_tb;
       cfg_write(A_CTRL1, f_ctrl(8'h60, $urandom_range(4), 1'b1));
       cfg_check(tbl_addr($urandom_range(5), rows[$urandom_range(4)], $urandom_range(3)));
       cfg_write(tbl_addr($urandom_range(5), rows[$urandom_range(4)], $urandom_range(3)), 32'($urandom_range(15)));
+      cfg_check(tbl_addr(10, rows[$urandom_range(4)], $urandom_range(3)));
     end
     drain();
     /*verilator unroll_disable*/
     foreach (rows[i]) for (int b = 0; b < 6; b++) cfg_check(tbl_addr(b, rows[i], i % 4));
+    /*verilator unroll_disable*/
+    foreach (rows[i]) cfg_check(tbl_addr(10, rows[i], i % 4));
     cfg_check(A_STATUS);
   endtask
 
@@ -2518,7 +2762,7 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Test helpers: single entries
+  // Test support: single entries
   // ------------------------------------------------------------------
 
   // a key whose rows are known in every way of the profile and whose
@@ -2735,47 +2979,51 @@ module mau_cluster_tb;
   // Test: config
   // ------------------------------------------------------------------
 
+  // Block b takes kind (b + p) mod 7 in phase p, so that over the seven
+  // phases every block serves every kind.
   task automatic test_config();
     logic [7:0]  profile;
     logic [31:0] c0;
     logic [31:0] c1;
-    int          role;
-    int          rows [$];
+    int          kind;
     int          found;
-    bit          seen [NB][4];
+    int          other;
+    bit          seen [NB][KINDS];
 
     /*verilator unroll_disable*/
-    for (int b = 0; b < NB; b++) for (int r = 0; r < 4; r++) seen[b][r] = 1'b0;
+    for (int b = 0; b < NB; b++) for (int k = 0; k < KINDS; k++) seen[b][k] = 1'b0;
+    sweep_status();
     sweep_registers();
+    ptr_in_turn = 1'b1;
 
     /*verilator unroll_disable*/
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int phase = 0; phase < KINDS; phase++) begin
       profile = 8'h80 + 8'(phase);
 
-      // next role through off, under traffic
+      // next kind through off
       /*verilator unroll_disable*/
       for (int b = 0; b < NB; b++) begin
-        role = ((b + phase) % 3) + 1;
+        kind = (b + phase) % KINDS;
         if (blk_cfg0[b][1:0] != 2'd0) cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
-        if (role == 1) begin
-          c0 = f_way(profile, 1'(phase), 3 * phase + 2);
+        if (kind <= KIND_WAY_B) begin
+          c0 = f_way(profile, kind == KIND_WAY_B, 3 * phase + 2);
           c1 = (b % 4 == 0) ? 32'h0000_00FE : 32'h0000_00FF;
-        end else if (role == 2) begin
+        end else if (kind < KIND_STATEFUL) begin
           c0 = f_action(profile);
-          c1 = f_act1(b % 3, (3 * b + phase) % 8, (b + phase) % 4);
+          c1 = f_act1(kind - KIND_ACTION, (3 * b + phase) % 8, (b + 5 * phase) % 16);
         end else begin
           c0 = f_state(profile);
-          c1 = f_state1(b % 2, 10 + b);
+          c1 = f_state1(kind - KIND_STATEFUL, 10 + b);
           /*verilator unroll_disable*/
           for (int r = 0; r < 2; r++) plan_state(b, 16 * r + b, 40);
           flush_plan();
         end
         cfg_write(blk_addr(b, 1), c1);
         cfg_write(blk_addr(b, 0), c0);
-        seen[b][role] = 1'b1;
+        seen[b][kind] = 1'b1;
       end
-      cfg_write(A_CTRL0, f_ctrl(8'h90 + 8'(phase), phase, 1'b1));
-      cfg_write(A_CTRL1, f_ctrl(8'hA0 + 8'(phase), phase + 1, 1'b1));
+      cfg_write(A_CTRL0, f_ctrl(8'h90 + 8'(phase), phase % 5, 1'b1));
+      cfg_write(A_CTRL1, f_ctrl(8'hA0 + 8'(phase), (phase + 1) % 5, 1'b1));
       cfg_write(A_CMP0, 32'd3);
       cfg_write(A_CMP1, 32'd4);
 
@@ -2795,7 +3043,7 @@ module mau_cluster_tb;
         end
       end
       ptr_pool[profile].push_back(12'hFFF);
-      plan_ways(profile, 6, 16, 6);
+      plan_ways(profile, 12, 20, 6);
       plan_actions(profile);
       flush_plan();
       gen_profiles = '{profile};
@@ -2815,11 +3063,32 @@ module mau_cluster_tb;
         /*verilator unroll_disable*/
         for (int b = 0; b < NB; b++) if (found < 0 && blk_cfg0[b][1:0] == 2'(r)) found = b;
         /*verilator unroll_disable*/
-        for (int other = 1; other < 4; other++) begin
-          if (other == r) continue;
-          cfg_write(blk_addr(found, 0), (blk_cfg0[found] & ~32'h3) | 32'(other) | 32'h0000_0F00);
+        for (int role = 1; role < 4; role++) begin
+          if (role == r) continue;
+          cfg_write(blk_addr(found, 0), (blk_cfg0[found] & ~32'h3) | 32'(role) | 32'h0000_0F00);
           cfg_check(blk_addr(found, 0));
           cfg_check(A_STATUS);
+        end
+        cfg_write(A_STATUS, 32'h2);
+        cfg_check(A_STATUS);
+      end
+
+      // refused owner and shared bank
+      /*verilator unroll_disable*/
+      for (int b = 0; b < NB; b++) begin
+        if (blk_cfg0[b][1:0] != 2'd3) continue;
+        c1 = blk_cfg1[b];
+        cfg_write(blk_addr(b, 1), c1 ^ 32'h0010_0000);
+        cfg_check(blk_addr(b, 1));
+        cfg_write(blk_addr(b, 1), c1 ^ 32'h0010_00FF);
+        cfg_check(blk_addr(b, 1));
+        /*verilator unroll_disable*/
+        for (other = 0; other < NB; other++) begin
+          if (other == b || blk_cfg0[other][1:0] != 2'd3) continue;
+          cfg_write(blk_addr(b, 1), (c1 & ~32'h3F00_0000) | (blk_cfg1[other] & 32'h3F00_0000));
+          cfg_check(blk_addr(b, 1));
+          cfg_check(A_STATUS);
+          cfg_write(blk_addr(b, 1), c1);
         end
         cfg_write(A_STATUS, 32'h2);
         cfg_check(A_STATUS);
@@ -2833,6 +3102,7 @@ module mau_cluster_tb;
           cfg_write(blk_addr(b, 0), blk_cfg0[b]);
         end
         if (blk_cfg0[b][1:0] == 2'd2) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ 32'h0000_5000);
+        if (blk_cfg0[b][1:0] == 2'd3) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ 32'h0000_30F0);
       end
 
       // off and back under traffic
@@ -2845,6 +3115,7 @@ module mau_cluster_tb;
       cfg_write(blk_addr(found, 0), c0);
       /*verilator unroll_disable*/
       for (int b = 0; b < NB; b++) cfg_check(blk_addr(b, 1));
+      sweep_block_aliases(phase);
       wait_cycles(300);
     end
 
@@ -2852,7 +3123,10 @@ module mau_cluster_tb;
     /*verilator unroll_disable*/
     for (int b = 0; b < NB; b++) begin
       /*verilator unroll_disable*/
-      for (int r = 1; r < 4; r++) if (!seen[b][r]) fail($sformatf("bench: block %0d never had role %0d", b, r));
+      for (int k = 0; k < KINDS; k++) begin
+        if (!seen[b][k]) fail($sformatf("bench: block %0d never was a %s block", b, kind_name(k)));
+        else if (served[b][k] == 0) fail($sformatf("bench: block %0d never served a beat as a %s block", b, kind_name(k)));
+      end
     end
     sweep_registers();
   endtask
@@ -2862,9 +3136,13 @@ module mau_cluster_tb;
   // ------------------------------------------------------------------
 
   task automatic test_lanes();
-    int width [NB];
-    int lane [NB];
-    int bank [NB];
+    int          width [NB];
+    int          lane [NB];
+    int          bank [NB];
+    logic [7:0]  profile;
+    logic [11:0] low;
+    int          bits;
+    int          kind;
 
     // widths, start lanes and banks
     width = '{0, 2, 2, 2, 1, 0, 1, 2, 0, 1, 0, 2};
@@ -2901,6 +3179,45 @@ module mau_cluster_tb;
       /*verilator unroll_disable*/
       for (int l = 0; l < 8; l++) begin
         if (!lane_seen[w][l]) fail($sformatf("bench: no %0d-bit result placed at lane %0d", 32 << w, l));
+      end
+    end
+
+    // Bank compare: every value of the pointer's bank bits against every
+    // block, with data in the row that a block ignoring its bank would
+    // read. The two 128-bit phases give each block both values of each
+    // bank bit.
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 4; phase++) begin
+      kind = KIND_ACTION + (phase < 2 ? phase : 2);
+      bits = 2 + kind - KIND_ACTION;
+      profile = 8'h12 + 8'(phase);
+      cfg_write(blk_addr(0, 0), f_way(profile, phase[0], 3 + 4 * phase));
+      /*verilator unroll_disable*/
+      for (int b = 1; b < NB; b++) begin
+        lane[b] = (b + 3 * phase) % 8;
+        bank[b] = (5 * b + 3 * phase) % 16;
+        if (phase == 3) bank[b] = ~(5 * b + 6) & 15;
+        bank[b] = (bank[b] & ((1 << bits) - 1)) | ($urandom_range(15) & ~((1 << bits) - 1) & 15);
+        cfg_write(blk_addr(b, 1), f_act1(kind - KIND_ACTION + (phase == 3 ? 1 : 0), lane[b], bank[b]));
+        cfg_write(blk_addr(b, 0), f_action(profile));
+        served[b][kind] = 0;
+      end
+      low = 12'($urandom);
+      /*verilator unroll_disable*/
+      for (int prefix = 0; prefix < (1 << bits); prefix++) begin
+        ptr_pool[profile].push_back(12'(prefix << (12 - bits)) | (low & 12'((1 << (12 - bits)) - 1)));
+      end
+      plan_ways(profile, 48, 3 << bits, 6, 0);
+      plan_actions(profile, 1'b1);
+      flush_plan();
+      gen_profiles = '{profile};
+      gen_on = 1'b1;
+      wait_cycles(300 + 40 * (1 << bits));
+      drain();
+      /*verilator unroll_disable*/
+      for (int b = 1; b < NB; b++) begin
+        if (served[b][kind] == 0) fail($sformatf("bench: block %0d never answered as a %s block of bank %0h",
+                                                 b, kind_name(kind), bank[b]));
       end
     end
   endtask
@@ -3265,7 +3582,12 @@ module mau_cluster_tb;
         3: if (hit_pool[profiles[p]].size() > 2) delete_key(profiles[p], $urandom_range(hit_pool[profiles[p]].size() - 1));
         4: if (hit_pool[profiles[p]].size() > 0) move_key(profiles[p], $urandom_range(hit_pool[profiles[p]].size() - 1));
         5: if (blk_cfg0[b][1:0] == 2'd1) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ (32'h1 << $urandom_range(7)));
-        6: if (blk_cfg0[b][1:0] == 2'd2) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ (32'h1000 << $urandom_range(2)));
+        6: begin
+          if (blk_cfg0[b][1:0] == 2'd2) cfg_write(blk_addr(b, 1), blk_cfg1[b] ^ (32'h1000 << $urandom_range(2)));
+          if (blk_cfg0[b][1:0] == 2'd3) begin
+            cfg_write(blk_addr(b, 1), (blk_cfg1[b] & ~32'h3F10_0000) | f_state1($urandom_range(1), $urandom_range(3)));
+          end
+        end
         7: if (blk_cfg0[b][1:0] != 2'd0) cfg_write(blk_addr(b, 0), blk_cfg0[b] ^ 32'h3);
         8: if (blk_cfg0[b][1:0] != 2'd0) begin
           c0 = blk_cfg0[b];
@@ -3320,6 +3642,10 @@ module mau_cluster_tb;
     int           ticket;
     int           ticket2;
     int           row;
+    int           latency;
+    int           advance;
+    int           met;
+    int           ended;
 
     cfg_write(blk_addr(0, 1), f_state1(0, 0));
     cfg_write(blk_addr(1, 1), f_state1(0, 1));
@@ -3509,6 +3835,40 @@ module mau_cluster_tb;
       cfg_wait(ticket, rdata);
       cfg_check(A_ID);
     end
+
+    // H2 once more: the core reset falls on the edge that raises cfg_ack,
+    // so the core may leave reset while it still sees the finished access.
+    case_start("core_reset_at_ack");
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) cfg_write(A_STAGE0 + 16'(l), {12'hACC, 4'(l), 16'($urandom)});
+    latency = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      cfg_post(1'b0, A_STAGE0 + 16'(i), '0, ticket);
+      cfg_wait(ticket, rdata);
+      if (ack_cycle - req_cycle > latency) latency = ack_cycle - req_cycle;
+    end
+    met = 0;
+    ended = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 72; i++) begin
+      advance = 10 - i % 12;
+      if (i % 2 == 1) cfg_post(1'b1, A_STAGE0 + 16'(i % 4), {12'hACC, 4'(i % 4), 16'($urandom)}, ticket, (i / 36) * 3);
+      else cfg_post(1'b0, A_STAGE0 + 16'(i % 4), '0, ticket, (i / 36) * 3);
+      cfg_post(1'b0, A_STAGE0 + 16'((i + 1) % 4), '0, ticket2);
+      wait_req_raised();
+      while (cyc < req_cycle + latency - advance) @(posedge clk_core);
+      core_reset(4 + (i / 12) % 3);
+      cfg_wait(ticket, rdata);
+      if (ack_cycle >= c_fall + 2 && ack_cycle <= c_rise + 4) met++;
+      if (ack_cycle >= c_fall + 2 && ack_cycle >= c_rise && ack_cycle <= c_rise + 3) ended++;
+      cfg_wait(ticket2, rdata);
+      if (rdata !== stage[(i + 1) % 4]) fail($sformatf("access after a core reset at cfg_ack read %08h", rdata));
+      cfg_check(A_STATUS);
+    end
+    $display("INFO %0d of 72 core resets met cfg_ack, %0d ended within two cycles of it, access latency %0d cycles",
+             met, ended, latency);
+    if (ended < 4) fail($sformatf("bench: only %0d core resets ended at cfg_ack", ended));
     cfg_write(A_STATUS, 32'h1);
     restore_config();
     gen_on = 1'b0;
@@ -3630,8 +3990,8 @@ module mau_cluster_tb;
   task automatic print_summary();
     $display("INFO beats %0d hits %0d with data %0d results %0d", n_beats, n_hits, n_data, n_results);
     $display("INFO operations %0d/%0d dropped %0d/%0d both %0d", n_ops[0], n_ops[1], n_drops[0], n_drops[1], n_both);
-    $display("INFO register reads %0d writes %0d, beats with two outcomes %0d, switches seen %0d, demoted %0d",
-             n_reads, n_writes, n_dual, n_switch, n_demoted);
+    $display("INFO register reads %0d writes %0d, refused %0d, beats with two outcomes %0d, switches seen %0d, demoted %0d",
+             n_reads, n_writes, n_refused, n_dual, n_switch, n_demoted);
   endtask
 
   initial begin : main
@@ -3696,7 +4056,11 @@ module mau_cluster_tb;
     n_reads = 0;
     n_writes = 0;
     n_switch = 0;
+    n_refused = 0;
     for (int w = 0; w < 3; w++) for (int l = 0; l < 8; l++) lane_seen[w][l] = 1'b0;
+    for (int b = 0; b < NB; b++) for (int k = 0; k < KINDS; k++) served[b][k] = 0;
+    req_cycle = 0;
+    ack_cycle = 0;
 
     test_finished = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
