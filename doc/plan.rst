@@ -221,3 +221,95 @@ Full scan replaces every flip-flop outside the macros with ``SDFH`` and
 stitches chains by location after global placement, one clock per chain,
 with at most 400 flip-flops a chain. No chain ends on a synchronizer's
 first stage. The RTL holds 24 chain ports, with ``scan_out`` tied low.
+
+5. Floorplan
+============
+
+5.1 Die and core
+----------------
+
+The die is sized from the synthesized area at the starting utilization of
+46%, counting cells and macros over the core. The die is exactly twice as
+wide as tall, so that the M7 supply straps run the short way, and the core
+keeps a margin of 2.16 µm on every side. The core height is rounded up to
+whole pairs of 0.27 µm rows. The figures of the frozen RTL are listed below
+(flow variant ``freeze``).
+
+========================== =====================
+Quantity                   Value
+========================== =====================
+Cell area at synthesis     6,171.6 µm²
+Macro area (12 × 16.72 × 84.0 µm)  16,853.8 µm²
+Core target at 46%         50,055 µm²
+Core                       318.60 × 157.14 µm
+Die                        322.92 × 161.46 µm
+========================== =====================
+
+5.2 Macro row
+-------------
+
+The twelve macros stand in one row across the middle of the core, in six
+facing pairs. The left macro of each pair is mirrored, so that the pin
+edges of both face the channel between them. Pairs stand back to back, and
+the row fills the core from edge to edge, so that no sliver of rows is left
+without taps at its ends. The floorplan script derives the channel from
+``NUM_BLOCKS`` and the core width, starting the back-to-back gaps at their
+minimum of 2.0 µm, and stops the flow when the row does not fit. A channel
+must hold the two 128-bit read registers and their multiplexers beside the
+37 µm of ``rd_out`` pins (about 170 µm² at the placement density of 0.62)
+and both macro halos of 1.0 µm, which gives a minimum of about 9.4 µm. The
+results for 12 blocks and for 14 are listed below.
+
+=============== =================== =========== ============= ===========
+Blocks          Core                Channel     Back-to-back  Fit
+=============== =================== =========== ============= ===========
+12              318.60 × 157.14 µm  17.98 µm    2.01 µm       fits
+14              343.44 × 169.56 µm  13.88 µm    2.04 µm       fits
+=============== =================== =========== ============= ===========
+
+At 14 blocks the core grows with the area, so the row still fits, with
+channels of 13.9 µm. The back-to-back gaps and their halos are closed to
+placement, because their rows are too short for a tap.
+
+The row leaves a north strip and a south strip of 36.6 µm each. The north
+strip holds the request side (P1 to P3, the CRC pipeline, row addresses,
+write data, the register file). The south strip holds the result side
+(read registers at the channel mouths, compare, hit select, the two ALUs
+near the middle and the merge tree ending at the south-east).
+
+5.3 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+============== ===== ======= ============================================
+Group          Pins  Layer   Placement
+============== ===== ======= ============================================
+``w_*``        105   M4      West edge, from 158.3 µm down at 0.288 µm
+``e_*``        302   M4, M6  East edge at 0.512 µm
+``cfg_*``      85    M5      South edge from 6.16 µm
+``clk_core``   1     M5      Middle of the south edge
+``clk_cfg``,   3     M5      South edge, west part
+resets
+``scan_*``     49    M3      South edge, 24 pairs at 13.27 µm
+============== ===== ======= ============================================
+
+6. Power grid
+=============
+
+The supplies arrive on M7 at the block boundary. VDD and VSS pins are the
+ends of the M7 straps at the north and south die edges, so the grid is fed
+only there. M1 and M2 carry the cell rails at 0.54 µm, M5 runs vertically
+at 5.4 µm, M6 horizontally at 5.4 µm over the strips and at 2.16 µm over
+the macro row, and M7 vertically from edge to edge. Over the macros, M5
+meets their M4 supply stripes.
+
+The grid is first sized for 65 mW at the typical corner, which is 93 mA a
+rail at 0.7 V, with 12 × 2.0 mW of macro power in the middle of the row.
+With M7 held to 1.5% (10.5 mV) and the rest of the stack to 1.5%, M7 needs
+about 82 µm of strap width a net over the core width. Straps of 0.544 µm at
+a pitch of 1.984 µm give each net 160 straps and 87 µm. The M6-to-M7 vias
+use a cut pitch of 0.078 µm, because the default cut spacing breaks the
+deck's V6 rule. Signals are planned on M2 to M6, and the M7 left between
+the straps carries few of them. The grid is resized from the measured
+power of the workload once the routed design exists.

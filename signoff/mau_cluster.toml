@@ -33,3 +33,53 @@ sdc  = ["constraints/mau_cluster.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mau_cluster.shift.sdc"]
+
+# --------------------------------------------------------------------
+# Port budgets beyond the specification's
+# --------------------------------------------------------------------
+
+# Scan ports in functional mode keep the budget of the edge whose clock
+# their chain shares. Chain 0 holds the clk_cfg flip-flops.
+[[timing.port]]
+name     = "scan_in[0]"
+modes    = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_out[0]"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.41]
+
+# In scan shift both clocks run at 10 ns, and the tester takes half of it
+# on each side of the chains. The functional ports keep their budgets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "w_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name      = "e_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]

@@ -1,0 +1,51 @@
+.. ====================================================================
+.. trial_clock_tree.rst
+.. First clock tree on the trial placement
+.. ====================================================================
+
+=====================================================
+Run record: trial clock tree (flow variant ``base``)
+=====================================================
+
+1. Run
+======
+
+The stock tree builder was run on the trial placement (an RTL before the
+freeze), followed by the flow's post-tree step, which reads the SDC again
+so that the port budgets follow the tree. The run was a trial of the
+stage, not of the frozen design.
+
+2. Result
+=========
+
+The tool's reports gave the lines below.
+
+.. code-block:: text
+
+   cts final report_wns          wns max -229.23
+   cts final report_tns          tns max -30775.12
+   max slew violation count 6920
+   Clock clk_core
+    397.31 source latency u_ingress.profile1[0]$_DFF_P_/CLK ^
+   -174.22 target latency u_regs.g_block[11].u_cfg1_gate.u_icg/CLK ^
+    245.45 setup skew
+
+3. Diagnosis
+============
+
+Three causes show in the reports. The clock gates sit early in the tree,
+174 ps from the root, while the registers after them and the ungated
+registers reach 397 ps, so the tree is unbalanced by about 220 ps between
+a gate and its neighbours, and every path launched late and captured at a
+gate loses that much. The insertion delay of 397 ps misses the 350 ps
+target (review finding DR13). The 6,920 slew violations are the unbuffered
+scan-enable net (run record of the frozen placement).
+
+4. What follows
+===============
+
+The next tree must hang the gated branches at the depth of the ungated
+ones, estimate the clock wire from M5 as the plan says, and run after the
+scan-enable net is buffered. Routing was started on this database only to
+measure its run time and congestion, and its figures do not stand for the
+design.

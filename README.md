@@ -1,0 +1,97 @@
+# mau_cluster
+
+`mau_cluster` is one exact-match and action memory cluster of a switch ASIC's
+match-action stage. Each 909 ps core cycle it takes one lookup on its west
+edge, hashes the 48-bit key with two CRCs, reads up to twelve cuckoo ways
+held in `fakeram_256x128` macros, compares both entries of every way, reads
+the action data that the hit's pointer addresses, runs a stateful operation
+on one of two ALUs, and delivers the result on its east edge 11 cycles after
+the key. Table writes, readback and configuration arrive on a four-phase
+register port on its own clock. The block is implemented flat on ASAP7 with
+a seven-layer stack (M1 to M7).
+
+The design is **not signed off**. It has been taken through placement at the
+target clock; the clock tree, routing and the whole sign-off run are open
+(see "Status").
+
+![Placed mau_cluster](runs/images/freeze_placed.png)
+
+## Targets and measured results
+
+Each figure names the run that gave it. Runs are recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock `clk_core` | 909 ps at SS with OCV | placed: @PLACED_WNS@ | `freeze` placement |
+| Setup slack at SS after placement | −45 ps or better | @PLACED_WNS@ | `freeze` placement |
+| Key to result | ≤ 12 cycles | 11 | sign-off bench, `runs/signoff_function.rst` |
+| Lookups per cycle | ≥ 1.0 | 1.0 | sign-off bench, `runs/signoff_function.rst` |
+| Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 50,708 | `freeze` synthesis |
+| Placed instances (no fill, taps or decap) | about 50,000 | @PLACED_CELLS@ | `freeze` placement |
+| SLVT share | ≤ 35% of instances | @SLVT@ | `freeze` placement |
+| Utilization at the floorplan | 46% | 46.0% | `freeze` floorplan |
+| Die | 2:1 | 322.92 × 161.46 µm | `freeze` floorplan |
+| Coverage, lines and branches | ≥ 90% | 100%, 100% | sign-off coverage |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 90%, 90% | sign-off mutants |
+| Static IR drop | ≤ 3% per rail | not measured | open |
+| GDS without M8, M9 and their vias | no shape | not built | open |
+| Hold at FF and SS | ≥ 0 | not measured after the tree | open |
+
+## Status
+
+Closed: the specification and its models, the RTL at full size with twelve
+blocks, the self-checking testbench, the constraints of both modes, the
+seven-layer platform, scan insertion, the flow through placement, and the
+project's own checks. `signoff run signoff/mau_cluster.toml --only
+lock,design,bench,coverage,mutants` passes.
+
+Open: the clock tree, routing, fill, GDS, the hand-off views and a whole
+sign-off run on a routed layout. A first trial of the clock tree and global
+routing on an earlier RTL is recorded in `runs/`. The open items stand in
+`signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | Specification: plan, interface, models, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Self-checking testbench |
+| `model/` | Murphi models, Python reference model, the macro's behavioural model |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Platform setup, flow settings and Tcl scripts by stage |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration, locked limits, open items |
+| `runs/` | Table of runs and a record of each run that decided something |
+| `tests/cases/` | Bad inputs that the project's checks must fail on |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`),
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
+module (`PYTHON_EXE`) and Python 3. `make model` also needs Debian's `rumur`.
+
+## Commands
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the reference model's tests, `signoff` on lock, design, bench,
+mutants and coverage, the flow through detailed placement with its check
+after global placement, `signoff run --early` on the placed database, the
+floorplan and scan check, the four-state reset simulation and the bad
+inputs of every own check. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make platform` | Seven-layer copy of the ASAP7 platform under `build/platform` |
+| `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
+| `make cts`, `route` | Clock tree and routing (trial) |
+| `make model` | Murphi models (outside CI) |
+| `make function` | `signoff` on lock, design and bench |
+| `make checks-placed` | Floorplan and scan check, scan shift simulation, reset simulation |
+| `make selftest` | Each own check on its bad input, which must fail |
+
+`build/` is ignored; every result rebuilds from the committed files.
