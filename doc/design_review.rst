@@ -3,9 +3,9 @@
 .. Review findings of the plan and their coverage
 .. ====================================================================
 
-=====================================================
+==========================
 mau_cluster: design review
-=====================================================
+==========================
 
 1. Findings
 ===========

@@ -3,9 +3,9 @@
 .. Notes for the stage owner
 .. ====================================================================
 
-=====================================================
+==============================
 mau_cluster: integration notes
-=====================================================
+==============================
 
 1. Block in the stage
 =====================

@@ -3,9 +3,9 @@
 .. Ports, registers and ordering of mau_cluster
 .. ====================================================================
 
-=====================================================
+====================================
 mau_cluster: interface specification
-=====================================================
+====================================
 
 1. Overview
 ===========
@@ -272,13 +272,13 @@ An action block answers a beat when the beat hit, the beat's profile equals
 the block's profile, and the upper bits of the pointer equal the low bits
 of the block's bank. The split of the pointer depends on the entry width.
 
-======= ============ ============= ============== ======= ===========
-Width   Bank bits    Compared with Row            Entry   Lanes
-======= ============ ============= ============== ======= ===========
-32      ``[11:10]``  bank ``[1:0]`` ``ptr[9:2]``  ``ptr[1:0]``  1
-64      ``[11:9]``   bank ``[2:0]`` ``ptr[8:1]``  ``ptr[0]``    2
-128     ``[11:8]``   bank ``[3:0]`` ``ptr[7:0]``  none          4
-======= ============ ============= ============== ======= ===========
+======= ============ ================ ============== ============== =====
+Width   Bank bits    Compared with    Row            Entry          Lanes
+======= ============ ================ ============== ============== =====
+32      ``[11:10]``  bank ``[1:0]``   ``ptr[9:2]``   ``ptr[1:0]``   1
+64      ``[11:9]``   bank ``[2:0]``   ``ptr[8:1]``   ``ptr[0]``     2
+128     ``[11:8]``   bank ``[3:0]``   ``ptr[7:0]``   none           4
+======= ============ ================ ============== ============== =====
 
 Entry *k* of width *w* is bits ``[w(k+1)-1 : wk]`` of the macro word. The
 result fills lanes *L*, *L*+1, ... modulo 8 from the start lane *L*, with

@@ -3,9 +3,9 @@
 .. Protocol models and reference model of mau_cluster
 .. ====================================================================
 
-=====================================================
+===================
 mau_cluster: models
-=====================================================
+===================
 
 1. Design
 =========

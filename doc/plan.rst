@@ -3,9 +3,9 @@
 .. Implementation plan and specification of mau_cluster
 .. ====================================================================
 
-=====================================================
+================================
 mau_cluster: implementation plan
-=====================================================
+================================
 
 1. Design
 =========
@@ -232,18 +232,18 @@ The die is sized from the synthesized area at the starting utilization of
 46%, counting cells and macros over the core. The die is exactly twice as
 wide as tall, so that the M7 supply straps run the short way, and the core
 keeps a margin of 2.16 µm on every side. The core height is rounded up to
-whole pairs of 0.27 µm rows. The figures of the frozen RTL are listed below
+whole pairs of 0.27 µm rows. The figures of the RTL of commit 5d3c34b, the candidate for the freeze, are listed below
 (flow variant ``freeze``).
 
-========================== =====================
-Quantity                   Value
-========================== =====================
-Cell area at synthesis     6,171.6 µm²
+================================== =====================
+Quantity                           Value
+================================== =====================
+Cell area at synthesis             6,171.6 µm²
 Macro area (12 × 16.72 × 84.0 µm)  16,853.8 µm²
-Core target at 46%         50,055 µm²
-Core                       318.60 × 157.14 µm
-Die                        322.92 × 161.46 µm
-========================== =====================
+Core target at 46%                 50,055 µm²
+Core                               318.60 × 157.14 µm
+Die                                322.92 × 161.46 µm
+================================== =====================
 
 5.2 Macro row
 -------------

@@ -1,11 +1,11 @@
 .. ====================================================================
 .. freeze_placement.rst
-.. Placement of the frozen RTL at 1.1 GHz
+.. Placement of the candidate RTL for the freeze
 .. ====================================================================
 
-=====================================================
-Run record: placement of the frozen RTL (variant ``freeze``)
-=====================================================
+==================================================================
+Run record: placement of the freeze candidate (variant ``freeze``)
+==================================================================
 
 1. Run
 ======
@@ -67,13 +67,13 @@ This is fixed before the clock tree of the next run.
 
 The placed figures against the trial placement are listed below.
 
-================================ =============== ===============
-Figure                           Trial (``base``) Frozen (``freeze``)
-================================ =============== ===============
-Cells at synthesis               not kept        50,708
-Placed instances (no taps)       52,313          51,887
-Setup WNS at SS                  +69.7 ps        +16.5 ps
-Hold WNS at FF before the tree   −10.6 ps        −10.2 ps
-Utilization with taps            47.7%           47.7%
-SLVT share                       6.8%            5.9%
-================================ =============== ===============
+================================ ================= ======================
+Figure                           Trial (``base``)  Candidate (``freeze``)
+================================ ================= ======================
+Cells at synthesis               not kept          50,708
+Placed instances (no taps)       52,313            51,887
+Setup WNS at SS                  +69.7 ps          +16.5 ps
+Hold WNS at FF before the tree   −10.6 ps          −10.2 ps
+Utilization with taps            47.7%             47.7%
+SLVT share                       6.8%              5.9%
+================================ ================= ======================

@@ -3,9 +3,9 @@
 .. Table of runs of mau_cluster
 .. ====================================================================
 
-=====================================================
+=================
 mau_cluster: runs
-=====================================================
+=================
 
 Every run that decided something is listed below, with the stage it
 reached. Slack is at SS unless stated, with ideal clocks before the tree.

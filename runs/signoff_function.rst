@@ -1,11 +1,11 @@
 .. ====================================================================
 .. signoff_function.rst
-.. Function checks of the frozen RTL
+.. Function checks of the candidate RTL for the freeze
 .. ====================================================================
 
-=====================================================
+==========================================
 Run record: function checks of ``signoff``
-=====================================================
+==========================================
 
 1. Run
 ======

@@ -3,9 +3,9 @@
 .. Block count from the trial syntheses
 .. ====================================================================
 
-=====================================================
+========================================
 Run record: block count (``NUM_BLOCKS``)
-=====================================================
+========================================
 
 1. Run
 ======
@@ -21,13 +21,13 @@ blocks. Runs at 11 and 13 blocks were made on an earlier RTL with about
 
 The counts are listed below. Placed instances exclude taps, fill and decap.
 
-========== ================= =============== ============================
+========== ================== =============== ==================================
 Blocks     Cells at synthesis Macro row       Placed instances
-========== ================= =============== ============================
-10         44,288            not run         about 45,000 (estimate)
-12         51,252            fits, 17.98 µm  52,313 (trial), 51,887 (frozen)
-14         59,092            fits, 13.88 µm  about 60,000 (estimate)
-========== ================= =============== ============================
+========== ================== =============== ==================================
+10         44,288             not run         about 45,000 (estimate)
+12         51,252             fits, 17.98 µm  52,313 (trial), 51,887 (5d3c34b)
+14         59,092             fits, 13.88 µm  about 60,000 (estimate)
+========== ================== =============== ==================================
 
 A block costs about 3,700 cells. Placement added 2% to the synthesized
 count at 12 blocks, and the clock tree and hold repair are expected to add

@@ -3,9 +3,9 @@
 .. First clock tree on the trial placement
 .. ====================================================================
 
-=====================================================
+====================================================
 Run record: trial clock tree (flow variant ``base``)
-=====================================================
+====================================================
 
 1. Run
 ======
@@ -13,7 +13,7 @@ Run record: trial clock tree (flow variant ``base``)
 The stock tree builder was run on the trial placement (an RTL before the
 freeze), followed by the flow's post-tree step, which reads the SDC again
 so that the port budgets follow the tree. The run was a trial of the
-stage, not of the frozen design.
+stage, not of the current RTL.
 
 2. Result
 =========
@@ -39,7 +39,7 @@ registers reach 397 ps, so the tree is unbalanced by about 220 ps between
 a gate and its neighbours, and every path launched late and captured at a
 gate loses that much. The insertion delay of 397 ps misses the 350 ps
 target (review finding DR13). The 6,920 slew violations are the unbuffered
-scan-enable net (run record of the frozen placement).
+scan-enable net (run record of the placement of the freeze candidate).
 
 4. What follows
 ===============

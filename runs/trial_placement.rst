@@ -3,9 +3,9 @@
 .. First placement of the full design at 1.1 GHz
 .. ====================================================================
 
-=====================================================
+===================================================
 Run record: trial placement (flow variant ``base``)
-=====================================================
+===================================================
 
 1. Run
 ======
@@ -48,5 +48,5 @@ judged here.
 
 The floorplan, the pipeline and the flow settings were kept. The RTL
 changes that followed (handshake rules, refusals, assertions) touched no
-timing path of note, and the placement was repeated on the frozen RTL
-(run record of the frozen placement).
+timing path of note, and the placement was repeated on the candidate RTL for the freeze
+(run record of the placement of the freeze candidate).

@@ -16,23 +16,27 @@ target clock; the clock tree, routing and the whole sign-off run are open
 
 ![Placed mau_cluster](runs/images/freeze_placed.png)
 
+The design after placement (RTL of commit 5d3c34b): macros pale green, flip-flops coloured by
+unit (blocks green, ingress blue, ALUs red, register file orange, egress
+purple) and other cells grey.
+
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 909 ps at SS with OCV | placed: @PLACED_WNS@ | `freeze` placement |
-| Setup slack at SS after placement | −45 ps or better | @PLACED_WNS@ | `freeze` placement |
-| Key to result | ≤ 12 cycles | 11 | sign-off bench, `runs/signoff_function.rst` |
-| Lookups per cycle | ≥ 1.0 | 1.0 | sign-off bench, `runs/signoff_function.rst` |
-| Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 50,708 | `freeze` synthesis |
-| Placed instances (no fill, taps or decap) | about 50,000 | @PLACED_CELLS@ | `freeze` placement |
-| SLVT share | ≤ 35% of instances | @SLVT@ | `freeze` placement |
-| Utilization at the floorplan | 46% | 46.0% | `freeze` floorplan |
-| Die | 2:1 | 322.92 × 161.46 µm | `freeze` floorplan |
-| Coverage, lines and branches | ≥ 90% | 100%, 100% | sign-off coverage |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 90%, 90% | sign-off mutants |
+| Clock `clk_core` | 909 ps at SS with OCV | met at placement, ideal clocks | `runs/freeze_placement.rst` |
+| Setup slack at SS after placement | −45 ps or better | +16.5 ps (TNS 0) | `runs/freeze_placement.rst` |
+| Key to result | ≤ 12 cycles | 11 | `runs/signoff_function.rst` |
+| Lookups per cycle | ≥ 1.0 | 1.0 | `runs/signoff_function.rst` |
+| Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 50,708; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/freeze_placement.rst` |
+| Placed instances (no fill, taps or decap) | about 50,000 | 51,887 | `runs/freeze_placement.rst` |
+| SLVT share | ≤ 35% of instances | 5.9% | `runs/freeze_placement.rst` |
+| Utilization at the floorplan | 46% | 46.0% (47.7% with taps after placement) | `runs/freeze_placement.rst` |
+| Die | 2:1 | 322.92 × 161.46 µm, core 318.60 × 157.14 µm | `runs/freeze_placement.rst` |
+| Coverage, lines and branches | ≥ 90% | 100%, 100% | `runs/signoff_function.rst` |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 90%, 90% (one survivor, see record) | `runs/signoff_function.rst` |
 | Static IR drop | ≤ 3% per rail | not measured | open |
 | GDS without M8, M9 and their vias | no shape | not built | open |
 | Hold at FF and SS | ≥ 0 | not measured after the tree | open |
