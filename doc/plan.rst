@@ -220,7 +220,19 @@ gate is never clocked in.
 Full scan replaces every flip-flop outside the macros with ``SDFH`` and
 stitches chains by location after global placement, one clock per chain,
 with at most 400 flip-flops a chain. No chain ends on a synchronizer's
-first stage. The RTL holds 24 chain ports, with ``scan_out`` tied low.
+first stage, because each first stage is followed in its chain by its own
+second stage. The RTL holds 24 chain ports, with ``scan_out`` tied low.
+The chains of commit 5d3c34b are listed below. ``SDFHx1`` has only an
+inverted output, so the data inverts at every flip-flop, and the chain
+file that the stitcher writes gives the parity at each one.
+
+======= ============ ============= =====================================
+Chain   Clock        Flip-flops    Ports
+======= ============ ============= =====================================
+0       ``clk_cfg``  89            ``scan_in[0]``, ``scan_out[0]``
+1-23    ``clk_core`` 291 to 295    ``scan_in[i]``, ``scan_out[i]``
+======= ============ ============= =====================================
+
 
 5. Floorplan
 ============
@@ -313,3 +325,27 @@ use a cut pitch of 0.078 µm, because the default cut spacing breaks the
 deck's V6 rule. Signals are planned on M2 to M6, and the M7 left between
 the straps carries few of them. The grid is resized from the measured
 power of the workload once the routed design exists.
+
+7. Timing budgets
+=================
+
+A west input has 909 - 590 - 27 = 292 ps, less derate, from the pin to
+its P1 register, so the west pins sit beside those registers on the upper
+part of the west edge. An east output has 909 - 410 - 27 = 472 ps from its
+register, which covers the climb from the east registers in the south-east
+to the northern east pins. Every budget counts from the mean clock
+arrival at the block's registers. With about 340 ps of unshared clock
+latency, the 5% derate on the clock costs about 35 ps on each stage that
+crosses the die (P2 to P3, P6 to P7, P7 to P8 and P11), and those stages
+carry it. The register-port crossings are bounded to one core period.
+The closure target after placement is a worst setup slack at SS of -45 ps
+or better, with scan flip-flops, clock gates, OCV and uncertainty in.
+
+8. Size
+=======
+
+The first synthesis at SS with 12 blocks gave 50,708 cells, of which
+6,874 are flip-flops and 114 clock gates, and 51,887 placed instances
+without taps, fill and decap. One block costs about 3,700 cells. The
+count stays at 12 blocks, and the run record of the block count gives the
+measurements and the reason.
