@@ -41,7 +41,28 @@ gate loses that much. The insertion delay of 397 ps misses the 350 ps
 target (review finding DR13). The 6,920 slew violations are the unbuffered
 scan-enable net (run record of the placement of the freeze candidate).
 
-4. What follows
+4. Global route
+===============
+
+Global routing of the trial database (after the M6 straps over the macro
+row were set to a pitch of 4.32 µm, because the first attempt overflowed
+where M6 is the only horizontal layer over the macros) gave the lines
+below. Timing repair after global routing had not finished when this
+record was written.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1107097        307604           27.78%             0 /  0 /  0
+   M3             1419169        377538           26.60%             0 /  0 /  0
+   M4             1052555        255581           24.28%             0 /  0 /  0
+   M5             1240924        219892           17.72%             0 /  0 /  0
+   M6              916244        259187           28.29%             0 /  0 /  0
+   M7              450636         31036            6.89%             0 /  0 /  0
+   Total          6186625       1450838           23.45%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 953929 um
+
+5. What follows
 ===============
 
 The next tree must hang the gated branches at the depth of the ungated
