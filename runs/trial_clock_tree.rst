@@ -44,11 +44,15 @@ scan-enable net (run record of the placement of the freeze candidate).
 4. Global route
 ===============
 
-Global routing of the trial database (after the M6 straps over the macro
-row were set to a pitch of 4.32 µm, because the first attempt overflowed
-where M6 is the only horizontal layer over the macros) gave the lines
-below. Timing repair after global routing had not finished when this
-record was written.
+A global route of one of the trial tree databases, started at the routing
+stage of the flow, gave the lines below. The grid script was changed
+shortly before, to M6 straps at a pitch of 4.32 µm over the macro row,
+because an earlier attempt had overflowed where M6 is the only horizontal
+layer over the macros. Whether this database carried the old or the new
+grid was not established, so the figures show only that the trial
+placement can be routed globally at that density. Timing repair after
+global routing had not finished when this record was written, and its
+slack was not read.
 
 .. code-block:: text
 
