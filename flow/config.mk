@@ -92,9 +92,10 @@ export POST_CTS_TCL          = flow/cts.tcl
 
 # SLVT BUFx12 throughout. Clock gates are clustered tightly, because the
 # stock 168 um clusters made their branch the slowest one, and every other
-# branch was then delayed to match it.
+# branch was then delayed to match it. Branches that detoured around the
+# macro row cost 30 ps, so they may cross it and the buffers are legalized.
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
-                               -buf_list BUFx12_ASAP7_75t_SL \
+                               -buf_list BUFx12_ASAP7_75t_SL -no_obstruction_aware \
                                -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # ----------------------------------------------------------------------

@@ -157,7 +157,105 @@ foreach entry $::macro_clock_pins {
                            $inst_name $pin_name $name [$source getName] [$model getName] \
                            [$best getName] [expr {double($reach) / $dbu}]]
 }
+
+# ----------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------
+
+# The west P1 registers sit in the far north-west corner and the east
+# registers along the east edge, on branches about 40 ps apart. Delay
+# buffers are put in front of the early leaves of port registers, so
+# that the port registers arrive within a few ps of the latest leaf.
+# A buffer in front of a leaf also sharpens its input, so a few leaves
+# get faster, and the rounds repeat until the spread is small.
+proc port_registers {} {
+    set names {}
+    foreach path [find_timing_paths -from [get_ports w_*] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    foreach path [find_timing_paths -to [get_ports e_*] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+    return [dict keys $names]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc arrival_range {leaves} {
+    set values [lmap {leaf pins} $leaves {mean_arrival $pins}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set leaves {}
+foreach name [port_registers] {
+    set pin    [get_pins $name/CLK]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+}
+lassign [arrival_range $leaves] low high
+utl::info FLW 905 [format "cts: %d port register leaves, arrivals %.1f to %.1f ps" \
+                       [dict size $leaves] $low $high]
+
+# The target is 20 ps under the latest leaf, and a padded leaf takes the
+# slowest buffer that keeps it under the target, so that padding never
+# raises the insertion delay. A moved buffer adds wire delay, so each
+# round legalizes the new buffers and measures again.
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set delay_count 0
+set latest $high
+set target [expr {$high - 20.0}]
+for {set round 0} {$round < 3 && $high - $low > 24.0} {incr round} {
+    set padded 0
+    foreach {leaf pins} $leaves {
+        if {[mean_arrival $pins] > $target - 10.0} continue
+
+        # A second buffer goes in front of the first, on the tree net.
+        set head [[$block findInst $leaf] findITerm A]
+        while {[string match clkdly_* [[[[$head getNet] getFirstOutput] getInst] getName]]} {
+            set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+        }
+        set source [$head getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] \
+                        clkdly_$delay_count]
+        set net    [odb::dbNet_create $block clknet_dly_$delay_count]
+        $net setSigType CLOCK
+        $head disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $head connect $net
+        $buffer setLocation {*}[[$block findInst $leaf] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr delay_count
+        incr padded
+
+        set best [lindex $delay_masters 0]
+        foreach master $delay_masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            if {[mean_arrival $pins] <= $target} {
+                set best $master
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [arrival_range $leaves] low high
+    utl::info FLW 906 [format "cts: round %d, %d delay buffers, arrivals %.1f to %.1f ps" \
+                           $round $delay_count $low $high]
+    if {$padded == 0} break
+}
 
 # ----------------------------------------------------------------------
 # Constraints on the built tree

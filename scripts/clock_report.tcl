@@ -41,7 +41,7 @@ set_propagated_clock [all_clocks]
 
 # The tree is judged at nominal delays, so the OCV derates of the SDC are
 # taken off. Their early and late arrivals lie either side of these.
-reset_timing_derate
+unset_timing_derate
 
 # ----------------------------------------------------------------------
 # Clock arrivals
