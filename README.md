@@ -16,9 +16,10 @@ target clock; the clock tree, routing and the whole sign-off run are open
 
 ![Placed mau_cluster](runs/images/freeze_placed.png)
 
-The design after placement (RTL of commit 5d3c34b): macros pale green, flip-flops coloured by
-unit (blocks green, ingress blue, ALUs red, register file orange, egress
-purple) and other cells grey.
+The design after placement (RTL of commit 5d3c34b): macros pale green,
+flip-flops coloured by unit (blocks green, ingress blue, ALUs red, register
+file orange, egress purple) and other cells grey. The picture is drawn by
+`scripts/layout_picture.py` from the placed database.
 
 ## Targets and measured results
 
@@ -50,9 +51,20 @@ project's own checks. `signoff run signoff/mau_cluster.toml --only
 lock,design,bench,coverage,mutants` passes.
 
 Open: the clock tree, routing, fill, GDS, the hand-off views and a whole
-sign-off run on a routed layout. A first trial of the clock tree and global
-routing on an earlier RTL is recorded in `runs/`. The open items stand in
+sign-off run on a routed layout, and so the RTL freeze, which waits for
+them. A first trial of the clock tree and global routing on an earlier RTL
+is recorded in `runs/`. The scan-enable net is still unbuffered after
+placement. The block count stays at 12 although an estimate for 11 comes
+nearer 50,000 instances (`runs/sizing.rst`). The open items stand in
 `signoff/pending`.
+
+The project's own checks stand beside `signoff` for what it does not
+measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
+scan shift simulation through every chain (`scripts/scan_shift_sim`), the
+four-state reset simulation (`scripts/reset_4state`), the GDS layer check
+(`scripts/check_gds_layers.py`) and the clock report
+(`scripts/clock_report.tcl`). Each is seen to fail on its bad input in
+`tests/cases/` (`make selftest`).
 
 ## Layout of the repository
 
