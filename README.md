@@ -61,10 +61,13 @@ nearer 50,000 instances (`runs/sizing.rst`). The open items stand in
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
 scan shift simulation through every chain (`scripts/scan_shift_sim`), the
-four-state reset simulation (`scripts/reset_4state`), the GDS layer check
-(`scripts/check_gds_layers.py`) and the clock report
-(`scripts/clock_report.tcl`). Each is seen to fail on its bad input in
-`tests/cases/` (`make selftest`).
+four-state reset simulation (`scripts/reset_4state`) and the GDS layer
+check (`scripts/check_gds_layers.py`). Each is seen to fail on its bad
+input in `tests/cases/` (`make selftest`). The check after global
+placement (`flow/check_gp.tcl`) failed on its bad input
+(`tests/cases/gp_check_bad_port.sdc`) when it was written, outside
+`make selftest`. The clock report (`scripts/clock_report.tcl`) is written
+but has not yet been run on the candidate RTL.
 
 ## Layout of the repository
 
