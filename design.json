@@ -60,6 +60,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=models",
+      "+test=hazards",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -55,10 +55,11 @@ run record of the placement of commit 5d3c34b.
        neighbours, so a register access to an ALU0 word waits forever and
        blocks every access behind it.
      - A register operation rides the first beat that leaves its target
-       free. The interface specification states the three-beat gap as an
-       integration requirement.
-     - Murphi pipeline model (starvation shown); testbench run
-       ``test=stateful_regs``; interface specification, section 6.1
+       free. An access that finds no free beat in 1,024 cycles is
+       cancelled and sets ``STATUS.ACCESS_TIMEOUT`` (see DR18).
+     - Murphi pipeline model (starvation shown); testbench runs
+       ``test=stateful_regs`` and ``test=hazards`` (case
+       ``access_timeout``); interface specification, section 6.1
      - passed
    * - DR4
      - serious
@@ -138,3 +139,96 @@ run record of the placement of commit 5d3c34b.
      - Target 350 ps at SS. Cross-die stage budgets carry 35 ps of derate.
      - The skew and insertion-delay script after the clock tree, at SS
      - open: the trial tree had 397 ps
+
+2. Second review
+================
+
+A second review of the plan worked the cases below through the register
+port, the configuration stages and the stateful pipeline. Each case has
+a directed section in the testbench run ``test=hazards``, and every
+section passes on the current RTL. Three of the cases held against the
+plan and led to changes of the specification and the RTL (DR17, DR18,
+DR19 in part); the other three were already handled and are now shown
+by a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 16 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR14
+     - serious
+     - Write A is acknowledged, and a short core reset clears the core's
+       side while its synchronizer still shows the request level high. The
+       core serves A again, and its done could be taken for the next
+       request B.
+     - None needed. The ``clk_cfg`` side accepts B at least two cycles
+       after A's level fell, and only on busy low. The repeated A holds
+       busy high, so B waits and is acknowledged once. The interface
+       specification, section 3, now states this.
+     - Case ``handshake_reset_after_ack``: core resets of 4 to 6 cycles
+       at every offset from 4 cycles before to 12 after the rise of
+       ``cfg_ack``, and an assertion that ``cfg_ack`` never rises without
+       ``cfg_req``
+     - passed
+   * - DR15
+     - serious
+     - A write changes an action block's start lane while a beat of the
+       old profile is between P2 and P8, so the beat mixes the old match
+       with the new lane.
+     - None needed. Every stage copy is written when the carrying beat
+       leaves its stage, so beat *X* + 1 sees the whole old configuration
+       (plan, section 3.5).
+     - Case ``config_mid_stream``: 14 writes into a stream without idle
+       beats, each beat checked against the whole old or the whole new
+       configuration, with a single switch
+     - passed
+   * - DR16
+     - serious
+     - Software clears lane 0 of a counter word by staging the whole word,
+       and traffic on lane 1 between its read and its write is lost.
+     - None needed. A register write to a stateful block replaces only the
+       addressed lane, merged by the owning ALU (interface, section 4.4).
+       The ordering table now states it.
+     - Case ``stateful_lane_write_traffic``: 291 adds on lane 1 around the
+       write, all counted
+     - passed
+   * - DR17
+     - serious
+     - A write of ``BLK_CFG1`` moves an active stateful block to another
+       bank. The bypass compares the new bank with the old one, so an
+       update in flight is lost. (An owner change was already refused.)
+     - A bank change of a stateful block is refused and sets
+       ``STATUS.ROLE_ERROR``, as an owner change is. Changes go through
+       off.
+     - Case ``stateful_owner_bank_change``, and the reference model's
+       unit test of the bank change
+     - passed
+   * - DR18
+     - serious
+     - An ALU with an operation on every second beat, which the
+       requirements allow, holds off an access to its words for ever, and
+       every access behind it, including the write that would disable the
+       ALU.
+     - An access that finds no free beat in 1,024 core cycles is
+       cancelled: no effect, read data 0, ``STATUS.ACCESS_TIMEOUT`` set.
+       The same holds for way and action blocks under lookups of their
+       own profile on every beat.
+     - Case ``access_timeout``: stateful read and write, way read, and
+       waits of 600 and 950 cycles that are still served
+     - passed
+   * - DR19
+     - moderate
+     - An operation on a bank that no block holds returns a bypassed
+       value that was never stored, depending on the spacing of the
+       operations.
+     - Specified: such an operation reads 0, writes nothing and is never
+       bypassed. It still counts for the spacing rule. The RTL already
+       qualified the bypass with the blocks that were read.
+     - Case ``stateful_empty_bank`` at spacings of 2, 3, 4 and 10 beats
+     - passed

@@ -122,7 +122,13 @@ synchronizer of busy resets to 1 and that of done to 0. The core's
 synchronizer of the request level has no reset, so that a request that is
 still high after a core reset is seen at once. After its own reset and
 after every access, the ``clk_cfg`` side accepts a request only once it
-sees busy low.
+sees busy low. The earliest acceptance after an access is two ``clk_cfg``
+cycles after its request level fell, so the busy level that lets it in was
+sampled at least one ``clk_cfg`` cycle after that fall. A core that
+accepted the old request again, because a short core reset ended while
+its synchronizer still showed the level high, is busy by then, and the
+next request waits until the repeated access is finished. ``cfg_ack``
+rises only for a request that the ``clk_cfg`` side has forwarded.
 
 A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a beat that
 leaves the target free (section 6). The latency is not fixed and the
@@ -163,7 +169,8 @@ Address   Name              Access Reset       Fields
 ========= ================= ====== =========== ===================================
 0x0000    ``ID``            RO     constant    ``0x4D43_01NN``, NN = ``NUM_BLOCKS``
 0x0001    ``STATUS``        RW1C   core: 0x1   bit 0 ``CORE_RESET``, bit 1 ``ROLE_ERROR``,
-                                               bit 2 ``SALU0_SPACING``, bit 3 ``SALU1_SPACING``
+                                               bit 2 ``SALU0_SPACING``, bit 3 ``SALU1_SPACING``,
+                                               bit 4 ``ACCESS_TIMEOUT``
 0x0004    ``STAGE0``        RW     none        staging word bits ``[31:0]``
 0x0005    ``STAGE1``        RW     none        staging word bits ``[63:32]``
 0x0006    ``STAGE2``        RW     none        staging word bits ``[95:64]``
@@ -179,6 +186,8 @@ them. ``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
 leaves it. ``CORE_RESET`` is set by every core reset. ``ROLE_ERROR`` is set
 by a refused configuration write (section 5.3). ``SALUn_SPACING`` is set when ALU
 *n* drops an operation that came one beat after the one it executed.
+``ACCESS_TIMEOUT`` is set when an access is cancelled because no beat left
+its target free (section 6.1).
 
 4.3 Block configuration
 -----------------------
@@ -295,13 +304,13 @@ role is refused as a whole and sets ``STATUS.ROLE_ERROR``. A write of
 ``BLK_CFG0`` or ``BLK_CFG1`` after which two stateful blocks would have the
 same owning ALU and the same stateful bank is refused in the same way,
 because an operation keeps one word for each bank and row. A write of
-``BLK_CFG1`` that changes the owning ALU of a stateful block is refused in
-the same way, because the writes of the old owner may still be in flight
-when the new owner reads. Software therefore sets ``BLK_CFG1`` before it
-makes a block stateful, and moves a block to the other ALU through off.
-Every other
-configuration write is accepted, including changes of other fields while
-the block is active.
+``BLK_CFG1`` that changes the owning ALU or the stateful bank of a stateful
+block is refused in the same way. The writes of earlier operations may
+still be in flight when the first operation under the new owner or bank
+reads, and neither bypass would hold them. Software therefore sets
+``BLK_CFG1`` before it makes a block stateful, and moves a block to the
+other ALU or to another bank through off. Every other configuration write
+is accepted, including changes of other fields while the block is active.
 
 5.4 Stateful operations
 -----------------------
@@ -311,9 +320,9 @@ A valid beat whose profile equals ``SALUn_CTRL.profile`` while
 one beat. The operation addresses bank ``w_sidx[15:10]``, row
 ``w_sidx[9:2]`` and lane ``w_sidx[1:0]``. It reads the 32-bit stored value
 *old* from the stateful block owned by ALU *n* whose stateful bank equals
-the index's bank (0 when there is none), computes *new* from *old* and
-``w_operand`` by the ALU's opcode, and writes *new* into that lane of the
-block. The other lanes are unchanged.
+the index's bank, computes *new* from *old* and ``w_operand`` by the ALU's
+opcode, and writes *new* into that lane of the block. The other lanes are
+unchanged.
 
 ======= ========================= ===========================================
 Opcode  Operation                 *new*
@@ -337,6 +346,11 @@ dropped operation does not count as executed, so in operations on beats 0,
 
 Each operation sees the result of every earlier operation on the same
 bank and row, including those not yet written to the macro.
+
+An operation on a bank that no stateful block of its ALU holds reads 0,
+writes nothing and gives 0 on ``e_stateful``. A later operation on the
+same bank and row does not see it, so every such operation gives 0
+whatever its spacing. It still counts as executed for the spacing rule.
 
 6. Ordering and shared resources
 ================================
@@ -366,10 +380,16 @@ Table access of a stateful block            a beat that carries no operation of 
 
 Because a stateful access needs three consecutive beats without an
 operation of the owning ALU, an ALU that receives an operation every two or
-three beats holds off register access to its words, and every register
-access behind it waits too. This is an integration requirement on the
-stage: the stage must leave such a gap within the time that its software
-allows for a register access.
+three beats holds off register access to its words. Likewise, lookups of a
+block's profile on every beat hold off its table reads and lane-3 writes.
+An access that has waited 1,024 ``clk_core`` cycles for a free beat is
+cancelled. It reads and writes nothing, completes with ``cfg_rdata`` 0,
+and sets ``STATUS.ACCESS_TIMEOUT``. The port is then free again, so
+software can disable the ALU or the profile that held the access off, and
+retry. The wait starts two cycles after the core accepts the access.
+Register accesses that always find a free beat (configuration registers,
+staging and table writes to lanes 0 to 2 of a non-stateful block) are
+never cancelled.
 
 6.2 Outcomes where requests meet
 --------------------------------
@@ -404,9 +424,19 @@ Two stateful blocks of one ALU with one bank  Not possible: the configuration wr
                                               ``STATUS.ROLE_ERROR``.
 Action blocks filling one lane                Their results are ORed.
 Role change between two active roles          Refused, ``STATUS.ROLE_ERROR`` set.
-Owner change of a stateful block              Refused, ``STATUS.ROLE_ERROR`` set.
+Owner or bank change of a stateful block      Refused, ``STATUS.ROLE_ERROR`` set.
+Register write to one lane of a stateful      Only the addressed lane is replaced, in the
+word and operations on its other lanes        beat order above. Updates of the other lanes
+                                              before and after the write are kept.
+Operation on a bank that no block of its ALU  Reads 0 and writes nothing. Not seen by any
+holds                                         later operation.
+Register access and a stream that leaves its  The access is cancelled after 1,024 cycles and
+target no free beat                           sets ``STATUS.ACCESS_TIMEOUT``.
 Role change through off under traffic         Lookups before the first write use the old role,
                                               lookups after the second use the new one.
+Core reset just after an access completed     The core may serve the access a second time
+                                              (section 7.1). The next request is accepted
+                                              after that service, and is acknowledged once.
 ============================================= =================================================
 
 7. Resets

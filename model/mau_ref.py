@@ -28,6 +28,10 @@ ADDR_SALU_COMPARE = (0x0009, 0x000B)
 STATUS_CORE_RESET = 1 << 0
 STATUS_ROLE_ERROR = 1 << 1
 STATUS_SALU_SPACING = (1 << 2, 1 << 3)
+STATUS_ACCESS_TIMEOUT = 1 << 4
+STATUS_BITS = 0x1F
+
+ACCESS_TIMEOUT_CYCLES = 1024
 
 BLK_CFG0_MASK = 0x00FF1F13
 BLK_CFG1_MASK = 0x3F1F73FF
@@ -389,7 +393,7 @@ class MauRef:
         if access.we:
             data = access.wdata & MASK32
             if index == ADDR_STATUS:
-                self.status &= ~data & 0xF
+                self.status &= ~data & STATUS_BITS
             elif ADDR_STAGE <= index < ADDR_STAGE + 4:
                 self.staging[index - ADDR_STAGE] = data
             elif index in ADDR_SALU_CTRL:
@@ -435,7 +439,8 @@ class MauRef:
         else:
             value = access.wdata & BLK_CFG1_MASK
             after = BlockConfig(current.cfg0, value)
-            if current.role == ROLE_STATEFUL and after.owner != current.owner:
+            if current.role == ROLE_STATEFUL and (after.owner != current.owner
+                                                  or after.stateful_bank != current.stateful_bank):
                 self.status |= STATUS_ROLE_ERROR
                 return 0
 
@@ -487,6 +492,12 @@ class MauRef:
                 self.mem[block][row] = word
             return 0
         return lane_of(self.mem[block][row], lane)
+
+    # An access that found no free beat in ACCESS_TIMEOUT_CYCLES is
+    # cancelled: no effect, read data 0.
+    def cancel(self, access):
+        self.status |= STATUS_ACCESS_TIMEOUT
+        return 0
 
     # ----------------------------------------------------------------
     # Slot rule of the register port

@@ -12,7 +12,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mau_ref import (  # noqa: E402
-    Access, Beat, MauRef, CRC_A_POLY, CRC_B_POLY, STATUS_CORE_RESET,
+    Access, Beat, MauRef, CRC_A_POLY, CRC_B_POLY, STATUS_ACCESS_TIMEOUT, STATUS_CORE_RESET,
     STATUS_ROLE_ERROR, STATUS_SALU_SPACING, crc_a, crc_b, crc32_key, row_slice)
 
 CHECK_STRING = b"123456789"
@@ -358,6 +358,44 @@ class StatefulTest(unittest.TestCase):
         self.bench.write(block_addr(10, 1), 1 << 20 | 1 << 24)
         self.bench.write(block_addr(10, 0), cfg0(3, 0))
         self.assertEqual(self.bench.read(block_addr(10, 1)), 1 << 20 | 1 << 24)
+
+    def test_bank_change_refused(self):
+        self.bench.write(block_addr(10, 1), 0 << 20 | 5 << 24)
+        self.assertEqual(self.bench.read(block_addr(10, 1)), 0 << 20 | 1 << 24)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, STATUS_ROLE_ERROR)
+
+        self.bench.write(0x0001, STATUS_ROLE_ERROR)
+        self.bench.write(block_addr(10, 1), 0 << 20 | 1 << 24 | 0x0F)
+        self.assertEqual(self.bench.read(block_addr(10, 1)), 0 << 20 | 1 << 24 | 0x0F)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ROLE_ERROR, 0)
+
+        self.bench.write(block_addr(10, 0), cfg0(0, 0))
+        self.bench.write(block_addr(10, 1), 0 << 20 | 5 << 24)
+        self.bench.write(block_addr(10, 0), cfg0(3, 0))
+        self.assertEqual(self.bench.read(block_addr(10, 1)), 0 << 20 | 5 << 24)
+
+    def test_empty_bank_any_spacing(self):
+        for gap in (1, 2, 3, 9):
+            results = []
+            for _ in range(3):
+                results.append(self.op(9, 0, 0, 5).e_stateful)
+                self.bench.ref.idle(gap)
+            self.assertEqual(results, [0, 0, 0])
+        self.assertEqual(self.op(1, 0, 0, 5).e_stateful, 0)
+        self.bench.ref.idle()
+        self.assertEqual(self.op(1, 0, 0, 5).e_stateful, 5)
+
+    def test_empty_bank_counts_for_spacing(self):
+        results = [self.op(9, 0, 0, 1), self.op(1, 0, 0, 1)]
+        self.assertEqual([r.dropped[0] for r in results], [False, True])
+        self.assertEqual(self.bench.read(table_addr(10, 0, 0)), 0)
+
+    def test_cancelled_access(self):
+        self.assertEqual(self.bench.ref.cancel(Access(True, table_addr(10, 3, 0), 7)), 0)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ACCESS_TIMEOUT, STATUS_ACCESS_TIMEOUT)
+        self.assertEqual(self.bench.read(table_addr(10, 3, 0)), 0)
+        self.bench.write(0x0001, STATUS_ACCESS_TIMEOUT)
+        self.assertEqual(self.bench.read(0x0001) & STATUS_ACCESS_TIMEOUT, 0)
 
     def test_lane_write_through_alu(self):
         for lane in range(4):

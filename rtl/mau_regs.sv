@@ -83,6 +83,8 @@ module mau_regs #(
     logic [31:0] held_wdata;
     logic        held_clk;
     logic [11:3] stage;
+    logic [9:0]  wait_count;
+    logic        cancel;
 
     // The request synchronizer has no reset, so a request that is still
     // high after a core reset is seen, and served again, at once.
@@ -94,8 +96,12 @@ module mau_regs #(
     );
 
     assign accept      = req_sync & ~active & ~done;
-    assign active_next = accept | (active & ~stage[11]);
-    assign done_next   = stage[11] | (done & req_sync);
+    assign active_next = accept | (active & ~stage[11] & ~cancel);
+    assign done_next   = stage[11] | cancel | (done & req_sync);
+
+    // An access held off by traffic for 1,024 cycles is cancelled, so that
+    // software regains the port and can stop the traffic that blocks it.
+    assign cancel = op_pending & ~insert & (&wait_count);
 
     // Busy also follows the synchronized request, so it stays high through
     // a core reset while the request is still seen. The access waits two
@@ -114,9 +120,18 @@ module mau_regs #(
             active      <= active_next;
             decode_load <= accept;
             check_load  <= decode_load;
-            op_pending  <= check_load | (op_pending & ~insert);
+            op_pending  <= check_load | (op_pending & ~insert & ~cancel);
             done        <= done_next;
             stage       <= {stage[10:3], insert};
+        end
+    end
+
+    // wait for a free beat
+    always_ff @(posedge clk) begin
+        if (rst | check_load) begin
+            wait_count <= '0;
+        end else if (op_pending) begin
+            wait_count <= wait_count + 10'd1;
         end
     end
 
@@ -257,15 +272,15 @@ module mau_regs #(
     // ----------------------------------------------------------------
 
     // A write is refused when it turns one active role into another, when
-    // it moves a stateful block to the other ALU, or when two stateful
-    // blocks would share an owning ALU and a bank. The check takes two
-    // registered steps after acceptance.
+    // it moves a stateful block to the other ALU or bank, or when two
+    // stateful blocks would share an owning ALU and a bank. The check takes
+    // two registered steps after acceptance.
     logic                  cfg_write;
     logic [1:0]            new_role;
     logic                  new_owner;
     logic [5:0]            new_bank;
     logic                  role_clash;
-    logic                  owner_clash;
+    logic                  state_clash;
     logic [NUM_BLOCKS-1:0] bank_clash;
     logic                  refuse;
     logic                  check_clk;
@@ -276,7 +291,7 @@ module mau_regs #(
         new_owner   <= held_addr[0] ? held_wdata[20] : cfg_owner[cfg_block];
         new_bank    <= held_addr[0] ? held_wdata[29:24] : cfg_state_bank[cfg_block];
         role_clash  <= (cfg_role[cfg_block] != ROLE_OFF) & (held_wdata[1:0] != ROLE_OFF) & (held_wdata[1:0] != cfg_role[cfg_block]) & ~held_addr[0];
-        owner_clash <= (cfg_role[cfg_block] == ROLE_STATE) & (held_wdata[20] != cfg_owner[cfg_block]) & held_addr[0];
+        state_clash <= (cfg_role[cfg_block] == ROLE_STATE) & ((held_wdata[20] != cfg_owner[cfg_block]) | (held_wdata[29:24] != cfg_state_bank[cfg_block])) & held_addr[0];
     end
 
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_clash
@@ -291,7 +306,7 @@ module mau_regs #(
     );
 
     always_ff @(posedge check_clk) begin
-        refuse <= cfg_write & (role_clash | owner_clash | ((new_role == ROLE_STATE) & (|bank_clash)));
+        refuse <= cfg_write & (role_clash | state_clash | ((new_role == ROLE_STATE) & (|bank_clash)));
     end
 
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_block
@@ -425,17 +440,17 @@ module mau_regs #(
     // Status
     // ----------------------------------------------------------------
 
-    logic [3:0] status;
-    logic [3:0] status_clear;
-    logic [3:0] status_set;
+    logic [4:0] status;
+    logic [4:0] status_clear;
+    logic [4:0] status_set;
 
-    assign status_clear = held_wdata[3:0] & {4{write_now & global_region & (global_index == 14'd1)}};
-    assign status_set   = {spacing_drop, insert & refuse, 1'b0};
+    assign status_clear = held_wdata[4:0] & {5{write_now & global_region & (global_index == 14'd1)}};
+    assign status_set   = {cancel, spacing_drop, insert & refuse, 1'b0};
 
     // a new event wins over a clear in the same cycle
     always_ff @(posedge clk) begin
         if (rst) begin
-            status <= 4'b0001;
+            status <= 5'b00001;
         end else begin
             status <= (status & ~status_clear) | status_set;
         end
@@ -455,7 +470,7 @@ module mau_regs #(
     always_comb begin
         case (global_index)
             14'd0:   global_value = ID_VALUE;
-            14'd1:   global_value = {28'd0, status};
+            14'd1:   global_value = {27'd0, status};
             14'd4:   global_value = staging[31:0];
             14'd5:   global_value = staging[63:32];
             14'd6:   global_value = staging[95:64];
@@ -527,13 +542,13 @@ module mau_regs #(
     // side samples it.
     mau_clock_gate u_rdata_gate (
         .clk       (clk),
-        .enable    (stage[11]),
+        .enable    (stage[11] | cancel),
         .scan_en   (scan_en),
         .gated_clk (rdata_clk)
     );
 
     always_ff @(posedge rdata_clk) begin
-        rdata <= result;
+        rdata <= cancel ? 32'd0 : result;
     end
 
 endmodule

@@ -99,7 +99,7 @@ module mau_cluster_tb;
     logic [31:0]  value;
     logic [127:0] word;
     logic [3:0]   word_known;
-    logic [3:0]   status_clear;
+    logic [4:0]   status_clear;
     logic         role_error;
     logic [3:0]   stage_write;
     logic [31:0]  stage_value;
@@ -110,6 +110,7 @@ module mau_cluster_tb;
     logic [15:0] addr;
     logic [31:0] wdata;
     logic [7:0]  hold_ack;
+    logic        cancel;
   } request_t;
 
   // ------------------------------------------------------------------
@@ -213,7 +214,7 @@ module mau_cluster_tb;
   logic [31:0]  blk_cfg1   [NB];
   logic [31:0]  salu_ctrl  [2];
   logic [31:0]  salu_cmp   [2];
-  logic [3:0]   status;
+  logic [4:0]   status;
   logic [31:0]  stage      [4];
   logic [3:0]   stage_known;
   logic [1:0]   alu_prev;
@@ -229,6 +230,7 @@ module mau_cluster_tb;
   bit           pend_pinned;
   bit           pin_applied;
   bit           pend_read;
+  bit           pend_cancel;
   logic [15:0]  read_addr;
   logic [31:0]  read_cand [$];
   bit           read_blind;
@@ -254,6 +256,8 @@ module mau_cluster_tb;
   int           errors;
   int           max_cycles;
   string        test_name;
+  string        case_name;
+  int           case_errors;
 
   int           core_reset_request;
   int           rst_left;
@@ -263,6 +267,19 @@ module mau_cluster_tb;
   int           cr_left;
   int           cr_fall;
   int           cr_rise;
+
+  // core reset placed in time against a rise of cfg_ack
+  bit           timed_reset_armed  = 1'b0;
+  int           timed_reset_offset = 0;
+  int           timed_reset_low    = 0;
+  int           timed_reset_rise   = 0;
+  real          timed_reset_time   = 0.0;
+
+  // every rise of cfg_ack
+  int           ack_rises = 0;
+  int           ack_log_cycle [$];
+  real          ack_log_time [$];
+  bit           ack_watch = 1'b0;
 
   // register port requester
   request_t     cfg_q [$];
@@ -337,7 +354,10 @@ module mau_cluster_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= MAX_PRINT) $display("ERROR cycle %0d: %s", cyc, msg);
+    if (errors <= MAX_PRINT) begin
+      if (case_name != "") $display("ERROR cycle %0d (case %s): %s", cyc, case_name, msg);
+      else $display("ERROR cycle %0d: %s", cyc, msg);
+    end
     if (errors == MAX_PRINT) $display("ERROR further errors are counted only");
   endfunction
 
@@ -608,7 +628,7 @@ module mau_cluster_tb;
     logic [1:0] role;
     role = blk_cfg0[b][1:0];
     if (role != 2'd0 && c0[1:0] != 2'd0 && c0[1:0] != role) return 1'b1;
-    if (role == 2'd3 && c0[1:0] == 2'd3 && c1[20] != blk_cfg1[b][20]) return 1'b1;
+    if (role == 2'd3 && c0[1:0] == 2'd3 && c1[29:20] != blk_cfg1[b][29:20]) return 1'b1;
     if (c0[1:0] != 2'd3) return 1'b0;
     for (int other = 0; other < NB; other++) begin
       if (other != b && blk_cfg0[other][1:0] == 2'd3 && blk_cfg1[other][29:20] == c1[29:20]) return 1'b1;
@@ -645,7 +665,7 @@ module mau_cluster_tb;
     case (addr[15:14])
       2'b00: begin
         case (int'(addr[13:0]))
-          1: d.status_clear = wdata[3:0];
+          1: d.status_clear = wdata[4:0];
           4, 5, 6, 7: begin
             d.stage_write[addr[1:0]] = 1'b1;
             d.stage_value = wdata;
@@ -752,7 +772,7 @@ module mau_cluster_tb;
       2'b00: begin
         case (int'(addr[13:0]))
           0:          value = ID_VALUE;
-          1:          value = {28'd0, status};
+          1:          value = {27'd0, status};
           4, 5, 6, 7: begin
             value = stage[addr[1:0]];
             return stage_known[addr[1:0]];
@@ -811,7 +831,7 @@ module mau_cluster_tb;
     salu_ctrl[1] = '0;
     salu_cmp[0] = '0;
     salu_cmp[1] = '0;
-    status = 4'b0001;
+    status = 5'b00001;
     alu_prev = '0;
   endfunction
 
@@ -820,6 +840,13 @@ module mau_cluster_tb;
   // ------------------------------------------------------------------
 
   function automatic void access_begin(request_t r);
+    // an access expected to time out leaves the model unchanged
+    if (r.cancel) begin
+      if (r.we) n_writes++;
+      else n_reads++;
+      pend_cancel = 1'b1;
+      return;
+    end
     if (r.we) begin
       n_writes++;
       if (pend_write) begin
@@ -853,6 +880,15 @@ module mau_cluster_tb;
     logic [31:0] new_value;
     bit          match;
     int          key;
+    if (r.cancel) begin
+      if (rdata != 32'd0) begin
+        fail($sformatf("%s of %04h held off past the timeout completed with cfg_rdata %08h, expected 0",
+                       r.we ? "write" : "read", r.addr, rdata));
+      end
+      status[4] = 1'b1;
+      pend_cancel = 1'b0;
+      return;
+    end
     if (r.we) begin
       if (rdata != 32'd0) fail($sformatf("cfg_rdata %08h after the write of %04h, expected 0", rdata, r.addr));
       if (pend_pinned) begin
@@ -1110,6 +1146,11 @@ module mau_cluster_tb;
   // ------------------------------------------------------------------
 
   function automatic void core_reset_pin();
+    if (timed_reset_armed && timed_reset_time > 0.0 && $realtime > timed_reset_time && rst_core_n) begin
+      core_reset_request = timed_reset_low;
+      timed_reset_armed = 1'b0;
+      timed_reset_time = 0.0;
+    end
     if (rst_core_n && core_reset_request > 0) begin
       rst_core_n = 1'b0;
       c_fall = cyc;
@@ -1419,6 +1460,18 @@ module mau_cluster_tb;
     end
   end
 
+  // A reset placed after the rise takes its time from the rise itself, so
+  // that the offset does not depend on the latency of the access.
+  always @(posedge cfg_ack) begin
+    ack_rises++;
+    ack_log_cycle.push_back(cyc);
+    ack_log_time.push_back($realtime);
+    if (ack_watch && !cfg_req) fail("cfg_ack rose while cfg_req was low");
+    if (timed_reset_armed && timed_reset_offset >= 1 && ack_rises == timed_reset_rise) begin
+      timed_reset_time = $realtime + real'(timed_reset_offset - 1) * real'(period_ps) / 1000.0;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Test support: time and register port
   // ------------------------------------------------------------------
@@ -1446,12 +1499,13 @@ module mau_cluster_tb;
   endtask
 
   task automatic cfg_post(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output int ticket,
-                          input int hold = 0);
+                          input int hold = 0, input bit cancel = 1'b0);
     request_t r;
     r.we = we;
     r.addr = addr;
     r.wdata = wdata;
     r.hold_ack = 8'(hold);
+    r.cancel = cancel;
     ticket = posted;
     posted++;
     cfg_q.push_back(r);
@@ -1501,11 +1555,11 @@ module mau_cluster_tb;
   // Test support: configuration and tables
   // ------------------------------------------------------------------
 
-  // role or owner via off
+  // role, owner or stateful bank via off
   task automatic set_block(int b, logic [31:0] c0, logic [31:0] c1);
     logic [1:0] role;
     role = blk_cfg0[b][1:0];
-    if (role != 2'd0 && (c0[1:0] != role || (role == 2'd3 && c1[20] != blk_cfg1[b][20]))) begin
+    if (role != 2'd0 && (c0[1:0] != role || (role == 2'd3 && c1[29:20] != blk_cfg1[b][29:20]))) begin
       cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
     end
     cfg_write(blk_addr(b, 1), c1);
@@ -2331,11 +2385,15 @@ module mau_cluster_tb;
     /*verilator unroll_disable*/
     for (int l = 0; l < 4; l++) cfg_check(tbl_addr(3, 10, l));
 
-    // other fields, free bank
+    // other fields, then a free bank through off
     cfg_write(blk_addr(3, 1), f_state1(0, 8) | 32'h0003_52A5);
     cfg_write(blk_addr(3, 0), f_state(8'h3C) | 32'h0000_1F10);
     cfg_write(blk_addr(3, 1), f_state1(0, 9));
-    expect_read(blk_addr(3, 1), f_state1(0, 9), "BLK_CFG1 after a move to a free bank");
+    expect_read(blk_addr(3, 1), f_state1(0, 8) | 32'h0003_52A5, "BLK_CFG1 after a refused move to a free bank");
+    expect_read(A_STATUS, 32'h3, "STATUS after a refused move to a free bank");
+    cfg_write(A_STATUS, 32'h2);
+    set_block(3, f_state(8'h3C) | 32'h0000_1F10, f_state1(0, 9));
+    expect_read(blk_addr(3, 1), f_state1(0, 9), "BLK_CFG1 after a move to a free bank through off");
     cfg_check(blk_addr(3, 0));
     cfg_check(A_STATUS);
     targets = '{sidx_of(8, 10, 2), sidx_of(9, 10, 2), sidx_of(9, 9, 1)};
@@ -2717,7 +2775,8 @@ module mau_cluster_tb;
     row = known_row(2);
     word = mem[2][row];
     word[63:0] = {1'b1, 3'd2, 12'h123, rand48()};
-    put_looks(900, 8'h70);
+    // The commit waits about 750 cycles, inside the access timeout.
+    put_looks(600, 8'h70);
     wait_cycles(20);
     /*verilator unroll_disable*/
     for (int l = 0; l < 3; l++) begin
@@ -3620,7 +3679,15 @@ module mau_cluster_tb;
   // ------------------------------------------------------------------
 
   function automatic void case_start(string name);
+    case_name = name;
+    case_errors = errors;
     $display("INFO case %s", name);
+  endfunction
+
+  function automatic void case_end();
+    if (errors == case_errors) $display("INFO case %s passed", case_name);
+    else $display("INFO case %s failed with %0d errors", case_name, errors - case_errors);
+    case_name = "";
   endfunction
 
   // ALU0 operations on rows 8 to 15 of bank 0 at a fixed spacing
@@ -3895,6 +3962,655 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: hazards
+  // ------------------------------------------------------------------
+
+  localparam int  TIMEOUT_CYCLES = 1024;
+  localparam real CFG_PERIOD_NS  = 5.0;
+
+  int offset_hits [int];
+  int cfg_cycle_counts [int];
+  int hazard_step = 0;
+
+  function automatic bit in_list(int value, int list [$]);
+    foreach (list[i]) if (list[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void count_cycles(int n);
+    if (!cfg_cycle_counts.exists(n)) cfg_cycle_counts[n] = 0;
+    cfg_cycle_counts[n]++;
+  endfunction
+
+  task automatic wait_port_idle();
+    while (cfg_q.size() > 0 || cstate != C_IDLE) @(posedge clk_cfg);
+  endtask
+
+  task automatic expect_word(int b, int row, logic [127:0] expected, string what);
+    logic [31:0] rdata;
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(tbl_addr(b, row, l), rdata);
+      if (rdata !== expected[32 * l +: 32]) begin
+        fail($sformatf("%s: lane %0d of block %0d row %0d reads %08h, expected %08h", what, l, b, row, rdata,
+                       expected[32 * l +: 32]));
+      end
+    end
+  endtask
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    cfg_read(A_STATUS, rdata);
+    if ((rdata & mask) !== expected) begin
+      fail($sformatf("%s: STATUS is %08h, expected %08h under mask %08h", what, rdata, expected, mask));
+    end
+  endtask
+
+  // ALU0 operations on even beats with idle odd beats, up to a given cycle
+  function automatic int ops_even_until(int last_cycle, int bank, int row, int lane, logic [31:0] operand);
+    int n;
+    n = 0;
+    while (cyc + script_q.size() < last_cycle) begin
+      put(mk_op(8'h50, bank, row, lane, operand));
+      put_idle(1);
+      n++;
+    end
+    return n;
+  endfunction
+
+  // The access is posted on an idle port, so the next request raised is its own.
+  task automatic post_raised(input bit we, input logic [15:0] addr, input logic [31:0] wdata, input bit cancel,
+                             output int ticket, output int raised);
+    wait_port_idle();
+    cfg_post(we, addr, wdata, ticket, 0, cancel);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    raised = req_cycle;
+  endtask
+
+  task automatic expect_cancelled(int ticket, int raised, string what);
+    int waited;
+    while (completed <= ticket && cyc < raised + TIMEOUT_CYCLES + 150) @(posedge clk_core);
+    if (completed <= ticket) begin
+      fail($sformatf("%s: no cfg_ack %0d cycles after cfg_req although the traffic still held the access off",
+                     what, cyc - raised));
+      return;
+    end
+    waited = ack_cycle - raised;
+    $display("INFO %s: cfg_ack %0d core cycles after cfg_req", what, waited);
+    if (waited < TIMEOUT_CYCLES) fail($sformatf("%s: access ended after %0d cycles, before the timeout", what, waited));
+    if (script_q.size() == 0) fail($sformatf("bench: %s: the traffic ended before the access did", what));
+  endtask
+
+  task automatic expect_served(int ticket, int raised, string what);
+    logic [31:0] rdata;
+    cfg_wait(ticket, rdata);
+    $display("INFO %s: cfg_ack %0d core cycles after cfg_req", what, ack_cycle - raised);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 1: core reset of 4 to 6 cycles, the shortest allowed, around
+  // the rise of cfg_ack
+  // ------------------------------------------------------------------
+
+  // Write A to STAGE0, then write and read B in STAGE1 and read A back,
+  // with a core reset placed offset core cycles from the rise of A's
+  // cfg_ack. Offsets from 1 on are taken from the rise itself, earlier ones
+  // from a predicted rise cfg_cycles clk_cfg cycles after the request.
+  task automatic ack_reset_round(input int offset, input int low, input int cfg_cycles, output int reached,
+                                 output int measured);
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic [31:0] rdata;
+    int          ticket_a;
+    int          ticket_write_b;
+    int          ticket_read_b;
+    int          ticket_read_a;
+    int          first;
+    real         edge_time;
+
+    value_a = $urandom;
+    value_b = $urandom;
+    if (value_b == value_a || value_b == stage[1]) value_b = value_b ^ 32'h0101_0101;
+    wait_port_idle();
+    first = ack_rises;
+    cfg_post(1'b1, A_STAGE0, value_a, ticket_a);
+    cfg_post(1'b1, A_STAGE0 + 16'd1, value_b, ticket_write_b);
+    cfg_post(1'b0, A_STAGE0 + 16'd1, '0, ticket_read_b);
+    cfg_post(1'b0, A_STAGE0, '0, ticket_read_a);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    edge_time = req_time - 1.0;
+
+    timed_reset_offset = offset;
+    timed_reset_low = low;
+    timed_reset_rise = first + 1;
+    timed_reset_time = 0.0;
+    if (offset < 1) timed_reset_time = edge_time + CFG_PERIOD_NS * real'(cfg_cycles) + real'(offset - 1) * real'(period_ps) / 1000.0;
+    timed_reset_armed = 1'b1;
+    while (timed_reset_armed || !rst_core_n) @(posedge clk_core);
+    cfg_wait(ticket_read_a, rdata);
+
+    reached = c_fall - ack_log_cycle[first];
+    measured = 0;
+    if (reached >= 1) measured = int'((ack_log_time[first] - edge_time) / CFG_PERIOD_NS);
+
+    $display("INFO core reset of %0d cycles aimed at %0d, fell %0d cycles from cfg_ack of A", low, offset, reached);
+    if (ack_rises - first != 4) begin
+      fail($sformatf("%0d rises of cfg_ack for 4 accesses, core reset %0d cycles from cfg_ack of A", ack_rises - first,
+                     reached));
+    end
+    if (results[ticket_read_b] !== value_b) begin
+      fail($sformatf("STAGE1 read %08h, expected B %08h (A %08h), core reset of %0d cycles %0d cycles from cfg_ack of A",
+                     results[ticket_read_b], value_b, value_a, low, reached));
+    end
+    if (results[ticket_read_a] !== value_a) begin
+      fail($sformatf("STAGE0 read %08h, expected A %08h (B %08h), core reset of %0d cycles %0d cycles from cfg_ack of A",
+                     results[ticket_read_a], value_a, value_b, low, reached));
+    end
+    expect_status(32'hFFFF_FFFF, 32'h1, $sformatf("core reset %0d cycles from cfg_ack", reached));
+    cfg_write(A_STATUS, 32'h1);
+    restore_config();
+  endtask
+
+  task automatic case_reset_after_ack();
+    logic [31:0] rdata;
+    int          choices [$];
+    int          ticket;
+    int          first;
+    int          reached;
+    int          measured;
+    int          rounds;
+    int          best;
+    bit          hit;
+    real         edge_time;
+    string       text;
+
+    case_start("handshake_reset_after_ack");
+    save_config();
+    gen_profiles = '{8'h31};
+    gen_idle_pct = 10;
+    gen_hit_pct = 80;
+    gen_on = 1'b1;
+
+    // clk_cfg cycles from cfg_req to cfg_ack without a reset
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      wait_port_idle();
+      first = ack_rises;
+      cfg_post(1'b1, A_STAGE0, $urandom, ticket);
+      while (cstate != C_WAIT_ACK) @(posedge clk_core);
+      edge_time = req_time - 1.0;
+      cfg_wait(ticket, rdata);
+      count_cycles(int'((ack_log_time[first] - edge_time) / CFG_PERIOD_NS));
+    end
+
+    // offsets from 12 cycles after the rise down to 4 before it
+    rounds = 0;
+    /*verilator unroll_disable*/
+    for (int offset = 12; offset >= -4; offset--) begin
+      hit = 1'b0;
+      /*verilator unroll_disable*/
+      for (int attempt = 0; attempt < 12 && !hit; attempt++) begin
+        choices.delete();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 3 && choices.size() < cfg_cycle_counts.size(); k++) begin
+          best = -1;
+          foreach (cfg_cycle_counts[n]) begin
+            if (!in_list(n, choices) && (best < 0 || cfg_cycle_counts[n] > cfg_cycle_counts[best])) best = n;
+          end
+          choices.push_back(best);
+        end
+        ack_reset_round(offset, 4 + rounds % 3, choices[attempt % choices.size()], reached, measured);
+        rounds++;
+        if (measured > 0) count_cycles(measured);
+        if (!offset_hits.exists(reached)) offset_hits[reached] = 0;
+        offset_hits[reached]++;
+        hit = reached == offset;
+      end
+      if (!hit) fail($sformatf("bench: no core reset fell %0d cycles from the rise of cfg_ack in 12 rounds", offset));
+    end
+    text = "";
+    foreach (offset_hits[d]) text = {text, $sformatf(" %0d:%0d", d, offset_hits[d])};
+    $display("INFO %0d rounds, core reset offsets from the rise of cfg_ack (offset:rounds)%s", rounds, text);
+    gen_on = 1'b0;
+    wait_cycles(LATENCY + 4);
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 2: configuration write in a continuous lookup stream
+  // ------------------------------------------------------------------
+
+  // The stream takes every hit key in turn, so that the few lookups between
+  // cfg_req and cfg_ack reach every entry that the write can change.
+  task automatic write_mid_stream(logic [15:0] addr, logic [31:0] value, string what);
+    logic [47:0] keys [$];
+    logic [31:0] rdata;
+    int          dual;
+    int          switches;
+    int          ticket;
+    dual = n_dual;
+    switches = n_switch;
+    keys = hit_pool[8'h31];
+    keys.shuffle();
+    put_key_looks(8'h31, keys, 8);
+    wait_cycles(40);
+    cfg_post(1'b1, addr, value, ticket);
+    cfg_wait(ticket, rdata);
+    if (script_q.size() == 0) fail($sformatf("bench: %s: the lookup stream ran dry during the write", what));
+    put_key_looks(8'h31, keys, 2);
+    wait_script();
+    wait_cycles(LATENCY + 2);
+    $display("INFO %s: %0d lookups could see either configuration", what, n_dual - dual);
+    if (n_dual == dual) begin
+      fail($sformatf("bench: %s changed the result of no lookup", what));
+    end else if (n_switch == switches) begin
+      fail($sformatf("%s: no lookup between cfg_req and cfg_ack showed the new configuration", what));
+    end
+  endtask
+
+  // Offset 28 leaves four row bits, so the rows of the new hash are 0 to
+  // 15, which the setup has filled.
+  task automatic case_config_mid_stream();
+    logic [15:0] addr [13];
+    logic [31:0] value [13];
+    string       what [13];
+    int          group [13];
+    string       title [5];
+
+    title = '{"action width and start lane", "way version mask", "way profile", "action profile",
+              "way hash and offset"};
+    group = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 3, 3, 4};
+    addr  = '{16'h4021, 16'h4021, 16'h4021, 16'h4021, 16'h4001, 16'h4011, 16'h4001, 16'h4011,
+              16'h4010, 16'h4010, 16'h4020, 16'h4020, 16'h4000};
+    value = '{32'h0000_61A5, 32'h0000_2000, 32'h0000_723C, 32'h0000_2000, 32'h0000_000F, 32'h0000_00F0,
+              32'h0000_00FF, 32'h0000_00FF, 32'h0032_0311, 32'h0031_0311, 32'h0033_0002, 32'h0031_0002,
+              32'h0031_1C11};
+    what  = '{"action block 2 to 64 bits at lane 6", "action block 2 back to 32 bits at lane 2",
+              "action block 2 to 128 bits at lane 7", "action block 2 back from 128 bits",
+              "version mask of way block 0 to 0F", "version mask of way block 1 to F0",
+              "version mask of way block 0 back to FF", "version mask of way block 1 back to FF",
+              "way block 1 to profile 32", "way block 1 back to profile 31",
+              "action block 2 to profile 33", "action block 2 back to profile 31",
+              "way block 0 to CRC-B at offset 28"};
+    gen_hit_pct = 85;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 13; i++) begin
+      if (i == 0 || group[i] != group[i - 1]) case_start({"config_mid_stream, ", title[group[i]]});
+      write_mid_stream(addr[i], value[i], what[i]);
+      if (i == 12) write_mid_stream(blk_addr(0, 0), f_way(8'h31, 1'b0, 24), "way block 0 back to CRC-A at offset 24");
+      if (i == 12 || group[i + 1] != group[i]) case_end();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 3: stateful lane write among operations on the same word
+  // ------------------------------------------------------------------
+
+  task automatic case_lane_write_traffic();
+    logic [127:0] word;
+    logic [31:0]  rdata;
+    int           ticket;
+    int           adds;
+
+    case_start("stateful_lane_write_traffic");
+    word = mem[4][20];
+    cfg_read(tbl_addr(4, 20, 0), rdata);
+    if (rdata !== word[31:0]) fail($sformatf("lane 0 of block 4 row 20 reads %08h, expected %08h", rdata, word[31:0]));
+    put(mk_op(8'h50, 3, 20, 1, 32'd10));
+    put_fill(12, 8'h31);
+    wait_script();
+    cfg_write(tbl_addr(4, 20, 0), 32'h0);
+    word[63:32] = word[63:32] + 32'd10;
+    word[31:0] = 32'h0;
+    expect_word(4, 20, word, "read, add to lane 1, write of lane 0");
+    case_end();
+
+    // The write can ride only the middle one of three beats between two
+    // adds, so the adds on each side are two beats away from it.
+    case_start("stateful_lane_write_traffic, adds around the write");
+    cfg_write(tbl_addr(4, 20, 0), 32'h0000_CAFE);
+    adds = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 150; i++) begin
+      put(mk_op(8'h50, 3, 20, 1, 32'd10));
+      put_fill(1, 8'h31);
+      adds++;
+    end
+    wait_cycles(40);
+    pend_pinned = 1'b1;
+    cfg_post(1'b1, tbl_addr(4, 20, 0), 32'h0, ticket);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++) begin
+      put(mk_op(8'h50, 3, 20, 1, 32'd10));
+      put_fill(1, 8'h31);
+      adds++;
+    end
+    expect_pending(ticket, "lane 0 write under adds to lane 1 every other beat");
+    put(mk_op(8'h50, 3, 20, 1, 32'd10));
+    adds++;
+    put_fill(1, 8'h31);
+    put_pinned(mk_idle());
+    put_fill(1, 8'h31);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 100; i++) begin
+      put(mk_op(8'h50, 3, 20, 1, 32'd10));
+      put_fill(1, 8'h31);
+      adds++;
+    end
+    put_fill(8, 8'h31);
+    expect_done(ticket, "lane 0 write at the one free beat between adds");
+    wait_script();
+    word[63:32] = word[63:32] + 32'(10 * adds);
+    expect_word(4, 20, word, $sformatf("lane 0 write among %0d adds of 10 to lane 1", adds));
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 4: owner and bank of an active stateful block
+  // ------------------------------------------------------------------
+
+  task automatic case_owner_bank_change();
+    logic [127:0] word;
+    logic [31:0]  base;
+    logic [31:0]  value [5];
+    string        what [5];
+    int           adds;
+    int           empty;
+
+    base = f_state1(0, 4);
+    value[0] = f_state1(1, 4);
+    value[1] = f_state1(0, 7);
+    value[2] = f_state1(1, 7) | 32'h0000_00C3;
+    value[3] = base | 32'h0000_52C3;
+    value[4] = base;
+    what = '{"owner change", "bank change", "owner, bank and mask change", "change of other fields", "restore"};
+    case_start("stateful_owner_bank_change");
+    cfg_write(A_STATUS, 32'h1F);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      cfg_write(blk_addr(5, 1), value[i]);
+      expect_read(blk_addr(5, 1), i < 3 ? base : value[i], {"BLK_CFG1 of a stateful block after the ", what[i]});
+      expect_status(32'hFFFF_FFFF, i < 3 ? 32'h2 : 32'h0, {"after the ", what[i], " of a stateful block"});
+      cfg_write(A_STATUS, 32'h2);
+    end
+    case_end();
+
+    // Bank 7 has no block of ALU0, so its operations read 0 unless the
+    // refused change reached the pipeline.
+    case_start("stateful_owner_bank_change, under traffic");
+    word = mem[5][30];
+    adds = 0;
+    empty = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++) begin
+      if (i % 3 == 2) begin
+        put(mk_op(8'h50, 7, 30, 2, 32'd1));
+        empty++;
+      end else begin
+        put(mk_op(8'h50, 4, 30, 2, 32'd1));
+        adds++;
+      end
+      put_fill(2, 8'h31);
+    end
+    wait_cycles(100);
+    cfg_write(blk_addr(5, 1), f_state1(0, 7));
+    expect_read(blk_addr(5, 1), base, "BLK_CFG1 after a refused bank change under traffic");
+    expect_status(32'hFFFF_FFFF, 32'h2, "after a bank change under traffic");
+    cfg_write(A_STATUS, 32'h2);
+    cfg_write(blk_addr(5, 1), f_state1(1, 4));
+    expect_read(blk_addr(5, 1), base, "BLK_CFG1 after a refused owner change under traffic");
+    expect_status(32'hFFFF_FFFF, 32'h2, "after an owner change under traffic");
+    cfg_write(A_STATUS, 32'h2);
+    if (script_q.size() == 0) fail("bench: the operations ended before the refused writes");
+    wait_script();
+    word[95:64] = word[95:64] + 32'(adds);
+    expect_word(5, 30, word, $sformatf("bank 4 after %0d adds of 1 and %0d on bank 7 around refused changes", adds,
+                                       empty));
+    case_end();
+
+    case_start("stateful_owner_bank_change, through off");
+    cfg_write(blk_addr(5, 0), f_state(8'h00) & ~32'h3);
+    cfg_write(blk_addr(5, 1), f_state1(1, 4));
+    expect_read(blk_addr(5, 1), f_state1(1, 4), "BLK_CFG1 owner change of an off block");
+    cfg_write(blk_addr(5, 1), f_state1(1, 7));
+    expect_read(blk_addr(5, 1), f_state1(1, 7), "BLK_CFG1 bank change of an off block");
+    expect_status(32'hFFFF_FFFF, 32'h0, "after owner and bank changes of an off block");
+    cfg_write(blk_addr(5, 0), f_state(8'h00));
+    expect_read(blk_addr(5, 0), f_state(8'h00), "BLK_CFG0 stateful again under ALU1");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      put(mk_op(8'h60, 7, 30, 2, 32'd3));
+      put_fill(2, 8'h31);
+    end
+    put(mk_op(8'h50, 7, 30, 2, 32'd1));
+    put_fill(12, 8'h31);
+    wait_script();
+    word[95:64] = word[95:64] + 32'd18;
+    expect_word(5, 30, word, "block 5 after six adds of 3 by ALU1 on bank 7");
+    set_block(5, f_state(8'h00), base);
+    expect_read(blk_addr(5, 1), base, "BLK_CFG1 back to ALU0 bank 4 through off");
+    expect_status(32'hFFFF_FFFF, 32'h0, "after the moves through off");
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 5: register access held off past the timeout
+  // ------------------------------------------------------------------
+
+  task automatic case_access_timeout();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int          ticket;
+    int          raised;
+    int          adds;
+
+    case_start("access_timeout, stateful read");
+    cfg_write(A_STATUS, 32'h1F);
+    void'(ops_even_until(cyc + 60, 5, 40, 1, 32'd1));
+    post_raised(1'b0, tbl_addr(7, 40, 1), '0, 1'b1, ticket, raised);
+    void'(ops_even_until(raised + 1700, 5, 40, 1, 32'd1));
+    expect_cancelled(ticket, raised, "stateful read under an operation every other beat");
+    cfg_wait(ticket, rdata);
+    expect_status(32'h10, 32'h10, "ACCESS_TIMEOUT after the stateful read");
+    cfg_write(A_STATUS, 32'h10);
+    expect_status(32'h10, 32'h0, "ACCESS_TIMEOUT after its clear");
+
+    // Operations in flight while the enable changes cannot be predicted, so
+    // the model turns them into lookups of an unused profile.
+    script_strict = 1'b0;
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b0));
+    script_strict = 1'b1;
+    if (script_q.size() < 100) fail("bench: the stream ended before ALU0 was disabled");
+    post_raised(1'b0, tbl_addr(7, 40, 1), '0, 1'b0, ticket, raised);
+    expect_served(ticket, raised, "stateful read retried with ALU0 disabled");
+    if (results[ticket] !== mem[7][40][63:32]) begin
+      fail($sformatf("retried stateful read gave %08h, expected %08h", results[ticket], mem[7][40][63:32]));
+    end
+    if (script_q.size() == 0) fail("bench: the stream ended before the retried read");
+    expect_status(32'h10, 32'h0, "ACCESS_TIMEOUT after the retried read");
+    wait_script();
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    case_end();
+
+    case_start("access_timeout, stateful write");
+    value = mem[7][40][63:32];
+    adds = ops_even_until(cyc + 60, 5, 40, 1, 32'd1);
+    post_raised(1'b1, tbl_addr(7, 40, 1), 32'hDEAD_0001, 1'b1, ticket, raised);
+    adds += ops_even_until(raised + 1700, 5, 40, 1, 32'd1);
+    expect_cancelled(ticket, raised, "stateful write under an operation every other beat");
+    cfg_wait(ticket, rdata);
+    wait_script();
+    cfg_read(tbl_addr(7, 40, 1), rdata);
+    if (rdata !== value + 32'(adds)) begin
+      fail($sformatf("lane after a cancelled write and %0d adds of 1 reads %08h, expected %08h", adds, rdata,
+                     value + 32'(adds)));
+    end
+    expect_status(32'h10, 32'h10, "ACCESS_TIMEOUT after the stateful write");
+    cfg_write(A_STATUS, 32'h10);
+    void'(ops_even_until(cyc + 400, 5, 40, 1, 32'd1));
+    script_strict = 1'b0;
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b0));
+    script_strict = 1'b1;
+    post_raised(1'b1, tbl_addr(7, 40, 1), 32'h0000_5EED, 1'b0, ticket, raised);
+    expect_served(ticket, raised, "stateful write retried with ALU0 disabled");
+    if (script_q.size() == 0) fail("bench: the stream ended before the retried write");
+    wait_script();
+    expect_read(tbl_addr(7, 40, 1), 32'h0000_5EED, "lane after the retried write");
+    expect_status(32'h10, 32'h0, "ACCESS_TIMEOUT after the retried write");
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    case_end();
+  endtask
+
+  task automatic case_access_timeout_limit();
+    logic [31:0] rdata;
+    int          ticket;
+    int          raised;
+    int          row;
+
+    case_start("access_timeout, waits under the limit");
+    void'(ops_even_until(cyc + 60, 5, 40, 1, 32'd1));
+    post_raised(1'b0, tbl_addr(7, 40, 1), '0, 1'b0, ticket, raised);
+    void'(ops_even_until(raised + 600, 5, 40, 1, 32'd1));
+    put_idle(8);
+    expect_served(ticket, raised, "stateful read after 600 cycles of operations");
+    if (ack_cycle - raised < 600) fail("stateful read served while the operations still held it off");
+    if (results[ticket] !== mem[7][40][63:32]) begin
+      fail($sformatf("stateful read after 600 cycles gave %08h, expected %08h", results[ticket], mem[7][40][63:32]));
+    end
+    void'(ops_even_until(cyc + 60, 5, 40, 1, 32'd1));
+    post_raised(1'b1, tbl_addr(7, 40, 3), 32'h0000_0950, 1'b0, ticket, raised);
+    void'(ops_even_until(raised + 950, 5, 40, 1, 32'd1));
+    put_idle(8);
+    expect_served(ticket, raised, "stateful write after 950 cycles of operations");
+    wait_script();
+    expect_read(tbl_addr(7, 40, 3), 32'h0000_0950, "lane 3 after the write held 950 cycles");
+    expect_status(32'h10, 32'h0, "ACCESS_TIMEOUT after accesses held under the limit");
+    case_end();
+
+    case_start("access_timeout, way table read");
+    row = known_row(3);
+    if (mem[3][row][95:64] == 32'h0) plan_word[3 * 256 + row] = {mem[3][row][127:96], 32'h0BAD_F00D, mem[3][row][63:0]};
+    flush_plan();
+    put_looks(60, 8'h35);
+    post_raised(1'b0, tbl_addr(3, row, 2), '0, 1'b1, ticket, raised);
+    while (cyc + script_q.size() < raised + 1700) put(mk_look(8'h35));
+    expect_cancelled(ticket, raised, "way table read under lookups of its profile on every beat");
+    cfg_wait(ticket, rdata);
+    expect_status(32'h10, 32'h10, "ACCESS_TIMEOUT after the way table read");
+    cfg_write(A_STATUS, 32'h10);
+    cfg_write(blk_addr(3, 0), f_way(8'h36, 1'b0, 5));
+    post_raised(1'b0, tbl_addr(3, row, 2), '0, 1'b0, ticket, raised);
+    expect_served(ticket, raised, "way table read retried with the block on another profile");
+    if (results[ticket] !== mem[3][row][95:64]) begin
+      fail($sformatf("retried way table read gave %08h, expected %08h", results[ticket], mem[3][row][95:64]));
+    end
+    if (script_q.size() == 0) fail("bench: the lookups ended before the retried read");
+    cfg_write(blk_addr(3, 0), f_way(8'h35, 1'b0, 5));
+    wait_script();
+    expect_status(32'h10, 32'h0, "ACCESS_TIMEOUT after the retried way table read");
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case 6: operations on a bank that no block of the ALU holds
+  // ------------------------------------------------------------------
+
+  task automatic case_empty_bank();
+    logic [127:0] held;
+    logic [127:0] word;
+    logic [127:0] other;
+    int           spacing [4];
+
+    // bank 9 belongs to ALU1 only
+    case_start("stateful_empty_bank");
+    cfg_write(A_STATUS, 32'h1F);
+    held = mem[6][0];
+    word = mem[4][0];
+    spacing = '{2, 3, 4, 10};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++) begin
+        put(mk_op(8'h50, 9, 0, 0, 32'd5));
+        put_fill(spacing[i] - 1, 8'h31);
+      end
+      put_fill(12, 8'h31);
+    end
+    wait_script();
+    expect_word(6, 0, held, "ALU1 block on bank 9 after ALU0 adds on bank 9");
+    expect_word(4, 0, word, "ALU0 block on bank 3 after ALU0 adds on bank 9");
+    expect_status(32'hFFFF_FFFF, 32'h0, "after ALU0 adds on bank 9");
+    case_end();
+
+    case_start("stateful_empty_bank, existing bank two beats later");
+    put(mk_op(8'h50, 9, 0, 0, 32'd5));
+    put_fill(1, 8'h31);
+    put(mk_op(8'h50, 3, 0, 0, 32'd7));
+    put_fill(1, 8'h31);
+    put(mk_op(8'h50, 9, 0, 0, 32'd5));
+    put_fill(1, 8'h31);
+    put(mk_op(8'h50, 3, 0, 0, 32'd7));
+    put_fill(12, 8'h31);
+    wait_script();
+    word[31:0] = word[31:0] + 32'd14;
+    expect_word(4, 0, word, "bank 3 after adds interleaved with bank 9");
+    case_end();
+
+    case_start("stateful_empty_bank, spacing");
+    other = mem[4][1];
+    put(mk_op(8'h50, 9, 1, 0, 32'd5));
+    put(mk_op(8'h50, 3, 1, 1, 32'd7));
+    put_fill(12, 8'h31);
+    wait_script();
+    expect_status(32'h4, 32'h4, "SALU0_SPACING after an operation one beat behind a bank 9 add");
+    expect_word(4, 1, other, "bank 3 row 1 after a dropped add");
+    cfg_write(A_STATUS, 32'h4);
+    case_end();
+  endtask
+
+  task automatic test_hazards();
+    ack_watch = 1'b1;
+
+    // stateful blocks: ALU0 banks 3, 4 and 5, ALU1 bank 9
+    cfg_write(blk_addr(4, 1), f_state1(0, 3));
+    cfg_write(blk_addr(5, 1), f_state1(0, 4));
+    cfg_write(blk_addr(6, 1), f_state1(1, 9));
+    cfg_write(blk_addr(7, 1), f_state1(0, 5));
+    plan_state(4, 0, 50);
+    plan_state(4, 1, 50);
+    plan_state(4, 20, 0);
+    plan_state(5, 30, 0);
+    plan_state(6, 0, 0);
+    plan_state(7, 40, 0);
+
+    // lookup tables, with rows 0 to 15 of blocks 0 and 2 known
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 16; r++) begin
+      plan_row(0, r, 1'b0);
+      plan_row(2, r, 1'b1);
+    end
+    set_block(0, f_way(8'h31, 1'b0, 24), 32'h0000_00FF);
+    set_block(1, f_way(8'h31, 1'b1, 3), 32'h0000_00FF);
+    set_block(2, f_action(8'h31), f_act1(0, 2, 0));
+    set_block(3, f_way(8'h35, 1'b0, 5), 32'h0000_00FF);
+    add_ptrs(8'h31, 0, 16, 1);
+    add_ptrs(8'h35, 12'h100, 4, 1);
+    plan_ways(8'h31, 24, 32, 8);
+    plan_ways(8'h35, 8, 8, 4);
+    plan_actions(8'h31);
+    flush_plan();
+    /*verilator unroll_disable*/
+    for (int b = 4; b < 8; b++) cfg_write(blk_addr(b, 0), f_state(8'h00));
+    cfg_write(A_CTRL0, f_ctrl(8'h50, 0, 1'b1));
+    cfg_write(A_CTRL1, f_ctrl(8'h60, 0, 1'b1));
+    script_strict = 1'b1;
+
+    hazard_step = 1;
+    wait (hazard_step == 8);
+    ack_watch = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // One process per test
   // ------------------------------------------------------------------
 
@@ -3975,6 +4691,57 @@ module mau_cluster_tb;
     end
   end
 
+  initial begin : run_hazards
+    @(test_start);
+    if (test_name == "hazards") begin
+      test_hazards();
+      test_finished = 1'b1;
+    end
+  end
+
+  // one process per case of the hazards test
+  initial begin : run_hazard_1
+    wait (hazard_step == 1);
+    case_reset_after_ack();
+    hazard_step = 2;
+  end
+
+  initial begin : run_hazard_2
+    wait (hazard_step == 2);
+    case_config_mid_stream();
+    hazard_step = 3;
+  end
+
+  initial begin : run_hazard_3
+    wait (hazard_step == 3);
+    case_lane_write_traffic();
+    hazard_step = 4;
+  end
+
+  initial begin : run_hazard_4
+    wait (hazard_step == 4);
+    case_owner_bank_change();
+    hazard_step = 5;
+  end
+
+  initial begin : run_hazard_5
+    wait (hazard_step == 5);
+    case_access_timeout();
+    hazard_step = 6;
+  end
+
+  initial begin : run_hazard_6
+    wait (hazard_step == 6);
+    case_access_timeout_limit();
+    hazard_step = 7;
+  end
+
+  initial begin : run_hazard_7
+    wait (hazard_step == 7);
+    case_empty_bank();
+    hazard_step = 8;
+  end
+
   initial begin : run_random
     @(test_start);
     if (test_name == "random") begin
@@ -4018,6 +4785,7 @@ module mau_cluster_tb;
     pend_pinned = 1'b0;
     pin_applied = 1'b0;
     pend_read = 1'b0;
+    pend_cancel = 1'b0;
     read_addr = '0;
     read_blind = 1'b0;
     script_strict = 1'b0;
@@ -4072,7 +4840,8 @@ module mau_cluster_tb;
     expect_read(A_STATUS, 32'h1, "STATUS after power-up");
 
     case (test_name)
-      "workload", "stateful", "stateful_regs", "tables", "config", "lanes", "core_reset", "cfg_reset", "random", "models": ;
+      "workload", "stateful", "stateful_regs", "tables", "config", "lanes", "core_reset", "cfg_reset", "random", "models",
+      "hazards": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;
@@ -4084,7 +4853,7 @@ module mau_cluster_tb;
     drain();
     wait_cfg_cycles(4);
     if (cfg_q.size() > 0 || cstate != C_IDLE) fail("register accesses still queued at the end");
-    if (pend_write || pend_read) fail("a register access is unresolved at the end");
+    if (pend_write || pend_read || pend_cancel) fail("a register access is unresolved at the end");
     print_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
