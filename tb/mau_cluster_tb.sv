@@ -3047,6 +3047,9 @@ module mau_cluster_tb;
     int          kind;
     int          found;
     int          other;
+    int          owner;
+    logic [5:0]  bank;
+    logic [31:0] kept;
     bit          seen [NB][KINDS];
 
     /*verilator unroll_disable*/
@@ -3179,6 +3182,64 @@ module mau_cluster_tb;
     end
 
     drain();
+
+    // shared stateful bank, every block and bank bit
+    // The second pass takes the other owner and the complement of the bank,
+    // so that every bank bit of every block is compared at both values.
+    save_config();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) if (blk_cfg0[b][1:0] != 2'd0) cfg_write(blk_addr(b, 0), blk_cfg0[b] & ~32'h3);
+    cfg_write(A_STATUS, 32'h2);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < NB; e++) begin
+      /*verilator unroll_disable*/
+      for (int pass = 0; pass < 2; pass++) begin
+        owner = (e + pass) % 2;
+        bank = (e % 2 == 0 ? 6'h2A : 6'h15) ^ 6'(e);
+        if (pass == 1) bank = ~bank;
+        other = (e + 1 + 5 * pass) % NB;
+        set_block(e, f_state(8'hB0), f_state1(owner, int'(bank)));
+
+        // same owner and bank
+        kept = blk_cfg0[other];
+        cfg_write(blk_addr(other, 1), f_state1(owner, int'(bank)));
+        cfg_write(blk_addr(other, 0), f_state(8'hB1));
+        expect_read(blk_addr(other, 0), kept, $sformatf("block %0d made stateful on ALU%0d bank %0d of block %0d",
+                                                          other, owner, bank, e));
+        expect_status(32'h2, 32'h2, $sformatf("block %0d on ALU%0d bank %0d of block %0d", other, owner, bank, e));
+        cfg_write(A_STATUS, 32'h2);
+        expect_status(32'h2, 32'h0, "ROLE_ERROR after its clear");
+
+        // one bank bit away
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 6; j++) begin
+          cfg_write(blk_addr(other, 1), f_state1(owner, int'(bank ^ (6'h1 << j))));
+          cfg_write(blk_addr(other, 0), f_state(8'hB1));
+          expect_read(blk_addr(other, 0), f_state(8'hB1), $sformatf("block %0d on ALU%0d bank %0d beside bank %0d of block %0d",
+                                                                   other, owner, bank ^ (6'h1 << j), bank, e));
+          expect_status(32'h2, 32'h0, $sformatf("block %0d on ALU%0d bank %0d beside bank %0d of block %0d",
+                                                other, owner, bank ^ (6'h1 << j), bank, e));
+          block_off(other);
+        end
+
+        // other owner
+        cfg_write(blk_addr(other, 1), f_state1(1 - owner, int'(bank)));
+        cfg_write(blk_addr(other, 0), f_state(8'hB1));
+        expect_read(blk_addr(other, 0), f_state(8'hB1), $sformatf("block %0d on ALU%0d bank %0d of block %0d on ALU%0d",
+                                                                 other, 1 - owner, bank, e, owner));
+        expect_status(32'h2, 32'h0, $sformatf("block %0d on ALU%0d bank %0d of block %0d on ALU%0d",
+                                              other, 1 - owner, bank, e, owner));
+        block_off(other);
+        block_off(e);
+      end
+    end
+    restore_config();
+    /*verilator unroll_disable*/
+    for (int b = 0; b < NB; b++) begin
+      expect_read(blk_addr(b, 0), saved_cfg0[b], $sformatf("block %0d BLK_CFG0 after the bank sweep", b));
+      expect_read(blk_addr(b, 1), saved_cfg1[b], $sformatf("block %0d BLK_CFG1 after the bank sweep", b));
+    end
+
     /*verilator unroll_disable*/
     for (int b = 0; b < NB; b++) begin
       /*verilator unroll_disable*/
