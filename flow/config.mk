@@ -18,7 +18,7 @@ NUM_BLOCKS            ?= 12
 export VERILOG_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_TOP_PARAMS = NUM_BLOCKS $(NUM_BLOCKS)
 export SDC_FILE        = constraints/mau_cluster.func.sdc
-export FLOW_SDC        = $(abspath constraints/mau_cluster.func.sdc)
+export FLOW_SDC        = $(abspath constraints/mau_cluster.flow.sdc)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -72,6 +72,9 @@ export MACRO_ROWS_HALO_Y     = 1.08
 # Placement
 # ----------------------------------------------------------------------
 
+# Timing-driven placement costs most of the placement run time, in its
+# repair_design calls. Without it, the repair after placement took as
+# long and global routing overflowed seven times as much.
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -105,6 +108,11 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = flow/route.tcl
+
+# The kit's technology LEF has no antenna rules, so the repair passes
+# after global and detailed routing find nothing and are skipped.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------
 # Finishing

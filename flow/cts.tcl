@@ -70,9 +70,9 @@ proc is_buffer {inst} {
 }
 
 # Leaf buffers below a net: buffers that drive flip-flops and nothing
-# else. Clock gates end the walk, so that a macro never lands behind one.
-# The clock gates' own branch, which the tree builder balances apart and
-# which also holds a few flip-flops, has no such leaves.
+# else. Clock gates end the walk, so that a macro never lands behind one,
+# and the leaves of the gates' own branch, which also drive gates, do not
+# count.
 proc leaf_buffers {root} {
     set leaves {}
     set nets [list $root]
@@ -107,12 +107,12 @@ proc leaf_buffers {root} {
     return $leaves
 }
 
-# A macro clock pin (25 fF) on a tree net slowed every leaf below that net
-# and put 190 ps of skew between branches. Each macro gets a buffer of its
-# own instead, a copy of the buffer that feeds its nearest leaf, driven
-# from that buffer's input. The macro is then clocked about one leaf delay
-# ahead of its request and read registers, which helps hold at the macro
-# inputs (50 ps) and setup on the read path.
+# A macro clock pin (25 fF) hung on a tree net slowed every leaf below
+# that net, and the branches drifted apart. Each macro gets a buffer of
+# its own instead, a copy of the buffer that feeds its nearest leaf,
+# driven from that buffer's input. The macro is then clocked about one
+# leaf delay ahead of its request and read registers, which helps hold at
+# the macro inputs (50 ps) and setup on the read path.
 set macro_count 0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name net_name
@@ -165,9 +165,7 @@ foreach entry $::macro_clock_pins {
 # The west P1 registers sit in the far north-west corner and the east
 # registers along the east edge, on branches about 40 ps apart. Delay
 # buffers are put in front of the early leaves of port registers, so
-# that the port registers arrive within a few ps of the latest leaf.
-# A buffer in front of a leaf also sharpens its input, so a few leaves
-# get faster, and the rounds repeat until the spread is small.
+# that all port registers arrive within about 20 ps of each other.
 proc port_registers {} {
     set names {}
     foreach path [find_timing_paths -from [get_ports w_*] -path_delay max -group_path_count 100000 \
@@ -208,18 +206,31 @@ lassign [arrival_range $leaves] low high
 utl::info FLW 905 [format "cts: %d port register leaves, arrivals %.1f to %.1f ps" \
                        [dict size $leaves] $low $high]
 
-# The target is 20 ps under the latest leaf, and a padded leaf takes the
-# slowest buffer that keeps it under the target, so that padding never
-# raises the insertion delay. A moved buffer adds wire delay, so each
-# round legalizes the new buffers and measures again.
+# The target is 16 ps under the latest leaf. Each round puts a fast delay
+# buffer in front of every leaf that is over 6 ps early, legalizes the
+# buffers and extracts again, and only then picks each new buffer's
+# flavour: the slowest that keeps the leaf under the target, so that
+# padding does not raise the insertion delay. The flavours share one
+# footprint, so the pick needs no new placement. Buffers are only ever
+# added, because taking them out again made the rounds oscillate.
+proc pick_delay {buffer pins target masters} {
+    set best [lindex $masters 0]
+    foreach master $masters {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        if {[mean_arrival $pins] <= $target} {
+            set best $master
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+}
+
 set delay_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set delay_count 0
-set latest $high
-set target [expr {$high - 20.0}]
-for {set round 0} {$round < 3 && $high - $low > 24.0} {incr round} {
-    set padded 0
+set target [expr {$high - 16.0}]
+for {set round 0} {$round < 2 && $high - $low > 24.0} {incr round} {
+    set added {}
     foreach {leaf pins} $leaves {
-        if {[mean_arrival $pins] > $target - 10.0} continue
+        if {[mean_arrival $pins] > $target - 6.0} continue
 
         # A second buffer goes in front of the first, on the tree net.
         set head [[$block findInst $leaf] findITerm A]
@@ -237,24 +248,30 @@ for {set round 0} {$round < 3 && $high - $low > 24.0} {incr round} {
         $head connect $net
         $buffer setLocation {*}[[$block findInst $leaf] getLocation]
         $buffer setPlacementStatus PLACED
+        lappend added $buffer $pins
         incr delay_count
-        incr padded
-
-        set best [lindex $delay_masters 0]
-        foreach master $delay_masters {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            if {[mean_arrival $pins] <= $target} {
-                set best $master
-            }
-        }
-        $buffer swapMaster [[ord::get_db] findMaster $best]
     }
+    if {[llength $added] == 0} break
     detailed_placement
     estimate_parasitics -placement
+
+    foreach {buffer pins} $added {
+        pick_delay $buffer $pins $target $delay_masters
+    }
     lassign [arrival_range $leaves] low high
     utl::info FLW 906 [format "cts: round %d, %d delay buffers, arrivals %.1f to %.1f ps" \
                            $round $delay_count $low $high]
-    if {$padded == 0} break
+}
+
+# The tree's cells are fixed from here on. Legalizing the 4,500 hold
+# buffers moved leaves and delay buffers, and spread the port registers
+# from 22 to 41 ps again.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        [$driver getInst] setPlacementStatus FIRM
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -262,10 +279,14 @@ for {set round 0} {$round < 3 && $high - $low > 24.0} {incr round} {
 # ----------------------------------------------------------------------
 
 # The port budgets count from the mean arrival of the tree, so the SDC
-# is read again once the tree is built.
+# is read again once the tree is built. The flow's SDC leaves scan_en
+# free, so its 6,900 loads get a buffer tree here.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_design_helper
 
 # ----------------------------------------------------------------------
 # Timing repair

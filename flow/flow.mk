@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_BLOCKS=$(NUM_BLOCKS) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: platform synth floorplan gp check-gp place cts route report-place picture
+.PHONY: platform synth floorplan gp check-gp selftest-gp place cts route report-place picture
 
 # ----------------------------------------------------------------------
 # Platform
@@ -68,6 +68,15 @@ check-gp: platform
 	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CHECK_SDC) CHECK_STAMP=$(abspath $(CHECK_STAMP))
 	test -f $(CHECK_STAMP)
 
+# A misspelt port in the SDC must fail the check.
+selftest-gp:
+	mkdir -p build/checks
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-gp CHECK_SDC=tests/cases/gp_check_bad_port.sdc \
+	        CHECK_STAMP=build/checks/gp_bad_port.pass > build/checks/selftest_gp.log 2>&1; then \
+	    echo "build/checks/selftest_gp.log: a bad input passed"; exit 1; \
+	fi
+	grep -H "port 'w_keys\*' not found" build/checks/selftest_gp.log
+
 # ----------------------------------------------------------------------
 # Timing by stage, instances and Vt share
 # ----------------------------------------------------------------------
@@ -84,9 +93,12 @@ report-place: platform
 
 PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
+PICTURE_FILE ?= build/flow/mau_cluster_placed.png
+
 picture: platform
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	    PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_FILE=$(abspath build/flow/mau_cluster_placed.png)
+	    PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_FILE=$(abspath $(PICTURE_FILE:.png=_full.png))
+	convert $(PICTURE_FILE:.png=_full.png) -filter box -resize 1000x -colors 16 $(PICTURE_FILE)
 
 # ----------------------------------------------------------------------
 # Routing, finishing and views
@@ -153,7 +165,10 @@ eco: platform
 	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Picture of the routed design
+# Picture of the routed design, reduced to stay under 300 KB
+ROUTED_PICTURE ?= build/flow/mau_cluster_routed.png
+
 picture-routed: platform
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/picture_routed.tcl RUN_LOG_NAME_STEM=6_picture \
-	    PICTURE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath build/flow/mau_cluster_routed.png)
+	    PICTURE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath $(ROUTED_PICTURE:.png=_full.png))
+	convert $(ROUTED_PICTURE:.png=_full.png) -resize 1000x -colors 64 $(ROUTED_PICTURE)

@@ -92,13 +92,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------
 
 # The macro row carries 24 mW in the middle of the die, where the M7
-# drop is largest, so M6 runs at 2.16 um over each macro. M5 meets the
-# macros' M4 supply stripes.
+# drop is largest, so M6 runs at 4.32 um over each macro. It is kept
+# that sparse because M6 is the only horizontal layer over the macros,
+# and global routing overflowed there with straps at 2.16 um. M5 meets
+# the macros' M4 supply stripes.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 \
     -grid_over_boundary -halo {1.0 1.08 1.0 1.08}
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -3,8 +3,10 @@
 # Setup repair at SS after detailed placement
 # ----------------------------------------------------------------------
 
+# The clock tree adds about 35 ps of late derate to every stage that
+# crosses the die, so setup is repaired to that margin before the tree.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing -setup -setup_margin 35 -repair_tns 100 -verbose
 
 detailed_placement
 optimize_mirroring

@@ -17,7 +17,9 @@ file delete -force $report_file
 set stages {
     "P1 west registers"         {to   {u_ingress.key1* u_ingress.profile1* u_ingress.sidx1* u_ingress.operand1* u_ingress.valid1*}}
     "P2 CRC"                    {to   {u_ingress.crc_a* u_ingress.crc_b*}}
-    "P3 insertion and request"  {to   {g_block*.u_block.req_* u_ingress.exec3* u_ingress.g_channel*.key3*}}
+    "P3 insertion and request"  {to   {g_block*.u_block.req_* g_block*.u_block.state_read* u_ingress.exec3*
+                                       u_ingress.g_channel*.key3* g_salu*.u_salu.address3*
+                                       g_salu*.u_salu.valid3* g_salu*.u_salu.op3* g_salu*.u_salu.operand3*}}
     "M4 macro request"          {to   {g_block*.u_block.u_sram.u_macro}}
     "P5 read register"          {to   {g_block*.u_block.read_word*}}
     "P6 compare and ALU read"   {to   {g_block*.u_block.hit* g_block*.u_block.pointer* g_salu*.u_salu.old* g_salu*.u_salu.word6*}}

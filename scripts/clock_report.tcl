@@ -68,15 +68,19 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 # The west P1 registers are those that the w_* pins reach, and the east
 # registers those that drive the e_* pins.
 set west {}
-foreach cell [all_fanout -from [get_ports w_*] -flat -endpoints_only -only_cells] {
-    set name [get_full_name $cell]
+foreach path [find_timing_paths -from [get_ports w_*] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
     if {[dict exists $arrivals $name]} { lappend west $name }
 }
 set east {}
-foreach cell [all_fanin -to [get_ports e_*] -flat -startpoints_only -only_cells] {
-    set name [get_full_name $cell]
+foreach path [find_timing_paths -to [get_ports e_*] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
     if {[dict exists $arrivals $name]} { lappend east $name }
 }
+set west [lsort -unique $west]
+set east [lsort -unique $east]
 set port_names [lsort -unique [concat $west $east]]
 set ports [lmap name $port_names {dict get $arrivals $name}]
 

@@ -83,3 +83,13 @@ name      = "cfg_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# --------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
