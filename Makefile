@@ -68,3 +68,19 @@ test: ci
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/early
+
+# --------------------------------------------------------------------
+# Sign-off from a clean checkout
+# --------------------------------------------------------------------
+
+# The flow runs to GDS, then the command and the project's own checks on
+# the final database. Every step runs even after a failure, and the
+# target fails if any step did.
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks-final || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status

@@ -222,7 +222,7 @@ stitches chains by location after global placement, one clock per chain,
 with at most 400 flip-flops a chain. No chain ends on a synchronizer's
 first stage, because each first stage is followed in its chain by its own
 second stage. The RTL holds 24 chain ports, with ``scan_out`` tied low.
-The chains of commit 5d3c34b are listed below. ``SDFHx1`` has only an
+The chains of the frozen RTL (commit f68e675) are listed below. ``SDFHx1`` has only an
 inverted output, so the data inverts at every flip-flop, and the chain
 file that the stitcher writes gives the parity at each one.
 
@@ -230,7 +230,7 @@ file that the stitcher writes gives the parity at each one.
 Chain   Clock        Flip-flops    Ports
 ======= ============ ============= =====================================
 0       ``clk_cfg``  89            ``scan_in[0]``, ``scan_out[0]``
-1-23    ``clk_core`` 291 to 295    ``scan_in[i]``, ``scan_out[i]``
+1-23    ``clk_core`` 295 or 296    ``scan_in[i]``, ``scan_out[i]``
 ======= ============ ============= =====================================
 
 
@@ -244,17 +244,17 @@ The die is sized from the synthesized area at the starting utilization of
 46%, counting cells and macros over the core. The die is exactly twice as
 wide as tall, so that the M7 supply straps run the short way, and the core
 keeps a margin of 2.16 µm on every side. The core height is rounded up to
-whole pairs of 0.27 µm rows. The figures of the RTL of commit 5d3c34b, the candidate for the freeze, are listed below
-(flow variant ``freeze``).
+whole pairs of 0.27 µm rows. The figures of the frozen RTL (commit
+f68e675, flow variant ``base``) are listed below.
 
 ================================== =====================
 Quantity                           Value
 ================================== =====================
-Cell area at synthesis             6,171.6 µm²
+Cell area at synthesis             6,223.9 µm²
 Macro area (12 × 16.72 × 84.0 µm)  16,853.8 µm²
-Core target at 46%                 50,055 µm²
-Core                               318.60 × 157.14 µm
-Die                                322.92 × 161.46 µm
+Core target at 46%                 50,169 µm²
+Core                               319.68 × 157.68 µm (45.8%)
+Die                                324.00 × 162.00 µm, 52,488 µm²
 ================================== =====================
 
 5.2 Macro row
@@ -275,7 +275,7 @@ results for 12 blocks and for 14 are listed below.
 =============== =================== =========== ============= ===========
 Blocks          Core                Channel     Back-to-back  Fit
 =============== =================== =========== ============= ===========
-12              318.60 × 157.14 µm  17.98 µm    2.01 µm       fits
+12              319.68 × 157.68 µm  18.14 µm    2.04 µm       fits
 14              343.44 × 169.56 µm  13.88 µm    2.04 µm       fits
 =============== =================== =========== ============= ===========
 
@@ -312,8 +312,10 @@ resets
 The supplies arrive on M7 at the block boundary. VDD and VSS pins are the
 ends of the M7 straps at the north and south die edges, so the grid is fed
 only there. M1 and M2 carry the cell rails at 0.54 µm, M5 runs vertically
-at 5.4 µm, M6 horizontally at 5.4 µm over the strips and at 2.16 µm over
-the macro row, and M7 vertically from edge to edge. Over the macros, M5
+at 5.4 µm, M6 horizontally at 5.4 µm over the strips and at 4.32 µm over
+the macro row, and M7 vertically from edge to edge. M6 is the only
+horizontal layer over the macros, and with straps at 2.16 µm global
+routing overflowed there. Over the macros, M5
 meets their M4 supply stripes.
 
 The grid is first sized for 65 mW at the typical corner, which is 93 mA a

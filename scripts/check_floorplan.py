@@ -168,7 +168,7 @@ def scan_source_from_output(net):
 # Checks
 # --------------------------------------------------------------------
 
-def check_utilization(block, dbu):
+def check_utilization(block, dbu, ceiling=None):
     core = block.getCoreArea()
     core_area = microns(core.dx(), dbu) * microns(core.dy(), dbu)
     used = 0.0
@@ -179,7 +179,7 @@ def check_utilization(block, dbu):
         used += microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
     utilization = 100.0 * used / core_area
     low = UTILIZATION_TARGET - UTILIZATION_BELOW
-    high = UTILIZATION_TARGET + UTILIZATION_ABOVE
+    high = UTILIZATION_TARGET + UTILIZATION_ABOVE if ceiling is None else ceiling
     record("utilization", low <= utilization <= high,
            f"{utilization:.2f}% of {core_area:.0f} um2 core (cells, taps, macros; "
            f"target {UTILIZATION_TARGET:.0f}%, window {low:.0f} to {high:.0f}%)")
@@ -384,6 +384,8 @@ def main():
     parser.add_argument("--platform", default="build/platform/asap7_7lm")
     parser.add_argument("--num-blocks", type=int)
     parser.add_argument("--only", default=",".join(CHECKS))
+    parser.add_argument("--ceiling", type=float,
+                        help="upper utilization bound in percent, for a database after the clock tree")
     args = parser.parse_args()
     selected = args.only.split(",")
     unknown = [name for name in selected if name not in CHECKS]
@@ -415,7 +417,7 @@ def main():
         finish()
 
     steps = {
-        "utilization": lambda: check_utilization(block, dbu),
+        "utilization": lambda: check_utilization(block, dbu, args.ceiling),
         "aspect": lambda: check_aspect(block, dbu),
         "keepouts": lambda: check_keepouts(block, dbu, settings),
         "pins": lambda: check_pin_sides(block),

@@ -45,9 +45,11 @@ checks-placed: check-reset check-floorplan check-scan
 check-scan-final:
 	scripts/scan_shift_sim --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) --work $(CHECK_WORK)/scan_shift_final
 
+# The clock tree and hold repair add cells after the floorplan fixed the
+# core, so the final utilization is held only to the placement density.
 checks-final: check-reset check-scan-final check-gds check-slvt
 	$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) \
-	    --only aspect,keepouts,pins,macros,chains,layers $(BLOCK_ARGUMENT)
+	    --only utilization,aspect,keepouts,pins,macros,chains,layers --ceiling 62 $(BLOCK_ARGUMENT)
 
 checks: checks-placed
 
