@@ -93,3 +93,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis, and the RTL ties scan_out low"
+
+# --------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.req_level", "u_regs.busy", "u_regs.done"]
+reason = "handshake levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.first_stage"]
+reason = "asynchronous core reset, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_cfg_reset.first_stage"]
+reason = "asynchronous register-port reset, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.req_we", "u_cfg_port.req_addr", "u_cfg_port.req_wdata"]
+reason = "request fields, stable while the request level is high, copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata"]
+reason = "read data, stable while done is high, copied on the synchronized done"
