@@ -20,7 +20,15 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``freeze``      placement    +16.5    0        −10.2 FF   −        −   6,839.4    freeze_placement.rst
 ``base`` trial  clock tree   −229     −30,775  see record −        −   −          trial_clock_tree.rst
 ``base`` trial  global route not read not read not read   0        −   −          trial_clock_tree.rst
+``base``        placement    +57.5    0        −11.8 FF   −        −   6,881.0    first_full_pass.rst
+``base``        clock tree   −8.1     −22.1    +8.0       −        −   −          first_full_pass.rst
+``base``        global route +0.2     0        +10.0      0        −   24,864 (1) first_full_pass.rst
+``base``        detail route −        −        −          −        93  −          first_full_pass.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
+
+(1) Cells and macros, as the flow reports it. The detailed route of
+``base`` had 93 violations left when it stopped progressing in its
+twelfth iteration (section 5 of its record).
 
 The function checks of ``signoff`` (lock, design, bench, coverage,
 mutants) are recorded in signoff_function.rst.

@@ -25,6 +25,7 @@ BACKGROUND = (20, 20, 20)
 
 
 def unit_colour(name):
+    name = name.replace("\\", "")
     if name.startswith("g_block["):
         index = int(name[len("g_block["):name.index("]")])
         return BLOCK_COLOURS[(index // 2) % 2]
