@@ -17,7 +17,7 @@ reason for none, and the test or run that covers it. The status column
 says whether that test or run has been made and passed on the current
 design. The testbench runs are those of the sign-off bench, the models are
 those of the models specification, and the placement figures are from the
-run record of the placement of commit 5d3c34b.
+run record of the first full pass of the frozen RTL (commit f68e675).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ run record of the placement of commit 5d3c34b.
        select and an OR tree, with the east registers at the south-east.
      - Placed timing of the P11 paths at SS (run record of the first
        placement)
-     - passed at placement (+175 ps), open after routing
+     - passed at placement (+197 ps), open after routing
    * - DR10
      - serious
      - At 14 blocks the row of pairs with 15 µm channels does not fit the
@@ -138,7 +138,9 @@ run record of the placement of commit 5d3c34b.
      - About 340 ps of clock insertion against a 250 ps target.
      - Target 350 ps at SS. Cross-die stage budgets carry 35 ps of derate.
      - The skew and insertion-delay script after the clock tree, at SS
-     - open: the trial tree had 397 ps
+     - open: after the tree on the frozen RTL the port registers' clock
+       arrived at 368 to 389 ps with the 5% derate; the script has not
+       yet run on a routed database
 
 2. Second review
 ================

@@ -346,8 +346,8 @@ or better, with scan flip-flops, clock gates, OCV and uncertainty in.
 8. Size
 =======
 
-The first synthesis at SS with 12 blocks gave 50,708 cells, of which
-6,874 are flip-flops and 114 clock gates, and 51,887 placed instances
-without taps, fill and decap. One block costs about 3,700 cells. The
-count stays at 12 blocks, and the run record of the block count gives the
-measurements and the reason.
+The frozen RTL synthesized at SS with 12 blocks gives 51,029 cells, of
+which 6,885 are flip-flops and 114 clock gates, and 52,166 placed
+instances without macros, taps, fill and decap. One block costs about
+3,700 cells. The count stays at 12 blocks, and the run record of the
+block count gives the measurements and the reason.

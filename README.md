@@ -10,16 +10,25 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-The design is **not signed off**. It has been taken through placement at the
-target clock; the clock tree, routing and the whole sign-off run are open
-(see "Status").
+The design is **not signed off**. The RTL is frozen, and the frozen RTL
+has been placed, given its clock trees and routed globally at the target
+clock. Its detailed routing stalled, so fill, GDS and the whole sign-off run
+are still open (see "Status").
 
-![Placed mau_cluster](runs/images/freeze_placed.png)
+![Placed mau_cluster](runs/images/base_placed.png)
 
-The design after placement (RTL of commit 5d3c34b): macros pale green,
-flip-flops coloured by unit (blocks green, ingress blue, ALUs red, register
-file orange, egress purple) and other cells grey. The picture is drawn by
+The frozen RTL after placement: macros pale green, flip-flops coloured by
+unit (blocks green, ingress blue, ALUs red, register file orange, register
+port yellow, egress purple) and other cells grey. The picture is drawn by
 `scripts/layout_picture.py` from the placed database.
+
+## RTL freeze
+
+The RTL is frozen at commit f68e675. At the starting utilization of 46%
+the floorplan gives a die of 324.00 × 162.00 µm (52,488 µm²) with a core
+of 319.68 × 157.68 µm, 45.8% after rounding to whole row pairs (run record
+`runs/first_full_pass.rst`). Later changes to the RTL go through the ECO
+procedure of the requirements.
 
 ## Targets and measured results
 
@@ -27,47 +36,52 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 909 ps at SS with OCV | met at placement, ideal clocks | `runs/freeze_placement.rst` |
-| Setup slack at SS after placement | −45 ps or better | +16.5 ps (TNS 0) | `runs/freeze_placement.rst` |
-| Key to result | ≤ 12 cycles | 11 | `runs/signoff_function.rst` |
-| Lookups per cycle | ≥ 1.0 | 1.0 | `runs/signoff_function.rst` |
-| Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 50,708; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/freeze_placement.rst` |
-| Placed instances (no fill, taps or decap) | about 50,000 | 51,887 | `runs/freeze_placement.rst` |
-| SLVT share | ≤ 35% of instances | 5.9% | `runs/freeze_placement.rst` |
-| Utilization at the floorplan | 46% | 46.0% (47.7% with taps after placement) | `runs/freeze_placement.rst` |
-| Die | 2:1 | 322.92 × 161.46 µm, core 318.60 × 157.14 µm | `runs/freeze_placement.rst` |
-| Coverage, lines and branches | ≥ 90% | 100%, 100% | `runs/signoff_function.rst` |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 90%, 90% (one survivor, see record) | `runs/signoff_function.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | +0.17 ps after global routing (TNS 0); not timed on a routed layout | `runs/first_full_pass.rst` |
+| Hold at FF and SS | ≥ 0 | +10.0 ps after global routing (flow margin 10 ps) | `runs/first_full_pass.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | port registers at 368 to 389 ps with 5% derate after the tree; script not yet run on a routed layout | `runs/first_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | 21 ps between port-register leaves with derate after the tree | `runs/first_full_pass.rst` |
+| Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 |
+| Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 |
+| Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
+| Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,166 | `runs/first_full_pass.rst` |
+| SLVT share | ≤ 35% of instances | 5.9% after placement | `runs/first_full_pass.rst` |
+| Utilization at the floorplan | 46% | 45.8% (47.4% with taps after placement, 49.3% after global routing) | `runs/first_full_pass.rst` |
+| Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route stalled at 93 violations | `runs/first_full_pass.rst` |
+| Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 95% | `signoff --only mutants` on f68e675 |
 | Static IR drop | ≤ 3% per rail | not measured | open |
 | GDS without M8, M9 and their vias | no shape | not built | open |
-| Hold at FF and SS | ≥ 0 | not measured after the tree | open |
 
 ## Status
 
 Closed: the specification and its models, the RTL at full size with twelve
-blocks, the self-checking testbench, the constraints of both modes, the
-seven-layer platform, scan insertion, the flow through placement, and the
-project's own checks. `signoff run signoff/mau_cluster.toml --only
-lock,design,bench,coverage,mutants` passes.
+blocks (frozen), the self-checking testbench, the constraints of both
+modes, the seven-layer platform, scan insertion and stitching (24 chains
+of at most 296 flip-flops), the flow through placement, the clock trees and
+global routing, and the project's own checks. `signoff run
+signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants`
+passes, and gatesim, equiv, rtl, structure and crossings passed on the
+globally routed netlist.
 
-Open: the clock tree, routing, fill, GDS, the hand-off views and a whole
-sign-off run on a routed layout, and so the RTL freeze, which waits for
-them. A first trial of the clock tree and global routing on an earlier RTL
-is recorded in `runs/`. The scan-enable net is still unbuffered after
-placement. The block count stays at 12 although an estimate for 11 comes
-nearer 50,000 instances (`runs/sizing.rst`). The open items stand in
-`signoff/pending`.
+Open: detailed routing, which stalled at the south mouth of the middle
+channel (the record gives the cause and the planned fix), and so fill, GDS,
+the hand-off views, IR drop and a whole sign-off run. The block count stays
+at 12 although an estimate for 11 comes nearer 50,000 instances
+(`runs/sizing.rst`). The open items stand in `signoff/pending`.
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
 scan shift simulation through every chain (`scripts/scan_shift_sim`), the
-four-state reset simulation (`scripts/reset_4state`) and the GDS layer
-check (`scripts/check_gds_layers.py`). Each is seen to fail on its bad
-input in `tests/cases/` (`make selftest`). The check after global
-placement (`flow/check_gp.tcl`) failed on its bad input
-(`tests/cases/gp_check_bad_port.sdc`) when it was written, outside
-`make selftest`. The clock report (`scripts/clock_report.tcl`) is written
-but has not yet been run on the candidate RTL.
+four-state reset simulation (`scripts/reset_4state`), the GDS layer
+check (`scripts/check_gds_layers.py`) and the clock report
+(`scripts/clock_report.tcl`). The first four are seen to fail on their bad
+inputs in `tests/cases/` (`make selftest`). The check after global
+placement (`flow/check_gp.tcl`) fails on its bad input through
+`make selftest-gp` (seen on the frozen RTL's placement). The clock report
+is to fail on a 1 ps target through `make selftest-clock`, which needs the
+routed database and has not been run, and the clock report itself has not
+been run on a routed database.
 
 ## Layout of the repository
 
@@ -77,7 +91,7 @@ but has not yet been run on the candidate RTL.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/` | Murphi models, Python reference model, the macro's behavioural model |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the flow's SDC with the scan enable free |
 | `flow/` | Platform setup, flow settings and Tcl scripts by stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, locked limits, open items |
@@ -107,7 +121,12 @@ inputs of every own check. Other targets:
 |---|---|
 | `make platform` | Seven-layer copy of the ASAP7 platform under `build/platform` |
 | `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
-| `make cts`, `route` | Clock tree and routing (trial) |
+| `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
+| `make signoff` | The flow to GDS, then `signoff` and the own checks on the final database |
+| `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
+| `make checks-final` | Own checks on the final database and GDS |
+| `make eco` | Timing ECO on the routed database, as a flow variant of its own |
 | `make model` | Murphi models (outside CI) |
 | `make function` | `signoff` on lock, design and bench |
 | `make checks-placed` | Floorplan and scan check, scan shift simulation, reset simulation |
