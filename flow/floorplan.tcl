@@ -266,3 +266,9 @@ if {[llength $unplaced] > 0} {
 if {[file exists flow/scan_replace.tcl]} {
     source flow/scan_replace.tcl
 }
+
+# Read registers in their channels, on trial. The scan swap makes new
+# instances, so this comes after it.
+if {[info exists ::env(CHANNEL_REGIONS)] && $::env(CHANNEL_REGIONS)} {
+    source flow/channel_regions.tcl
+}

@@ -135,7 +135,8 @@ traced). The blocks in the middle of the row, nearest
 the ALUs and the merge tree, are the ones affected. The next run should
 keep each block's read registers and their select logic in its own
 channel (a placement region per channel, or the registers placed by the
-floorplan script), so that only registered data leaves the channel. The cell area in a
+floorplan script), so that only registered data leaves the channel. A first trial of such
+regions is recorded in channel_regions.rst. The cell area in a
 12 × 12 µm window at the mouth was 44%, so the crowding is in the wires,
 not in the cells.
 

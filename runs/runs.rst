@@ -24,6 +24,7 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base``        clock tree   −8.1     −22.1    +8.0       −        −   −          first_full_pass.rst
 ``base``        global route +0.2     0        +10.0      0        −   24,864 (1) first_full_pass.rst
 ``base``        detail route −        −        −          −        93  −          first_full_pass.rst
+``channels``    global place not read not read not read   −        −   −          channel_regions.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
 (1) Cells and macros, as the flow reports it. The detailed route of
