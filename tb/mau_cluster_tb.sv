@@ -4760,7 +4760,8 @@ module mau_cluster_tb;
     end
   end
 
-  // one process per case of the hazards test
+  // Each case of the hazards test runs in a process of its own. Built as
+  // one process, the cases took 24 minutes to compile.
   initial begin : run_hazard_1
     wait (hazard_step == 1);
     case_reset_after_ack();
