@@ -65,8 +65,11 @@ passes, and gatesim, equiv, rtl, structure and crossings passed on the
 globally routed netlist.
 
 Open: detailed routing, which stalled at the south mouth of the middle
-channel (the record gives the cause and the planned fix), and so fill, GDS,
-the hand-off views, IR drop and a whole sign-off run. The block count stays
+channel (the record gives the cause), and so fill, GDS, the hand-off views,
+IR drop and a whole sign-off run. A first trial of a fix, placement
+regions that hold the read registers in their channels, is recorded in
+`runs/channel_regions.rst` and is off in the flow. `make signoff` has not
+yet been run to its end. The block count stays
 at 12 although an estimate for 11 comes nearer 50,000 instances
 (`runs/sizing.rst`). The open items stand in `signoff/pending`.
 
