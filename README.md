@@ -49,7 +49,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
 | Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route stalled at 93 violations | `runs/first_full_pass.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 95% | `signoff --only mutants` on f68e675 |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
 | Static IR drop | ≤ 3% per rail | not measured | open |
 | GDS without M8, M9 and their vias | no shape | not built | open |
 
