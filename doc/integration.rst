@@ -52,12 +52,13 @@ of each chain are listed in the plan, section 4.5.
 
 A register access rides the first beat that leaves its target free. A
 stateful access needs three consecutive beats without an operation of the
-owning ALU. The stage must leave such a gap within the time that its
-software allows for a register access, because an ALU that receives an
-operation every two or three beats holds off access to its words, and
-every access behind it waits too. Software performs cuckoo moves with
-table writes and must keep each active role change to a write through
-off.
+owning ALU, and a table read or lane-3 write of a way or action block a
+beat without its profile. An access that finds no such beat in 1,024
+core cycles is cancelled and sets ``STATUS.ACCESS_TIMEOUT``. Software
+then stops the traffic that held it off (by disabling the ALU or moving
+the profile) and retries. Software performs cuckoo moves with table
+writes, makes every role change through off, and moves a stateful block
+to another ALU or bank through off.
 
 5. Hand-off views
 =================

@@ -300,10 +300,11 @@ property after the state space is explored, which takes about 60 s and
 30 s. The starving stream sets the constant ``STARVE_STREAM``, under which
 the west pins give an operation of the ALU at least every third beat once
 operations have begun. No beat then has both neighbours free, so a
-stateful access stays pending for ever. This is the integration
-requirement of the interface specification (section 6.1). The run fails on
-the liveness property and on nothing else, and ``make model`` treats that
-as a pass.
+stateful access stays pending for ever. The RTL bounds that wait: an
+access that finds no free beat in 1,024 cycles is cancelled (interface
+specification, section 6.1). The model leaves the cancellation out, so the
+run fails on the liveness property and on nothing else, and ``make model``
+treats that as a pass.
 
 5. Counterexamples
 ==================
