@@ -283,10 +283,19 @@ At 14 blocks the core grows with the area, so the row still fits, with
 channels of 13.9 µm. The back-to-back gaps and their halos are closed to
 placement, because their rows are too short for a tap.
 
+The mouths of each channel, a band of 8.0 µm below and above it
+(``CHANNEL_MOUTH_KEEPOUT``), are soft placement blockages: the global
+placer leaves them free, so that the read-data wires leaving a channel find
+no cell pins there, while taps, repair buffers and legalisation may still
+use them. Without them, the detailed router of the first full pass stalled
+on spacing and shorts at the south mouth of the middle channel, where the
+placer had packed the merge logic against the macros (run record "First
+full pass").
+
 The row leaves a north strip and a south strip of 36.6 µm each. The north
 strip holds the request side (P1 to P3, the CRC pipeline, row addresses,
 write data, the register file). The south strip holds the result side
-(read registers at the channel mouths, compare, hit select, the two ALUs
+(read registers beside the channel mouths, compare, hit select, the two ALUs
 near the middle and the merge tree ending at the south-east).
 
 5.3 Pins

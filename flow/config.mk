@@ -67,6 +67,9 @@ export PDN_TCL               = flow/pdn.tcl
 export POST_PDN_TCL          = flow/pdn.tcl
 export MACRO_ROWS_HALO_X     = 1.0
 export MACRO_ROWS_HALO_Y     = 1.08
+# Soft blockages of this depth (um) below and above every channel, so
+# that the wires leaving a channel find its mouth free of cells.
+export CHANNEL_MOUTH_KEEPOUT ?= 8.0
 
 # ----------------------------------------------------------------------
 # Placement

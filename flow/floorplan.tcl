@@ -161,6 +161,28 @@ for {set pair 0} {$pair < $pairs - 1} {incr pair} {
         [$next_box xMin] [expr {[$right_box yMax] + round($halo_y * $dbu)}]
 }
 
+# Channel mouths
+# Every read-data net that leaves a channel crosses its mouth, and the
+# detailed router of the first full pass stalled on shorts and spacing at
+# the south mouth of the middle channel, where the placer had packed the
+# merge logic against the macros. Soft blockages keep the global placer
+# out of a band of CHANNEL_MOUTH_KEEPOUT um below and above each channel;
+# repair buffers and legalisation may still use it. 0 leaves them out.
+set mouth_depth [expr {[info exists ::env(CHANNEL_MOUTH_KEEPOUT)] ? $::env(CHANNEL_MOUTH_KEEPOUT) : 0.0}]
+if {$mouth_depth > 0} {
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        set left_box  [[lindex $macros [expr {2 * $pair}]] getBBox]
+        set right_box [[lindex $macros [expr {2 * $pair + 1}]] getBBox]
+        set depth [expr {round($mouth_depth * $dbu)}]
+        foreach {ly uy} [list [expr {[$left_box yMin] - $depth}] [$left_box yMin] \
+                             [$left_box yMax] [expr {[$left_box yMax] + $depth}]] {
+            set mouth [odb::dbBlockage_create $block [$left_box xMax] $ly [$right_box xMin] $uy]
+            $mouth setSoft
+        }
+    }
+    puts [format "floorplan: soft blockages %.2f um deep at both mouths of %d channels" $mouth_depth $pairs]
+}
+
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
