@@ -7,10 +7,14 @@ include = "signoff/mau_cluster.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow variant whose results are judged: -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mau_cluster/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/mau_cluster/base/6_final.odb"
-gds   = "build/flow/results/asap7/mau_cluster/base/6_final.gds"
+synth = "build/flow/results/asap7/mau_cluster/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/mau_cluster/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/mau_cluster/$variant/6_final.gds"
 
 # --------------------------------------------------------------------
 # Macro
