@@ -227,26 +227,67 @@ proc pick_delay {buffer pins target masters} {
 set delay_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set delay_count 0
 set target [expr {$high - 16.0}]
-for {set round 0} {$round < 2 && $high - $low > 24.0} {incr round} {
+
+# A port register can hang on a buffer that also drives further tree
+# buffers (u_egress.e_valid on a level-4 buffer, say). A delay buffer in
+# front of such a driver delays its whole subtree, whose own leaves are
+# then delayed again: on the placement with free channel mouths this put
+# four delay buffers (110 ps) in front of 43 east registers. Such
+# registers are split off instead, onto a delay buffer of their own that
+# the driver's net feeds, and later rounds go in front of that buffer.
+proc drives_only_registers {inst} {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# PORT_BALANCE_ROUNDS sets the number of rounds. On the placement with
+# free channel mouths the leaves spread 310.7 to 403.8 ps before the
+# first round, and 334.5, 359.3, 375.3 and 383.9 to 428.5 ps after one to
+# four: the fourth round delayed a late leaf, so three are run.
+set heads {}
+set rounds $::env(PORT_BALANCE_ROUNDS)
+for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
     set added {}
     foreach {leaf pins} $leaves {
         if {[mean_arrival $pins] > $target - 6.0} continue
 
-        # A second buffer goes in front of the first, on the tree net.
-        set head [[$block findInst $leaf] findITerm A]
-        while {[string match clkdly_* [[[[$head getNet] getFirstOutput] getInst] getName]]} {
-            set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
-        }
-        set source [$head getNet]
+        set leaf_inst [$block findInst $leaf]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] \
                         clkdly_$delay_count]
         set net    [odb::dbNet_create $block clknet_dly_$delay_count]
         $net setSigType CLOCK
-        $head disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $head connect $net
-        $buffer setLocation {*}[[$block findInst $leaf] getLocation]
+        if {![dict exists $heads $leaf] && ![drives_only_registers $leaf_inst]} {
+            # Split: the port registers of this driver move behind the buffer.
+            [$buffer findITerm A] connect [[$leaf_inst findITerm Y] getNet]
+            [$buffer findITerm Y] connect $net
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            dict set heads $leaf [$buffer getName]
+        } else {
+            # A second buffer goes in front of the first, on the tree net.
+            set start [expr {[dict exists $heads $leaf] ? [$block findInst [dict get $heads $leaf]] : $leaf_inst}]
+            set head [$start findITerm A]
+            while {[string match clkdly_* [[[[$head getNet] getFirstOutput] getInst] getName]]} {
+                set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
+            }
+            set source [$head getNet]
+            $head disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $head connect $net
+        }
+        $buffer setLocation {*}[$leaf_inst getLocation]
         $buffer setPlacementStatus PLACED
         lappend added $buffer $pins
         incr delay_count
