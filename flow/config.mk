@@ -100,9 +100,11 @@ export POST_CTS_TCL          = flow/cts.tcl
 # stock 168 um clusters made their branch the slowest one, and every other
 # branch was then delayed to match it. Branches that detoured around the
 # macro row cost 30 ps, so they may cross it and the buffers are legalized.
-# Rounds of delay buffers in front of the early port-register leaves
-# (flow/cts.tcl says why three)
-export PORT_BALANCE_ROUNDS   ?= 3
+# Rounds of delay buffers in front of the early port-register leaves,
+# and the split of port registers off inner tree buffers (flow/cts.tcl
+# says why two rounds and no split)
+export PORT_BALANCE_ROUNDS   ?= 2
+export PORT_BALANCE_SPLIT    ?= 0
 
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
                                -buf_list BUFx12_ASAP7_75t_SL -no_obstruction_aware \

@@ -248,10 +248,16 @@ proc drives_only_registers {inst} {
     return 1
 }
 
-# PORT_BALANCE_ROUNDS sets the number of rounds. On the placement with
-# free channel mouths the leaves spread 310.7 to 403.8 ps before the
-# first round, and 334.5, 359.3, 375.3 and 383.9 to 428.5 ps after one to
-# four: the fourth round delayed a late leaf, so three are run.
+# PORT_BALANCE_ROUNDS sets the number of rounds and PORT_BALANCE_SPLIT
+# (1) the split. On the placement with free channel mouths the leaves
+# spread 310.7 to 403.8 ps before the first round; two rounds without the
+# split left 315.7 to 403.8 ps, and with it 334.5, 359.3, 375.3 and
+# 383.9 to 428.5 ps after one to four rounds. Three rounds with the split
+# gave the better tree, and after global routing setup +0.07 ps and hold
+# +3.2 ps against +0.06 and -4.0 ps (run record "Second full pass"). The
+# sign-off run of that record was made with two rounds and no split,
+# which therefore stay the default until the better tree is routed and
+# judged.
 set heads {}
 set rounds $::env(PORT_BALANCE_ROUNDS)
 for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
@@ -264,7 +270,7 @@ for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
                         clkdly_$delay_count]
         set net    [odb::dbNet_create $block clknet_dly_$delay_count]
         $net setSigType CLOCK
-        if {![dict exists $heads $leaf] && ![drives_only_registers $leaf_inst]} {
+        if {$::env(PORT_BALANCE_SPLIT) && ![dict exists $heads $leaf] && ![drives_only_registers $leaf_inst]} {
             # Split: the port registers of this driver move behind the buffer.
             [$buffer findITerm A] connect [[$leaf_inst findITerm Y] getNet]
             [$buffer findITerm Y] connect $net
