@@ -253,11 +253,11 @@ proc drives_only_registers {inst} {
 # spread 310.7 to 403.8 ps before the first round; two rounds without the
 # split left 315.7 to 403.8 ps, and with it 334.5, 359.3, 375.3 and
 # 383.9 to 428.5 ps after one to four rounds. Three rounds with the split
-# gave the better tree, and after global routing setup +0.07 ps and hold
-# +3.2 ps against +0.06 and -4.0 ps (run record "Second full pass"). The
-# sign-off run of that record was made with two rounds and no split,
-# which therefore stay the default until the better tree is routed and
-# judged.
+# gave the better tree; at the end of global routing its hold was
+# +3.2 ps against -4.0 ps, its setup -56.0 ps against -23.3 ps (run record
+# "Second full pass"). The sign-off run of that record was made with two
+# rounds and no split, which therefore stay the default until the other
+# tree is routed and judged.
 set heads {}
 set rounds $::env(PORT_BALANCE_ROUNDS)
 for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
