@@ -90,6 +90,56 @@ foreach inst $locked {
 }
 utl::info FLW 910 "eco: placement violations [check_placement -verbose]"
 
+# The hold repair can leave endpoints whose setup slack has no room for
+# one of its buffers (RSZ-0064): the west inputs into their P1 registers,
+# whose window between the SS setup and the FF hold check is narrow. Each
+# such endpoint gets the fastest buffer in front of its D pin, at most
+# three in a row, and only while the endpoint's setup slack stays
+# positive; a buffer that breaks setup is taken out again. The buffers
+# are legalized as they are inserted, which needs the placement above.
+set hold_cell  BUFx2_ASAP7_75t_SL
+set hold_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    if {[llength $endpoints] == 0} break
+    set added 0
+    foreach name $endpoints {
+        # Output ports are no register pins: their hold stays with the repair.
+        if {[catch {get_pins $name} pin] || [llength $pin] != 1} continue
+        set before [get_property $pin slack_max]
+        insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name eco_hold_$hold_count \
+            -net_name eco_hold_net_$hold_count
+        incr hold_count
+        # insert_buffer may append a number to the name: take the driver.
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        if {![string match eco_hold_* $buffer]} {
+            utl::error FLW 913 "eco: no hold buffer in front of $name"
+        }
+        if {[get_property $pin slack_max] < 0.0 && $before >= 0.0} {
+            # Undone by hand: remove_buffers also took out a neighbouring
+            # buffer here, and with an unknown name it strips every one.
+            set inst   [$block findInst $buffer]
+            set source [[$inst findITerm A] getNet]
+            set net    [[$inst findITerm Y] getNet]
+            set load   [sta::sta_to_db_pin $pin]
+            $load disconnect
+            $load connect $source
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            continue
+        }
+        incr added
+    }
+    utl::info FLW 912 "eco: hold round $round, [llength $endpoints] endpoints, $added buffers kept"
+    if {$added == 0} break
+}
+
+
 # ----------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------

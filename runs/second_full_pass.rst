@@ -1,0 +1,143 @@
+.. ====================================================================
+.. second_full_pass.rst
+.. Second pass of the frozen RTL, with the channel mouths kept free
+.. ====================================================================
+
+===========================================================================
+Run record: second full pass of the frozen RTL, channel mouths kept free
+===========================================================================
+
+1. Run
+======
+
+The first full pass (run record "First full pass of the frozen RTL")
+stalled in detailed routing at the south mouth of the middle channel. This
+pass takes the same netlist (synthesis of commit f68e675, byte-identical
+to the first pass's) through the flow again with the channel mouths kept
+free of cells, with 8 threads. The floorplan, placement and clock tree
+were made on the settings of commit 81a00d8 (working name of the variant
+``mouths``); the clock tree was then copied into variant ``base``, where
+global routing, detailed routing and the rest ran on the settings of
+commit 9eeb58f, whose defaults reproduce that tree. Figures below are
+copied from the flow's logs and reports of these runs.
+
+2. Floorplan and placement
+==========================
+
+The die is unchanged (324.00 × 162.00 µm, core 319.68 × 157.68 µm). The
+floorplan now puts soft placement blockages of 8.0 µm below and above
+each of the six channels (plan, section 5.2):
+
+.. code-block:: text
+
+   floorplan: channel 18.144 um (minimum 9.4), back-to-back gap 2.035 um (minimum 2.0)
+   floorplan: soft blockages 8.00 um deep at both mouths of 6 channels
+
+After placement the mouths hold only taps and a few repair buffers. The
+south mouth of the middle channel (x 179.7 to 197.9 µm, y 31.0 to
+39.0 µm) holds 60 cells of 6.2 µm², against 618 cells of 76.9 µm² in the
+same box in the first pass; its north mouth holds 53 cells of 8.1 µm²
+against 564 of 98.2 µm². Placement took 27.5 minutes for global
+placement and about 7 for the rest.
+
+.. code-block:: text
+
+   worst slack max 43.78        (setup at SS, ideal clocks; first pass +57.49)
+   worst slack min -10.51       (hold before the tree)
+   Design area 23913 um^2 47% utilization.
+
+The project's checks on this placement passed: the check after global
+placement, ``signoff run --early`` (lock, placement, exceptions,
+constrained, sdc: 5 passed), the floorplan and scan check (8 of 8:
+47.44% with taps, SLVT 5.9%, 3,097 of 52,213 instances, keep-outs clean),
+the reset simulation, and every own check's bad input.
+
+.. image:: images/second_placed.png
+
+Colours as in the README's picture. The dark bands at the mouths of the
+two middle channels are the blockages; the other mouths stay empty in
+any case. The placer again gathers the logic in the middle of the die:
+the read logic of the outer blocks is pulled towards the middle rather
+than into its channels, the ALUs (red) stand in the north strip and in
+the channel of blocks 6 and 7, and the ingress (blue) in the south.
+
+3. Clock tree
+=============
+
+.. code-block:: text
+
+   [INFO FLW-0905] cts: 72 port register leaves, arrivals 310.7 to 403.8 ps
+   [INFO FLW-0906] cts: round 0, 55 delay buffers, arrivals 290.9 to 403.8 ps
+   [INFO FLW-0906] cts: round 1, 110 delay buffers, arrivals 315.7 to 403.8 ps
+   [INFO RSZ-0038] Inserted 687 buffers in 2 nets.
+   [INFO RSZ-0032] Inserted 5498 hold buffers.
+   worst slack max -1.94
+   worst slack min -9.95
+   Design area 24211 um^2 48% utilization.
+
+The balance of the port registers left 88 ps between leaves, against
+21 ps in the first pass. Tracing the clock paths showed why:
+``u_egress.e_valid`` hangs on a level-4 tree buffer
+(``clkbuf_4_10_0_clk_core_regs``) that also drives leaf buffers, so the
+delay buffers put in front of it for ``e_valid`` delayed its whole
+subtree, whose leaves then took delay buffers of their own: four in a
+row (110 ps) in front of 43 east registers, which arrived at 443 ps.
+
+Three trials of the balance were made on the same placement; only the
+clock tree step was run for the second and third:
+
+.. code-block:: text
+
+   six rounds, no split      round 3: 382.3 to 470.1 ps (stopped)
+   two rounds, split         round 1: 359.3 to 403.8 ps
+   four rounds, split        round 2: 375.3 to 403.8 ps, round 3: 383.9 to 428.5 ps
+   three rounds, split       round 2: 375.3 to 403.8 ps   (variant skew3)
+
+With the split, port registers on an inner tree buffer move behind a
+delay buffer of their own (``flow/cts.tcl``, ``PORT_BALANCE_SPLIT``). The
+three-round tree of ``skew3`` was taken through global routing as well
+(section 4). The routed and judged database is the two-round tree
+without the split, which the defaults reproduce.
+
+The worst hold paths after the tree were west inputs into their P1
+registers (``u_ingress.operand1``). The input budget counts from the mean
+arrival of all ``clk_core`` registers, which the constraints take at an
+ingress register behind a clock gate (394 ps at SS); the path into
+``operand1[29]`` already carried seven hold buffers and had 24 ps of
+setup slack left at SS after global routing.
+
+4. Global route
+===============
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 11/30
+   M2             1116424        297101           26.61%             0 /  0 /  0
+   M3             1442640        371642           25.76%             0 /  0 /  0
+   M6              976452        279840           28.66%             0 /  0 /  0
+   Total          6292738       1413304           22.46%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 930221 um
+
+Global routing needed 11 extra iterations and ended with no overflow.
+The repair after it found 131 setup endpoints and reached +0.061 ps
+(``u_regs.result[27]``) by removing 101 buffers and resizing 40 cells.
+The hold repair inserted 1,432 buffers and stopped with RSZ-0064 at
+−3.96 ps (TNS −32.4 ps), on the west inputs into ``u_ingress.operand1``,
+whose setup slack left no room for a further buffer of its kind. After
+the incremental global route that follows the repair, the step's final
+metrics read setup −23.35 ps (TNS −41.5 ps, ``g_block[10]``'s
+``pointer`` register) and hold −3.96 ps. Design area 24,941 µm² (49%).
+The step took 38.7 minutes.
+
+The ``skew3`` tree through the same step: the repair reached setup
++0.072 ps, and hold +3.16 ps after 1,718 hold buffers (RSZ-0064 against
+the 10 ps margin); the final metrics read setup −56.0 ps (TNS −198 ps)
+and hold +3.16 ps, 24,960 µm² (50%).
+
+A trial of the ECO stage's hold step (``flow/eco.tcl``) on this
+database, with the global-route parasitics: of the 19 hold endpoints,
+18 took one fast buffer (BUFx2, SLVT) each and came to +4.6 to +13.4 ps
+of hold with 0.2 to 7.4 ps of setup left; the nineteenth
+(``u_ingress.profile1[3]``) would have gone to −2.2 ps of setup and was
+left, at −0.29 ps of hold.
