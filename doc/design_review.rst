@@ -139,8 +139,10 @@ run record of the first full pass of the frozen RTL (commit f68e675).
      - Target 350 ps at SS. Cross-die stage budgets carry 35 ps of derate.
      - The skew and insertion-delay script after the clock tree, at SS
      - open: after the tree on the frozen RTL the port registers' clock
-       arrived at 368 to 389 ps with the 5% derate; the script has not
-       yet run on a routed database
+       arrived at 368 to 389 ps with the 5% derate (first full pass) and
+       at 315.7 to 403.8 ps (second full pass; 375.3 to 403.8 ps with the
+       split of port registers off inner tree buffers, off by default);
+       the script has not yet run on a routed database
 
 2. Second review
 ================

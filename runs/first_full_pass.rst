@@ -79,7 +79,9 @@ Global routing on M2 to M7 ended with no overflow on any layer and
 −81.5 ps, led by the table readback into ``u_regs.result``, and reached
 +0.17 ps by removing 161 buffers and resizing 118 cells. The hold repair
 that followed inserted 1,037 buffers and ended at +10.0 ps against its
-10 ps margin. The step took 32 minutes.
+10 ps margin. The step's final metrics, after the incremental route that
+follows the repair, read setup +0.17 ps and hold +8.19 ps. The step took
+32 minutes.
 
 .. code-block:: text
 

@@ -22,14 +22,29 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base`` trial  global route not read not read not read   0        −   −          trial_clock_tree.rst
 ``base``        placement    +57.5    0        −11.8 FF   −        −   6,881.0    first_full_pass.rst
 ``base``        clock tree   −8.1     −22.1    +8.0       −        −   −          first_full_pass.rst
-``base``        global route +0.2     0        +10.0      0        −   24,864 (1) first_full_pass.rst
+``base``        global route +0.2     0        +8.2       0        −   24,864 (1) first_full_pass.rst
 ``base``        detail route −        −        −          −        93  −          first_full_pass.rst
 ``channels``    global place not read not read not read   −        −   −          channel_regions.rst
+``base`` (2)    placement    +43.8    0        −10.5      −        −   23,913 (1) second_full_pass.rst
+``base`` (2)    clock tree   −1.9     −1.9     −9.9       −        −   24,211 (1) second_full_pass.rst
+``skew3``       clock tree   −2.7     −2.7     −9.4       −        −   −          second_full_pass.rst
+``base`` (2)    global route −23.3    −41.5    −4.0       0        −   24,941 (1) second_full_pass.rst
+``skew3``       global route −56.0    −198     +3.2       0        −   24,960 (1) second_full_pass.rst
+``base`` (2)    detail route −        −        −          −        73  −          second_full_pass.rst
+``base_cap``    detail route −        −        −          −        −   −          second_full_pass.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
 (1) Cells and macros, as the flow reports it. The detailed route of
 ``base`` had 93 violations left when it stopped progressing in its
 twelfth iteration (section 5 of its record).
+
+(2) The second full pass, with the channel mouths kept free; its
+floorplan and placement were made as variant ``mouths`` and its clock
+tree copied into ``base``. Its detailed route had 73 violations after
+iteration 9 and stopped progressing in iteration 10; the capped route
+``base_cap`` had not ended when the record was written. The slack at
+the end of global routing is the step's final figure, after the
+incremental route that follows the repair.
 
 The function checks of ``signoff`` (lock, design, bench, coverage,
 mutants) are recorded in signoff_function.rst.

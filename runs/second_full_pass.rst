@@ -141,3 +141,77 @@ database, with the global-route parasitics: of the 19 hold endpoints,
 of hold with 0.2 to 7.4 ps of setup left; the nineteenth
 (``u_ingress.profile1[3]``) would have gone to −2.2 ps of setup and was
 left, at −0.29 ps of hold.
+
+5. Detailed route
+=================
+
+Detailed routing of ``base`` ran with 8 threads from 15:58. Iteration 1
+shared the machine with a second detailed route (of ``skew3``, stopped
+after 17 minutes), so its time is longer than alone.
+
+========= ========== ==========
+Iteration Violations Time (min)
+========= ========== ==========
+0         46,952     27.4
+1         14,657     30.8
+2         12,903     24.4
+3         1,735      14.6
+4         564        5.5
+5         288        4.0
+6         219        3.5
+7         138        3.2
+8         124        3.4
+9         73         5.5
+10        —          see below
+========= ========== ==========
+
+The markers of iteration 5 no longer lie at the channel mouths: 200 of
+the 288 stood in one 10 × 10 µm square at x 220 to 230 µm, y 20 to 30 µm,
+and most of the rest at (170 to 190, 30 to 50) µm, just west of and
+inside the middle channel's south mouth. The square holds 509 cells at
+70% of its area after global routing (XOR2 98, XNOR2 65, flip-flops 34:
+the CRC pipeline of the ingress, which the placer put in the south strip),
+against the placement density of 62%; the 20 × 20 µm square around it
+holds 66%.
+
+Iteration 10 was the first of the router's guides-tiles iterations. It
+reached 40% within 25 seconds, and from then on one worker ran alone at
+100% of one core, as in the first pass's twelfth iteration. It had not
+ended when this record was written (see section 7). The keep-outs at the
+channel mouths therefore did not make the route converge: they removed
+the crowding at the mouths, and the router now stops at the densest
+cluster of logic instead.
+
+6. A capped detailed route
+==========================
+
+So that a routed database exists even where the guides-tiles iterations
+do not end, a copy of the global route (variant ``base_cap``) was started
+at 18:13 with ``DETAILED_ROUTE_END_ITERATION=9``, followed by fill, the
+final report and the GDS. On the timing of section 5 it needs about two
+hours; it had not ended when this record was written.
+
+7. Not reached, and what follows
+================================
+
+Neither detailed route ended in this session, so fill, the GDS, the whole
+``signoff`` run, the clock report at each corner, the GDS layer check on
+a real GDS, the scan shift simulation on the final netlist, IR drop and
+the hand-off views remain open, as do the items of ``signoff/pending``.
+
+The findings of this pass point to these next steps:
+
+- Local density. The clusters where the router stops are logic packed
+  above the placement density (70% against 62%) after the tree and the
+  repairs. A lower ``PLACE_DENSITY``, or padding on the CRC and merge
+  logic, spreads them; the global router's capacity margin of 10% on M2
+  to M5 (``flow/route.tcl``) hides such clusters from it.
+- Detailed routing that ends. The guides-tiles iterations stopped
+  progressing twice on one worker. A capped route followed by an ECO
+  reroute of the nets in the remaining markers is the fallback.
+- The port-register balance. The split of registers off inner tree
+  buffers and three rounds (variant ``skew3``) brought the port-register
+  leaves to 375.3 to 403.8 ps and hold at the end of global routing to
+  +3.2 ps; it is off by default until routed (``flow/cts.tcl``).
+- Hold of the west inputs. The ECO stage's hold step mended 18 of the 19
+  endpoints on the globally routed database (section 4).

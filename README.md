@@ -12,15 +12,18 @@ a seven-layer stack (M1 to M7).
 
 The design is **not signed off**. The RTL is frozen, and the frozen RTL
 has been placed, given its clock trees and routed globally at the target
-clock. Its detailed routing stalled, so fill, GDS and the whole sign-off run
-are still open (see "Status").
+clock, twice. Detailed routing stalled both times in the router's
+guides-tiles iterations, first at the south mouth of the middle channel
+and, with the channel mouths kept free, at the densest cluster of logic;
+so fill, GDS and the whole sign-off run are still open (see "Status").
 
-![Placed mau_cluster](runs/images/base_placed.png)
+![Placed mau_cluster](runs/images/second_placed.png)
 
-The frozen RTL after placement: macros pale green, flip-flops coloured by
-unit (blocks green, ingress blue, ALUs red, register file orange, register
-port yellow, egress purple) and other cells grey. The picture is drawn by
-`scripts/layout_picture.py` from the placed database.
+The frozen RTL after placement with the channel mouths kept free
+(run record `runs/second_full_pass.rst`): macros pale green, flip-flops
+coloured by unit (blocks green, ingress blue, ALUs red, register file
+orange, register port yellow, egress purple) and other cells grey. The
+picture is drawn by `scripts/layout_picture.py` from the placed database.
 
 ## RTL freeze
 
@@ -36,18 +39,18 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | +0.17 ps after global routing (TNS 0); not timed on a routed layout | `runs/first_full_pass.rst` |
-| Hold at FF and SS | ≥ 0 | +10.0 ps after global routing (flow margin 10 ps) | `runs/first_full_pass.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | port registers at 368 to 389 ps with 5% derate after the tree; script not yet run on a routed layout | `runs/first_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | 21 ps between port-register leaves with derate after the tree | `runs/first_full_pass.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −23.3 ps at the end of global routing (TNS −41.5 ps); not timed on a routed layout | `runs/second_full_pass.rst` |
+| Hold at FF and SS | ≥ 0 | −4.0 ps at the end of global routing (west inputs into their P1 registers; the ECO stage's hold step mended 18 of 19 there) | `runs/second_full_pass.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | port registers at 315.7 to 403.8 ps with 5% derate after the tree; script not yet run on a routed layout | `runs/second_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | 88 ps between port-register leaves with derate after the tree (28.5 ps with the split and three rounds, off by default) | `runs/second_full_pass.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
-| Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,166 | `runs/first_full_pass.rst` |
-| SLVT share | ≤ 35% of instances | 5.9% after placement | `runs/first_full_pass.rst` |
-| Utilization at the floorplan | 46% | 45.8% (47.4% with taps after placement, 49.3% after global routing) | `runs/first_full_pass.rst` |
+| Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,213 | `runs/second_full_pass.rst` |
+| SLVT share | ≤ 35% of instances | 5.9% after placement | `runs/second_full_pass.rst` |
+| Utilization at the floorplan | 46% | 45.8% (47.4% with taps after placement, 49% after global routing) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route stalled at 93 violations | `runs/first_full_pass.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route at 73 violations after iteration 9, then stalled | `runs/second_full_pass.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
 | Static IR drop | ≤ 3% per rail | not measured | open |
@@ -64,13 +67,18 @@ signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants`
 passes, and gatesim, equiv, rtl, structure and crossings passed on the
 globally routed netlist.
 
-Open: detailed routing, which stalled at the south mouth of the middle
-channel (the record gives the cause), and so fill, GDS, the hand-off views,
-IR drop and a whole sign-off run. A first trial of a fix, placement
-regions that hold the read registers in their channels, is recorded in
-`runs/channel_regions.rst` and is off in the flow. `make signoff` has not
-yet been run to its end. The block count stays
-at 12 although an estimate for 11 comes nearer 50,000 instances
+Open: detailed routing, and so fill, GDS, the hand-off views, IR drop and
+a whole sign-off run. The first full pass stalled at the south mouth of the
+middle channel; soft blockages now keep the channel mouths free of cells
+(plan, section 5.2), and the second pass then stalled at a cluster of the
+ingress's CRC logic packed to 70% (`runs/second_full_pass.rst`, whose
+last section lists the next steps). A capped detailed route of the second
+pass was started and had not ended when the record was written. The
+port-register balance of the clock tree has a better setting (split and
+three rounds), off until it is routed. The ECO stage (`make eco`) has a
+hold step that was tried on the globally routed database only. `make
+signoff` has not yet been run to its end. The block count stays at 12
+although an estimate for 11 comes nearer 50,000 instances
 (`runs/sizing.rst`). The open items stand in `signoff/pending`.
 
 The project's own checks stand beside `signoff` for what it does not
@@ -126,6 +134,7 @@ inputs of every own check. Other targets:
 | `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
 | `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
 | `make signoff` | The flow to GDS, then `signoff` and the own checks on the final database |
+| `signoff run signoff/mau_cluster.toml -D variant=NAME` | `signoff` on the results of flow variant NAME (default `base`) |
 | `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
