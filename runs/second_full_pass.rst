@@ -135,6 +135,12 @@ The ``skew3`` tree through the same step: the repair reached setup
 the 10 ps margin); the final metrics read setup −56.0 ps (TNS −198 ps)
 and hold +3.16 ps, 24,960 µm² (50%).
 
+``signoff run`` on this globally routed netlist, with only the checks that
+need no wires (a copy of the sign-off configuration whose database is
+``5_1_grt.odb``, ``--only gatesim,equiv,rtl,structure,crossings``),
+passed all five: gatesim 24 of 24 runs (synthesized and routed netlist),
+equiv 6 of 6, rtl 6 of 6, structure 6 of 6, crossings 7 of 7.
+
 A trial of the ECO stage's hold step (``flow/eco.tcl``) on this
 database, with the global-route parasitics: of the 19 hold endpoints,
 18 took one fast buffer (BUFx2, SLVT) each and came to +4.6 to +13.4 ps
