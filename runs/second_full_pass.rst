@@ -17,9 +17,10 @@ to the first pass's) through the flow again with the channel mouths kept
 free of cells, with 8 threads. The floorplan, placement and clock tree
 were made on the settings of commit 81a00d8 (working name of the variant
 ``mouths``); the clock tree was then copied into variant ``base``, where
-global routing, detailed routing and the rest ran on the settings of
-commit 9eeb58f, whose defaults reproduce that tree. Figures below are
-copied from the flow's logs and reports of these runs.
+global and detailed routing ran. The settings that bear on routing have
+not changed since that commit, and the defaults of commit 9eeb58f (two
+balancing rounds, no split) reproduce the tree. Figures below are copied
+from the flow's logs and reports of these runs.
 
 2. Floorplan and placement
 ==========================
