@@ -47,6 +47,13 @@ placement and about 7 for the rest.
    worst slack min -10.51       (hold before the tree)
    Design area 23913 um^2 47% utilization.
 
+``.ci/run`` on a clean clone of commit ba23f32 rebuilt synthesis,
+floorplan and placement with the committed defaults to the same
+databases: the flow's sha1 digests of ``2_1_floorplan``,
+``3_3_place_gp`` and ``3_5_place_dp`` (64c826c0…, d734b4e4…, 0709ddae…)
+equal those of this run. That CI run ended ``ci: 10 passed, 0 failed``
+in 60 minutes, beside the capped detailed route of section 6.
+
 The project's checks on this placement passed: the check after global
 placement, ``signoff run --early`` (lock, placement, exceptions,
 constrained, sdc: 5 passed), the floorplan and scan check (8 of 8:
