@@ -142,7 +142,9 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        arrived at 368 to 389 ps with the 5% derate (first full pass) and
        at 315.7 to 403.8 ps (second full pass; 375.3 to 403.8 ps with the
        split of port registers off inner tree buffers, off by default);
-       the script has not yet run on a routed database
+       missed on the routed database of the second pass: insertion
+       499.7 ps at SS (flip-flop mean 344.5 ps), port-register skew 77.0 ps
+       at SS, 59.0 at TT, 59.5 at FF (``make clock-report``)
 
 2. Second review
 ================

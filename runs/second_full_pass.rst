@@ -176,10 +176,14 @@ Iteration Violations Time (min)
 7         138        3.2
 8         124        3.4
 9         73         5.5
-10        —          see below
+10        41         45.2 (guides tiles)
+11        8          4.9 (guides tiles)
+12        3          0.7 (guides tiles)
+13        3          0.4 (guides tiles)
+14        0          4.9 (stubborn tiles)
 ========= ========== ==========
 
-The markers of iteration 5 no longer lie at the channel mouths: 200 of
+The markers of iteration 5 no longer lay at the channel mouths: 200 of
 the 288 stood in one 10 × 10 µm square at x 220 to 230 µm, y 20 to 30 µm,
 and most of the rest at (170 to 190, 30 to 50) µm, just west of and
 inside the middle channel's south mouth. The square holds 509 cells at
@@ -188,44 +192,93 @@ the CRC pipeline of the ingress, which the placer put in the south strip),
 against the placement density of 62%; the 20 × 20 µm square around it
 holds 66%.
 
-Iteration 10 was the first of the router's guides-tiles iterations. It
-reached 40% within 25 seconds, and from then on one worker ran alone at
-100% of one core, as in the first pass's twelfth iteration. It had not
-ended when this record was written (see section 7). The keep-outs at the
-channel mouths therefore did not make the route converge: they removed
-the crowding at the mouths, and the router now stops at the densest
-cluster of logic instead.
+Iteration 10, the first of the router's guides-tiles iterations, reached
+40% within 25 seconds; one worker then ran alone at 100% of one core for
+about 44 minutes, as in the first pass's twelfth iteration (which was
+stopped after more than 60 minutes). This time it ended, and iterations
+11 to 14 brought the count to 0. Detailed routing took 2 h 58 min in all,
+with 782,961 vias. Fill, the final report and the GDS followed (19:04 to
+19:14): ``6_final.odb``, ``6_final.gds``, ``6_final.spef``.
+
+The flow's final report, with the flow's SDC and the extracted
+parasitics read for each corner (``flow/final.tcl``):
+
+.. code-block:: text
+
+   worst slack max -75.44
+   worst slack min -12.33
+   tns max -2436.12
+   g_block[10].u_block.pointer[11]$_DFF_P_/D ... -75.44 (VIOLATED)   setup, SS
+   g_block[1].u_block.req_select[4]$_SDFF_PN0_/SI ... -12.33 (VIOLATED)   hold, FF
+   u_regs.g_block[7].action_bank[0]$_DFF_P_/SI ... -8.41 (VIOLATED)   hold, SS
+   Design area 24941 um^2 49% utilization.
+
+The worst setup path is the one that ended global routing at −23.3 ps;
+the worst hold paths are scan shift paths (``SI``), which the flow's SDC
+times in the functional clock.
 
 6. A capped detailed route
 ==========================
 
-So that a routed database exists even where the guides-tiles iterations
-do not end, a copy of the global route (variant ``base_cap``) was started
-at 18:13 with ``DETAILED_ROUTE_END_ITERATION=9``, followed by fill, the
-final report and the GDS. On the timing of section 5 it needs about two
-hours; it had not ended when this record was written.
+While iteration 10 ran, a copy of the global route (variant ``base_cap``)
+was started with ``DETAILED_ROUTE_END_ITERATION=9``, in case the
+guides-tiles iteration did not end. It was stopped in its iteration 3
+once ``base`` had routed; its iterations 0 to 2 gave the same counts as
+``base`` (46,952, 14,657, 12,903).
 
 7. Not reached, and what follows
 ================================
 
-Neither detailed route ended in this session, so fill, the GDS, the whole
-``signoff`` run, the clock report at each corner, the GDS layer check on
-a real GDS, the scan shift simulation on the final netlist, IR drop and
-the hand-off views remain open, as do the items of ``signoff/pending``.
+The routed, filled database and its GDS were made 40 minutes before the
+session's work had to be landed, too late for the whole ``signoff`` run,
+which therefore has not been made. Not run on this database yet: the
+whole ``signoff`` run in both modes with ``--record``, IR drop and the
+grid (DR12), the scan shift simulation on the final netlist, the ECO
+stage, and the hand-off views. Run on it, with the results in section 8:
+the GDS layer check, the floorplan, utilization and SLVT checks, and the
+clock report at SS, TT and FF.
 
 The findings of this pass point to these next steps:
 
-- Local density. The clusters where the router stops are logic packed
-  above the placement density (70% against 62%) after the tree and the
-  repairs. A lower ``PLACE_DENSITY``, or padding on the CRC and merge
-  logic, spreads them; the global router's capacity margin of 10% on M2
-  to M5 (``flow/route.tcl``) hides such clusters from it.
-- Detailed routing that ends. The guides-tiles iterations stopped
-  progressing twice on one worker. A capped route followed by an ECO
-  reroute of the nets in the remaining markers is the fallback.
+- Timing after extraction: setup −75.4 ps on ``g_block[10]``'s
+  ``pointer`` path and hold misses on scan shift paths. The ECO stage and
+  a flow SDC that leaves the shift paths to the shift mode come first.
+- Local density. The cluster where the router spent 45 minutes is logic
+  packed above the placement density (70% against 62%) after the tree
+  and the repairs. A lower ``PLACE_DENSITY``, or padding on the CRC and
+  merge logic, spreads it; the global router's capacity margin of 10% on
+  M2 to M5 (``flow/route.tcl``) hides such clusters from it.
 - The port-register balance. The split of registers off inner tree
   buffers and three rounds (variant ``skew3``) brought the port-register
   leaves to 375.3 to 403.8 ps and hold at the end of global routing to
   +3.2 ps; it is off by default until routed (``flow/cts.tcl``).
 - Hold of the west inputs. The ECO stage's hold step mended 18 of the 19
   endpoints on the globally routed database (section 4).
+
+8. Own checks on the routed database
+====================================
+
+.. code-block:: text
+
+   GDS LAYERS PASS: no shape on M8, M9, V7, V8, V9, Pad in .../base/6_final.gds
+   PASS utilization    49.48% of 50407 um2 core (cells, taps, macros; target 46%, window 45 to 62%)
+   PASS keep-outs      0 cells within 1.0 x 1.08 um of 12 macros
+   PASS scan chains    24 chains (clk_cfg 1, clk_core 23), 6885 flops, lengths 89 to 296 (limit 400)
+   PASS layers         signal layers M2 to M7, tech LEF asap7_tech_7lm.lef
+   PASS slvt share     7.3% (4521 of 61726 instances without macros, taps, fill and decap; limit 35%)
+
+The floorplan check passed all seven items it runs on the final database
+(utilization, aspect, keep-outs, pin sides, macro pairs, scan chains,
+layers). The clock report (``make clock-report``, nominal delays, the
+extracted SPEF) failed both targets of DR13 at every corner:
+
+.. code-block:: text
+
+   corner  flip-flops min/mean/max (ps)  port registers (ps)   skew (ps)
+   SS      277.6 / 344.5 / 499.7         322.9 to 399.9        77.0   insertion 499.7 over 350.0
+   TT      216.0 / 272.1 / 404.4         252.3 to 311.4        59.0
+   FF      182.3 / 232.2 / 351.8         209.4 to 268.8        59.5
+
+.. image:: images/second_routed.png
+
+The routed layout, drawn by ``make picture-routed``.

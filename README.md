@@ -11,11 +11,11 @@ register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
 The design is **not signed off**. The RTL is frozen, and the frozen RTL
-has been placed, given its clock trees and routed globally at the target
-clock, twice. Detailed routing stalled both times in the router's
-guides-tiles iterations, first at the south mouth of the middle channel
-and, with the channel mouths kept free, at the densest cluster of logic;
-so fill, GDS and the whole sign-off run are still open (see "Status").
+has been placed, given its clock trees, routed with no detailed-routing
+violation, filled and streamed to GDS (second full pass, with the channel
+mouths kept free). The whole sign-off run on that GDS has not been made
+yet, and the flow's own final report misses setup by 75.4 ps and hold by
+12.3 ps (see "Status").
 
 ![Placed mau_cluster](runs/images/second_placed.png)
 
@@ -39,22 +39,22 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −23.3 ps at the end of global routing (TNS −41.5 ps); not timed on a routed layout | `runs/second_full_pass.rst` |
-| Hold at FF and SS | ≥ 0 | −4.0 ps at the end of global routing (west inputs into their P1 registers; the ECO stage's hold step mended 18 of 19 there) | `runs/second_full_pass.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | port registers at 315.7 to 403.8 ps with 5% derate after the tree; script not yet run on a routed layout | `runs/second_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | 88 ps between port-register leaves with derate after the tree (28.5 ps with the split and three rounds, off by default) | `runs/second_full_pass.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −75.4 ps in the flow's final report on the routed layout (TNS −2,436 ps); `signoff` not yet run | `runs/second_full_pass.rst` |
+| Hold at FF and SS | ≥ 0 | −12.3 ps in the flow's final report (scan shift paths); `signoff` not yet run | `runs/second_full_pass.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | 499.7 ps (flip-flop mean 344.5 ps), routed layout | `make clock-report`, `runs/second_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | 77.0 ps at SS, 59.0 at TT, 59.5 at FF, routed layout (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/second_full_pass.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
 | Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,213 | `runs/second_full_pass.rst` |
-| SLVT share | ≤ 35% of instances | 5.9% after placement | `runs/second_full_pass.rst` |
-| Utilization at the floorplan | 46% | 45.8% (47.4% with taps after placement, 49% after global routing) | `runs/second_full_pass.rst` |
+| SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
+| Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route at 73 violations after iteration 9, then stalled | `runs/second_full_pass.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 15 iterations (2 h 58 min); `signoff` routing and drc not yet run | `runs/second_full_pass.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
 | Static IR drop | ≤ 3% per rail | not measured | open |
-| GDS without M8, M9 and their vias | no shape | not built | open |
+| GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
 
@@ -67,19 +67,24 @@ signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants`
 passes, and gatesim, equiv, rtl, structure and crossings passed on the
 globally routed netlist.
 
-Open: detailed routing, and so fill, GDS, the hand-off views, IR drop and
-a whole sign-off run. The first full pass stalled at the south mouth of the
-middle channel; soft blockages now keep the channel mouths free of cells
-(plan, section 5.2), and the second pass then stalled at a cluster of the
-ingress's CRC logic packed to 70% (`runs/second_full_pass.rst`, whose
-last section lists the next steps). A capped detailed route of the second
-pass was started and had not ended when the record was written. The
-port-register balance of the clock tree has a better setting (split and
-three rounds), off until it is routed. The ECO stage (`make eco`) has a
-hold step that was tried on the globally routed database only. `make
-signoff` has not yet been run to its end. The block count stays at 12
-although an estimate for 11 comes nearer 50,000 instances
-(`runs/sizing.rst`). The open items stand in `signoff/pending`.
+Open: the whole sign-off run. The first full pass stalled in detailed
+routing at the south mouth of the middle channel; soft blockages now keep
+the channel mouths free of cells (plan, section 5.2), and the second pass
+routed to 0 violations after 45 minutes on a cluster of the ingress's CRC
+logic packed to 70%, then filled and streamed its GDS
+(`runs/second_full_pass.rst`, whose section 7 lists the next steps). On
+that database the GDS layer check, the floorplan, utilization and SLVT
+checks pass, and the clock report misses both DR13 targets (insertion
+499.7 ps, port skew 77.0 ps at SS). The flow's final report misses setup
+(−75.4 ps) and hold on scan shift paths (−12.3 ps). Not yet run on it:
+`signoff` in full with `--record`, IR drop (DR12), the scan shift
+simulation on the final netlist, the ECO stage (whose hold step was tried
+on the globally routed database only) and the hand-off views; `make
+signoff` has not been run to its end. The port-register balance of the
+clock tree has a better setting (split and three rounds), off until it is
+routed. The block count stays at 12 although an estimate for 11 comes
+nearer 50,000 instances (`runs/sizing.rst`). The open items stand in
+`signoff/pending`.
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
@@ -90,9 +95,9 @@ check (`scripts/check_gds_layers.py`) and the clock report
 inputs in `tests/cases/` (`make selftest`). The check after global
 placement (`flow/check_gp.tcl`) fails on its bad input through
 `make selftest-gp` (seen on the frozen RTL's placement). The clock report
-is to fail on a 1 ps target through `make selftest-clock`, which needs the
-routed database and has not been run, and the clock report itself has not
-been run on a routed database.
+fails on a 1 ps target through `make selftest-clock` (seen on the routed
+database of the second pass, where the report itself fails DR13's
+targets).
 
 ## Layout of the repository
 
