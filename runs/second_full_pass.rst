@@ -282,3 +282,35 @@ extracted SPEF) failed both targets of DR13 at every corner:
 .. image:: images/second_routed.png
 
 The routed layout, drawn by ``make picture-routed``.
+
+9. The whole sign-off run, unfinished
+=====================================
+
+``signoff run signoff/mau_cluster.toml -j 14 --out build/signoff/full
+--record`` was started on this database at 19:32 and had not ended when
+the work was landed at about 19:52, so it recorded nothing. What it
+printed by then, check by check (items that failed only because a
+pending row of the earlier state still stood for them are counted as
+passed here, and those rows are removed):
+
+.. code-block:: text
+
+   pass   lock, size, design, bench, coverage, constrained, sdc, exceptions,
+          antenna (the kit has no antenna rules), placement, structure, grid,
+          macros, crossings, equiv, parasitics, corners, lvs, power, gatesim,
+          routing, ir
+   open   electrical  slew/func/SS: 352 pins over; worst 0.4456 ns (at most 0.32); TT 30, FF 19 pins
+   open   slack       setup/func/SS: -0.075439 ns, version_mask6[3] to pointer[11] of g_block[10];
+                      47 of 15540 endpoints miss, by 1.185 ns in all
+                      hold/func/SS: -0.008406 ns, act6 of g_block[5] to action_bank[0]/SI of u_regs
+                      hold/func/TT: -0.008252 ns, scan_in[6] to a key3 register's SI; 6 endpoints
+   open   clocks      port_skew/func/SS/clk_core: 0.091939 ns (at most 0.04545); 89 of 449 over
+                      port_skew TT 0.07589 ns, FF 0.066785 ns; slew/func/TT 173.79 ps (at most 60), 42 pins
+   not reached  drc, rtl, mutants, record and the rest
+
+The power run gave 74.2 mW in all, and the IR analysis a worst drop of
+18.4 mV, 2.63% of the supply, within the 3% limit of DR12, with the grid
+of plan section 9 fed over its M7 pin shapes at the north and south die
+edges. Routing passed the router's fresh check with no marker, and LVS
+passed. Functional-mode timing still checks the scan inputs, so the hold
+misses on ``SI`` pins stand in the functional mode too.
