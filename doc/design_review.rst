@@ -132,7 +132,9 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        row. Signals planned on M2 to M6.
      - ``signoff`` ir with the measured power; grid sizing in the plan,
        section 9
-     - open: no routed grid yet
+     - passed in ``signoff`` ir on the routed second pass, grid unchanged:
+       2.63% on VDD, 1.96% on VSS at 74.2 mW (run record "Second full
+       pass", section 9; the whole run was not finished)
    * - DR13
      - moderate
      - About 340 ps of clock insertion against a 250 ps target.

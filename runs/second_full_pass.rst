@@ -309,7 +309,8 @@ passed here, and those rows are removed):
    not reached  drc, rtl, mutants, record and the rest
 
 The power run gave 74.2 mW in all, and the IR analysis a worst drop of
-18.4 mV, 2.63% of the supply, within the 3% limit of DR12, with the grid
+18.4 mV (2.63%) on VDD and 13.7 mV (1.96%) on VSS, within the 3% limit of
+DR12, with the grid
 of plan section 9 fed over its M7 pin shapes at the north and south die
 edges. Routing passed the router's fresh check with no marker, and LVS
 passed. Functional-mode timing still checks the scan inputs, so the hold

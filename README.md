@@ -14,8 +14,9 @@ The design is **not signed off**. The RTL is frozen, and the frozen RTL
 has been placed, given its clock trees, routed with no detailed-routing
 violation, filled and streamed to GDS (second full pass, with the channel
 mouths kept free). The whole sign-off run on that GDS has not been made
-yet, and the flow's own final report misses setup by 75.4 ps and hold by
-12.3 ps (see "Status").
+yet: the first one was started on it and had not ended at landing; by
+then routing, LVS, power and IR drop had passed and slack, clocks and
+electrical were open (see "Status").
 
 ![Placed mau_cluster](runs/images/second_placed.png)
 
@@ -53,7 +54,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 15 iterations (2 h 58 min); `signoff` routing and drc not yet run | `runs/second_full_pass.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
-| Static IR drop | ≤ 3% per rail | not measured | open |
+| Static IR drop | ≤ 3% per rail | 2.63% VDD, 1.96% VSS at 74.2 mW (unfinished whole `signoff` run) | `runs/second_full_pass.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
