@@ -298,7 +298,7 @@ passed here, and those rows are removed):
    pass   lock, size, design, bench, coverage, constrained, sdc, exceptions,
           antenna (the kit has no antenna rules), placement, structure, grid,
           macros, crossings, equiv, parasitics, corners, lvs, power, gatesim,
-          routing, ir
+          routing, ir, rtl
    open   electrical  slew/func/SS: 352 pins over; worst 0.4456 ns (at most 0.32); TT 30, FF 19 pins
    open   slack       setup/func/SS: -0.075439 ns, version_mask6[3] to pointer[11] of g_block[10];
                       47 of 15540 endpoints miss, by 1.185 ns in all
@@ -306,7 +306,7 @@ passed here, and those rows are removed):
                       hold/func/TT: -0.008252 ns, scan_in[6] to a key3 register's SI; 6 endpoints
    open   clocks      port_skew/func/SS/clk_core: 0.091939 ns (at most 0.04545); 89 of 449 over
                       port_skew TT 0.07589 ns, FF 0.066785 ns; slew/func/TT 173.79 ps (at most 60), 42 pins
-   not reached  drc, rtl, mutants, record and the rest
+   not reached  drc, mutants, record and the rest
 
 The power run gave 74.2 mW in all, and the IR analysis a worst drop of
 18.4 mV (2.63%) on VDD and 13.7 mV (1.96%) on VSS, within the 3% limit of
