@@ -77,9 +77,11 @@ logic packed to 70%, then filled and streamed its GDS
 that database the GDS layer check, the floorplan, utilization and SLVT
 checks pass, and the clock report misses both DR13 targets (insertion
 499.7 ps, port skew 77.0 ps at SS). The flow's final report misses setup
-(−75.4 ps) and hold on scan shift paths (−12.3 ps). Not yet run on it:
-`signoff` in full with `--record`, IR drop (DR12), the scan shift
-simulation on the final netlist, the ECO stage (whose hold step was tried
+(−75.4 ps) and hold on scan shift paths (−12.3 ps). The first whole
+`signoff` run on it was not finished at landing (routing, LVS, power, IR
+drop and rtl had passed; slack, clocks and electrical open; drc, mutants
+and the record not reached; section 9 of the record). Not yet run on it:
+the scan shift simulation on the final netlist, the ECO stage (whose hold step was tried
 on the globally routed database only) and the hand-off views; `make
 signoff` has not been run to its end. The port-register balance of the
 clock tree has a better setting (split and three rounds), off until it is
