@@ -20,21 +20,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics per corner
 # ----------------------------------------------------------------------
 
-# Sign-off's extraction is used where it exists (ECO_SPEF_DIR holding
-# SS.spef and FF.spef), else the design is extracted here.
-set spef_names {slow SS fast FF}
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+# The routed database has no global routes: the incremental global route
+# starts with a full one, and reroutes the nets that the ECO changes.
+# Timing reads the extracted parasitics (ECO_SPEF: the flow's own
+# 6_final.spef unless another is named; ASAP7 has one set of RC rules for
+# the slow and the fast corner). Nets that the ECO changes get placement
+# estimates instead, as the resizer makes them.
+remove_fillers
+global_route -start_incremental
+proc read_routed_parasitics {} {
     foreach scene [sta::scenes] {
-        read_spef -corner $scene $::env(ECO_SPEF_DIR)/[dict get $spef_names $scene].spef
-    }
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_eco_before.spef
-    foreach scene [sta::scenes] {
-        read_spef -corner $scene $::env(RESULTS_DIR)/6_eco_before.spef
+        read_spef -corner $scene $::env(ECO_SPEF)
     }
 }
+read_routed_parasitics
 
 report_worst_slack -max
 report_worst_slack -min
@@ -44,8 +43,6 @@ report_check_types -max_slew -max_capacitance -violators
 # ----------------------------------------------------------------------
 # State before the edits
 # ----------------------------------------------------------------------
-
-remove_fillers
 
 set before {}
 foreach inst [$block getInsts] {
@@ -65,14 +62,98 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------
+# Clock tree edits
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/eco_clock.tcl
+
+# ----------------------------------------------------------------------
+# Buffers at output ports
+# ----------------------------------------------------------------------
+
+# Sign-off wants a buffer between each switching port and the logic. The
+# scan outputs came straight from the last flip-flop of each chain; each
+# gets a buffer beside its pin, legalized with the other new cells.
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match BUF* [$master getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_port_$port_count]
+    set output [odb::dbNet_create $block eco_port_net_$port_count]
+    [$inst findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $output
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 929 "eco: output [$bterm getName] from [$master getName] now behind [$inst getName]"
+    incr port_count
+}
+utl::info FLW 930 "eco: $port_count output ports given a buffer"
+
+# The resizer wants estimates that it can keep up to date: all nets are
+# estimated, the extracted parasitics read again, and the nets that the
+# clock edits changed estimated once more.
+estimate_parasitics -placement
+read_routed_parasitics
+set estimated 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} {
+        utl::error FLW 927 "eco: no timing net for $name"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+}
+utl::info FLW 926 "eco: $estimated nets changed by the clock edits, estimated from the placement"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
-global_route -start_incremental
+# The tree's cells and nets stand: the repair resized clock buffers in
+# place (to BUFx16f in another flavour), which the placer could neither
+# keep nor move, since they are FIRM, and it buffers clock nets that feed
+# clock gates' clock pins.
+set tree_cells {}
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend tree_nets $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend tree_cells $inst
+}
+utl::info FLW 928 "eco: [llength $tree_cells] clock tree cells and [llength $tree_nets] nets kept as they are"
 
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+    -max_buffer_percent 5
+
+foreach inst $tree_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 0
+}
 
 # Only new and resized cells move, so that the routing of the rest holds.
 set locked {}
@@ -110,7 +191,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach name $endpoints {
         # Output ports are no register pins: their hold stays with the repair.
         if {[catch {get_pins $name} pin] || [llength $pin] != 1} continue
-        set before [get_property $pin slack_max]
+        set setup_before [get_property $pin slack_max]
         insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name eco_hold_$hold_count \
             -net_name eco_hold_net_$hold_count
         incr hold_count
@@ -120,7 +201,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {![string match eco_hold_* $buffer]} {
             utl::error FLW 913 "eco: no hold buffer in front of $name"
         }
-        if {[get_property $pin slack_max] < 0.0 && $before >= 0.0} {
+        if {[get_property $pin slack_max] < 0.0 && $setup_before >= 0.0} {
             # Undone by hand: remove_buffers also took out a neighbouring
             # buffer here, and with an unknown name it strips every one.
             set inst   [$block findInst $buffer]

@@ -155,14 +155,31 @@ selftest-clock:
 	fi
 	grep -H "FAIL insertion" build/checks/clock_1ps/clock_SS.rpt
 
-# ECO on the routed database, written as a flow variant of its own
-ECO_VARIANT  ?= $(FLOW_VARIANT)_eco
-ECO_ODB      ?= $(FLOW_RESULTS)/6_final.odb
-ECO_SPEF_DIR ?=
+# ECO on the routed database, written as a flow variant of its own.
+# Times in ps: clock slew over which sinks get a buffer of their own, the
+# band around the mean clock arrival that port registers are brought
+# into, the largest subtree whose delay buffer may be bypassed, and the
+# repair margins.
+ECO_VARIANT      ?= $(FLOW_VARIANT)_eco
+ECO_ODB          ?= $(FLOW_RESULTS)/6_final.odb
+ECO_SPEF         ?= $(FLOW_RESULTS)/6_final.spef
+ECO_CLOCK_SLEW   ?= 50
+ECO_PORT_TARGET  ?= 20
+ECO_PORT_FLOOR   ?= 35
+ECO_BYPASS_SINKS ?= 200
+ECO_REHANG_DELAY ?= 20
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN  ?= 10
 
+# The variant starts with the netlist of synthesis, which sign-off reads.
 eco: platform
+	mkdir -p build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TARGET=$(ECO_PORT_TARGET) \
+	    ECO_PORT_FLOOR=$(ECO_PORT_FLOOR) ECO_BYPASS_SINKS=$(ECO_BYPASS_SINKS) ECO_REHANG_DELAY=$(ECO_REHANG_DELAY) \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Picture of the routed design, reduced to stay under 300 KB
