@@ -32,9 +32,11 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``skew3``       global route −56.0    −198     +3.2       0        −   24,960 (1) second_full_pass.rst
 ``base`` (2)    detail route −        −        −          −        73  −          second_full_pass.rst
 ``base_cap``    detail route −        −        −          −        −   −          second_full_pass.rst
+``base`` (2)    sign-off     −75.4    −1,185   −18.0 FF   −        0   7,913 (2)  routed_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
-(1) Cells and macros, as the flow reports it. The detailed route of
+(1) Cells and macros, as the flow reports it. (2) Cell area as
+``signoff`` records it; its TNS is the sum over the 47 missing endpoints. The detailed route of
 ``base`` had 93 violations left when it stopped progressing in its
 twelfth iteration (section 5 of its record).
 
