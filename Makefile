@@ -73,14 +73,15 @@ early:
 # Sign-off from a clean checkout
 # --------------------------------------------------------------------
 
-# The flow runs to GDS, then the command and the project's own checks on
-# the final database. Every step runs even after a failure, and the
-# target fails if any step did.
+# The flow runs to GDS and through the ECO stage, then the command and the
+# project's own checks on the ECO's final database. Every step after the
+# ECO runs even after a failure, and the target fails if any step did.
 SIGNOFF_OUT ?= build/signoff/full
 
 signoff: final
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks-final || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	signoff run $(CONFIG) -D variant=$(ECO_VARIANT) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks-final FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status

@@ -233,6 +233,33 @@ Chain   Clock        Flip-flops    Ports
 1-23    ``clk_core`` 295 or 296    ``scan_in[i]``, ``scan_out[i]``
 ======= ============ ============= =====================================
 
+Each ``scan_out`` leaves the last flip-flop of its chain through a buffer
+beside its pin, which the ECO stage adds (section 4.6).
+
+4.6 Clock tree and ECO
+----------------------
+
+The port budgets count from the mean clock arrival of all registers, and
+sign-off holds every register on a port path to 5% of the period (45.5 ps)
+from that mean, at every corner. The tree step balances the port
+registers among themselves (``flow/cts.tcl``); the ECO stage on the routed
+database (``flow/eco.tcl``, ``flow/eco_clock.tcl``) then measures them
+against the mean with the extracted parasitics and:
+
+- bypasses delay buffers in front of port registers that arrive more than
+  20 ps after the mean, nearest the register first, where no port register
+  below falls more than 35 ps before the mean and at most 200 registers
+  hang below the buffer;
+- gives a late port register with no such buffer left a buffer of its own,
+  driven from one or two tree levels higher, never from above its clock
+  gate;
+- gives clock sinks whose slew exceeds 50 ps at SS (sign-off's limit is
+  60 ps at TT; on this tree the slew is set by the wire, and SS and TT
+  differ by 3%) a buffer of their own at their centroid;
+- adds the scan output buffers, repairs slew, setup (15 ps margin) and hold
+  (10 ps margin) with the tree's cells and nets kept, legalizes the new and
+  resized cells only, and reroutes the nets whose pins or cells changed.
+
 
 5. Floorplan
 ============

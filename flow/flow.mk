@@ -171,10 +171,12 @@ ECO_REHANG_DELAY ?= 20
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN  ?= 10
 
-# The variant starts with the netlist of synthesis, which sign-off reads.
+# The variant starts with the netlist of synthesis, which sign-off reads,
+# and the chain list, which the scan shift simulation reads.
 eco: platform
 	mkdir -p build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/scan_chains.txt \
+	    build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TARGET=$(ECO_PORT_TARGET) \
