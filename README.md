@@ -13,10 +13,11 @@ a seven-layer stack (M1 to M7).
 The design is **not signed off**. The RTL is frozen, and the frozen RTL
 has been placed, given its clock trees, routed with no detailed-routing
 violation, filled and streamed to GDS (second full pass, with the channel
-mouths kept free). The whole sign-off run on that GDS has not been made
-yet: the first one was started on it and had not ended at landing; by
-then routing, LVS, power and IR drop had passed and slack, clocks and
-electrical were open (see "Status").
+mouths kept free). The whole sign-off run on that GDS, in both modes at
+SS, TT and FF, is recorded in `runs/signoff.csv`: 24 checks pass, among
+them drc, LVS, power, IR drop, gatesim, equiv and mutants; slack, clocks
+and electrical are open (run record `runs/routed_signoff.rst`, and
+"Status").
 
 ![Placed mau_cluster](runs/images/second_placed.png)
 
@@ -40,10 +41,13 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −75.4 ps in the flow's final report on the routed layout (TNS −2,436 ps); `signoff` not yet run | `runs/second_full_pass.rst` |
-| Hold at FF and SS | ≥ 0 | −12.3 ps in the flow's final report (scan shift paths); `signoff` not yet run | `runs/second_full_pass.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −75.4 ps (47 endpoints, −1,185 ps in all), whole `signoff` run on the routed layout | `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | −18.0 ps at FF (54 endpoints), −8.4 ps at SS, all on scan inputs, whole `signoff` run | `runs/routed_signoff.rst` |
 | Clock insertion at SS (DR13) | ≤ 350 ps | 499.7 ps (flip-flop mean 344.5 ps), routed layout | `make clock-report`, `runs/second_full_pass.rst` |
 | Skew at port registers | ≤ 30 ps | 77.0 ps at SS, 59.0 at TT, 59.5 at FF, routed layout (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/second_full_pass.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | 91.9 ps at SS (89 of 449 over), 75.9 at TT, 66.8 at FF | `runs/routed_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | 173.8 ps (42 pins over) | `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | 445.6 ps at SS (352 pins over; 30 at TT, 19 at FF) | `runs/routed_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -51,10 +55,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 15 iterations (2 h 58 min); `signoff` routing and drc not yet run | `runs/second_full_pass.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 15 iterations (2 h 58 min); `signoff` routing and drc pass | `runs/second_full_pass.rst`, `runs/routed_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
-| Static IR drop | ≤ 3% per rail | 2.63% VDD, 1.96% VSS at 74.2 mW (unfinished whole `signoff` run) | `runs/second_full_pass.rst` |
+| Static IR drop | ≤ 3% per rail | 2.63% VDD, 1.96% VSS at 74.2 mW (whole `signoff` run) | `runs/second_full_pass.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -63,31 +67,24 @@ Closed: the specification and its models, the RTL at full size with twelve
 blocks (frozen), the self-checking testbench, the constraints of both
 modes, the seven-layer platform, scan insertion and stitching (24 chains
 of at most 296 flip-flops), the flow through placement, the clock trees and
-global routing, and the project's own checks. `signoff run
-signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants`
-passes, and gatesim, equiv, rtl, structure and crossings passed on the
-globally routed netlist.
+routing, fill and GDS, and the project's own checks. The whole `signoff`
+run on the routed layout passes 24 checks, among them routing, drc, lvs,
+power, ir, gatesim, equiv, rtl, crossings, coverage and mutants.
 
-Open: the whole sign-off run. The first full pass stalled in detailed
-routing at the south mouth of the middle channel; soft blockages now keep
-the channel mouths free of cells (plan, section 5.2), and the second pass
-routed to 0 violations after 45 minutes on a cluster of the ingress's CRC
-logic packed to 70%, then filled and streamed its GDS
-(`runs/second_full_pass.rst`, whose section 7 lists the next steps). On
-that database the GDS layer check, the floorplan, utilization and SLVT
-checks pass, and the clock report misses both DR13 targets (insertion
-499.7 ps, port skew 77.0 ps at SS). The flow's final report misses setup
-(−75.4 ps) and hold on scan shift paths (−12.3 ps). The first whole
-`signoff` run on it was not finished at landing (routing, LVS, power, IR
-drop and rtl had passed; slack, clocks and electrical open; drc, mutants
-and the record not reached; section 9 of the record). Not yet run on it:
-the scan shift simulation on the final netlist, the ECO stage (whose hold step was tried
-on the globally routed database only) and the hand-off views; `make
-signoff` has not been run to its end. The port-register balance of the
-clock tree has a better setting (split and three rounds), off until it is
-routed. The block count stays at 12 although an estimate for 11 comes
-nearer 50,000 instances (`runs/sizing.rst`). The open items stand in
-`signoff/pending`.
+Open: slack, clocks and electrical in the whole sign-off run on the
+routed layout of the second pass (`runs/routed_signoff.rst`): setup
+−75.4 ps at SS, hold misses on scan inputs (−18.0 ps at FF), 89 port
+registers more than 5% of the period from the mean clock arrival (the
+tree's port balance padded them towards its latest leaf), 42 clock pins
+over 60 ps of slew, 352 data pins over 320 ps of slew at SS, and no
+buffer at the 24 scan outputs. The ECO stage (`make eco`, plan section
+4.6) is written to address all of these on the routed database. DR13's insertion target (350 ps;
+499.7 ps measured) needs a new tree and stays open. The scan shift
+simulation on the final netlist passed (24 chains, 6,885 flip-flops). The
+hand-off views have not been written from the routed database, and `make
+signoff` has not been run to its end. The block count stays at 12
+although an estimate for 11 comes nearer 50,000 instances
+(`runs/sizing.rst`). The open items stand in `signoff/pending`.
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
