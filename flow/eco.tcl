@@ -261,8 +261,47 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Routing and fill
 # ----------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+
+# The router's guides-tiles iterations, which it starts once fewer than
+# about 100 violations are left, stopped the first run of this stage
+# after an hour with DRT-1231 (a flip-flop's SI pin with no access point
+# inside the worker's box), and a failed call writes none of its routing.
+# So the standard iterations run first and their routing is kept; the
+# rest runs in further calls, each after the wire of a net whose pin had
+# no access point is taken out.
+detailed_route -droute_end_iter $::env(ECO_ROUTE_FIRST_ITER) \
+    -output_drc $::env(REPORTS_DIR)/6_eco_drc_first.rpt -verbose 1
+write_db $::env(RESULTS_DIR)/6_eco_route_first.odb
+
+set routed 0
+for {set call 0} {$call < 3 && !$routed} {incr call} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+        set routed 1
+        break
+    }
+    # The Tcl error holds only the message's code: the pin is in the log.
+    set log [open $::env(LOG_DIR)/6_eco.log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$message ne "DRT-1231" || [llength $found] == 0} {
+        utl::error FLW 931 "eco: detailed route failed: $message"
+    }
+    set pin_name [lindex $found end]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 932 "eco: no pin $pin_name after DRT-1231"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 933 "eco: DRT-1231 on $pin_name; wire of [$net getName] taken out, route call [expr {$call + 2}]"
+}
+if {!$routed} {
+    utl::error FLW 934 "eco: detailed route did not finish after three calls"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
