@@ -24,6 +24,13 @@
 
 set dbu [$block getDbUnitsPerMicron]
 
+# ECO_CLOCK_EDITS = 0 leaves the tree as it is (a second round, on a
+# database whose tree the first round has already edited).
+if {!$::env(ECO_CLOCK_EDITS)} {
+    utl::info FLW 935 "eco: clock edits skipped"
+    return
+}
+
 proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }

@@ -96,3 +96,69 @@ check-scan-final``) passed:
 .. code-block:: text
 
    SCAN SHIFT PASS: 24 chains, 6885 flops, 895 shift cycles, longest chain 296
+
+5. The ECO stage, first round
+=============================
+
+``make eco`` (``flow/eco.tcl`` with ``flow/eco_clock.tcl``, plan section
+4.6) ran on ``base/6_final.odb`` with the flow's extracted
+``6_final.spef``, writing the variant ``base_eco``. From its log:
+
+.. code-block:: text
+
+   16 clock nets with sinks over 50 ps at SS got a buffer of their own
+      (u_regs.u_req_sync first stage 179.1 ps, g_block[9] read registers 167.8 ps, ...)
+   449 port registers of clk_core, 335.1 to 458.4 ps, mean of all registers 361.7 ps
+      (latest rising arrival at SS, the ECO's own measure)
+   31 delay buffers bypassed (clkdly_* of the tree's port balance, 24 to 44 ps each,
+      and three of the tree builder's delaybuf_*); estimate 335.1 to 419.6 ps
+   15 port registers re-hung from one or two levels up (12 of them from their clock gate's output)
+   24 output ports given a buffer (the scan outputs)
+   repair: 77 buffers on 89 slew violations; setup 61 endpoints from -52.8 ps to +15.6 ps
+      (31 cells resized, estimates for the changed nets); hold 449 endpoints from -26.7 ps,
+      138 buffers, +3.4 ps at the end
+   665 cells changed, wires of 705 nets removed, incremental global route
+
+Its first detailed route ran an hour and stopped in the router's eighth
+iteration, a guides-tiles one, with DRT-1231 (the ``SI`` pin of
+``u_ingress.g_channel[5].key3[34]`` had no access point inside the
+worker's box) after 7,209, 1,288, 1,124, 68, 30, 20, 20 and 4
+violations in iterations 0 to 7; a failed call writes none of its
+routing. The stage now keeps the result of
+the standard iterations (``-droute_end_iter 3``) and retries the rest
+after taking out the wire of the net whose pin had no access point. The
+second run took the same path to 68 violations after iteration 3
+(7,209, 1,288, 1,124, 68), and its second call began again at 126.
+
+Sign-off on that intermediate routing (``signoff run --only
+slack,clocks,electrical -D variant=eco_preview``, on a copy of
+``6_eco_route_first.odb``; 68 routing violations left):
+
+.. code-block:: text
+
+   clocks      clock slew: passes (42 pins over 60 ps before)
+               port_skew SS 0.073704 ns (at most 0.04545), 12 of 449 over (89 before);
+               TT 0.061312 ns, FF 0.056076 ns, 12 over each
+   electrical  port_buffers: passes; slew SS 83 pins over, worst 0.5512 ns (352 before)
+   slack       setup/func/SS -0.096493 ns, g_block[8] read_word[62] to u_regs result[30];
+               42 endpoints; hold/func/FF -0.03808 ns, u_ingress key2[27] to
+               g_channel[1].key3[27]/D, 139 endpoints; TT -0.027303 ns, SS -0.021887 ns
+
+Against the mean arrival of sign-off's reference register (339.7 ps),
+every port register now lies within −30 to +30 ps except the twelve that
+were re-hung from a clock gate's output or from a level-3 buffer: those
+came out 66 to 74 ps late, against 40 to 48 ps (and 90 ps for the three
+scan ends of ``g_block[7]``) before. The re-hang put a buffer beside the
+register and drew its input wire from the gate across the region, which
+also loads the gate's own output; the ECO estimated that wire from the
+placement and took it as 20 ps. The bypasses alone did what they were
+meant to do.
+
+Setup and hold are worse than before the ECO: the repair timed the
+changed clock nets with placement estimates, while their routed delay
+differs, so the skew it repaired against is not the skew that was
+routed. A second round on the extracted parasitics of this routing is the
+next step; started on ``6_eco_route_first.odb`` it stopped at once in the
+resizer's incremental global route (GRT-0703, a detailed-routed net with
+no segment at a pin position, one of the 68 violations), so it needs the
+fully routed database.
