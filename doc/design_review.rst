@@ -146,7 +146,13 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        split of port registers off inner tree buffers, off by default);
        missed on the routed database of the second pass: insertion
        499.7 ps at SS (flip-flop mean 344.5 ps), port-register skew 77.0 ps
-       at SS, 59.0 at TT, 59.5 at FF (``make clock-report``)
+       at SS, 59.0 at TT, 59.5 at FF (``make clock-report``). Sign-off
+       measures port registers against the mean arrival of all registers
+       (5% of the period, 45.5 ps): 91.9 ps at SS with 89 of 449 over, since
+       the tree's port balance padded them towards its latest leaf; the
+       first ECO round's bypasses brought all but twelve within 30 ps
+       (run record "Whole sign-off of the routed layout, and the ECO on
+       it")
 
 2. Second review
 ================
