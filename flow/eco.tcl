@@ -276,7 +276,11 @@ write_db $::env(RESULTS_DIR)/6_eco_route_first.odb
 
 set routed 0
 for {set call 0} {$call < 3 && !$routed} {incr call} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    # The end iteration of the first call stays set for the later ones
+    # unless it is given again: the first full run of this stage stopped
+    # its second call after iteration 3 too, with 121 violations.
+    if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_LAST_ITER) \
+                     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
         set routed 1
         break
     }
@@ -301,6 +305,17 @@ for {set call 0} {$call < 3 && !$routed} {incr call} {
 }
 if {!$routed} {
     utl::error FLW 934 "eco: detailed route did not finish after three calls"
+}
+
+# Violations left are reported, not hidden: the database is still written,
+# so that sign-off can judge it.
+set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set left [regexp -all {violation type:} [read $report]]
+close $report
+if {$left > 0} {
+    utl::warn FLW 936 "eco: $left routing violations left"
+} else {
+    utl::info FLW 936 "eco: no routing violation left"
 }
 
 filler_placement $::env(FILL_CELLS)
