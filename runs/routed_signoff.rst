@@ -128,7 +128,7 @@ routing. The stage now keeps the result of
 the standard iterations (``-droute_end_iter 3``) and retries the rest
 after taking out the wire of the net whose pin had no access point. The
 second run took the same path to 68 violations after iteration 3
-(7,209, 1,288, 1,124, 68), and its second call began again at 126.
+(7,209, 1,288, 1,124, 68); its second call is in section 6.
 
 Sign-off on that intermediate routing (``signoff run --only
 slack,clocks,electrical -D variant=eco_preview``, on a copy of
@@ -162,3 +162,57 @@ next step; started on ``6_eco_route_first.odb`` it stopped at once in the
 resizer's incremental global route (GRT-0703, a detailed-routed net with
 no segment at a pin position, one of the 68 violations), so it needs the
 fully routed database.
+
+6. The first ECO round, routed
+==============================
+
+The second routing call of the run above kept the end iteration of the
+first (3), unasked, and stopped after iterations 0 to 3 at 126, 126, 128
+and 121 violations; the stage then filled, reported and streamed
+``base_eco`` with those 121 violations left. The stage now gives every
+later call its own end iteration (``ECO_ROUTE_LAST_ITER``, 64) and
+reports what is left (FLW-0936); it has not been run again since. Most of
+the markers lie in the ingress's CRC cluster near (225, 22) µm, on the
+clock nets of ``u_ingress.g_channel[4]``'s key registers, which the
+re-hang drew across it.
+
+``signoff run signoff/mau_cluster.toml -D variant=base_eco --only
+slack,clocks,electrical,routing -j 12 --out build/signoff/eco_routed``:
+
+.. code-block:: text
+
+   FAIL  routing     4 of 16 items passed (cut spacing, end-of-line and short markers)
+   OPEN  clocks      clock slew passes; port_skew SS 0.073698 ns, TT 0.061305 ns,
+                     FF 0.056068 ns, 12 of 449 over at each corner
+   OPEN  electrical  port_buffers passes; slew SS 83 pins over (worst 0.5512 ns),
+                     TT 19, FF 13
+   OPEN  slack       setup/func/SS -0.096494 ns, 42 endpoints;
+                     hold/func/FF -0.03808 ns, 139 endpoints; TT -0.027303 ns; SS -0.021887 ns
+
+The worst setup path runs from ``g_block[8]``'s read register
+``read_word[62]`` (clock at 364.6 ps, behind the block's read gate and
+CTS's ``delaybuf_7``) to ``u_regs.result[30]`` (330.8 ps, behind five
+``delaybuf_*`` and the result gate), with 927 ps of data path. The figures
+of the intermediate routing (section 5) and of this one agree to the
+picosecond, so the remaining routing violations do not move timing.
+
+.. image:: images/eco_routed.png
+
+The routed layout of ``base_eco``, drawn by ``make picture-routed
+FLOW_VARIANT=base_eco``.
+
+7. What follows
+===============
+
+- The base variant stays the judged one (the configuration's default):
+  its whole run is the recorded one, and ``base_eco`` is not clean.
+- Next ECO round: keep the bypasses; take back the twelve re-hangs (or
+  draw them from a buffer level below the gate, with the new buffer beside
+  its source), let the block-7 read branch lose one ``delaybuf`` (its
+  subtree exceeds the 200-register bound), then a timing-only round
+  (``ECO_CLOCK_EDITS=0``) on the extracted parasitics of a fully routed
+  result. A timing-only round on the intermediate routing stopped at once
+  in the resizer's incremental global route (GRT-0703, on a net that the
+  router had left open).
+- The lasting fix is in the tree step: balance the port registers to the
+  mean arrival of all registers rather than to the latest port leaf.

@@ -33,6 +33,7 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base`` (2)    detail route −        −        −          −        73  −          second_full_pass.rst
 ``base_cap``    detail route −        −        −          −        −   −          second_full_pass.rst
 ``base`` (2)    sign-off     −75.4    −1,185   −18.0 FF   −        0   7,913 (2)  routed_signoff.rst
+``base_eco``    ECO, routed  −96.5    −552     −38.1 FF   −        121 −          routed_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
