@@ -78,7 +78,14 @@ registers more than 5% of the period from the mean clock arrival (the
 tree's port balance padded them towards its latest leaf), 42 clock pins
 over 60 ps of slew, 352 data pins over 320 ps of slew at SS, and no
 buffer at the 24 scan outputs. The ECO stage (`make eco`, plan section
-4.6) is written to address all of these on the routed database. DR13's insertion target (350 ps;
+4.6) ran one round on the routed database (variant `base_eco`, sections 5
+to 7 of the run record): clock slew and the scan-output buffers pass
+there, port registers over the bound fell from 89 to 12 (the twelve that
+it re-hung), data-pin slew misses from 352 to 83; setup (−96.5 ps) and
+hold (−38.1 ps at FF) came out worse, because its repair timed the edited
+clock nets on estimates, and its routing was left with 121 violations by
+a router setting carried over between calls (now set for each call, not
+yet rerun). `base` stays the judged variant. DR13's insertion target (350 ps;
 499.7 ps measured) needs a new tree and stays open. The scan shift
 simulation on the final netlist passed (24 chains, 6,885 flip-flops). The
 hand-off views have not been written from the routed database, and `make
@@ -138,12 +145,12 @@ inputs of every own check. Other targets:
 | `make platform` | Seven-layer copy of the ASAP7 platform under `build/platform` |
 | `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
 | `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
-| `make signoff` | The flow to GDS, then `signoff` and the own checks on the final database |
+| `make signoff` | The flow to GDS and the ECO stage, then `signoff` and the own checks on the ECO's final database |
 | `signoff run signoff/mau_cluster.toml -D variant=NAME` | `signoff` on the results of flow variant NAME (default `base`) |
 | `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
-| `make eco` | Timing ECO on the routed database, as a flow variant of its own |
+| `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round) |
 | `make model` | Murphi models (outside CI) |
 | `make function` | `signoff` on lock, design and bench |
 | `make checks-placed` | Floorplan and scan check, scan shift simulation, reset simulation |
