@@ -97,6 +97,15 @@ check-scan-final``) passed:
 
    SCAN SHIFT PASS: 24 chains, 6885 flops, 895 shift cycles, longest chain 296
 
+The hand-off views were written from ``base/6_final.odb`` by
+``flow/views.tcl``, one session a step (abstract, then the SDC of each
+mode, then each corner), through the ORFS ``run`` target, since ``make
+views`` first asks ORFS for ``finish``: ``mau_cluster.lef``,
+``mau_cluster.v``, ``mau_cluster.func.sdc`` and ``.shift.sdc``, and
+Liberty and SPEF for SS, TT and FF (the Liberty cell has 545 pins), with
+the GDS beside them, in ``build/views``. They were not read back by
+anything here.
+
 5. The ECO stage, first round
 =============================
 

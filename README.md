@@ -88,8 +88,8 @@ a router setting carried over between calls (now set for each call, not
 yet rerun). `base` stays the judged variant. DR13's insertion target (350 ps;
 499.7 ps measured) needs a new tree and stays open. The scan shift
 simulation on the final netlist passed (24 chains, 6,885 flip-flops). The
-hand-off views have not been written from the routed database, and `make
-signoff` has not been run to its end. The block count stays at 12
+hand-off views were written from the routed database of `base` (not read
+back by anything), and `make signoff` has not been run to its end. The block count stays at 12
 although an estimate for 11 comes nearer 50,000 instances
 (`runs/sizing.rst`). The open items stand in `signoff/pending`.
 
