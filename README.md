@@ -128,6 +128,11 @@ and OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
 module (`PYTHON_EXE`) and Python 3. `make model` also needs Debian's `rumur`.
 
+In one run of `.ci/run` on a clean clone, `signoff`'s mutant run failed
+to start a bench ("prlimit: failed to execute .../test=core_reset.sh:
+Text file busy") and passed when run again (3 min 32 s); the error is the
+command's own, and the project does not retry it.
+
 ## Commands
 
 The test command, which CI runs:
