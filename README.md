@@ -85,7 +85,8 @@ it re-hung), data-pin slew misses from 352 to 83; setup (−96.5 ps) and
 hold (−38.1 ps at FF) came out worse, because its repair timed the edited
 clock nets on estimates, and its routing was left with 121 violations by
 a router setting carried over between calls (now set for each call, not
-yet rerun). `base` stays the judged variant. DR13's insertion target (350 ps;
+yet rerun). The configuration's default variant, and the recorded run,
+stay `base`; `make signoff` judges the ECO's variant. DR13's insertion target (350 ps;
 499.7 ps measured) needs a new tree and stays open. The scan shift
 simulation on the final netlist passed (24 chains, 6,885 flip-flops). The
 hand-off views were written from the routed database of `base` (not read
