@@ -84,3 +84,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_key_to_result_cycles"
 max    = 12
+
+# --------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------------
+
+# 324.00 x 162.00 um, the 2:1 die at the starting utilization of 46%
+[[goal]]
+figure = "die_area_um2"
+max    = 52488
