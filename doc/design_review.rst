@@ -246,3 +246,40 @@ by a test.
        qualified the bypass with the blocks that were read.
      - Case ``stateful_empty_bank`` at spacings of 2, 3, 4 and 10 beats
      - passed
+
+3. Routed sign-off
+==================
+
+The routed sign-off of the frozen RTL found one path that the plan had
+left in a single cycle. It is listed below in the same form as the review
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 16 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR20
+     - serious
+     - A table read takes the lane of the target block's read register
+       through a 128-to-32 select in each of twelve blocks along the
+       320 µm row and an OR of twelve 32-bit words into ``u_regs.result``
+       in one cycle. After the first ECO round on the routed layout of the
+       frozen RTL, the path from ``g_block[8]`` ``read_word[62]`` to
+       ``result[30]`` has 927 ps of data delay in a 909 ps period and a
+       setup slack of -96.5 ps at SS (run record "Whole sign-off of the
+       routed layout, and the ECO on it", section 6).
+     - The readback is pipelined (plan, section 3.6). Each block registers
+       its lane beside its channel, each half of the row ORs its blocks
+       into a register, and ``result`` takes the OR of the two halves.
+       Table reads reach ``result`` two cycles later, and every register
+       access finishes two cycles later.
+     - All twelve runs of the sign-off bench, among them ``test=tables``,
+       ``test=stateful_regs``, ``test=core_reset`` and ``test=hazards``,
+       and setup at SS of the readback paths in the next routed sign-off
+     - bench passed, timing not yet run

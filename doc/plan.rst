@@ -140,12 +140,14 @@ specification, section 2.4.
 The core holds at most one register operation in the pipeline. It is
 inserted at P3, where the insertion logic sees the beat ahead (P4), the
 beat entering P3 and the beat behind (P2), and it travels with its beat.
-The access is finished when that beat leaves P11. A table read returns the
-lane from the P5 read register (way and off blocks), the P10 read register
-(action blocks, loaded without rotation), or the ALU's P6 word (stateful
-blocks). A lane-3 table write of a way or off block is written at M4, of an
-action block at M9. A stateful access is an operation of the owning ALU
-that reads, or replaces one lane, of the addressed block only.
+The access is finished two cycles after that beat leaves P11, once its
+read data has passed the readback registers (section 3.6). A table read
+returns the lane from the P5 read register (way and off blocks), the P10
+read register (action blocks, loaded without rotation), or the ALU's P6
+word (stateful blocks). A lane-3 table write of a way or off block is
+written at M4, of an action block at M9. A stateful access is an operation
+of the owning ALU that reads, or replaces one lane, of the addressed block
+only.
 
 3.5 Configuration by stage
 --------------------------
@@ -167,6 +169,41 @@ P6      Version mask
 P7      ALU opcode and compare value
 P8      Block role, profile, entry width, start lane, action bank
 ======= ===============================================================
+
+3.6 Register readback
+---------------------
+
+The twelve read registers span the whole macro row, so the lane select
+in every block and the OR over all blocks cannot reach the core's read
+data register (``result`` in ``mau_regs``) in one cycle. The table readback
+therefore takes three registered steps, none of which crosses more than
+half the row:
+
+- Each block registers its selected lane (``read_lane``) beside its
+  channel, one cycle after its read register.
+- Each half of the row ORs the lanes of its blocks into one register one
+  cycle later (``readback_west`` for blocks 0 to 5, ``readback_east`` for
+  blocks 6 to 11, whole channels each).
+- ``result`` takes the OR of the two halves in the next cycle.
+
+Only the target block drives a lane that is not 0. A block's lane register
+loads while the block is the target and once more after that, which
+clears it, and the half registers load while an access is active. The
+edge at which each kind of read reaches ``result``, counted from the beat
+that carries the access as in section 3.1, is listed below.
+
+=================================== ============== ====== ====== ========
+Read                                Source         Lane   Half   Result
+=================================== ============== ====== ====== ========
+Way or off block                    P5 register    6      7      8
+Action block                        P10 register   11     12     13
+Stateful block                      ALU P6 word    none   none   7
+Global or configuration register    register file  none   none   3
+=================================== ============== ====== ====== ========
+
+Read data and done are loaded at edge 14 for every access, two edges after
+the beat leaves P11, so that every access takes the same number of cycles
+once it is inserted.
 
 4. Clocks, resets and scan
 ==========================
@@ -209,7 +246,8 @@ specification.
 
 The clock gates are the kit's ``ICGx*`` cells behind ``mau_clock_gate``,
 with the test enable on ``scan_en``. They gate the read registers, the
-beat pipeline, the configuration copies, staging and the ALU write words.
+beat pipeline, the configuration copies, staging, the ALU write words and
+the readback registers.
 The synchronized reset is ORed into the enable of every gate whose
 registers have a reset value, because a synchronous reset behind a closed
 gate is never clocked in.
@@ -375,7 +413,9 @@ to the northern east pins. Every budget counts from the mean clock
 arrival at the block's registers. With about 340 ps of unshared clock
 latency, the 5% derate on the clock costs about 35 ps on each stage that
 crosses the die (P2 to P3, P6 to P7, P7 to P8 and P11), and those stages
-carry it. The register-port crossings are bounded to one core period.
+carry it. The table readback is split into three cycles so that none of
+them crosses more than half the row (section 3.6). The register-port
+crossings are bounded to one core period.
 The closure target after placement is a worst setup slack at SS of -45 ps
 or better, with scan flip-flops, clock gates, OCV and uncertainty in.
 

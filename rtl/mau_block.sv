@@ -404,7 +404,30 @@ module mau_block (
         end
     end
 
-    assign read_lane = read_word[32*readback_lane +: 32] & {32{readback_here}};
+    // The lane leaves the block from a register beside the channel, and
+    // is cleared in the cycle after the block stops being the target, so
+    // that the OR over all blocks carries only the target's word.
+    logic readback_previous;
+    logic readback_clk;
+
+    always_ff @(posedge clk) begin
+        readback_previous <= readback_here;
+    end
+
+    mau_clock_gate u_readback_gate (
+        .clk       (clk),
+        .enable    (readback_here | readback_previous | rst),
+        .scan_en   (scan_en),
+        .gated_clk (readback_clk)
+    );
+
+    always_ff @(posedge readback_clk) begin
+        if (rst) begin
+            read_lane <= '0;
+        end else begin
+            read_lane <= read_word[32*readback_lane +: 32] & {32{readback_here}};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -82,7 +82,7 @@ module mau_regs #(
     logic [15:0] held_addr;
     logic [31:0] held_wdata;
     logic        held_clk;
-    logic [11:3] stage;
+    logic [13:3] stage;
     logic [9:0]  wait_count;
     logic        cancel;
 
@@ -96,8 +96,8 @@ module mau_regs #(
     );
 
     assign accept      = req_sync & ~active & ~done;
-    assign active_next = accept | (active & ~stage[11] & ~cancel);
-    assign done_next   = stage[11] | cancel | (done & req_sync);
+    assign active_next = accept | (active & ~stage[13] & ~cancel);
+    assign done_next   = stage[13] | cancel | (done & req_sync);
 
     // An access held off by traffic for 1,024 cycles is cancelled, so that
     // software regains the port and can stop the traffic that blocks it.
@@ -122,7 +122,7 @@ module mau_regs #(
             check_load  <= decode_load;
             op_pending  <= check_load | (op_pending & ~insert & ~cancel);
             done        <= done_next;
-            stage       <= {stage[10:3], insert};
+            stage       <= {stage[12:3], insert};
         end
     end
 
@@ -506,14 +506,48 @@ module mau_regs #(
     // table reads land at P5 (way, off), P6 (stateful) or P10 (action)
     assign readback_target = m4_target | m9_target;
 
+    // Each block registers its lane beside its channel, and each half of
+    // the macro row ORs its blocks into one register, so that no cycle
+    // crosses more than half the row. A table word reaches result three
+    // cycles after its read register.
+    localparam int CHANNELS    = (NUM_BLOCKS + 1) / 2;
+    localparam int WEST_BLOCKS = 2 * ((CHANNELS + 1) / 2);
+
+    logic [31:0] west_value;
+    logic [31:0] east_value;
+    logic [31:0] readback_west;
+    logic [31:0] readback_east;
+    logic        readback_clk;
+
     always_comb begin
-        table_value = '0;
-        for (int b = 0; b < NUM_BLOCKS; b++) begin
-            table_value = table_value | read_lane[b];
+        west_value = '0;
+        for (int b = 0; b < WEST_BLOCKS; b++) begin
+            west_value = west_value | read_lane[b];
         end
     end
 
-    assign capture_word = (stage[5] & capture_way) | (stage[10] & capture_action);
+    always_comb begin
+        east_value = '0;
+        for (int b = WEST_BLOCKS; b < NUM_BLOCKS; b++) begin
+            east_value = east_value | read_lane[b];
+        end
+    end
+
+    mau_clock_gate u_readback_gate (
+        .clk       (clk),
+        .enable    (active),
+        .scan_en   (scan_en),
+        .gated_clk (readback_clk)
+    );
+
+    always_ff @(posedge readback_clk) begin
+        readback_west <= west_value;
+        readback_east <= east_value;
+    end
+
+    assign table_value = readback_west | readback_east;
+
+    assign capture_word = (stage[7] & capture_way) | (stage[12] & capture_action);
     assign capture_alu  = stage[6] & capture_state;
 
     logic [31:0] result;
@@ -542,7 +576,7 @@ module mau_regs #(
     // side samples it.
     mau_clock_gate u_rdata_gate (
         .clk       (clk),
-        .enable    (stage[11] | cancel),
+        .enable    (stage[13] | cancel),
         .scan_en   (scan_en),
         .gated_clk (rdata_clk)
     );
