@@ -70,6 +70,13 @@ export MACRO_ROWS_HALO_Y     = 1.08
 # Soft blockages of this depth (um) below and above every channel, so
 # that the wires leaving a channel find its mouth free of cells.
 export CHANNEL_MOUTH_KEEPOUT ?= 8.0
+# Inclusive placement regions: each pair of blocks beside its macros,
+# from UNIT_REGION_SOUTH um below the row to UNIT_REGION_NORTH um above
+# it, the request side in the north strip and the result side in the
+# south strip (flow/unit_regions.tcl)
+export UNIT_REGIONS          ?= 1
+export UNIT_REGION_SOUTH     ?= 12
+export UNIT_REGION_NORTH     ?= 10
 
 # ----------------------------------------------------------------------
 # Placement
@@ -78,13 +85,25 @@ export CHANNEL_MOUTH_KEEPOUT ?= 8.0
 # Timing-driven placement costs most of the placement run time, in its
 # repair_design calls. Without it, the repair after placement took as
 # long and global routing overflowed seven times as much.
-export PLACE_DENSITY         = 0.62
+# Cells cover about a quarter of the core outside the macros. At 0.62
+# the placer packed the CRC pipeline to 70% local density, where detailed
+# routing stalled.
+export PLACE_DENSITY         ?= 0.50
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Buffers that timing-driven placement keeps join no region, and the
+# placer then pushes them out of the regions, away from their nets. They
+# are left to the repair after placement, which the legalizer places
+# inside the inclusive regions.
+export GPL_KEEP_OVERFLOW     ?= 0
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
+# Extraction raised slew on long nets past the limit where the estimates
+# met it, so repair_design works to these margins (percent).
+export SLEW_MARGIN           = 30
+export CAP_MARGIN            = 25
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -105,8 +124,12 @@ export POST_CTS_TCL          = flow/cts.tcl
 # says why two rounds and no split)
 export PORT_BALANCE_ROUNDS   ?= 2
 export PORT_BALANCE_SPLIT    ?= 0
+export PORT_BALANCE_REFERENCE ?= mean
 
+# Leaf clusters of at most 30 um, because 42 clock pins on the stock
+# 50 um clusters broke the 60 ps slew limit at TT on their wires.
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
                                -buf_list BUFx12_ASAP7_75t_SL -no_obstruction_aware \
                                -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
@@ -117,6 +140,9 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = flow/route.tcl
+# Repair margins after global routing (ps), set by flow/route.tcl
+export GRT_SETUP_MARGIN      ?= 55
+export GRT_HOLD_MARGIN       ?= 20
 
 # The kit's technology LEF has no antenna rules, so the repair passes
 # after global and detailed routing find nothing and are skipped.

@@ -165,7 +165,11 @@ foreach entry $::macro_clock_pins {
 # The west P1 registers sit in the far north-west corner and the east
 # registers along the east edge, on branches about 40 ps apart. Delay
 # buffers are put in front of the early leaves of port registers, so
-# that all port registers arrive within about 20 ps of each other.
+# that they arrive near one target. Sign-off counts the port budgets from
+# the mean arrival of all registers, so that mean is the target
+# (PORT_BALANCE_REFERENCE = mean). The tree of the second pass was
+# padded to 16 ps under its latest port leaf (latest), which left the
+# egress registers up to 92 ps behind the mean.
 proc port_registers {} {
     set names {}
     foreach path [find_timing_paths -from [get_ports w_*] -path_delay max -group_path_count 100000 \
@@ -203,8 +207,9 @@ foreach name [port_registers] {
     dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
 }
 lassign [arrival_range $leaves] low high
-utl::info FLW 905 [format "cts: %d port register leaves, arrivals %.1f to %.1f ps" \
-                       [dict size $leaves] $low $high]
+set register_mean [mean_arrival [all_registers -clock clk_core -edge_triggered -clock_pins]]
+utl::info FLW 905 [format "cts: %d port register leaves, arrivals %.1f to %.1f ps, register mean %.1f ps" \
+                       [dict size $leaves] $low $high $register_mean]
 
 # The target is 16 ps under the latest leaf. Each round puts a fast delay
 # buffer in front of every leaf that is over 6 ps early, legalizes the
@@ -226,7 +231,8 @@ proc pick_delay {buffer pins target masters} {
 
 set delay_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set delay_count 0
-set target [expr {$high - 16.0}]
+set reference [expr {[info exists ::env(PORT_BALANCE_REFERENCE)] ? $::env(PORT_BALANCE_REFERENCE) : "mean"}]
+set target [expr {$reference eq "mean" ? $register_mean + 6.0 : $high - 16.0}]
 
 # A port register can hang on a buffer that also drives further tree
 # buffers (u_egress.e_valid on a level-4 buffer, say). A delay buffer in
@@ -260,7 +266,13 @@ proc drives_only_registers {inst} {
 # tree is routed and judged.
 set heads {}
 set rounds $::env(PORT_BALANCE_ROUNDS)
-for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
+proc balance_open {reference target low high} {
+    if {$reference eq "mean"} {
+        return [expr {$target - $low > 12.0}]
+    }
+    return [expr {$high - $low > 24.0}]
+}
+for {set round 0} {$round < $rounds && [balance_open $reference $target $low $high]} {incr round} {
     set added {}
     foreach {leaf pins} $leaves {
         if {[mean_arrival $pins] > $target - 6.0} continue
@@ -309,6 +321,14 @@ for {set round 0} {$round < $rounds && $high - $low > 24.0} {incr round} {
     utl::info FLW 906 [format "cts: round %d, %d delay buffers, arrivals %.1f to %.1f ps" \
                            $round $delay_count $low $high]
 }
+set late 0
+foreach {leaf pins} $leaves {
+    if {[mean_arrival $pins] > $register_mean + 30.0} {
+        incr late
+    }
+}
+utl::info FLW 907 [format "cts: target %.1f ps, %d port register leaves more than 30 ps after the register mean" \
+                       $target $late]
 
 # The tree's cells are fixed from here on. Legalizing the 4,500 hold
 # buffers moved leaves and delay buffers, and spread the port registers

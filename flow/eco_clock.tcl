@@ -236,9 +236,16 @@ utl::info FLW 923 [format "eco: %d delay buffers bypassed; port registers estima
 # buffers below their clock gate), gets a buffer of its own, driven from
 # the net one or two levels up its branch, but never from above its clock
 # gate. Its arrival is taken as that net's plus ECO_REHANG_DELAY.
+# ECO_REHANG = 0 leaves them as they are: on the second pass the
+# re-hung registers came out 66 to 74 ps late, because the new buffer's
+# input wire crossed the region from the gate's output.
 set rehang_count 0
 foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
     if {$value <= $high} break
+    if {!$::env(ECO_REHANG)} {
+        utl::warn FLW 926 [format "eco: port register %s stays at %.1f ps (no re-hang)" $name $value]
+        continue
+    }
     set buffers [dict get $chain $name]
     set choice ""
     for {set level 1} {$level <= 2 && $level < [llength $buffers]} {incr level} {

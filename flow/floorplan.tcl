@@ -294,3 +294,9 @@ if {[file exists flow/scan_replace.tcl]} {
 if {[info exists ::env(CHANNEL_REGIONS)] && $::env(CHANNEL_REGIONS)} {
     source flow/channel_regions.tcl
 }
+
+# Blocks beside their macros, the request side in the north strip and the
+# result side in the south strip
+if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS)} {
+    source flow/unit_regions.tcl
+}

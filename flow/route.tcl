@@ -16,3 +16,11 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
+
+# Repair margins
+# Setup on the extracted layout of the second pass read about 50 ps
+# worse than at the end of global routing (-75.4 against -23.3 ps), and
+# slew on long nets rose past the limit after extraction. The repair
+# after global routing aims that far above zero.
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN)  $::env(GRT_HOLD_MARGIN)
