@@ -104,7 +104,7 @@ picture: platform
 # Routing, finishing and views
 # ----------------------------------------------------------------------
 
-.PHONY: grt final gds views eco clock-report selftest-clock picture-routed
+.PHONY: grt final gds views views-only eco clock-report selftest-clock picture-routed
 
 grt: platform
 	$(ORFS) grt
@@ -122,6 +122,12 @@ VIEW_DIR   ?= build/views
 VIEW_STEPS  = abstract func shift SS TT FF
 
 views: final
+	$(MAKE) --no-print-directory -f flow/flow.mk views-only
+
+# The same steps on the routed database as it stands. Through the views
+# target, ORFS would first bring finish up to date and could rebuild the
+# whole flow.
+views-only: platform
 	mkdir -p $(VIEW_DIR)
 	for step in $(VIEW_STEPS); do \
 	    $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$step VIEW_STEP=$$step \
@@ -168,6 +174,7 @@ ECO_PORT_TARGET  ?= 20
 ECO_PORT_FLOOR   ?= 35
 ECO_BYPASS_SINKS ?= 200
 ECO_REHANG_DELAY ?= 20
+ECO_REHANG       ?= 0
 ECO_ROUTE_FIRST_ITER ?= 3
 ECO_ROUTE_LAST_ITER  ?= 64
 ECO_CLOCK_EDITS  ?= 1
@@ -183,7 +190,7 @@ eco: platform
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TARGET=$(ECO_PORT_TARGET) \
-	    ECO_PORT_FLOOR=$(ECO_PORT_FLOOR) ECO_BYPASS_SINKS=$(ECO_BYPASS_SINKS) ECO_REHANG_DELAY=$(ECO_REHANG_DELAY) ECO_ROUTE_FIRST_ITER=$(ECO_ROUTE_FIRST_ITER) ECO_ROUTE_LAST_ITER=$(ECO_ROUTE_LAST_ITER) ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) \
+	    ECO_PORT_FLOOR=$(ECO_PORT_FLOOR) ECO_BYPASS_SINKS=$(ECO_BYPASS_SINKS) ECO_REHANG_DELAY=$(ECO_REHANG_DELAY) ECO_REHANG=$(ECO_REHANG) ECO_ROUTE_FIRST_ITER=$(ECO_ROUTE_FIRST_ITER) ECO_ROUTE_LAST_ITER=$(ECO_ROUTE_LAST_ITER) ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
