@@ -197,7 +197,11 @@ eco: platform
 # Picture of the routed design, reduced to stay under 300 KB
 ROUTED_PICTURE ?= build/flow/mau_cluster_routed.png
 
-picture-routed: platform
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/picture_routed.tcl RUN_LOG_NAME_STEM=6_picture \
-	    PICTURE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) PICTURE_FILE=$(abspath $(ROUTED_PICTURE:.png=_full.png))
-	convert $(ROUTED_PICTURE:.png=_full.png) -resize 1000x -colors 64 $(ROUTED_PICTURE)
+# ImageMagick's own SVG reader drops strokes, so the drawing goes through
+# its MVG format instead.
+picture-routed: PICTURE_ODB = $(FLOW_RESULTS)/6_final.odb
+picture-routed:
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	openroad -python -exit scripts/routed_picture.py $(PICTURE_ODB) $(ROUTED_PICTURE:.png=.mvg)
+	convert mvg:$(ROUTED_PICTURE:.png=.mvg) +dither -colors 64 -depth 8 $(ROUTED_PICTURE)
+	rm -f $(ROUTED_PICTURE:.png=.mvg)
