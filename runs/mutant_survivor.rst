@@ -155,3 +155,97 @@ model, not by the kit's cell. The check covers ``mau_regs`` alone, and
 the reading at the top level in section 4 rests on the RTL of
 ``mau_cfg_port`` and ``mau_cluster``, not on a run. ``signoff`` was not
 run again, so the survivor still stands in its report.
+
+8. Bench test
+=============
+
+The bench run ``+test=busy_release`` catches the mutant at the ports of
+``mau_cluster``. It checks a rule that section 7.3 of the interface
+specification now states. If the core still holds an access after a
+register-port reset, a core reset drops busy at the fourth ``clk_core``
+edge after ``rst_core_n`` falls, and a waiting request is accepted by the
+third ``clk_cfg`` edge after that edge. Both counts follow from the
+synchronizers. On the core side they are the two stages of the reset
+synchronizer, the region reset register and busy itself. On the
+register-port side they are the two stages of the busy synchronizer and
+the request register.
+
+Acceptance is not visible at the ports, and the round trip that follows
+it is not fixed (section 3 of the interface specification), so the test
+makes acceptance visible with a second register-port reset. Each of six
+passes runs these steps:
+
+1. A read of a stateful word of block 0 is held off by ALU0 operations
+   on every other beat, and a register-port reset drops its request
+   while the core holds it.
+2. A lane-3 write to block 5 (off) is raised and waits for busy.
+3. ``rst_core_n`` is held low for 4 cycles, starting *k* ``clk_core``
+   edges after a ``clk_cfg`` edge, with *k* = 1 to 6.
+4. Just after the first ``clk_cfg`` edge that follows the fall of busy,
+   ``rst_cfg_n`` is held low for 4 cycles. That reset acts from the
+   fourth edge, and the requester keeps ``cfg_req`` high until then, as
+   a requester on the port's own synchronized reset would.
+5. The lane is read back. A write accepted by the third edge reaches the
+   core and is finished there (sections 2.1 and 7.2 of the interface
+   specification), so the lane must hold the written value.
+
+The mutant keeps busy high for one more core cycle. When the first
+``clk_cfg`` edge falls in that cycle, it samples busy high, the write is
+accepted only at the fourth edge, where the reset drops it, and the read
+returns the old lane. Six consecutive core edges span 5.45 ns, more than
+one ``clk_cfg`` period, so one of the six passes always has such an edge.
+The test also fails when none has. In the runs below that is pass 2, with
+the edge 292 ps after busy fell. On the design the test passes:
+
+.. code-block:: text
+
+   INFO busy_release offset 2: first clk_cfg edge 292 ps after busy fell
+   BENCH PASS
+
+On a copy of ``rtl/mau_regs.sv`` whose reset arm of busy is
+``req_sync | active_next | done_next``, built with the command of
+``tb/run.sh``, it fails in pass 2 only:
+
+.. code-block:: text
+
+   ERROR cycle 987 (case busy_release offset 2): write waiting on busy not
+   accepted by the third clk_cfg edge after busy fell (292 ps to the first),
+   lane 3 reads 52bce280, expected f0e39d96
+   BENCH FAIL 1 errors in test busy_release
+
+``design.json`` already holds the twelve runs that ``signoff`` allows (a
+thirteenth fails ``design`` with ``13 runs (at most 12)``), so the new run
+is an ``[[extra_bench]]`` of the same top in ``signoff/mau_cluster.toml``.
+``signoff`` counts such a bench for mutants and coverage, but its
+``bench`` check runs only the list in ``design.json``, and a release
+counts the design's own bench alone.
+
+9. Sign-off after the test
+==========================
+
+``signoff run signoff/mau_cluster.toml --only lock,design,bench`` passed
+(lock 2 of 2, design 14 of 14, bench 16 of 16 items). The table compares
+the mutant check before and after the test. The mutant now has number 103.
+
+================================== ================================ ===================================
+Item                               Before                           After
+================================== ================================ ===================================
+Busy reset mutant                  survivor, number 100 (section 1) caught by ``test=busy_release``
+Control draw                       one survivor (section 1)         20 of 20 caught, 3 proved equivalent
+All draw                           not recorded                     30 of 30 caught
+Control draw, design bench alone   not recorded                     95%, the figure at a release
+================================== ================================ ===================================
+
+The ``signoff`` lines were:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 374 s
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   103,control,caught,mau_cluster_tb.test=busy_release,"rtl/mau_regs.sv:110: u_regs.rst stuck at 0
+   as the condition of 'if (rst) begin', in the logic of u_regs.busy"
+
+Coverage, gate simulation and the rest of ``signoff`` were not run. The
+``models`` run fails when built by ``tb/run.sh`` (``bench: only 2 core
+resets ended at cfg_ack`` in case ``core_reset_at_ack``), with or without
+this change, and passes in the ``signoff`` build. That was not looked into.

@@ -27,6 +27,18 @@ name  = "fakeram_256x128"
 model = ["model/fakeram_256x128.v"]
 
 # --------------------------------------------------------------------
+# Bench
+# --------------------------------------------------------------------
+
+# design.json holds the twelve runs that signoff allows, so the busy
+# release run stands as a bench of its own on the same top.
+[[extra_bench]]
+top       = "mau_cluster_tb"
+files     = ["tb/mau_cluster_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=busy_release"]
+
+# --------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------
 

@@ -296,6 +296,7 @@ module mau_cluster_tb;
   bit           rdata_valid;
   real          req_time;
   real          ack_time;
+  bit           req_through_reset;
 
   // traffic generator
   beat_t        script_q [$];
@@ -1335,8 +1336,10 @@ module mau_cluster_tb;
       end else if (cstate != C_IDLE) begin
         completed++;
       end
+      // A requester on the port's own synchronized reset may keep cfg_req
+      // until that reset acts, two cycles after the pin.
       cstate = C_IDLE;
-      cfg_req = 1'b0;
+      if (!req_through_reset) cfg_req = 1'b0;
       rdata_valid = 1'b0;
     end else if (!rst_cfg_n) begin
       cr_left--;
@@ -1376,6 +1379,7 @@ module mau_cluster_tb;
 
     if (!rst_cfg_n || (cr_rise >= cr_fall && ccyc < cr_rise + 2)) begin
       if (ccyc >= cr_fall + 3 && ack) fail("cfg_ack high while the register port is in reset");
+      if (ccyc >= cr_fall + 2) cfg_req = 1'b0;
       return;
     end
 
@@ -1446,6 +1450,7 @@ module mau_cluster_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     cstate = C_IDLE;
+    req_through_reset = 1'b0;
     cfg_timeout = 3000;
     posted = 0;
     completed = 0;
@@ -3582,6 +3587,98 @@ module mau_cluster_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: busy_release
+  // ------------------------------------------------------------------
+
+  // After a clk_cfg reset has dropped an access that the core still holds,
+  // a core reset must release busy so that the waiting write is accepted
+  // by the third clk_cfg edge after busy falls. Acceptance is seen through
+  // a second clk_cfg reset. Its pin falls just after the first edge that
+  // samples busy low, it acts from the fourth edge, and cfg_req is held
+  // until then, so the write reaches the core only if the third took it.
+  task automatic test_busy_release();
+    logic [127:0] word;
+    logic [31:0]  value;
+    logic [31:0]  rdata;
+    real          busy_fall;
+    real          sample_edge;
+    int           edge_ps;
+    int           in_window;
+    int           row;
+    int           ticket;
+
+    row = $urandom_range(255);
+    word = rand128();
+    load_word(5, row, word);
+
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) add_sidx(0, 2, r);
+    gen_op_profile[0] = 8'h44;
+    gen_op_pct[0] = 100;
+    gen_idle_pct = 0;
+    gen_on = 1'b1;
+    in_window = 0;
+
+    // Six consecutive core edges span more than one clk_cfg period, so at
+    // least one offset puts a clk_cfg edge in the core cycle after busy falls.
+    /*verilator unroll_disable*/
+    for (int offset = 1; offset <= 6; offset++) begin
+      case_name = $sformatf("busy_release offset %0d", offset);
+
+      // read held off by operations every other beat
+      cfg_write(blk_addr(0, 1), f_state1(0, 1));
+      cfg_write(blk_addr(0, 0), f_state(8'h44));
+      cfg_write(A_CTRL0, f_ctrl(8'h44, 0, 1'b1));
+      wait_cycles(20);
+      cfg_post(1'b0, tbl_addr(0, 3, 1), '0, ticket);
+      wait_cfg_cycles(10);
+      if (completed > ticket) fail("stateful read completed under operations every other beat");
+
+      // clk_cfg reset drops the request level
+      cfg_reset(4);
+
+      // write that waits for busy
+      value = $urandom;
+      if (value == word[127:96]) value = ~value;
+      word[127:96] = value;
+      cfg_post(1'b1, tbl_addr(5, row, 3), value, ticket);
+      while (cstate != C_WAIT_ACK) @(posedge clk_cfg);
+
+      // core reset at this offset
+      @(posedge clk_cfg);
+      repeat (offset) @(posedge clk_core);
+      core_reset_request = 4;
+      wait (!rst_core_n);
+      repeat (4) @(posedge clk_core);
+      busy_fall = $realtime;
+
+      // first clk_cfg edge after busy falls
+      do @(posedge clk_cfg); while ($realtime <= busy_fall);
+      sample_edge = $realtime;
+      edge_ps = int'((sample_edge - busy_fall) * 1000.0);
+      if (edge_ps <= period_ps) in_window++;
+      $display("INFO %s: first clk_cfg edge %0d ps after busy fell", case_name, edge_ps);
+
+      // second clk_cfg reset, then read the word back
+      req_through_reset = 1'b1;
+      orphan_either = 1'b1;
+      cfg_reset(4);
+      req_through_reset = 1'b0;
+      cfg_read(tbl_addr(5, row, 3), rdata);
+      orphan_either = 1'b0;
+      if (rdata !== value) begin
+        fail($sformatf("write waiting on busy not accepted by the third clk_cfg edge after busy fell (%0d ps to the first), lane 3 reads %08h, expected %08h",
+                       edge_ps, rdata, value));
+      end
+      wait_cycles(20);
+    end
+    case_name = "";
+
+    if (in_window == 0) fail("bench: no offset put a clk_cfg edge in the core cycle after busy fell");
+    gen_op_pct[0] = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: random
   // ------------------------------------------------------------------
 
@@ -4744,6 +4841,14 @@ module mau_cluster_tb;
     end
   end
 
+  initial begin : run_busy_release
+    @(test_start);
+    if (test_name == "busy_release") begin
+      test_busy_release();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_models
     @(test_start);
     if (test_name == "models") begin
@@ -4902,8 +5007,8 @@ module mau_cluster_tb;
     expect_read(A_STATUS, 32'h1, "STATUS after power-up");
 
     case (test_name)
-      "workload", "stateful", "stateful_regs", "tables", "config", "lanes", "core_reset", "cfg_reset", "random", "models",
-      "hazards": ;
+      "workload", "stateful", "stateful_regs", "tables", "config", "lanes", "core_reset", "cfg_reset", "busy_release",
+      "random", "models", "hazards": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_finished = 1'b1;

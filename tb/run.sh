@@ -22,7 +22,7 @@ else
 fi
 
 if [ $# -eq 0 ]; then
-    set -- workload stateful stateful_regs tables config lanes core_reset cfg_reset models hazards \
+    set -- workload stateful stateful_regs tables config lanes core_reset cfg_reset busy_release models hazards \
         "random seed=1" "random seed=2"
 fi
 
