@@ -41,24 +41,58 @@ coverage:
 # Continuous integration
 # --------------------------------------------------------------------
 
-# Each step runs in order and the first failure stops the run. The flow
-# goes through detailed placement, because the keep-out check needs legal
-# placement.
-CI_STEPS = model-test function mutants coverage place check-gp early check-floorplan check-reset selftest
+# The flow keeps NUM_CORES (8) of flow/config.mk, and the steps beside it
+# share six more cores. Steps on the placed database wait for place.
+CI_DIR    = build/ci
+CI_PLACED = check-gp early check-floorplan selftest
+CI_STEPS  = model-test function mutants coverage check-reset place $(CI_PLACED)
+CI_JOBS   = $(addprefix ci-step-,$(CI_STEPS))
 
+# Threads by step
+CI_ARGS_function = THREADS=2
+CI_ARGS_mutants  = THREADS=2
+CI_ARGS_coverage = THREADS=2
+CI_ARGS_early    = THREADS=4
+
+.PHONY: $(CI_JOBS)
+
+# A failed step stops no other. A step that left no result counts as
+# failed, so the tally below decides the exit status, not this make.
 ci:
-	@passed=0; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if grep -qx passed $(CI_DIR)/$$step.result 2>/dev/null; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "==== $$step failed"; \
-	        echo "ci: $$passed passed, 1 failed"; \
-	        exit 1; \
+	        failed=$$((failed + 1)); \
+	        echo "==== $$step failed, end of $(CI_DIR)/$$step.log"; \
+	        tail -n 40 $(CI_DIR)/$$step.log; \
 	    fi; \
 	done; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each step runs in a make with -j1, because the parts of one step must
+# not run side by side (two parts of selftest write the same chain file).
+$(CI_JOBS): ci-step-%:
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	if [ -n "$(filter $*,$(CI_PLACED))" ] && ! grep -qx passed $(CI_DIR)/place.result; then \
+	    echo "not run, because place failed" > $(CI_DIR)/$*.log; \
+	    result=failed; \
+	elif $(MAKE) -j1 --no-print-directory $* $(CI_ARGS_$*) > $(CI_DIR)/$*.log 2>&1; then \
+	    result=passed; \
+	else \
+	    result=failed; \
+	fi; \
+	echo $$result > $(CI_DIR)/$*.result; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	echo "ci: $* $$result in $$((elapsed / 60)) min $$((elapsed % 60)) s"
+
+$(addprefix ci-step-,$(CI_PLACED)): ci-step-place
 
 test: ci
 

@@ -144,7 +144,21 @@ It runs the reference model's tests, `signoff` on lock, design, bench,
 mutants and coverage, the flow through detailed placement with its check
 after global placement, `signoff run --early` on the placed database, the
 floorplan and scan check, the four-state reset simulation and the bad
-inputs of every own check. Other targets:
+inputs of every own check.
+
+The steps run side by side, each with a fixed number of threads, and each
+writes its own log in `build/ci/`. Placement keeps the flow's eight
+threads. Beside it run the model's tests, the reset simulation and the
+three `signoff` runs at two threads each. The steps that read the placed
+database start when placement has finished, the early run with four
+threads. A failed step stops no other step, and the last lines of its log
+are printed. The run ends with the line `ci: N passed, M failed`, and it
+fails if any step failed. On a clean clone, with the machine also running
+another flow, it took 50 minutes. Placement took 44 of them (global
+placement 26), and the steps after it took 7, most of which went to the
+scan shift simulations of `make selftest`.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
