@@ -89,7 +89,12 @@ export UNIT_REGION_NORTH     ?= 10
 # the placer packed the CRC pipeline to 70% local density, where detailed
 # routing stalled.
 export PLACE_DENSITY         ?= 0.50
-export GPL_TIMING_DRIVEN     = 1
+# With the unit regions in place, timing-driven placement is off: its
+# trial repair_design at 63% overflow ran over 15 minutes without end,
+# re-estimating the Steiner parasitics of one net per buffer
+# (estimateWireParasiticSteiner under repairNet), and the regions already
+# hold each block's logic beside its macros.
+export GPL_TIMING_DRIVEN     ?= 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Buffers that timing-driven placement keeps join no region, and the
 # placer then pushes them out of the regions, away from their nets. They
