@@ -102,6 +102,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # inside the inclusive regions.
 export GPL_KEEP_OVERFLOW     ?= 0
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
