@@ -332,12 +332,15 @@ utl::info FLW 907 [format "cts: target %.1f ps, %d port register leaves more tha
 
 # The tree's cells are fixed from here on. Legalizing the 4,500 hold
 # buffers moved leaves and delay buffers, and spread the port registers
-# from 22 to 41 ps again.
+# from 22 to 41 ps again. They are also kept from the repairs, which
+# upsized fixed root buffers onto the row-end taps (DPL-0033).
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
+    $net setDoNotTouch 1
     if {$driver ne "NULL"} {
         [$driver getInst] setPlacementStatus FIRM
+        [$driver getInst] setDoNotTouch 1
     }
 }
 

@@ -23,6 +23,15 @@ foreach prefix {g_salu u_regs. u_egress. u_hit_select. u_cfg_port.} {
     lappend units $prefix result
 }
 
+# A block's request registers (req_*, and the stage-3 copies *3) take
+# the row address and controls from the ingress, and drive the macro
+# pins. In its region they put the whole die crossing into the hash path
+# (g_block[11].req_row -56.6 ps after placement), so they and their
+# cones stay free, and the placer sets them between the two.
+proc is_request_copy {name} {
+    return [regexp {u_block\.(req_[a-z_]+|[a-z_]+3)(\\\[|\$)} $name]
+}
+
 proc is_register {master} {
     return [regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} [$master getName]]
 }
@@ -33,7 +42,7 @@ proc is_register {master} {
 # Scan inputs are left out: the chains are stitched after placement.
 set registers {}
 foreach inst [$block getInsts] {
-    if {[is_register [$inst getMaster]]} {
+    if {[is_register [$inst getMaster]] && ![is_request_copy [$inst getName]]} {
         lappend registers $inst
     }
 }
@@ -130,6 +139,7 @@ foreach inst [$block getInsts] {
     set name   [$inst getName]
     set member ""
     if {[is_register $master]} {
+        if {[is_request_copy $name]} continue
         foreach {prefix region_name} $units {
             if {[string first $prefix $name] == 0} {
                 set member $region_name
