@@ -12,70 +12,314 @@ mau_cluster: integration notes
 
 ``mau_cluster`` is one of four clusters of a match-action stage and is
 placed as a hard block. It is delivered as a routed layout on the
-seven-layer stack (M1 to M7) with the views listed in section 5. The stage
-must route nothing over the block on M1 to M7 and has no M8 or M9.
+seven-layer stack (M1 to M7) with the views of section 10. The stage has
+no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-2. Pins and budgets
+Every figure in this document was read from the hand-off views of the
+routed layout of flow variant ``base`` (second full pass, run record
+"Whole sign-off of the routed layout"), which was made before the closure
+runs. That layout is not signed off. Its open items stand in ``signoff/pending``
+and are listed in section 12. Timing figures rest on the macro's
+typical-only timing view and are estimates at SS and FF.
+
+2. Outline and pins
 ===================
 
-The pins lie on three edges. The budgets below are those of the block's
-sign-off, counted from the mean clock arrival at the block's registers.
+The outline is a rectangle of 324.00 × 162.00 µm (52,488 µm²) with its
+origin at the lower left corner. The LEF abstract, the GDS and the Liberty
+area agree on it. Every signal pin is a rectangle 0.5 µm deep, reaching
+from the die edge into the block. The signal pins are listed below by
+edge, with their span along the edge measured from the lower left corner.
 
-========== ===================================== =================================
-Edge       Pins                                  Budget at the block boundary
-========== ===================================== =================================
-West       ``w_*``, upper part of the edge       arrive by 590 ps after the edge
-East       ``e_*``                               leave 410 ps before the next edge
-South      ``cfg_*``                             2.5 ns in and out on ``clk_cfg``
-South      clocks, resets, ``scan_*``            see section 3
-========== ===================================== =================================
+============== ===== ======= ===== ==================== =====================================
+Group          Pins  Layer   Edge  Span (µm)            Pitch (µm)
+============== ===== ======= ===== ==================== =====================================
+``w_*``        105   M4      west  y 128.89 to 158.84   0.288
+``e_*``        133   M4      east  y 3.18 to 157.26     0.48 to 0.528, interleaved with M6
+``e_*``        169   M6      east  y 3.18 to 157.26     0.48 to 0.528, interleaved with M4
+``cfg_*``      83    M5      south x 8.08 to 86.80      0.96
+``clk_cfg``    1     M5      south x 6.16
+``rst_cfg_n``  1     M5      south x 7.12
+``rst_core_n`` 1     M5      south x 161.05
+``clk_core``   1     M5      south x 162.01
+``scan_en``    1     M5      south x 162.97
+``scan_in``,   48    M3      south x 8.47 to 315.55     0.72 within a pair, 12.6 between pairs
+``scan_out``
+============== ===== ======= ===== ==================== =====================================
 
-Every input was timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-with a 5 fF load. The stage must drive and load the pins no worse.
+The north edge carries only supply pins. The pin names, widths and
+directions are those of the interface specification, section 2.
 
-3. Clocks, resets and scan
-==========================
+3. Supplies
+===========
 
-``clk_core`` enters at the middle of the south edge and ``clk_cfg`` in the
-south-west. The two clocks are asynchronous, and the block synchronizes
-every crossing itself. The stage must balance its own clock tree to the
-block's insertion delay, which the timing model gives. Both resets are
-asynchronous at the pins and are synchronized inside the block. Each must
-be held low for at least 4 cycles of its clock with the clock running.
+The supplies enter only on M7, at the ends of the block's straps on the
+north and south edges. The straps run the full height of the block, are
+0.544 µm wide and repeat every 1.984 µm, with VSS and VDD alternating. The
+strap positions are listed below.
 
-In scan shift, ``scan_en`` is 1 and both clocks run at 10 ns. Chain *i*
-runs from ``scan_in[i]`` to ``scan_out[i]``. Chain lengths and the clock
-of each chain are listed in the plan, section 4.5.
+====== ======= =========================== ============== ================
+Net    Straps  Left edge of the first (µm) Pitch (µm)     Edges
+====== ======= =========================== ============== ================
+VSS    161     2.388                       1.984          north and south
+VDD    161     3.380                       1.984          north and south
+====== ======= =========================== ============== ================
 
-4. Register access
-==================
+The stage must continue these straps on M7 at the same positions, or
+land its own M7 on every strap end, on both edges. The block is fed from
+nowhere else. Its static IR drop at 74.2 mW, fed at the strap ends, is
+2.63% on VDD and 1.96% on VSS (run record "Whole sign-off of the routed
+layout"). The limit of 3% per rail covers the block and the stage
+together, because their drops add.
+
+4. Clocks
+=========
+
+``clk_core`` enters at the middle of the south edge (x 162.01 µm) and
+``clk_cfg`` at its west end (x 6.16 µm). The two clocks are asynchronous,
+and the block synchronizes every crossing itself. Each clock has its own
+tree inside the block, and the macros' clock pins hang on the register
+tree of ``clk_core``.
+
+The timing model carries the insertion delay from the clock pin to the
+block's clock sinks (``min_clock_tree_path`` and ``max_clock_tree_path``),
+and every setup, hold and clock-to-output arc already counts it. The
+rising-edge values are listed below.
+
+=============== ====== ============== ============== ==============
+Clock           Corner Earliest (ps)  Latest (ps)    Spread (ps)
+=============== ====== ============== ============== ==============
+``clk_core``    SS     247.4          491.1          243.7
+``clk_core``    TT     194.5          398.6          204.1
+``clk_core``    FF     165.9          347.8          181.9
+``clk_cfg``     SS     104.4          124.3          19.9
+``clk_cfg``     TT     83.1           95.8           12.7
+``clk_cfg``     FF     71.0           79.9           8.9
+=============== ====== ============== ============== ==============
+
+The spread of ``clk_core`` covers every sink of its tree. The port
+registers themselves lay within −21 to +92 ps of the mean arrival of all
+registers at SS, whose mean was 338.1 ps. The stage balances its tree to
+the block's clock pin and times the ports with the model, which places
+each port register at its own arrival.
+
+5. Port budgets
+===============
+
+The block was closed to the budgets below, which are counted from the
+mean clock arrival at its registers. Every input was driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, with 27 ps of
+setup and 8 ps of hold uncertainty and 5% on-chip variation on cells and
+nets (10% on the macros). The stage must drive and load the pins no worse.
+
+========================== ===== =========== ============= =============
+Ports                      Mode  Clock       Input (ps)    Output (ps)
+========================== ===== =========== ============= =============
+``w_*``                    both  clk_core    0 to 590
+``e_*``                    both  clk_core                  0 to 410
+``cfg_*``                  both  clk_cfg     0 to 2,500    0 to 2,500
+``scan_in[0]``,            func  clk_cfg     0 to 2,500    0 to 2,500
+``scan_out[0]``
+other ``scan_in``,         func  clk_core    0 to 590      0 to 410
+``scan_out``
+``scan_*``                 shift the chain's 0 to 5,000    0 to 5,000
+========================== ===== =========== ============= =============
+
+The resets have no clock at the pins. Each is bounded to 909 ps from the
+pin to the first stage of its synchronizer, and its hold is not checked.
+
+The timing model describes the same ports at the block's own pins, from
+the edge at the clock pin, with an ideal input edge and no derate or
+uncertainty. Its worst arcs are listed below. A negative setup figure means that the
+input may arrive after the clock edge at the pin.
+
+======================================= ======== ======== ========
+Arc (ps)                                SS       TT       FF
+======================================= ======== ======== ========
+``w_*`` setup                           −92.9    −113.4   −113.9
+``w_*`` hold                            241.1    214.2    200.6
+``e_*`` clock to output at 5 fF         662.2    475.4    371.3
+``cfg_*`` input setup                   92.6     58.3     37.9
+``cfg_*`` input hold                    71.7     60.0     55.4
+``cfg_*`` clock to output at 5 fF       281.2    199.3    152.1
+``rst_core_n`` setup                    −289.0   −240.5   −213.5
+``rst_cfg_n`` setup                     −33.0    −34.9    −34.0
+======================================= ======== ======== ========
+
+The ``w_*`` hold figure is large because the clock reaches the west
+registers roughly 300 ps after the block's pin at SS, while the data
+path from the pins is short. The stage must therefore clock its own
+launching registers about as late as the block's insertion delay, or pad
+its west paths.
+
+Three limits of the model matter at the stage. It carries no on-chip
+variation and no uncertainty, so the stage applies its own derate to the
+model's arcs. Its clock-to-output arcs hold one delay, the latest, which is
+also used for hold: the earliest output change lies up to 17.7 ps earlier
+at SS and 9.4 ps earlier at FF than the model says, and the stage must
+keep that much hold margin at ``e_*``, ``cfg_ack`` and ``cfg_rdata``.
+Its output tables leave out the block's own wire at the pin, so a late
+output arrives up to 4.1 ps (SS) and 5.3 ps (FF) later than the table
+gives. These figures come from the comparison in the run record "Hand-off
+views written and read back".
+
+6. Resets
+=========
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-flop synchronizer of its own clock. A reset must be held low for at
+least 4 cycles of its own clock with both clocks running, and ``clk_core``
+must run during a ``clk_cfg`` reset. At power-up both resets are held low
+in that way. Either reset may be asserted alone. What each does alone, and
+what an access in the first cycle after it sees, is given in the interface
+specification, section 7. No port accepts a transfer while the logic
+behind it is in reset.
+
+7. Register port
+================
+
+The register port on the south edge is a four-phase handshake on
+``clk_cfg``. The requester raises ``cfg_req`` with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` stable, and keeps them stable until
+``cfg_ack`` rises. The block raises ``cfg_ack`` when the access is
+complete, with ``cfg_rdata`` valid on a read. The requester then drops
+``cfg_req``, and the block drops ``cfg_ack`` in the next ``clk_cfg``
+cycle. A new request may follow in any cycle after ``cfg_ack`` has
+fallen. A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a
+beat that leaves the target free, and its latency is not fixed.
 
 A register access rides the first beat that leaves its target free. A
-stateful access needs three consecutive beats without an operation of the
-owning ALU, and a table read or lane-3 write of a way or action block a
-beat without its profile. An access that finds no such beat in 1,024
+stateful access needs three consecutive beats without an operation of
+the owning ALU, and a table read or lane-3 write of a way or action block
+a beat without its profile. An access that finds no such beat in 1,024
 core cycles is cancelled and sets ``STATUS.ACCESS_TIMEOUT``. Software
 then stops the traffic that held it off (by disabling the ALU or moving
 the profile) and retries. Software performs cuckoo moves with table
 writes, makes every role change through off, and moves a stateful block
-to another ALU or bank through off.
+to another ALU or bank through off. The full rules are in the interface
+specification, sections 3 and 6.
 
-5. Hand-off views
-=================
+8. Scan
+=======
 
-``make views`` writes the views below from the routed database.
+Full scan replaces every flip-flop outside the macros with ``SDFH``. The
+24 chains are listed below. In scan shift ``scan_en`` is 1 and both clocks
+run at 10 ns.
 
-============ =======================================================
-View         Content
-============ =======================================================
-GDS          Routed and filled layout, no shape on M8, M9 or their vias
-LEF          Abstract with pins and obstructions on M1 to M7
-Liberty      Timing model per corner (SS, TT, FF), each written in its own
-             session from an SDC without ``set_driving_cell``
-Netlist      Final Verilog netlist with scan
-SPEF         Parasitics per corner
-SDC          Constraints per mode (``func``, ``shift``)
-============ =======================================================
+======= ============ ============= =====================================
+Chain   Clock        Flip-flops    Ports
+======= ============ ============= =====================================
+0       ``clk_cfg``  89            ``scan_in[0]``, ``scan_out[0]``
+1-23    ``clk_core`` 295 or 296    ``scan_in[i]``, ``scan_out[i]``
+======= ============ ============= =====================================
 
-Timing figures in the Liberty views rest on the macro's typical-only
-timing view and are estimates at SS and FF.
+``SDFHx1`` has only an inverted output, so the data inverts at every flip-
+flop. The chain file that the flow writes when it stitches the chains
+(``scan_chains.txt`` in the variant's results) gives each chain's order
+and the parity at each flip-flop. The 24 scan outputs leave their last
+flip-flop without a buffer (open, section 12).
+
+The timing model is written in functional mode, so ``scan_en`` has no arc
+in it and the ``scan_*`` arcs are those of the functional budgets. In the
+shift SDC, OpenSTA stops the clock at every clock gate whose test enable
+is held at 1, so a stage that times shift with OpenSTA leaves the
+registers behind clock gates untimed. The block's own sign-off times them.
+
+9. Keep-outs
+============
+
+The LEF abstract obstructs M1 to M7 and the threshold-voltage layers over
+the whole outline, so the stage routes nothing over the block and places
+nothing on it. Signal wires reach each pin from outside the outline on the
+pin's own layer. The GDS holds no shape on M8, M9, V7, V8, V9 or Pad.
+
+10. Hand-off views
+==================
+
+``make views`` writes the views below into ``build/views`` from the routed
+database of the judged variant, one ORFS session a step. It first asks
+ORFS for ``finish``, which can rebuild the flow. ``make views-only`` runs
+the same steps on the routed database as it stands.
+
+============================= ==================================================
+File                          Content
+============================= ==================================================
+``mau_cluster.gds``           Routed and filled layout
+``mau_cluster.lef``           Abstract: outline, pins, obstructions on M1 to M7
+``mau_cluster_SS.lib``,       Timing model per corner, each written in its own
+``_TT.lib``, ``_FF.lib``      session from the functional SDC without
+                              ``set_driving_cell``, with the die area and
+                              VDD and VSS as pg pins
+``mau_cluster.v``             Final netlist with scan, without fill, taps and decap
+``mau_cluster_SS.spef``,      Parasitics extracted from the routed layout. The kit
+``_TT.spef``, ``_FF.spef``    ships one set of extraction rules, so the three are equal.
+``mau_cluster.func.sdc``,     Constraints per mode with propagated clocks. Port
+``mau_cluster.shift.sdc``     delays refer to the register nearest the mean clock
+                              arrival at all three corners.
+============================= ==================================================
+
+``make check-views`` reads each view once with the tool that its user
+runs: KLayout opens the GDS and finds the top cell, no shape above M7 and
+an outline equal to the LEF's SIZE. OpenROAD reads the platform LEFs, the
+block LEF and the netlist with ``link_design``, and compares pins. OpenSTA
+(in OpenROAD) reads each corner's model, the netlist, that corner's SPEF
+and each mode's SDC, failing on any warning, and reports the checks into
+``build/h_views``. ``make selftest-views`` shows each of the three checks
+failing on a bad view, and ``make compare-model`` compares the model with
+the routed block at SS and FF.
+
+11. Seven-layer platform
+========================
+
+``make platform`` runs ``flow/make_platform.py``, which builds the seven-
+layer copy of the installed ASAP7 platform under
+``build/platform/asap7_7lm``. It takes the kit from
+``$FLOW_HOME/platforms/asap7`` (``FLOW_HOME`` defaults to
+``/opt/orfs/flow``), so a stage owner with the same installation runs
+``make platform`` or ``python3 flow/make_platform.py --kit KIT --out
+DIR``. It rebuilds only when the script, an edited kit file or the list of
+kit files has changed. The script removes the items below and stops with
+an error if any edited file still names a removed layer.
+
+====================================== ================================================
+File                                   Change
+====================================== ================================================
+``lef/asap7_tech_1x_201209.lef``       Written as ``lef/asap7_tech_7lm.lef`` without the
+                                       layers M8, M9 and Pad, the cuts V7, V8 and V9, and
+                                       every VIA and VIARULE on them
+``config.mk``                          Names the new technology LEF, routing layers M2 to M7
+``setRC.tcl``                          Lines of M8, M9, Pad, V7, V8 and V9 removed
+``openRoad/make_tracks.tcl``           Tracks of M8, M9 and Pad removed
+``KLayout/asap7.lyt``                  Layer map, connections and symbols of the removed
+                                       layers dropped, new technology LEF named
+``KLayout/asap7.lyp``                  Display entries of GDS layers 75, 80, 85, 90 and
+                                       95 (V7, M8, V8, M9, V9) dropped
+``fastroute.tcl``, the three           Kept as shipped, and checked to name no removed
+``openRoad/pdn`` grid strategies       layer
+====================================== ================================================
+
+Every other kit file, among them the cell LEFs and GDS, the Liberty
+files, the extraction rules and the DRC and LVS decks, is linked from the
+kit unchanged, so the decks apply as shipped. The kit's ``openlane``
+settings are left out, because they still name M8 and M9.
+
+12. Open items
+==============
+
+The items below stand in ``signoff/pending`` for the routed layout of
+``base``, and each bears on the stage.
+
+=============== =========================================================================
+Check           State on the routed layout of ``base``
+=============== =========================================================================
+slack           Setup −75.4 ps at SS inside the block. Hold −8.4 ps at SS, −8.3 ps at TT
+                and −18.0 ps at FF, on scan inputs, in both modes
+clocks          Port registers up to 91.9 ps from the mean clock arrival at SS (limit
+                45.5 ps, 89 of 449 over). Clock-pin slew up to 173.8 ps at TT (limit 60 ps)
+electrical      Slew up to 446 ps on 352 data pins at SS (limit 320 ps). The scan outputs
+                leave their last flip-flop without a buffer
+=============== =========================================================================
+
+The clock insertion target of 350 ps at SS is missed (491.1 ps latest, as
+the model carries it). The ECO stage has run one round (variant
+``base_eco``) that is not clean, so the views stay those of ``base``.

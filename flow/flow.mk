@@ -119,7 +119,7 @@ gds: platform
 VIEW_ODB   ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_GDS   ?= $(FLOW_RESULTS)/6_final.gds
 VIEW_DIR   ?= build/views
-VIEW_STEPS  = abstract func shift SS TT FF
+VIEW_STEPS  = abstract SS TT FF func shift
 
 views: final
 	$(MAKE) --no-print-directory -f flow/flow.mk views-only

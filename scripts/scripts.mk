@@ -95,3 +95,94 @@ selftest-floorplan:
 	    $(CHECK_WORK)/selftest_floorplan_chains.log,FAIL scan chains .*SI from)
 
 selftest: selftest-reset selftest-gds selftest-scan selftest-floorplan
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+VIEW_DIR         ?= build/views
+VIEW_CHECK_DIR   ?= build/h_views
+VIEW_CHECK_STEPS ?= gds layout SS TT FF
+VIEW_CHECK_MODES ?= func shift
+VIEW_CHECK_LOG   ?= 7_check_views
+
+.PHONY: check-views selftest-views compare-model
+
+# Each view is read once by the tool that its user runs: KLayout for the
+# GDS, OpenROAD for the abstract and netlist, OpenSTA for the rest.
+check-views: platform
+	mkdir -p $(VIEW_CHECK_DIR)
+	for step in $(VIEW_CHECK_STEPS); do \
+	    if [ $$step = gds ]; then \
+	        $(KLAYOUT_PYTHON) scripts/check_views_gds.py --gds $(VIEW_DIR)/mau_cluster.gds \
+	            --lef $(VIEW_DIR)/mau_cluster.lef || exit 1; \
+	    elif [ $$step = layout ]; then \
+	        $(ORFS) run RUN_SCRIPT=scripts/check_views.tcl RUN_LOG_NAME_STEM=$(VIEW_CHECK_LOG)_layout \
+	            CHECK_VIEW_STEP=layout VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	            CHECK_VIEW_REPORTS=$(abspath $(VIEW_CHECK_DIR)) || exit 1; \
+	    else \
+	        for mode in $(VIEW_CHECK_MODES); do \
+	            $(ORFS) run RUN_SCRIPT=scripts/check_views.tcl RUN_LOG_NAME_STEM=$(VIEW_CHECK_LOG)_$${step}_$$mode \
+	                CHECK_VIEW_STEP=$$step CHECK_VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	                CHECK_VIEW_REPORTS=$(abspath $(VIEW_CHECK_DIR)) || exit 1; \
+	        done; \
+	    fi; \
+	done
+
+# Each bad view sits in a copy of the views folder made of links, so that
+# the rest of the folder reads clean.
+VIEW_BAD = $(VIEW_CHECK_DIR)/selftest
+
+selftest-views: platform
+	rm -rf $(VIEW_BAD)
+	for folder in gds_m8 lef_cut sdc_unmatched; do \
+	    mkdir -p $(VIEW_BAD)/$$folder; \
+	    ln -s $(abspath $(VIEW_DIR))/* $(VIEW_BAD)/$$folder/; \
+	done
+	rm $(VIEW_BAD)/gds_m8/mau_cluster.gds
+	$(KLAYOUT_PYTHON) tests/cases/view_gds_m8.py $(VIEW_BAD)/gds_m8/mau_cluster.gds $(VIEW_DIR)/mau_cluster.lef
+	$(call expect_fail,$(MAKE) --no-print-directory check-views VIEW_CHECK_STEPS=gds \
+	    VIEW_DIR=$(VIEW_BAD)/gds_m8 VIEW_CHECK_DIR=$(VIEW_BAD)/gds_m8_reports VIEW_CHECK_LOG=7_selftest_views,\
+	    $(VIEW_BAD)/gds_m8.log,VIEW CHECK FAIL: gds: 1 shapes on M8)
+	rm $(VIEW_BAD)/lef_cut/mau_cluster.lef
+	$(CHECK_PYTHON) tests/cases/view_lef_cut.py $(VIEW_DIR)/mau_cluster.lef $(VIEW_BAD)/lef_cut/mau_cluster.lef
+	$(call expect_fail,$(MAKE) --no-print-directory check-views VIEW_CHECK_STEPS=layout \
+	    VIEW_DIR=$(VIEW_BAD)/lef_cut VIEW_CHECK_DIR=$(VIEW_BAD)/lef_cut_reports VIEW_CHECK_LOG=7_selftest_views,\
+	    $(VIEW_BAD)/lef_cut.log,VIEW CHECK FAIL: layout: LEF: ODB-0292)
+	rm $(VIEW_BAD)/sdc_unmatched/mau_cluster.func.sdc
+	cat $(VIEW_DIR)/mau_cluster.func.sdc tests/cases/view_sdc_unmatched.sdc \
+	    > $(VIEW_BAD)/sdc_unmatched/mau_cluster.func.sdc
+	$(call expect_fail,$(MAKE) --no-print-directory check-views VIEW_CHECK_STEPS=SS VIEW_CHECK_MODES=func \
+	    VIEW_DIR=$(VIEW_BAD)/sdc_unmatched VIEW_CHECK_DIR=$(VIEW_BAD)/sdc_unmatched_reports VIEW_CHECK_LOG=7_selftest_views,\
+	    $(VIEW_BAD)/sdc_unmatched.log,VIEW CHECK FAIL: SS: func SDC: .*w_keys)
+
+# The flat side times the routed netlist with its SPEF, the model side the
+# Liberty model as one instance. Each side and corner has a session of its
+# own, and the table step compares them.
+COMPARE_DIR     ?= $(VIEW_CHECK_DIR)/compare
+COMPARE_CORNERS ?= SS FF
+
+compare-model: platform
+	for corner in $(COMPARE_CORNERS); do \
+	    for side in flat model; do \
+	        $(ORFS) run RUN_SCRIPT=scripts/compare_model.tcl RUN_LOG_NAME_STEM=7_compare_$${side}_$$corner \
+	            COMPARE_STEP=$$side COMPARE_CORNER=$$corner COMPARE_DIR=$(abspath $(COMPARE_DIR)) \
+	            VIEW_DIR=$(abspath $(VIEW_DIR)) || exit 1; \
+	    done; \
+	done
+	COMPARE_STEP=table COMPARE_CORNERS="$(COMPARE_CORNERS)" COMPARE_DIR=$(COMPARE_DIR) VIEW_DIR=$(VIEW_DIR) \
+	    tclsh scripts/compare_model.tcl
+
+# --------------------------------------------------------------------
+# Surviving mutant
+# --------------------------------------------------------------------
+
+.PHONY: mutant-equiv selftest-mutant-equiv
+
+mutant-equiv:
+	scripts/mutant_equiv/run.sh scripts/mutant_equiv/busy_reset.toml
+
+selftest-mutant-equiv:
+	mkdir -p build/h_equiv
+	$(call expect_fail,scripts/mutant_equiv/run.sh tests/cases/mutant_stage_reset.toml,\
+	    build/h_equiv/selftest_mutant_equiv.log,MUTANT EQUIV FAIL: mutant_stage_reset: not equivalent)
