@@ -73,8 +73,11 @@ export CHANNEL_MOUTH_KEEPOUT ?= 8.0
 # Inclusive placement regions: each pair of blocks beside its macros,
 # from UNIT_REGION_SOUTH um below the row to UNIT_REGION_NORTH um above
 # it, the request side in the north strip and the result side in the
-# south strip (flow/unit_regions.tcl)
-export UNIT_REGIONS          ?= 1
+# south strip (flow/unit_regions.tcl). Off: with them, setup after
+# placement was -504 and -742 ps before repair (runs regions and
+# regions2), because logic shared by the strips ran back and forth
+# between them (run record "Unit regions").
+export UNIT_REGIONS          ?= 0
 export UNIT_REGION_SOUTH     ?= 12
 export UNIT_REGION_NORTH     ?= 10
 
@@ -89,11 +92,11 @@ export UNIT_REGION_NORTH     ?= 10
 # the placer packed the CRC pipeline to 70% local density, where detailed
 # routing stalled.
 export PLACE_DENSITY         ?= 0.50
-# With the unit regions in place, timing-driven placement is off: its
-# trial repair_design at 63% overflow ran over 15 minutes without end,
-# re-estimating the Steiner parasitics of one net per buffer
-# (estimateWireParasiticSteiner under repairNet), and the regions already
-# hold each block's logic beside its macros.
+# Timing-driven placement is off. Its trial repair_design at 63%
+# overflow ran over 15 minutes without end on the unbuffered scan_en net
+# (estimateWireParasiticSteiner under repairNet), and the whole global
+# placement of the second pass with it took 27 minutes against about 4
+# without. The repair after placement does its work.
 export GPL_TIMING_DRIVEN     ?= 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # Buffers that timing-driven placement keeps join no region, and the
