@@ -340,7 +340,10 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     if {$driver ne "NULL"} {
         [$driver getInst] setPlacementStatus FIRM
-        [$driver getInst] setDoNotTouch 1
+        # A dont-touch clock gate would refuse a buffer at its enable.
+        if {![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            [$driver getInst] setDoNotTouch 1
+        }
     }
 }
 
