@@ -53,6 +53,7 @@ CI_ARGS_function = THREADS=2
 CI_ARGS_mutants  = THREADS=2
 CI_ARGS_coverage = THREADS=2
 CI_ARGS_early    = THREADS=4
+CI_ARGS_selftest = -j3
 
 .PHONY: $(CI_JOBS)
 
@@ -75,8 +76,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Each step runs in a make with -j1, because the parts of one step must
-# not run side by side (two parts of selftest write the same chain file).
+# Each step runs in a make with -j1 unless its arguments say otherwise.
+# The parts of selftest write files of their own and run three at a time.
 $(CI_JOBS): ci-step-%:
 	@echo "ci: $* started"
 	@start=$$(date +%s); \

@@ -134,6 +134,9 @@ export POST_CTS_TCL          = flow/cts.tcl
 export PORT_BALANCE_ROUNDS   ?= 2
 export PORT_BALANCE_SPLIT    ?= 0
 export PORT_BALANCE_REFERENCE ?= mean
+# Port leaves later than the register mean by this much (ps) are moved one
+# level up the tree
+export PORT_LATE_LIMIT       ?= 20
 
 # Leaf clusters of at most 30 um, because 42 clock pins on the stock
 # 50 um clusters broke the 60 ps slew limit at TT on their wires.

@@ -321,14 +321,60 @@ for {set round 0} {$round < $rounds && [balance_open $reference $target $low $hi
     utl::info FLW 906 [format "cts: round %d, %d delay buffers, arrivals %.1f to %.1f ps" \
                            $round $delay_count $low $high]
 }
+# Late port leaves
+# The port registers at the west and east edges sit at the ends of the
+# tree, and on the third pass 25 of their leaves arrived more than 30 ps
+# after the register mean. Delay buffers cannot bring them in. Such a
+# leaf buffer is moved one level up the tree instead, onto the input net
+# of the buffer that feeds it, if that one is a plain buffer (never past
+# a clock gate), and kept there only if its registers then arrive
+# earlier.
+proc leaf_source {inst} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set parent [$driver getInst]
+    if {![is_buffer $parent]} { return "" }
+    set upper [[$parent findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} { return "" }
+    return [list $net $upper]
+}
+
+set late_limit [expr {[info exists ::env(PORT_LATE_LIMIT)] ? $::env(PORT_LATE_LIMIT) : 20.0}]
+set skip_limit [expr {$register_mean + $late_limit}]
+set skipped 0
+foreach {leaf pins} $leaves {
+    set before [mean_arrival $pins]
+    if {$before <= $skip_limit} continue
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL" || ![is_buffer $leaf_inst]} continue
+    set nets [leaf_source $leaf_inst]
+    if {$nets eq ""} continue
+    lassign $nets net upper
+    set input [$leaf_inst findITerm A]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set after [mean_arrival $pins]
+    if {$after >= $before} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        continue
+    }
+    utl::info FLW 908 [format "cts: leaf %s moved up from %s, %.1f to %.1f ps" \
+                           $leaf [$net getName] $before $after]
+    incr skipped
+}
+
 set late 0
 foreach {leaf pins} $leaves {
     if {[mean_arrival $pins] > $register_mean + 30.0} {
         incr late
     }
 }
-utl::info FLW 907 [format "cts: target %.1f ps, %d port register leaves more than 30 ps after the register mean" \
-                       $target $late]
+utl::info FLW 907 [format "cts: target %.1f ps, %d leaves moved up, %d port register leaves more than 30 ps after the register mean" \
+                       $target $skipped $late]
 
 # The tree's cells are fixed from here on. Legalizing the 4,500 hold
 # buffers moved leaves and delay buffers, and spread the port registers

@@ -16,7 +16,8 @@ FINAL_GDS     ?= $(CHECK_RESULTS)/6_final.gds
 BLOCK_ARGUMENT = $(if $(NUM_BLOCKS),--num-blocks $(NUM_BLOCKS))
 
 .PHONY: check-floorplan check-scan check-scan-final check-reset check-gds check-slvt checks-placed checks-final \
-        selftest selftest-reset selftest-gds selftest-scan selftest-floorplan
+        selftest selftest-reset selftest-gds selftest-scan selftest-scan-swapped selftest-scan-cut \
+        selftest-floorplan
 
 # --------------------------------------------------------------------
 # Checks
@@ -73,11 +74,17 @@ selftest-gds:
 	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(CHECK_WORK)/m8_shape.gds,\
 	    $(CHECK_WORK)/selftest_gds.log,GDS LAYERS FAIL: 1 shapes)
 
-selftest-scan: check-scan
+# The two bad inputs of the scan shift simulation can run side by side
+# (make -j), once check-scan has written the netlist that both start from.
+selftest-scan: selftest-scan-swapped selftest-scan-cut
+
+selftest-scan-swapped: check-scan
 	$(CHECK_PYTHON) tests/cases/scan_chains_swap.py $(SCAN_CHAINS) $(CHECK_WORK)/scan_chains_swapped.txt
 	$(call expect_fail,scripts/scan_shift_sim --netlist $(CHECK_WORK)/scan_shift_sim/scan_netlist.v \
 	    --chains $(CHECK_WORK)/scan_chains_swapped.txt --work $(CHECK_WORK)/scan_shift_swapped,\
 	    $(CHECK_WORK)/selftest_scan_swapped.log,SCAN SHIFT FAIL: [0-9]* mismatches)
+
+selftest-scan-cut: check-scan
 	$(CHECK_PYTHON) tests/cases/scan_netlist_cut.py $(CHECK_WORK)/scan_shift_sim/scan_netlist.v \
 	    $(SCAN_CHAINS) $(CHECK_WORK)/scan_netlist_cut.v
 	$(call expect_fail,scripts/scan_shift_sim --netlist $(CHECK_WORK)/scan_netlist_cut.v \
@@ -89,9 +96,9 @@ selftest-floorplan:
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) \
 	    --chains $(SCAN_CHAINS) --config tests/cases/floorplan_m9.mk --only layers,\
 	    $(CHECK_WORK)/selftest_floorplan.log,FAIL layers .*routing layers M2 to M9)
-	$(CHECK_PYTHON) tests/cases/scan_chains_swap.py $(SCAN_CHAINS) $(CHECK_WORK)/scan_chains_swapped.txt
+	$(CHECK_PYTHON) tests/cases/scan_chains_swap.py $(SCAN_CHAINS) $(CHECK_WORK)/scan_chains_swapped_floorplan.txt
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) \
-	    --chains $(CHECK_WORK)/scan_chains_swapped.txt --only chains,\
+	    --chains $(CHECK_WORK)/scan_chains_swapped_floorplan.txt --only chains,\
 	    $(CHECK_WORK)/selftest_floorplan_chains.log,FAIL scan chains .*SI from)
 
 selftest: selftest-reset selftest-gds selftest-scan selftest-floorplan
