@@ -153,10 +153,13 @@ three `signoff` runs at two threads each. The steps that read the placed
 database start when placement has finished, the early run with four
 threads. A failed step stops no other step, and the last lines of its log
 are printed. The run ends with the line `ci: N passed, M failed`, and it
-fails if any step failed. On a clean clone, with the machine also running
-another flow, it took 50 minutes. Placement took 44 of them (global
-placement 26), and the steps after it took 7, most of which went to the
-scan shift simulations of `make selftest`.
+fails if any step failed. On a clean clone of commit 52bcfe8, with the
+machine also running another flow at eight threads and CI at a lower
+priority, it passed in 35.5 minutes: placement took 27 of them and
+`make selftest` 8 after it. Global placement no longer runs timing-driven
+repair (4 to 6 minutes against 26), and the two bad inputs of the scan
+shift simulation now run side by side (`make selftest -j3` took 4 min 34 s
+on its own, not yet inside a CI run).
 
 Other targets:
 
@@ -167,7 +170,11 @@ Other targets:
 | `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
 | `make signoff` | The flow to GDS and the ECO stage, then `signoff` and the own checks on the ECO's final database |
 | `signoff run signoff/mau_cluster.toml -D variant=NAME` | `signoff` on the results of flow variant NAME (default `base`) |
-| `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode (`views-only` on the routed database as it stands) |
+| `make check-views`, `selftest-views` | Each view read back by KLayout, OpenROAD or OpenSTA, and each check on its bad input |
+| `make compare-model` | Liberty model against flat timing of the routed layout at SS and FF |
+| `make picture-routed` | Routed picture: macros, clock tree and cell density |
+| `make mutant-equiv` | Port equivalence of the busy-reset mutant with Yosys (it is not equivalent, so the target fails) |
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
 | `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round) |
