@@ -152,7 +152,10 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        the tree's port balance padded them towards its latest leaf; the
        first ECO round's bypasses brought all but twelve within 30 ps
        (run record "Whole sign-off of the routed layout, and the ECO on
-       it")
+       it"). The third pass balances port leaves to that mean and moves
+       late ones up the tree: after its tree the insertion was 392.5 ps at
+       SS, and 14 of 39 port leaves stayed more than 30 ps after the mean
+       (run record "Third full pass", not yet routed)
 
 2. Second review
 ================
@@ -282,4 +285,6 @@ findings.
      - All twelve runs of the sign-off bench, among them ``test=tables``,
        ``test=stateful_regs``, ``test=core_reset`` and ``test=hazards``,
        and setup at SS of the readback paths in the next routed sign-off
-     - bench passed, timing not yet run
+     - bench passed; met after the repair at placement and after the
+       clock tree of the third pass (run record "Third full pass"); not
+       yet routed

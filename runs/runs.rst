@@ -34,6 +34,14 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_cap``    detail route −        −        −          −        −   −          second_full_pass.rst
 ``base`` (2)    sign-off     −75.4    −1,185   −18.0 FF   −        0   7,913 (2)  routed_signoff.rst
 ``base_eco``    ECO, routed  −96.5    −552     −38.1 FF   −        121 −          routed_signoff.rst
+``base``        analysis     −75.4    −1,185   −          −        −   −          timing_classes.rst
+``base``        views        −75.4    −        −17.7 FF   −        −   −          views.rst
+``strips``      global place −        −        −          −        −   −          unit_regions.rst
+``regions``     placement    −56.6    −1,421   −9.0       −        −   −          unit_regions.rst
+``regions``     clock tree   −21.8    −109     +10.0      −        −   −          unit_regions.rst
+``regions2``    placement    −234 (3) −267,354 −          −        −   −          unit_regions.rst
+``pass3``       placement    +35.4    0        −11.1      −        −   24,802 (1) third_full_pass.rst
+``pass3``       clock tree   −0.2     −0.2     +4.2       −        −   25,095 (1) third_full_pass.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -51,3 +59,6 @@ incremental route that follows the repair.
 
 The function checks of ``signoff`` (lock, design, bench, coverage,
 mutants) are recorded in signoff_function.rst.
+
+(3) Stopped during the repair after placement, after 630 passes; its TNS
+is the endpoint sum at that pass.
