@@ -323,3 +323,9 @@ electrical      Slew up to 446 ps on 352 data pins at SS (limit 320 ps). The sca
 The clock insertion target of 350 ps at SS is missed (491.1 ps latest, as
 the model carries it). The ECO stage has run one round (variant
 ``base_eco``) that is not clean, so the views stay those of ``base``.
+
+The views of ``base`` are of the frozen RTL. The current RTL pipelines
+the register-port readback (design review DR20), so every register
+access ends two core cycles later; the round trip of section 7 still
+takes about 6 ``clk_cfg`` cycles. Its layout (third full pass) has not
+been routed yet, and no view has been written from it.
