@@ -10,89 +10,113 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-The design is **not signed off**. The RTL is frozen, and the frozen RTL
-has been placed, given its clock trees, routed with no detailed-routing
-violation, filled and streamed to GDS (second full pass, with the channel
-mouths kept free). The whole sign-off run on that GDS, in both modes at
-SS, TT and FF, is recorded in `runs/signoff.csv`: 24 checks pass, among
+The design is **not signed off**. The frozen RTL (commit f68e675) has
+been placed, given its clock trees, routed with no detailed-routing
+violation, filled and streamed to GDS (second full pass, variant `base`).
+The whole sign-off run on that GDS, in both modes at SS, TT and FF, is
+recorded in `runs/signoff.csv` (commit 9ec7def): 24 checks pass, among
 them drc, LVS, power, IR drop, gatesim, equiv and mutants; slack, clocks
 and electrical are open (run record `runs/routed_signoff.rst`, and
-"Status").
+"Status"). That sign-off judged the frozen RTL. The RTL has since had
+one change, the pipelined readback (design review DR20), and its layout
+(third full pass, `runs/third_full_pass.rst`) has been placed and given
+its clock tree but not yet routed, so no sign-off of the current RTL
+exists.
 
-![Placed mau_cluster](runs/images/second_placed.png)
+![Placed mau_cluster](runs/images/third_placed.png)
 
-The frozen RTL after placement with the channel mouths kept free
-(run record `runs/second_full_pass.rst`): macros pale green, flip-flops
-coloured by unit (blocks green, ingress blue, ALUs red, register file
-orange, register port yellow, egress purple) and other cells grey. The
-picture is drawn by `scripts/layout_picture.py` from the placed database.
+The current RTL after placement in the third full pass: macros pale
+green, flip-flops coloured by unit (blocks green, ingress blue, ALUs red,
+register file orange, register port yellow, egress purple) and other
+cells grey. The picture is drawn by `scripts/layout_picture.py` from the
+placed database.
 
 ## RTL freeze
 
-The RTL is frozen at commit f68e675. At the starting utilization of 46%
+The RTL was frozen at commit f68e675. At the starting utilization of 46%
 the floorplan gives a die of 324.00 × 162.00 µm (52,488 µm²) with a core
 of 319.68 × 157.68 µm, 45.8% after rounding to whole row pairs (run record
-`runs/first_full_pass.rst`). Later changes to the RTL go through the ECO
-procedure of the requirements.
+`runs/first_full_pass.rst`); the outline is fixed since, and the locked
+limits hold it as a goal. One change was made to the RTL after the
+freeze, for a path that the routed sign-off found 96.5 ps short: the
+register-port readback is pipelined (commit 5ad054f, design review DR20,
+plan section 3.6), and every register access now ends two core cycles
+later. The bench, coverage and mutant runs were repeated on it.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
+The routed figures are those of the frozen RTL (second pass, variant
+`base`); figures of the third pass, on the current RTL, are marked so and
+come from the flow's own estimates before routing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | −75.4 ps (47 endpoints, −1,185 ps in all), whole `signoff` run on the routed layout | `runs/routed_signoff.rst` |
 | Hold at FF and SS | ≥ 0 | −18.0 ps at FF (54 endpoints), −8.4 ps at SS, all on scan inputs, whole `signoff` run | `runs/routed_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | 499.7 ps (flip-flop mean 344.5 ps), routed layout | `make clock-report`, `runs/second_full_pass.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | 499.7 ps (flip-flop mean 344.5 ps), routed layout; third pass after the tree 392.5 ps (register mean 331.5 ps) | `make clock-report`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
 | Skew at port registers | ≤ 30 ps | 77.0 ps at SS, 59.0 at TT, 59.5 at FF, routed layout (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/second_full_pass.rst` |
 | Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | 91.9 ps at SS (89 of 449 over), 75.9 at TT, 66.8 at FF | `runs/routed_signoff.rst` |
 | Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | 173.8 ps (42 pins over) | `runs/routed_signoff.rst` |
 | Slew on data pins (`signoff` electrical) | ≤ 320 ps | 445.6 ps at SS (352 pins over; 30 at TT, 19 at FF) | `runs/routed_signoff.rst` |
-| Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 |
-| Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 |
+| Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
+| Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
 | Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,213 | `runs/second_full_pass.rst` |
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
 | Routing on M2 to M7 | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 15 iterations (2 h 58 min); `signoff` routing and drc pass | `runs/second_full_pass.rst`, `runs/routed_signoff.rst` |
-| Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% (one survivor, busy reset, argued unobservable) | `make mutants` on commit 27c999d |
+| Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only) | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst` |
 | Static IR drop | ≤ 3% per rail | 2.63% VDD, 1.96% VSS at 74.2 mW (whole `signoff` run) | `runs/second_full_pass.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
 
 Closed: the specification and its models, the RTL at full size with twelve
-blocks (frozen), the self-checking testbench, the constraints of both
-modes, the seven-layer platform, scan insertion and stitching (24 chains
-of at most 296 flip-flops), the flow through placement, the clock trees and
-routing, fill and GDS, and the project's own checks. The whole `signoff`
-run on the routed layout passes 24 checks, among them routing, drc, lvs,
+blocks, the self-checking testbench (with a run that catches the former
+busy-reset survivor), the constraints of both modes, the seven-layer
+platform, scan insertion and stitching, the flow through placement, the
+clock trees and routing, fill and GDS, the hand-off views of `base` and
+their read-back, and the project's own checks. The whole `signoff` run on
+the routed frozen RTL passes 24 checks, among them routing, drc, lvs,
 power, ir, gatesim, equiv, rtl, crossings, coverage and mutants.
 
 Open: slack, clocks and electrical in the whole sign-off run on the
-routed layout of the second pass (`runs/routed_signoff.rst`): setup
-−75.4 ps at SS, hold misses on scan inputs (−18.0 ps at FF), 89 port
-registers more than 5% of the period from the mean clock arrival (the
-tree's port balance padded them towards its latest leaf), 42 clock pins
-over 60 ps of slew, 352 data pins over 320 ps of slew at SS, and no
-buffer at the 24 scan outputs. The ECO stage (`make eco`, plan section
-4.6) ran one round on the routed database (variant `base_eco`, sections 5
-to 7 of the run record): clock slew and the scan-output buffers pass
-there, port registers over the bound fell from 89 to 12 (the twelve that
-it re-hung), data-pin slew misses from 352 to 83; setup (−96.5 ps) and
-hold (−38.1 ps at FF) came out worse, because its repair timed the edited
-clock nets on estimates, and its routing was left with 121 violations by
-a router setting carried over between calls (now set for each call, not
-yet rerun). The configuration's default variant, and the recorded run,
-stay `base`; `make signoff` judges the ECO's variant. DR13's insertion target (350 ps;
-499.7 ps measured) needs a new tree and stays open. The scan shift
-simulation on the final netlist passed (24 chains, 6,885 flip-flops). The
-hand-off views were written from the routed database of `base` (not read
-back by anything), and `make signoff` has not been run to its end. The block count stays at 12
-although an estimate for 11 comes nearer 50,000 instances
-(`runs/sizing.rst`). The open items stand in `signoff/pending`.
+routed frozen RTL (`runs/routed_signoff.rst`): setup −75.4 ps at SS, hold
+misses on scan inputs (−18.0 ps at FF), 89 port registers more than 5% of
+the period from the mean clock arrival, 42 clock pins over 60 ps of slew,
+352 data pins over 320 ps of slew at SS, and no buffer at the 24 scan
+outputs. They stand in `signoff/pending`. What has been done about them
+since:
+
+- Setup by class and the gap from global route to extraction were
+  measured (`runs/timing_classes.rst`): the gap's 95th percentile is
+  52.7 ps, and the repair after global routing now aims 55 ps above zero,
+  with slew and capacitance margins of 30% and 25%.
+- The readback select, one of the failing classes, is pipelined in the
+  RTL (DR20).
+- Placement regions by unit were tried and dropped: with them, setup
+  after the repair at placement was −56.6 ps against +35.4 ps without,
+  and a second form stood at −742 ps before its repair
+  (`runs/unit_regions.rst`).
+- The clock tree now balances port registers to the mean arrival of all
+  registers and moves late port leaves up the tree; after the tree of
+  the third pass, 14 of 39 port leaves stay more than 30 ps late.
+- The third pass (`runs/third_full_pass.rst`) was placed (+35.4 ps),
+  given its tree (−0.2 ps setup, +4.2 ps hold) and globally routed with no
+  overflow; it has not been detail-routed or signed off.
+
+The ECO stage (`make eco`, plan section 4.6) ran one round on the routed
+frozen RTL (variant `base_eco`), which is not clean, and it has not run on
+the third pass. DR13's insertion target (350 ps) is still missed. The
+hand-off views were written from `base`, read back by the tools that a
+stage owner uses (`make check-views`), and the timing model compared
+with the routed layout (`runs/views.rst`). `make signoff` has not been
+run to its end from a clean checkout, so release 1.0 is not made. The
+block count stays at 12 although an estimate for 11 comes nearer 50,000
+instances (`runs/sizing.rst`).
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
