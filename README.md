@@ -177,13 +177,13 @@ three `signoff` runs at two threads each. The steps that read the placed
 database start when placement has finished, the early run with four
 threads. A failed step stops no other step, and the last lines of its log
 are printed. The run ends with the line `ci: N passed, M failed`, and it
-fails if any step failed. On a clean clone of commit 52bcfe8, with the
-machine also running another flow at eight threads and CI at a lower
-priority, it passed in 35.5 minutes: placement took 27 of them and
-`make selftest` 8 after it. Global placement no longer runs timing-driven
-repair (4 to 6 minutes against 26), and the two bad inputs of the scan
-shift simulation now run side by side (`make selftest -j3` took 4 min 34 s
-on its own, not yet inside a CI run).
+fails if any step failed. On a clean clone of commit 32a196a, with the
+machine also running a flow's repair after global routing and CI at a
+lower priority, it passed in about 33 minutes: placement took 27 of them
+(synthesis, floorplan, global placement in about 6, resize and detailed
+placement with its repair) and `make selftest` 5 after it, with the two
+bad inputs of the scan shift simulation side by side. Before these
+changes it took 60 to 65 minutes.
 
 Other targets:
 
