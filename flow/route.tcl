@@ -24,3 +24,19 @@ set_global_routing_layer_adjustment M7 0.15
 # after global routing aims that far above zero.
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(GRT_HOLD_MARGIN)
+
+# Setup first, then hold. In one call, hold repair kept every setup path
+# above the 55 ps margin too, and on the third pass it inserted 126
+# buffers in 1,010 passes over 28 minutes against 5,129 hold misses. Hold
+# may therefore spend the setup margin, down to zero. The flow calls this
+# helper once, with no arguments, after global routing.
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::orfs_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        if {[llength $args] > 0} {
+            return [::orfs_repair_timing_helper {*}$args]
+        }
+        log_cmd repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+        log_cmd repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
+    }
+}

@@ -83,3 +83,32 @@ Global routing needed 21 extra iterations to remove its overflow (second
 pass 11) and ended with none, at 1,108,763 µm of wire (second pass
 930,221 µm) and 26.8% of the resources used (22.5%). M2 and M3 are the
 fullest layers, at 32.2% and 32.9%.
+
+The repair after global routing worked on the global-route parasitics,
+with the margins of run record "Setup by class". The first attempt ran
+the flow's one repair call for setup and hold together:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 825 slew violations.
+   [INFO RSZ-0038] Inserted 1531 buffers in 695 nets.
+   [INFO RSZ-0094] Found 891 endpoints with setup violations.
+        0* | ... | -318.146 | ... | g_salu\[1\].u_salu.old\[19\]$_DFF_P_/D
+     final | ... |   52.062 | ... |  6 | g_block\[5\].u_block.acc_select\[6\]$_DFF_P_/SI
+   [INFO RSZ-0046] Found 5129 endpoints with hold violations.
+      1010 |       2 |     126 |  0 | +0.6% | -65.883 | -3749.565 | g_salu[0].u_salu.old[5]$_DFF_P_/SI
+
+Global-route parasitics put setup at -318 ps before the repair, where the
+tree's placement estimate had -0.2 ps; the worst class was the read word
+and stateful word into the ALUs' ``old`` registers (class "read word to
+ALU" of run record "Setup by class"). The repair brought setup to
++52.1 ps, 6 endpoints short of the 55 ps margin. Hold repair then met
+5,129 endpoints under its 20 ps margin and, in one call with the setup
+repair, refused every buffer that would take a setup path under 55 ps:
+after 28 minutes and 1,010 passes it had inserted 126 buffers and the
+worst hold stood at -65.9 ps. The run was stopped there.
+
+The repair after global routing now runs setup first, to its margin, and
+hold second, allowed to spend the setup margin down to zero
+(``flow/route.tcl``). The second attempt of the step was started on the
+same clock tree.
