@@ -42,6 +42,7 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``regions2``    placement    −234 (3) −267,354 −          −        −   −          unit_regions.rst
 ``pass3``       placement    +35.4    0        −11.1      −        −   24,802 (1) third_full_pass.rst
 ``pass3``       clock tree   −0.2     −0.2     +4.2       −        −   25,095 (1) third_full_pass.rst
+``pass3`` (4)   global route +52.1    0        −65.9      0        −   −          third_full_pass.rst
 =============== ============ ======== ======== ========== ======== === ========== ====================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -62,3 +63,6 @@ mutants) are recorded in signoff_function.rst.
 
 (3) Stopped during the repair after placement, after 630 passes; its TNS
 is the endpoint sum at that pass.
+
+(4) First attempt of the step, stopped during its hold repair (setup
+figure at the end of the setup repair; hold when stopped).
