@@ -60,6 +60,9 @@ export SYNTH_HIERARCHICAL    = 0
 # ----------------------------------------------------------------------
 
 export CORE_UTIL_TARGET      = 46
+# Die of the frozen RTL at 46%, fixed since the freeze (um). Other block
+# counts size the die from their area.
+export DIE_OUTLINE           ?= $(if $(filter 12,$(NUM_BLOCKS)),324.000 162.000,)
 export PRE_FLOORPLAN_TCL     = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL    = flow/floorplan.tcl
 export TAPCELL_TCL           = flow/tapcell.tcl

@@ -59,6 +59,15 @@ if {[llength [$block getRows]] == 0} {
     set die_y     [expr {$height + 2.0 * $margin}]
     set die_x     [expr {2.0 * $die_y}]
 
+    # The outline was fixed at RTL freeze (DIE_OUTLINE), so later RTL
+    # changes fill the same die. The pipelined readback would otherwise
+    # have grown it to 325.08 x 162.54 um.
+    if {[info exists ::env(DIE_OUTLINE)] && [llength $::env(DIE_OUTLINE)] == 2} {
+        puts [format "floorplan: area gives die %.3f x %.3f um, outline fixed at %s um" \
+                  $die_x $die_y [join $::env(DIE_OUTLINE) " x "]]
+        lassign $::env(DIE_OUTLINE) die_x die_y
+    }
+
     set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_x $die_y]
     set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                               [expr {$die_x - $margin}] [expr {$die_y - $margin}]]
