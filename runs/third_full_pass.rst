@@ -31,7 +31,16 @@ reports.
 2. Placement
 ============
 
-Synthesis of the new RTL gives the same die, since the outline is fixed.
+The floorplan sized the die from the synthesized area, as it had since
+the freeze, and the new registers grew it to 325.08 × 162.54 µm
+(52,838 µm², core 320.76 × 158.22 µm at 45.7%), over the locked goal of
+52,488 µm². The pass therefore cannot be judged as it stands. The
+floorplan now takes the frozen outline (``DIE_OUTLINE``): a floorplan of
+the same netlist then gives 324.00 × 162.00 µm at 46.0%, with the same
+18.144 µm channels as the second pass. The figures below are of the
+larger die, and they are kept because the steps after it were judged on
+them.
+
 Global placement took 5 min 49 s and ended at 727,682 µm of wire
 (second pass 627,653 µm), with the placer's overflow estimate at 928
 (8.6% of the tiles; second pass 761). The resize step added 3.4% of area

@@ -106,7 +106,10 @@ since:
   the third pass, 14 of 39 port leaves stay more than 30 ps late.
 - The third pass (`runs/third_full_pass.rst`) was placed (+35.4 ps),
   given its tree (−0.2 ps setup, +4.2 ps hold) and globally routed with no
-  overflow; it has not been detail-routed or signed off.
+  overflow; it has not been detail-routed or signed off. Its floorplan
+  sized the die from the new area (325.08 × 162.54 µm), over the outline
+  fixed at freeze, so it cannot be judged; the floorplan now keeps the
+  frozen outline.
 
 The ECO stage (`make eco`, plan section 4.6) ran one round on the routed
 frozen RTL (variant `base_eco`), which is not clean, and it has not run on
