@@ -66,3 +66,7 @@ is the endpoint sum at that pass.
 
 (4) First attempt of the step, stopped during its hold repair (setup
 figure at the end of the setup repair; hold when stopped).
+
+The rows of ``pass3`` are of a die sized from the new area
+(325.08 × 162.54 µm), over the outline fixed at freeze; the floorplan has
+kept the frozen outline since.
