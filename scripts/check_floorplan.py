@@ -20,7 +20,10 @@ RESULTS = "build/flow/results/asap7/mau_cluster/base"
 
 # The die is sized for 46% on the synthesized netlist. Taps and the SDFH
 # swap add about 1.3 points before placement and port buffers a little
-# more, so the window reaches 3 points above the target and 1 below.
+# more, so the window reaches 3 points above the target and 1 below. The
+# starting utilization is judged on the floorplan's database when one is
+# given, because the repair after placement adds buffers by the slew
+# margin (3.4% of cell area on the third pass).
 UTILIZATION_TARGET = 46.0
 UTILIZATION_BELOW  = 1.0
 UTILIZATION_ABOVE  = 3.0
@@ -386,6 +389,8 @@ def main():
     parser.add_argument("--only", default=",".join(CHECKS))
     parser.add_argument("--ceiling", type=float,
                         help="upper utilization bound in percent, for a database after the clock tree")
+    parser.add_argument("--floorplan-odb",
+                        help="database whose utilization is the starting one (the floorplan's)")
     args = parser.parse_args()
     selected = args.only.split(",")
     unknown = [name for name in selected if name not in CHECKS]
@@ -412,12 +417,19 @@ def main():
         db = odb.read_db(db, args.odb)
         block = db.getChip().getBlock()
         dbu = block.getDbUnitsPerMicron()
+        utilization_block = block
+        if args.floorplan_odb:
+            if not os.path.isfile(args.floorplan_odb):
+                raise FileNotFoundError(f"{args.floorplan_odb} not found")
+            floorplan_db = odb.read_db(odb.dbDatabase.create(), args.floorplan_odb)
+            utilization_block = floorplan_db.getChip().getBlock()
+            print(f"floorplan {args.floorplan_odb}")
     except Exception as error:
         record("inputs", False, str(error))
         finish()
 
     steps = {
-        "utilization": lambda: check_utilization(block, dbu, args.ceiling),
+        "utilization": lambda: check_utilization(utilization_block, dbu, args.ceiling),
         "aspect": lambda: check_aspect(block, dbu),
         "keepouts": lambda: check_keepouts(block, dbu, settings),
         "pins": lambda: check_pin_sides(block),

@@ -9,6 +9,7 @@ CHECK_PYTHON  ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 PLACED_ODB    ?= $(CHECK_RESULTS)/3_place.odb
+FLOORPLAN_ODB ?= $(CHECK_RESULTS)/2_floorplan.odb
 SCAN_ODB      ?= $(CHECK_RESULTS)/3_place.odb
 SCAN_CHAINS   ?= $(CHECK_RESULTS)/scan_chains.txt
 FINAL_ODB     ?= $(CHECK_RESULTS)/6_final.odb
@@ -26,7 +27,8 @@ BLOCK_ARGUMENT = $(if $(NUM_BLOCKS),--num-blocks $(NUM_BLOCKS))
 # Global placement leaves cells inside the macro halos, so the keep-outs
 # are judged after detailed placement.
 check-floorplan:
-	$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --chains $(SCAN_CHAINS) $(BLOCK_ARGUMENT)
+	$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --chains $(SCAN_CHAINS) $(BLOCK_ARGUMENT) \
+	    --floorplan-odb $(FLOORPLAN_ODB)
 
 check-scan:
 	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(CHECK_WORK)/scan_shift_sim
@@ -93,6 +95,9 @@ selftest-scan-cut: check-scan
 
 selftest-floorplan:
 	mkdir -p $(CHECK_WORK)
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) \
+	    --chains $(SCAN_CHAINS) --floorplan-odb $(PLACED_ODB) --ceiling 47 --only utilization,\
+	    $(CHECK_WORK)/selftest_floorplan_utilization.log,FAIL utilization)
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) \
 	    --chains $(SCAN_CHAINS) --config tests/cases/floorplan_m9.mk --only layers,\
 	    $(CHECK_WORK)/selftest_floorplan.log,FAIL layers .*routing layers M2 to M9)
