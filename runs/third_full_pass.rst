@@ -121,3 +121,10 @@ The repair after global routing now runs setup first, to its margin, and
 hold second, allowed to spend the setup margin down to zero
 (``flow/route.tcl``). The second attempt of the step was started on the
 same clock tree.
+
+The second attempt repeated the route (21 extra iterations, no overflow)
+and the repair_design pass of the first, and its setup repair stood at
+-65.0 ps after 300 passes and -56.8 ps after 1,290 when the session
+ended, so the split hold repair has not run yet. Detailed routing, the ECO stage and sign-off of this pass were not
+run, and its die is over the frozen outline (section 2), so the next pass
+starts from the floorplan.

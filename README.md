@@ -180,13 +180,15 @@ three `signoff` runs at two threads each. The steps that read the placed
 database start when placement has finished, the early run with four
 threads. A failed step stops no other step, and the last lines of its log
 are printed. The run ends with the line `ci: N passed, M failed`, and it
-fails if any step failed. On a clean clone of commit 32a196a, with the
-machine also running a flow's repair after global routing and CI at a
-lower priority, it passed in about 33 minutes: placement took 27 of them
-(synthesis, floorplan, global placement in about 6, resize and detailed
-placement with its repair) and `make selftest` 5 after it, with the two
-bad inputs of the scan shift simulation side by side. Before these
-changes it took 60 to 65 minutes.
+fails if any step failed. On a clean clone of commit 1810f40, with the
+machine also running a flow's repair after global routing, it passed in
+about 33 minutes: placement took 27 of them (synthesis, floorplan, global
+placement in about 6, resize and detailed placement with its repair) and
+`make selftest` 5 after it, with the two bad inputs of the scan shift
+simulation side by side. Before these changes it took 60 to 65 minutes.
+A run on commit a4f17ad failed its floorplan check (49.22% on the placed
+database); the check has since read the starting utilization from the
+floorplan's database.
 
 Other targets:
 
