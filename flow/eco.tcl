@@ -151,6 +151,9 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {[$inst isDoNotTouch]} continue
+    # Clock gates stay free: the repair buffers their enables, and a
+    # dont-touch gate stopped it there (RSZ-3006).
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
     $inst setDoNotTouch 1
     lappend tree_cells $inst
 }
