@@ -4066,12 +4066,15 @@ module mau_cluster_tb;
     case_start("core_reset_at_ack");
     /*verilator unroll_disable*/
     for (int l = 0; l < 4; l++) cfg_write(A_STAGE0 + 16'(l), {12'hACC, 4'(l), 16'($urandom)});
-    latency = 0;
+
+    // The aim takes the shortest of four accesses, because an access that
+    // finishes just after a clk_cfg edge takes one clk_cfg period more as
+    // the two clocks drift, and would move the aim past cfg_ack.
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       cfg_post(1'b0, A_STAGE0 + 16'(i), '0, ticket);
       cfg_wait(ticket, rdata);
-      if (ack_cycle - req_cycle > latency) latency = ack_cycle - req_cycle;
+      if (i == 0 || ack_cycle - req_cycle < latency) latency = ack_cycle - req_cycle;
     end
     met = 0;
     ended = 0;
