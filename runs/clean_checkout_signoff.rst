@@ -266,9 +266,19 @@ The whole run on the routed layout of the rebuild ended:
 drc (3 of 3), rtl (6 of 6) and mutants (100% all, 95% control) pass.
 gatesim passes 22 of 24: ``test=models`` fails with seed 2 on both the
 synthesized and the final netlist (``case core_reset_at_ack``: "only 2
-core resets ended at cfg_ack", cycle 42,768). The same failure on both
-netlists points at the bench's drawn reset offsets rather than the
-layout; it has not been read further and stays a listed miss. Its
+core resets ended at cfg_ack", cycle 42,768). The RTL fails the same
+way at seed 2, so the cause is in the bench, not the layout. The case
+aims each core reset at the cycle that raises ``cfg_ack``, using the
+longest of four measured read latencies. A read whose done signal
+reaches the register port just after a ``clk_cfg`` edge waits one more
+``clk_cfg`` period (39 core cycles instead of 33), and at seed 2 one of
+the four did, so the resets fell six cycles late and only 2 of 72 ended
+at the acknowledge (at least 4 are required). The bench now aims at the
+shortest of the four (commit b39bb40). With that change, seed 2 gives
+20 resets ending at the acknowledge on the RTL and on both netlists of
+this run, and RTL seeds 1 to 20 give 20 to 28 (13 of those 20 failed
+before). The check is unchanged and still fails when the aim is moved
+six cycles late. Its
 ``--record`` wrote the clone's ``runs/signoff.csv``, which was not
 copied here, so ``runs/signoff.csv`` and ``signoff/pending`` still
 describe the second pass.

@@ -248,4 +248,7 @@ The ``signoff`` lines were:
 Coverage, gate simulation and the rest of ``signoff`` were not run. The
 ``models`` run fails when built by ``tb/run.sh`` (``bench: only 2 core
 resets ended at cfg_ack`` in case ``core_reset_at_ack``), with or without
-this change, and passes in the ``signoff`` build. That was not looked into.
+this change, and passes in the ``signoff`` build. The cause was found
+later in the bench's aim (the longest of four measured latencies, see
+the record of the clean-checkout rebuild, section 8) and fixed in commit
+b39bb40; runs without a seed drew the slow latency.
