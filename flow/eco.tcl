@@ -302,23 +302,25 @@ write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 # about 100 violations are left, stopped the first run of this stage
 # after an hour with DRT-1231 (a flip-flop's SI pin with no access point
 # inside the worker's box), and a failed call writes none of its routing.
-# So the standard iterations run first and their routing is kept; the
-# rest runs in further calls, each after the wire of a net whose pin had
-# no access point is taken out.
-detailed_route -droute_end_iter $::env(ECO_ROUTE_FIRST_ITER) \
-    -output_drc $::env(REPORTS_DIR)/6_eco_drc_first.rpt -verbose 1
-write_db $::env(RESULTS_DIR)/6_eco_route_first.odb
-
-set routed 0
-for {set call 0} {$call < 3 && !$routed} {incr call} {
-    # The end iteration of the first call stays set for the later ones
-    # unless it is given again: the first full run of this stage stopped
-    # its second call after iteration 3 too, with 121 violations.
-    if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_LAST_ITER) \
+# So the standard iterations run first and their routing is kept, and the
+# rest runs in a second call. On the rebuild's layout the first call
+# stopped too, in its third iteration, on the SE pin of an input register
+# whose cell, neighbours and nets the ECO had not touched. A call that
+# stops so is run again after the wires of that cell's nets are taken
+# out. The end iteration is given in every call: the first full run of
+# this stage stopped its second call after iteration 3 too, since the
+# first call's setting stays.
+set calls [list $::env(ECO_ROUTE_FIRST_ITER) $::env(ECO_ROUTE_LAST_ITER)]
+set call 0
+set failed_pins {}
+while {$call < [llength $calls]} {
+    if {![catch {detailed_route -droute_end_iter [lindex $calls $call] \
                      -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
-        set routed 1
-        break
+        write_db $::env(RESULTS_DIR)/6_eco_route_$call.odb
+        incr call
+        continue
     }
+
     # The Tcl error holds only the message's code: the pin is in the log.
     set log [open $::env(LOG_DIR)/6_eco.log]
     set text [read $log]
@@ -328,18 +330,25 @@ for {set call 0} {$call < 3 && !$routed} {incr call} {
         utl::error FLW 931 "eco: detailed route failed: $message"
     }
     set pin_name [lindex $found end]
+    if {$pin_name in $failed_pins || [llength $failed_pins] >= 4} {
+        utl::error FLW 934 "eco: detailed route stopped again with DRT-1231 on $pin_name"
+    }
+    lappend failed_pins $pin_name
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1} {
         utl::error FLW 932 "eco: no pin $pin_name after DRT-1231"
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend nets [$net getName]
     }
-    utl::warn FLW 933 "eco: DRT-1231 on $pin_name; wire of [$net getName] taken out, route call [expr {$call + 2}]"
-}
-if {!$routed} {
-    utl::error FLW 934 "eco: detailed route did not finish after three calls"
+    utl::warn FLW 933 "eco: DRT-1231 on $pin_name; wires of [join $nets {, }] taken out, call [expr {$call + 1}] again"
 }
 
 # Violations left are reported, not hidden: the database is still written,
