@@ -215,13 +215,15 @@ need legal sites. The steps that read this database start when it is
 written, the early run with four threads. A failed step stops no other
 step, and the last lines of its log are printed. The run ends with the
 line `ci: N passed, M failed`, and it fails if any step did. On a clean
-clone of commit 1abdd4a, beside a flow run in its placement and clock
-tree steps, it passed in 29 min 37 s: the flow through the legalized
-global placement took 25 min 17 s (global placement, which is
-timing-driven, about 14 1/2 of them), then `make selftest` 4 min 19 s and
-the early run 2 min 9 s. The whole placement step in CI had taken 39 min
-24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20 minutes is
-missed by the timing-driven global placement alone.
+clone of commit 70adca0, beside the ECO stage at six threads, it passed
+in 30 min 15 s (10 passed): the flow through the legalized global
+placement took 25 min 43 s, then `make selftest` 4 min 32 s and the
+early run 2 min 33 s, while mutants took 8 min 40 s, coverage 3 min 35 s
+and the function run 1 min 42 s. On commit 1abdd4a it had passed in
+29 min 37 s, with global placement, which is timing-driven, about
+14 1/2 minutes of the flow's 25. The whole placement step in CI had
+taken 39 min 24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20
+minutes is missed by the timing-driven global placement alone.
 
 Other targets:
 
