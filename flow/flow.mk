@@ -115,7 +115,7 @@ picture: platform
 # Routing, finishing and views
 # ----------------------------------------------------------------------
 
-.PHONY: grt final gds views views-only eco clock-report selftest-clock picture-routed
+.PHONY: grt final gds views views-only eco clock-report selftest-clock picture-routed connect-supplies
 
 grt: platform
 	$(ORFS) grt
@@ -210,6 +210,19 @@ eco: platform
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_SLOW_SETUP=$(ECO_HOLD_SLOW_SETUP)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Supplies of the clock tree's cells on a routed database built before
+# the clock tree step connected them. The layout and the netlist of
+# signals are unchanged; the result is a flow variant of its own.
+SUPPLY_VARIANT ?= $(FLOW_VARIANT)_supply
+SUPPLY_RESULTS  = build/flow/results/asap7/mau_cluster/$(SUPPLY_VARIANT)
+
+connect-supplies:
+	mkdir -p $(SUPPLY_RESULTS)
+	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc scan_chains.txt \
+	    6_final.gds 6_final.sdc 6_final.spef 6_final.v) $(SUPPLY_RESULTS)/
+	SUPPLY_ODB_IN=$(FLOW_RESULTS)/6_final.odb SUPPLY_ODB_OUT=$(SUPPLY_RESULTS)/6_final.odb \
+	    openroad -exit -no_init -threads 1 -no_splash flow/connect_supplies.tcl
 
 # Picture of the routed design, reduced to stay under 300 KB
 ROUTED_PICTURE ?= build/flow/mau_cluster_routed.png
