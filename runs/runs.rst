@@ -60,6 +60,10 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``scangate``    placement    +35.14   0        −11.72     −        −   25,031 (1) scan_order.rst
 ``scangate``    clock tree   −7.01    not read +9.98      −        −   25,323 (1) scan_order.rst
 ``scangate``    global route +7.83    0        −46.6 (5)  0        −   −          scan_order.rst
+``base_eco``    repair (8)   +15.53   0        +3.10      −        −   −          eco_rebuild.rst
+``base_eco``    routing (8)  −        −        −          −        (8) −          eco_rebuild.rst
+``base`` (9)    clock tree   +0.58    0        +7.63      −        −   −          release_run.rst
+``base`` (9)    global route +1.92    0        −52.9 FF   0        −   −          release_run.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -93,6 +97,14 @@ checkout. Global-route slack is at the end of the step, after the hold
 repair stopped at its cap.
 
 (7) The drc check of that run had not ended when the table was written.
+
+(8) The ECO stage on the routed layout of the rebuild, three attempts.
+The repair's figures are on placement estimates for the changed nets
+and extracted parasitics for the rest; its detailed routing stopped
+with DRT-1231 in every third iteration and wrote no database.
+
+(9) The second ``make signoff`` from a clean checkout (commit 13704cd,
+brought to 70adca0 during the run).
 
 The rows of ``pass3`` are of a die sized from the new area
 (325.08 × 162.54 µm), over the outline fixed at freeze; the floorplan has
