@@ -15,12 +15,17 @@ placed as a hard block. It is delivered as a routed layout on the
 seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-Every figure in this document was read from the hand-off views of the
-routed layout of flow variant ``base`` (second full pass, run record
-"Whole sign-off of the routed layout"), which was made before the closure
-runs. That layout is not signed off. Its open items stand in ``signoff/pending``
-and are listed in section 12. Timing figures rest on the macro's
-typical-only timing view and are estimates at SS and FF.
+The supply figures of section 3, the insertion delays of section 4 and
+the open items of section 12 were read from the routed layout of the
+current RTL, flow variant ``base_supply`` (run record "Whole sign-off of
+the rebuild, supplies connected"), and from the hand-off views written
+from it, which are the ones committed with the design. The port arcs of
+section 5 were read from the views of the second full pass (frozen RTL,
+run record "Whole sign-off of the routed layout") and have not been
+read again from the new views. Neither layout is signed off. The open
+items stand in ``signoff/pending`` and are listed in section 12. Timing
+figures rest on the macro's typical-only timing view and are estimates
+at SS and FF.
 
 2. Outline and pins
 ===================
@@ -67,9 +72,8 @@ VDD    161     3.380                       1.984          north and south
 
 The stage must continue these straps on M7 at the same positions, or
 land its own M7 on every strap end, on both edges. The block is fed from
-nowhere else. Its static IR drop at 74.2 mW, fed at the strap ends, is
-2.63% on VDD and 1.96% on VSS (run record "Whole sign-off of the routed
-layout"). The limit of 3% per rail covers the block and the stage
+nowhere else. Its static IR drop at 73.5 mW, fed at the strap ends, is
+1.98% on VDD and 2.61% on VSS. The limit of 3% per rail covers the block and the stage
 together, because their drops add.
 
 4. Clocks
@@ -89,17 +93,18 @@ rising-edge values are listed below.
 =============== ====== ============== ============== ==============
 Clock           Corner Earliest (ps)  Latest (ps)    Spread (ps)
 =============== ====== ============== ============== ==============
-``clk_core``    SS     247.4          491.1          243.7
-``clk_core``    TT     194.5          398.6          204.1
-``clk_core``    FF     165.9          347.8          181.9
-``clk_cfg``     SS     104.4          124.3          19.9
-``clk_cfg``     TT     83.1           95.8           12.7
-``clk_cfg``     FF     71.0           79.9           8.9
+``clk_core``    SS     240.8          436.9          196.1
+``clk_core``    TT     188.1          336.6          148.6
+``clk_core``    FF     159.5          284.8          125.2
+``clk_cfg``     SS     103.3          124.8          21.5
+``clk_cfg``     TT     82.1           96.6           14.5
+``clk_cfg``     FF     70.3           80.8           10.5
 =============== ====== ============== ============== ==============
 
-The spread of ``clk_core`` covers every sink of its tree. The port
-registers themselves lay within −21 to +92 ps of the mean arrival of all
-registers at SS, whose mean was 338.1 ps. The stage balances its tree to
+The spread of ``clk_core`` covers every sink of its tree. The latest
+port register is clocked 116.0 ps after the mean arrival of all
+registers at SS (320.3 ps), and 142 of the 450 port registers lie more
+than 45.5 ps from it. The stage balances its tree to
 the block's clock pin and times the ports with the model, which places
 each port register at its own arrival.
 
@@ -307,25 +312,21 @@ settings are left out, because they still name M8 and M9.
 ==============
 
 The items below stand in ``signoff/pending`` for the routed layout of
-``base``, and each bears on the stage.
+``base_supply``, and each bears on the stage.
 
 =============== =========================================================================
-Check           State on the routed layout of ``base``
+Check           State on the routed layout of ``base_supply``
 =============== =========================================================================
-slack           Setup −75.4 ps at SS inside the block. Hold −8.4 ps at SS, −8.3 ps at TT
-                and −18.0 ps at FF, on scan inputs, in both modes
-clocks          Port registers up to 91.9 ps from the mean clock arrival at SS (limit
-                45.5 ps, 89 of 449 over). Clock-pin slew up to 173.8 ps at TT (limit 60 ps)
-electrical      Slew up to 446 ps on 352 data pins at SS (limit 320 ps). The scan outputs
-                leave their last flip-flop without a buffer
+slack           Setup −16.65 ps at SS on 6 endpoints inside the blocks. Hold −47.7 ps at
+                FF (178 endpoints), −34.7 ps at TT (54) and −9.6 ps at SS (6), nearly
+                all on scan inputs, in both modes
+clocks          Port registers up to 116.0 ps from the mean clock arrival at SS (limit
+                45.5 ps, 142 of 450 over), 83.0 ps at TT and 65.9 ps at FF. Clock-pin
+                slew up to 117.6 ps at TT on 16 pins (limit 60 ps)
+electrical      15 scan outputs leave their last flip-flop without a buffer
 =============== =========================================================================
 
-The clock insertion target of 350 ps at SS is missed (491.1 ps latest, as
-the model carries it). The ECO stage has run one round (variant
-``base_eco``) that is not clean, so the views stay those of ``base``.
-
-The views of ``base`` are of the frozen RTL. The current RTL pipelines
-the register-port readback (design review DR20), so every register
-access ends two core cycles later; the round trip of section 7 still
-takes about 6 ``clk_cfg`` cycles. Its layout (third full pass) has not
-been routed yet, and no view has been written from it.
+The clock insertion target of 350 ps at SS is missed (436.9 ps latest,
+as the model carries it). The ECO stage, which buffers the scan outputs
+and repairs hold, does not end its routing on this layout, so the views
+are those of the routed layout without it.
