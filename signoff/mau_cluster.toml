@@ -17,6 +17,19 @@ odb   = "build/flow/results/asap7/mau_cluster/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/mau_cluster/$variant/6_final.gds"
 
 # --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+# make views writes them from the judged routed database
+[[rebuilt]]
+committed = "views/mau_cluster.lef"
+built     = "build/views/mau_cluster.lef"
+
+[[rebuilt]]
+committed = "views/mau_cluster_*.lib"
+built     = "build/views/mau_cluster_*.lib"
+
+# --------------------------------------------------------------------
 # Macro
 # --------------------------------------------------------------------
 
