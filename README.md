@@ -10,23 +10,22 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-The design is **not signed off**, and release 1.0 is not made. The whole
-sign-off run recorded in `runs/signoff.csv` (commit 9ec7def) is that of
-the frozen RTL (commit f68e675, second full pass, variant `base`): 24 checks pass, among them drc, LVS,
-power, IR drop, gatesim, equiv and mutants; slack, clocks and electrical
-are open (run record `runs/routed_signoff.rst`). The RTL has since had one
-change, the pipelined readback (design review DR20). The current RTL was
-rebuilt by `make signoff` in a clean checkout (run record
-`runs/clean_checkout_signoff.rst`): through the clock tree it gives the
-same databases as the fourth full pass. At the end of global routing,
-setup at SS is +1.9 ps (the setup repair reached +21.4 ps against its
-55 ps margin, and the hold repair spent some of it) and hold at FF
-−52.9 ps (166 endpoints below zero), left to the ECO. Detailed routing
-ended with no violation. The whole sign-off run on that routed layout,
-before the ECO, leaves setup at −16.65 ps on 6 endpoints, hold at
-−47.7 ps at FF, port-register skew and clock slew open, and fails the
-grid check on the clock buffers' supply pins (fixed in the flow since,
-not yet rebuilt). The ECO stage had not ended when this was written.
+The design is **not signed off**, and release 1.0 is not made. The best
+whole sign-off run is that of the current RTL's routed layout with its
+clock buffers' supplies connected (variant `base_supply`, commit
+dece984, recorded in `runs/signoff.csv`, run record
+`runs/supply_signoff.rst`): SIGNOFF OPEN, 25 checks pass, among them
+drc, lvs, routing, power, IR drop (1.98% on VDD, 2.61% on VSS at
+73.5 mW), gatesim (24 of 24), equiv, rtl, crossings, coverage and
+mutants. Three checks stay open and stand in `signoff/pending`: slack
+(setup −16.65 ps at SS on 6 endpoints, hold −47.7 ps at FF on 178), clocks
+(port registers up to 116.0 ps from the mean clock arrival, clock slew
+117.6 ps at TT on 16 pins) and electrical (15 scan outputs without a
+buffer). The ECO stage that is to close them repairs setup and hold on
+estimates, but its detailed routing stops with DRT-1231 on pins that it
+did not touch (`runs/eco_rebuild.rst`), so it has not produced a routed
+database. `make signoff` from a clean checkout has not run to its end
+as one invocation (`runs/release_run.rst`).
 
 ![Placed mau_cluster](runs/images/release_placed.png)
 
@@ -53,19 +52,21 @@ later. The bench, coverage and mutant runs were repeated on it.
 Each figure names the run that gave it. Runs are recorded in `runs/`.
 "Rebuild" marks the whole `signoff` run on the routed layout of the
 current RTL, rebuilt by `make signoff` with the flow of commit f3418f8
-(`runs/clean_checkout_signoff.rst`, section 6; drc, gatesim, rtl and
-mutants of that run had not ended when the table was written). Other
-routed figures are those of the frozen RTL (second pass).
+and given its clock buffers' supplies by `make connect-supplies`
+(variant `base_supply`, run at commit dece984,
+`runs/supply_signoff.rst`). Other routed figures are those of the
+frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | rebuild −16.65 ps (6 endpoints, −34.9 ps in all); second pass −75.4 ps (47 endpoints) | `runs/clean_checkout_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | rebuild −47.7 ps at FF (178 endpoints), −34.7 ps at TT, −9.6 ps at SS, nearly all scan hops between clock branches (DR21), before the ECO | `runs/clean_checkout_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | 499.7 ps (flip-flop mean 344.5 ps), routed layout; third pass after the tree 392.5 ps (register mean 331.5 ps) | `make clock-report`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | rebuild −16.65 ps (6 endpoints, −34.9 ps in all); second pass −75.4 ps (47 endpoints) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | rebuild −47.7 ps at FF (178 endpoints), −34.7 ps at TT, −9.6 ps at SS, nearly all scan hops between clock branches (DR21); the ECO stage does not end its routing | `runs/supply_signoff.rst`, `runs/eco_rebuild.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | rebuild 436.9 ps latest in the SS timing model; second pass 499.7 ps (flip-flop mean 344.5 ps) by `make clock-report`; third pass after the tree 392.5 ps (register mean 331.5 ps) | `runs/supply_signoff.rst`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
 | Skew at port registers | ≤ 30 ps | 77.0 ps at SS, 59.0 at TT, 59.5 at FF, routed layout (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/second_full_pass.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | rebuild 116.0 ps at SS (142 of 450 over), 83.0 at TT, 65.9 at FF; second pass 91.9 ps at SS | `runs/clean_checkout_signoff.rst`, `runs/routed_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | rebuild 117.6 ps (16 pins over); second pass 173.8 ps (42 pins) | `runs/clean_checkout_signoff.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | rebuild passes at every corner; second pass 445.6 ps at SS (352 pins over) | `runs/clean_checkout_signoff.rst`, `runs/routed_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | rebuild 116.0 ps at SS (142 of 450 over), 83.0 at TT, 65.9 at FF; second pass 91.9 ps at SS | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | rebuild 117.6 ps (16 pins over); second pass 173.8 ps (42 pins) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | rebuild passes at every corner; second pass 445.6 ps at SS (352 pins over) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | rebuild: 15 scan outputs straight from a flip-flop | `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -73,10 +74,10 @@ routed figures are those of the frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | rebuild: global route 0 overflow, detailed route 0 violations after 12 iterations (1 h 56 min), `signoff` routing passes; second pass: `signoff` routing and drc pass | `runs/clean_checkout_signoff.rst`, `runs/routed_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | rebuild: global route 0 overflow, detailed route 0 violations after 12 iterations (1 h 56 min; the second `make signoff` repeated it to the via), `signoff` routing and drc pass | `runs/clean_checkout_signoff.rst`, `runs/release_run.rst`, `runs/supply_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only) | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst` |
-| Static IR drop | ≤ 3% per rail | second pass 2.63% VDD, 1.96% VSS at 74.2 mW; rebuild not measured (the clock buffers' supply pins are on no net, fixed in da4f6ac) | `runs/routed_signoff.rst`, `runs/clean_checkout_signoff.rst` |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | rebuild 1.98% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -85,18 +86,21 @@ Closed: the specification and its models, the RTL at full size with twelve
 blocks, the self-checking testbench (with a run that catches the former
 busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
-clock trees and routing, fill and GDS, the hand-off views of `base` and
-their read-back, and the project's own checks. The whole `signoff` run on
-the routed frozen RTL passes 24 checks, among them routing, drc, lvs,
-power, ir, gatesim, equiv, rtl, crossings, coverage and mutants.
+clock trees and routing, fill and GDS, the hand-off views and their
+read-back, and the project's own checks. The whole `signoff` run on the
+routed layout of the current RTL (`base_supply`) passes 25 checks, among
+them routing, drc, lvs, grid, power, ir, gatesim, equiv, rtl, crossings,
+coverage and mutants.
 
-Open: slack, clocks and electrical in the whole sign-off run on the
-routed frozen RTL (`runs/routed_signoff.rst`): setup −75.4 ps at SS, hold
-misses on scan inputs (−18.0 ps at FF), 89 port registers more than 5% of
-the period from the mean clock arrival, 42 clock pins over 60 ps of slew,
-352 data pins over 320 ps of slew at SS, and no buffer at the 24 scan
-outputs. They stand in `signoff/pending`. What has been done about them
-since:
+Open: slack, clocks and electrical in that run
+(`runs/supply_signoff.rst`): setup −16.65 ps at SS on 6 endpoints, hold
+−47.7 ps at FF on 178 endpoints (scan hops between clock branches and
+scan inputs), 142 port registers more than 5% of the period from the
+mean clock arrival, 16 clock pins over 60 ps of slew at TT, and no
+buffer at 15 scan outputs. They stand in `signoff/pending`. On the
+routed frozen RTL (`runs/routed_signoff.rst`) the same checks were open
+with setup at −75.4 ps and 352 data pins over the slew limit. What has
+been done about them:
 
 - Setup by class and the gap from global route to extraction were
   measured (`runs/timing_classes.rst`): the gap's 95th percentile is
@@ -123,9 +127,18 @@ since:
 - `make signoff` rebuilt the current RTL in a clean checkout
   (`runs/clean_checkout_signoff.rst`). Its hold repair after global
   routing ended at its buffer cap with an error (RSZ-0060), which stopped
-  the first invocation; the flow and the ECO now catch it, and the run
-  went on from the clock tree's database. Its detailed routing had not
-  ended when this was written.
+  the first invocation; the flow and the ECO now catch it. Detailed
+  routing ended with no violation, and setup after extraction moved from
+  −75.4 to −16.65 ps. A second invocation (`runs/release_run.rst`)
+  repeated every figure through detailed routing.
+- The clock tree step left the supply pins of its 982 buffers on no
+  net, which failed `signoff`'s grid check and stopped its IR analysis.
+  The step now connects them (commit da4f6ac); on the rebuild's layout
+  `make connect-supplies` connected them, and grid and ir pass.
+- The testbench aimed its resets in case `core_reset_at_ack` with the
+  longest of four measured access latencies, so that at some seeds too
+  few resets met `cfg_ack` and gatesim failed at seed 2; it now aims
+  with the shortest (commit b39bb40), and gatesim passes 24 of 24.
 - The hold misses left after global routing are scan hops from registers
   behind clock gates into the ungated registers' own tree, which arrives
   about 100 ps later at FF on the worst path. Stitching the chains one
@@ -134,23 +147,24 @@ since:
   (`runs/scan_order.rst`).
 
 The ECO stage (`make eco`, plan section 4.6) ran one round on the routed
-frozen RTL (variant `base_eco`), which is not clean. On the rebuild it
-stopped at its first clock edit (ODB-0373), because the clock tree step
-leaves the tree dont-touch; it now releases the tree first, and its hold
-loop takes up to six buffers per endpoint, RVT ones where setup has
-150 ps to spare. That form has not run. The clock tree step also left
-the supply pins of its 982 buffers on no net, which fails `signoff`'s
-grid check and stops its IR analysis; the step now connects them before
-it fixes the tree, which has not been rebuilt either. DR13's insertion target (350 ps) is still missed. The hand-off
-views were written from the routed frozen RTL, read back by the tools
-that a stage owner uses (`make check-views`), and the timing model
-compared with the routed layout (`runs/views.rst`); `make views` now
-reads them back itself, and the abstract and the timing models name
-their generator so that they can be committed and compared by
-`signoff`'s rebuilt check, which has not been done yet. `make signoff`
-has not run to its end from a clean checkout as one invocation, so
-release 1.0 is not made. The block count stays at 12 although an
-estimate for 11 comes nearer 50,000 instances (`runs/sizing.rst`).
+frozen RTL (variant `base_eco`), which is not clean. On the rebuild's
+layout it ran three times (`runs/eco_rebuild.rst`). The first stopped
+at a clock gate's enable that it had made dont-touch (RSZ-3006); with
+the gates free, its clock edits, port buffers and repair reach setup
++15.53 ps and hold +3.10 ps on estimates (541 hold buffers), but its
+detailed routing stops in the third iteration with DRT-1231 on pins that
+it did not touch, again after their nets' wires are taken out, and no
+routed database comes out of it. DR13's insertion target (350 ps) is
+still missed (436.9 ps in the SS model). The hand-off views of
+`base_supply` were written and read back by the tools that a stage owner
+uses (`make views-only`, `make check-views`), and the LEF abstract and
+the three Liberty models are committed in `views/` with their
+generator's header and named under `[[rebuilt]]`; that check has so far
+compared them only with the files that they were copied from. `make
+signoff` has not run to its end from a clean checkout as one
+invocation, so release 1.0 is not made. The block count stays at 12
+although an estimate for 11 comes nearer 50,000 instances
+(`runs/sizing.rst`).
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
@@ -243,6 +257,7 @@ Other targets:
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
 | `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round) |
+| `make connect-supplies` | Supply pins of the clock tree's cells on a routed database built before the clock tree step connected them, as variant `FLOW_VARIANT_supply` |
 | `make model` | Murphi models (outside CI) |
 | `make function` | `signoff` on lock, design and bench |
 | `make checks-placed` | Floorplan and scan check, scan shift simulation, reset simulation |
