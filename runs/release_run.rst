@@ -62,6 +62,8 @@ Global routing      3,212      beside the ECO attempt at four threads
 3. Detailed routing
 ===================
 
-Detailed routing gave the rebuild's violation counts in its first
-iterations (41,682 after iteration 0, 12,185 after iteration 1).
-Its end is given in section 4.
+Detailed routing repeated the rebuild's route exactly: the same
+violation count after each of its twelve iterations (41,682, 12,185,
+10,619, 877, 88, 40, 33, 32, 32, 1, 1, 0), and the same 799,326 µm of
+wire and 804,105 vias. It took 9,041 s, of which about 35 minutes were
+spent held while CI ran.

@@ -64,6 +64,8 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    routing (8)  −        −        −          −        (8) −          eco_rebuild.rst
 ``base`` (9)    clock tree   +0.58    0        +7.63      −        −   −          release_run.rst
 ``base`` (9)    global route +1.92    0        −52.9 FF   0        −   −          release_run.rst
+``base`` (9)    detail route −        −        −          −        0   −          release_run.rst
+``base_supply`` sign-off     −16.65   −34.9    −47.7 FF   −        0   8,914.3    supply_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
