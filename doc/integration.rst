@@ -15,14 +15,11 @@ placed as a hard block. It is delivered as a routed layout on the
 seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-The supply figures of section 3, the insertion delays of section 4 and
-the open items of section 12 were read from the routed layout of the
+Every figure in this document was read from the routed layout of the
 current RTL, flow variant ``base_supply`` (run record "Whole sign-off of
 the rebuild, supplies connected"), and from the hand-off views written
-from it, which are the ones committed with the design. The port arcs of
-section 5 were read from the views of the second full pass (frozen RTL,
-run record "Whole sign-off of the routed layout") and have not been
-read again from the new views. Neither layout is signed off. The open
+from it, which are the ones committed with the design. That layout is
+not signed off. The open
 items stand in ``signoff/pending`` and are listed in section 12. Timing
 figures rest on the macro's typical-only timing view and are estimates
 at SS and FF.
@@ -135,21 +132,22 @@ pin to the first stage of its synchronizer, and its hold is not checked.
 
 The timing model describes the same ports at the block's own pins, from
 the edge at the clock pin, with an ideal input edge and no derate or
-uncertainty. Its worst arcs are listed below. A negative setup figure means that the
-input may arrive after the clock edge at the pin.
+uncertainty. Its worst arcs at SS and FF are listed below. A negative
+setup figure means that the input may arrive after the clock edge at the
+pin.
 
-======================================= ======== ======== ========
-Arc (ps)                                SS       TT       FF
-======================================= ======== ======== ========
-``w_*`` setup                           −92.9    −113.4   −113.9
-``w_*`` hold                            241.1    214.2    200.6
-``e_*`` clock to output at 5 fF         662.2    475.4    371.3
-``cfg_*`` input setup                   92.6     58.3     37.9
-``cfg_*`` input hold                    71.7     60.0     55.4
-``cfg_*`` clock to output at 5 fF       281.2    199.3    152.1
-``rst_core_n`` setup                    −289.0   −240.5   −213.5
-``rst_cfg_n`` setup                     −33.0    −34.9    −34.0
-======================================= ======== ======== ========
+======================================= ======== ========
+Arc (ps)                                SS       FF
+======================================= ======== ========
+``w_*`` setup                           −138.3   −127.0
+``w_*`` hold                            268.1    181.2
+``e_*`` clock to output at 5 fF         623.6    368.5
+``cfg_*`` input setup                   78.4     31.6
+``cfg_*`` input hold                    104.9    69.7
+``cfg_*`` clock to output at 5 fF       310.1    161.6
+``rst_core_n`` setup                    −284.6   −201.8
+``rst_cfg_n`` setup                     −73.7    −55.9
+======================================= ======== ========
 
 The ``w_*`` hold figure is large because the clock reaches the west
 registers roughly 300 ps after the block's pin at SS, while the data
@@ -160,13 +158,15 @@ its west paths.
 Three limits of the model matter at the stage. It carries no on-chip
 variation and no uncertainty, so the stage applies its own derate to the
 model's arcs. Its clock-to-output arcs hold one delay, the latest, which is
-also used for hold: the earliest output change lies up to 17.7 ps earlier
-at SS and 9.4 ps earlier at FF than the model says, and the stage must
-keep that much hold margin at ``e_*``, ``cfg_ack`` and ``cfg_rdata``.
-Its output tables leave out the block's own wire at the pin, so a late
-output arrives up to 4.1 ps (SS) and 5.3 ps (FF) later than the table
-gives. These figures come from the comparison in the run record "Hand-off
-views written and read back".
+also used for hold: the earliest output change lies up to 23.0 ps earlier
+at SS and 11.5 ps earlier at FF than the model says at ``e_*``, and up to
+10.9 ps earlier at SS at ``cfg_ack`` and ``cfg_rdata``, and the stage
+must keep that much hold margin there. Its output tables leave out the
+block's own wire at the pin, so a late output arrives up to 2.6 ps (SS)
+and 2.9 ps (FF) later than the table gives. These figures come from the
+comparison of the model with flat timing of the routed layout
+(``make compare-model``, run record "Whole sign-off of the rebuild,
+supplies connected", section 4).
 
 6. Resets
 =========
@@ -215,14 +215,14 @@ run at 10 ns.
 Chain   Clock        Flip-flops    Ports
 ======= ============ ============= =====================================
 0       ``clk_cfg``  89            ``scan_in[0]``, ``scan_out[0]``
-1-23    ``clk_core`` 295 or 296    ``scan_in[i]``, ``scan_out[i]``
+1-23    ``clk_core`` 315 or 316    ``scan_in[i]``, ``scan_out[i]``
 ======= ============ ============= =====================================
 
 ``SDFHx1`` has only an inverted output, so the data inverts at every flip-
 flop. The chain file that the flow writes when it stitches the chains
 (``scan_chains.txt`` in the variant's results) gives each chain's order
-and the parity at each flip-flop. The 24 scan outputs leave their last
-flip-flop without a buffer (open, section 12).
+and the parity at each flip-flop. Fifteen of the 24 scan outputs leave
+their last flip-flop without a buffer (open, section 12).
 
 The timing model is written in functional mode, so ``scan_en`` has no arc
 in it and the ``scan_*`` arcs are those of the functional budgets. In the
@@ -272,6 +272,11 @@ and each mode's SDC, failing on any warning, and reports the checks into
 ``build/h_views``. ``make selftest-views`` shows each of the three checks
 failing on a bad view, and ``make compare-model`` compares the model with
 the routed block at SS and FF.
+
+The LEF abstract and the three timing models of ``base_supply`` are
+committed in ``views/``. Each names its generator in its header, and the
+sign-off configuration lists them as rebuilt views, so that a whole
+sign-off run compares them with those that ``make views`` writes.
 
 11. Seven-layer platform
 ========================

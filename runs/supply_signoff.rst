@@ -102,3 +102,35 @@ at FF, in line with ``signoff``. The LEF abstract and the three Liberty
 models are committed in ``views/`` and named under ``[[rebuilt]]``.
 The comparison of the timing model with flat timing (``make
 compare-model``) was not run on these views.
+
+4. Own checks, clock report and model comparison
+================================================
+
+The project's own checks on the final database and GDS of
+``base_supply`` (``make checks-final``) pass: the four-state reset
+simulation, the scan shift simulation through the 24 chains (7,347
+flip-flops, 955 shift cycles), the GDS layer check (no shape on M8, M9,
+V7 to V9 or Pad), the SLVT share (9.4% of 64,795 instances) and the
+floorplan check (utilization 51.47%, keep-outs, pin sides, macro pairs,
+chains of 89 to 316 flip-flops, layers M2 to M7).
+
+``make clock-report`` fails on DR13, as on the second pass:
+
+.. code-block:: text
+
+   insertion delay          445.5 ps  target 350.0 ps
+   port register skew       139.7 ps  target 30.0 ps
+   clock_report SS: FAIL
+   port register skew       101.8 ps  target 30.0 ps      (TT)
+   port register skew        81.9 ps  target 30.0 ps      (FF)
+
+``make compare-model`` compared the SS and FF models with flat timing of
+the routed layout. Setup, hold, insertion and the late clock-to-output
+arcs agree within 5 ps (the late ``e_*`` outputs by up to 2.6 ps at SS and
+2.9 ps at FF). The early clock-to-output differs, because the model
+holds one delay, the latest: ``e_*`` by up to 23.0 ps at SS and 11.5 ps at
+FF, and ``cfg_*`` outputs by 10.9 ps at SS, so the comparison ends with
+"MODEL COMPARE FAIL: 3 rows beyond 5.0 ps". The integration notes give
+these figures as the hold margin that the stage keeps at those outputs
+(section 5 there). On the second pass's views the same rows differed by
+17.7 and 9.4 ps.
