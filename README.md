@@ -61,8 +61,8 @@ frozen RTL (second pass).
 |---|---|---|---|
 | Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | rebuild −16.65 ps (6 endpoints, −34.9 ps in all); second pass −75.4 ps (47 endpoints) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
 | Hold at FF and SS | ≥ 0 | rebuild −47.7 ps at FF (178 endpoints), −34.7 ps at TT, −9.6 ps at SS, nearly all scan hops between clock branches (DR21); the ECO stage does not end its routing | `runs/supply_signoff.rst`, `runs/eco_rebuild.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | rebuild 436.9 ps latest in the SS timing model; second pass 499.7 ps (flip-flop mean 344.5 ps) by `make clock-report`; third pass after the tree 392.5 ps (register mean 331.5 ps) | `runs/supply_signoff.rst`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | 77.0 ps at SS, 59.0 at TT, 59.5 at FF, routed layout (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/second_full_pass.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | rebuild 445.5 ps by `make clock-report` (436.9 ps latest in the SS timing model); second pass 499.7 ps (flip-flop mean 344.5 ps) by `make clock-report`; third pass after the tree 392.5 ps (register mean 331.5 ps) | `runs/supply_signoff.rst`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | rebuild 139.7 ps at SS, 101.8 at TT, 81.9 at FF; second pass 77.0 ps at SS, 59.0 at TT, 59.5 at FF (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
 | Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | rebuild 116.0 ps at SS (142 of 450 over), 83.0 at TT, 65.9 at FF; second pass 91.9 ps at SS | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
 | Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | rebuild 117.6 ps (16 pins over); second pass 173.8 ps (42 pins) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
 | Slew on data pins (`signoff` electrical) | ≤ 320 ps | rebuild passes at every corner; second pass 445.6 ps at SS (352 pins over) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
