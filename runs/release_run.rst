@@ -67,3 +67,27 @@ violation count after each of its twelve iterations (41,682, 12,185,
 10,619, 877, 88, 40, 33, 32, 32, 1, 1, 0), and the same 799,326 µm of
 wire and 804,105 vias. It took 9,041 s, of which about 35 minutes were
 spent held while CI ran.
+
+4. Finishing and the ECO stage
+==============================
+
+Fill, extraction and the flow's final report repeated the rebuild's
+figures: setup −16.65 ps (TNS −34.93 ps) and hold −47.69 ps. The ECO
+stage then started on the routed database at eight threads, with the
+script of 70adca0 whose third attempt on the rebuild's layout stopped
+with DRT-1231 (record "ECO stage on the routed layout of the rebuild",
+section 5). The run was stopped during that stage, at the end of the
+working session, so the views, ``signoff run --record`` and the own
+checks of this invocation did not run. ``make signoff`` from a clean
+checkout has therefore still not run to its end as one invocation.
+
+5. Supplies of the rebuilt tree
+===============================
+
+The clock tree step of this run connected its buffers' supplies itself.
+``signoff run -D variant=base --only grid,ir -j 4`` on this run's
+``6_final`` (in the run's clone, while its ECO stage went on) passed
+both: grid 7 of 7, and IR drop 1.98% on VDD and 2.61% on VSS at 73.5 mW,
+the figures of ``base_supply``. The fix in ``flow/cts.tcl`` is therefore
+seen to work on a rebuilt database, and ``make connect-supplies`` is
+needed only for layouts built before it.
