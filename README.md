@@ -133,8 +133,9 @@ been done about them:
   repeated every figure through detailed routing.
 - The clock tree step left the supply pins of its 982 buffers on no
   net, which failed `signoff`'s grid check and stopped its IR analysis.
-  The step now connects them (commit da4f6ac); on the rebuild's layout
-  `make connect-supplies` connected them, and grid and ir pass.
+  The step now connects them (commit da4f6ac), and grid and ir pass on
+  the second invocation's own routed layout; on the rebuild's layout
+  `make connect-supplies` connected them, with the same result.
 - The testbench aimed its resets in case `core_reset_at_ack` with the
   longest of four measured access latencies, so that at some seeds too
   few resets met `cfg_ack` and gatesim failed at seed 2; it now aims
