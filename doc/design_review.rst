@@ -160,7 +160,11 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        and 19 of 43 port leaves stayed more than 30 ps after it; the
        ungated registers' tree arrived 100.5 ps after a gated branch at
        FF on the worst hold path after global routing (run record
-       "Sign-off run from a clean checkout"), not yet routed in detail
+       "Sign-off run from a clean checkout"); routed, it missed again:
+       insertion 445.5 ps at SS, port-register skew 139.7 ps at SS,
+       101.8 at TT, 81.9 at FF, and 142 of 450 port registers more than
+       45.5 ps from the mean in sign-off (run record "Whole sign-off of
+       the rebuild, supplies connected")
 
 2. Second review
 ================
@@ -326,5 +330,8 @@ the scan plan after global routing. It is listed in the same form.
      - Hold repair after the clock tree and after global routing
        (run record "Scan chains stitched one clock gate at a
        time"); hold at FF in the next routed sign-off
-     - open: after the tree 2,040 hold buffers instead of 5,423; not yet
-       routed
+     - open: after the tree 2,040 hold buffers instead of 5,423; the
+       hold repair after global routing then stalled at −46.6 ps on
+       ``g_block[5]`` ``acc_low[1]`` SI and the run was stopped, so the
+       order is not the default; with the order by location the routed
+       rebuild misses hold by 47.7 ps at FF on 178 endpoints
