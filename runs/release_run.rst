@@ -76,8 +76,12 @@ figures: setup −16.65 ps (TNS −34.93 ps) and hold −47.69 ps. The ECO
 stage then started on the routed database at eight threads, with the
 script of 70adca0 whose third attempt on the rebuild's layout stopped
 with DRT-1231 (record "ECO stage on the routed layout of the rebuild",
-section 5). The run was stopped during that stage, at the end of the
-working session, so the views, ``signoff run --record`` and the own
+section 5). Its edits and repair repeated that attempt's figures (setup
++15.53 ps and hold +3.10 ps on estimates, 541 hold buffers, 1,683 cells
+changed, the wires of 1,540 nets taken out). The run was stopped as the
+stage began its detailed routing, 16 minutes after the final report, at
+the end of the working session, so that CI could have the cores; the
+views, ``signoff run --record`` and the own
 checks of this invocation did not run. ``make signoff`` from a clean
 checkout has therefore still not run to its end as one invocation.
 
