@@ -144,8 +144,9 @@ been done about them:
   behind clock gates into the ungated registers' own tree, which arrives
   about 100 ps later at FF on the worst path. Stitching the chains one
   clock gate at a time (`SCAN_ORDER=gate`, off by default) cut the hold
-  buffers of the clock tree's repair from 5,423 to 2,040
-  (`runs/scan_order.rst`).
+  buffers of the clock tree's repair from 5,423 to 2,040, but its hold
+  repair after global routing stalled at −46.6 ps on a scan input and
+  was stopped, so that order is not the default (`runs/scan_order.rst`).
 
 The ECO stage (`make eco`, plan section 4.6) ran one round on the routed
 frozen RTL (variant `base_eco`), which is not clean. On the rebuild's
