@@ -231,11 +231,12 @@ need legal sites. The steps that read this database start when it is
 written, the early run with four threads. A failed step stops no other
 step, and the last lines of its log are printed. The run ends with the
 line `ci: N passed, M failed`, and it fails if any step did. On a clean
-clone of commit 70adca0, beside the ECO stage at six threads, it passed
-in 30 min 15 s (10 passed): the flow through the legalized global
-placement took 25 min 43 s, then `make selftest` 4 min 32 s and the
-early run 2 min 33 s, while mutants took 8 min 40 s, coverage 3 min 35 s
-and the function run 1 min 42 s. On commit 1abdd4a it had passed in
+clone of commit d1166e7, with no other run on the machine, it passed in
+30 min 34 s (10 passed): the flow through the legalized global placement
+took 26 min 46 s, then `make selftest` 3 min 48 s and the early run
+2 min 22 s, while mutants took 9 min 9 s, coverage 3 min 49 s and the
+function run 2 min 1 s. On commit 70adca0, beside the ECO stage at six
+threads, it had passed in 30 min 15 s, and on commit 1abdd4a in
 29 min 37 s, with global placement, which is timing-driven, about
 14 1/2 minutes of the flow's 25. The whole placement step in CI had
 taken 39 min 24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20
