@@ -26,7 +26,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 6_final.spef unless another is named; ASAP7 has one set of RC rules for
 # the slow and the fast corner). Nets that the ECO changes get placement
 # estimates instead, as the resizer makes them.
+# The global route uses the flow's layers and capacities (flow/route.tcl):
+# without them the clock nets were free to take M2 and M3.
 remove_fillers
+source [file dirname [info script]]/route.tcl
 global_route -start_incremental
 proc read_routed_parasitics {} {
     foreach scene [sta::scenes] {
@@ -292,6 +295,27 @@ utl::info FLW 911 "eco: [dict size $changed] cells changed, wires of $touched ne
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# ECO_ROUTE = changed reroutes only the nets above. On the rebuild's
+# layout the detailed route then stopped three times in its third
+# iteration with DRT-1231, each time on a pin of a cell that the ECO had
+# not touched (key1[26]/SE, then operand1[30]/SI and req_select[1]/D after
+# the first cell's wires were taken out), so it never ended. With
+# ECO_ROUTE = all every signal wire is taken out and the detailed router
+# routes the whole block again along the guides of the global route
+# above, as the flow's own detailed route does, which ended at 0
+# violations on this layout.
+set removed 0
+if {$::env(ECO_ROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+} elseif {$::env(ECO_ROUTE) ne "changed"} {
+    utl::error FLW 938 "eco: ECO_ROUTE is $::env(ECO_ROUTE), not all or changed"
+}
+utl::info FLW 939 "eco: route $::env(ECO_ROUTE), wires of $removed more nets removed"
+
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------
@@ -311,6 +335,10 @@ write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 # this stage stopped its second call after iteration 3 too, since the
 # first call's setting stays.
 set calls [list $::env(ECO_ROUTE_FIRST_ITER) $::env(ECO_ROUTE_LAST_ITER)]
+if {$::env(ECO_ROUTE) eq "all"} {
+    # One call, as in the flow's detailed route.
+    set calls [list $::env(ECO_ROUTE_LAST_ITER)]
+}
 set call 0
 set failed_pins {}
 while {$call < [llength $calls]} {
