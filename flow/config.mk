@@ -134,10 +134,16 @@ export POST_CTS_TCL          = flow/cts.tcl
 # branch was then delayed to match it. Branches that detoured around the
 # macro row cost 30 ps, so they may cross it and the buffers are legalized.
 # Rounds of delay buffers in front of the early port-register leaves,
-# and the split of port registers off inner tree buffers (flow/cts.tcl
-# says why two rounds and no split)
+# and the split of port registers off inner tree buffers. Without the
+# split, the rebuild's first round put clkdly_0 (a BUFx2) in front of
+# clkbuf_4_10, which drives east port registers and eleven leaf buffers;
+# the leaves were then moved up onto clkdly_0's output, and all 132 of
+# the 407 port registers that ended over 45.5 ps from the register mean
+# hang behind it (up to +130 ps after the tree, +119 ps in the routed
+# layout). With the split, and with no leaf moved onto a delay buffer,
+# the same placement's tree left 17 over, by at most 46.3 ps.
 export PORT_BALANCE_ROUNDS   ?= 2
-export PORT_BALANCE_SPLIT    ?= 0
+export PORT_BALANCE_SPLIT    ?= 1
 export PORT_BALANCE_REFERENCE ?= mean
 # Port leaves later than the register mean by this much (ps) are moved one
 # level up the tree

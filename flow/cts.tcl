@@ -262,8 +262,9 @@ proc drives_only_registers {inst} {
 # gave the better tree; at the end of global routing its hold was
 # +3.2 ps against -4.0 ps, its setup -56.0 ps against -23.3 ps (run record
 # "Second full pass"). The sign-off run of that record was made with two
-# rounds and no split, which therefore stay the default until the other
-# tree is routed and judged.
+# rounds and no split. The split is the default since the rebuild's
+# routed layout showed the cost of a delay buffer in front of a shared
+# driver (flow/config.mk).
 set heads {}
 set rounds $::env(PORT_BALANCE_ROUNDS)
 proc balance_open {reference target low high} {
@@ -337,6 +338,10 @@ proc leaf_source {inst} {
     if {![is_buffer $parent]} { return "" }
     set upper [[$parent findITerm A] getNet]
     if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} { return "" }
+    # Never onto a delay buffer's output: on the rebuild, ten BUFx12
+    # leaves moved onto the output of clkdly_0 (a BUFx2), which then took
+    # 95 ps.
+    if {[string match clkdly_* [[[$upper getFirstOutput] getInst] getName]]} { return "" }
     return [list $net $upper]
 }
 
