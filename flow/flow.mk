@@ -212,6 +212,15 @@ eco: platform
 	    ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_SLOW_SETUP=$(ECO_HOLD_SLOW_SETUP)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# Port registers away from the mean clock arrival, grouped by clock
+# branch (an analysis; it judges nothing)
+BRANCH_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+BRANCH_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+port-branches: platform
+	$(ORFS) run RUN_SCRIPT=scripts/analysis/port_branches.tcl RUN_LOG_NAME_STEM=9_port_branches \
+	    BRANCH_ODB=$(abspath $(BRANCH_ODB)) BRANCH_SPEF=$(if $(filter none,$(BRANCH_SPEF)),none,$(abspath $(BRANCH_SPEF)))
+
 # Supplies of the clock tree's cells on a routed database built before
 # the clock tree step connected them. The layout and the netlist of
 # signals are unchanged; the result is a flow variant of its own.
