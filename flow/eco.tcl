@@ -358,6 +358,23 @@ while {$call < [llength $calls]} {
         utl::error FLW 931 "eco: detailed route failed: $message"
     }
     set pin_name [lindex $found end]
+    if {$::env(ECO_ROUTE) eq "changed"} {
+        # The rebuild's ECO stopped so three times on untouched cells while
+        # their neighbours' nets were rerouted; routed whole, it ended at 0
+        # violations. So the first DRT-1231 of a partial route turns it
+        # into a whole one.
+        set removed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        utl::warn FLW 940 "eco: DRT-1231 on $pin_name; wires of $removed nets taken out, the block is routed whole"
+        set ::env(ECO_ROUTE) all
+        set calls [list $::env(ECO_ROUTE_LAST_ITER)]
+        set call 0
+        continue
+    }
     if {$pin_name in $failed_pins || [llength $failed_pins] >= 4} {
         utl::error FLW 934 "eco: detailed route stopped again with DRT-1231 on $pin_name"
     }
