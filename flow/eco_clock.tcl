@@ -103,8 +103,51 @@ foreach pin [concat $core_pins [all_registers -clock clk_cfg -clock_pins]] {
     dict lappend slow_sinks [[$iterm getNet] getName] $pin
 }
 
+# The slow sinks of one net are grouped by place: a sink joins the first
+# group whose first sink lies within ECO_CLOCK_CLUSTER um (Manhattan),
+# and each group gets its own buffer. One buffer for all of a net's slow
+# sinks drove 46 um of wire to two of them on the rebuild
+# (u_regs.g_block[9] version_mask[7] and [1], 126 ps at TT after
+# routing).
+proc sink_groups {pins reach} {
+    set groups {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] gx gy members
+            if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+                lset groups $i [list $gx $gy [concat $members [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $pin]]
+        }
+    }
+    return [lmap group $groups {lindex $group 2}]
+}
+
+# Names that an earlier round of the ECO has not used yet
+proc free_index {prefix index} {
+    global block
+    while {[$block findInst $prefix$index] ne "NULL" || [$block findNet $prefix$index] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 set slew_count 0
+set groups {}
 dict for {net_name pins} $slow_sinks {
+    foreach group [sink_groups $pins [expr {$::env(ECO_CLOCK_CLUSTER) * $dbu}]] {
+        lappend groups $net_name $group
+    }
+}
+foreach {net_name pins} $groups {
+    set slew_count [free_index eco_clkbuf_ $slew_count]
+    set slew_count [free_index eco_clknet_ $slew_count]
     set xs 0.0
     set ys 0.0
     foreach pin $pins {
@@ -263,6 +306,8 @@ foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
         continue
     }
     lassign $choice upper output estimate
+    set rehang_count [free_index eco_clkport_ $rehang_count]
+    set rehang_count [free_index eco_clkportnet_ $rehang_count]
     set iterm  [sta::sta_to_db_pin [get_pins $name]]
     lassign [$iterm getAvgXY] found x y
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eco_clkport_$rehang_count]

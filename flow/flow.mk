@@ -179,11 +179,13 @@ selftest-clock:
 # Times in ps: clock slew over which sinks get a buffer of their own, the
 # band around the mean clock arrival that port registers are brought
 # into, the largest subtree whose delay buffer may be bypassed, and the
-# repair margins.
+# repair margins. ECO_CLOCK_CLUSTER (um) groups a net's slow clock sinks
+# by place, one buffer a group.
 ECO_VARIANT      ?= $(FLOW_VARIANT)_eco
 ECO_ODB          ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SPEF         ?= $(FLOW_RESULTS)/6_final.spef
 ECO_CLOCK_SLEW   ?= 50
+ECO_CLOCK_CLUSTER ?= 15
 ECO_PORT_TARGET  ?= 20
 ECO_PORT_FLOOR   ?= 35
 ECO_BYPASS_SINKS ?= 200
@@ -206,7 +208,7 @@ eco: platform
 	    build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(abspath $(ECO_SPEF)) \
-	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_PORT_TARGET=$(ECO_PORT_TARGET) \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_CLUSTER=$(ECO_CLOCK_CLUSTER) ECO_PORT_TARGET=$(ECO_PORT_TARGET) \
 	    ECO_PORT_FLOOR=$(ECO_PORT_FLOOR) ECO_BYPASS_SINKS=$(ECO_BYPASS_SINKS) ECO_REHANG_DELAY=$(ECO_REHANG_DELAY) ECO_REHANG=$(ECO_REHANG) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_FIRST_ITER=$(ECO_ROUTE_FIRST_ITER) ECO_ROUTE_LAST_ITER=$(ECO_ROUTE_LAST_ITER) ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS) \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_HOLD_SLOW_SETUP=$(ECO_HOLD_SLOW_SETUP)
