@@ -163,7 +163,10 @@ foreach net [$block getNets] {
 utl::info FLW 928 "eco: [llength $tree_cells] clock tree cells and [llength $tree_nets] nets kept as they are"
 
 repair_design_helper
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Buffers stay: the move that removes them began a second round on the
+# hold buffers that the first round had put in front of a scan input,
+# and the stage stopped there with GRT-0703.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 
 # At its buffer cap the resizer stops with an error (RSZ-0060); its
 # buffers stay in, and the endpoints left go to the loop below.
