@@ -100,3 +100,54 @@ the changed nets. Two pins break the slew limit.
 ``make port-branches`` on the result: 0 of 407 port registers further
 than 45.5 ps from the register mean (309.6 to 361.8 ps against a mean of
 325.3 ps), against 132 before the ECO.
+
+3. Whole sign-off of the first round
+====================================
+
+``signoff run signoff/mau_cluster.toml -D variant=base_eco -j 6`` in
+the project checkout at commit af0ba10 (the ECO's results copied into
+its ``build/``), without ``--record``, 39 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 428 s
+           fail slew/func/SS: 2 pins over; worst _54328_/A1 0.4973 ns (at most 0.32), hold36494/Y 0.3354 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 430 s
+           fail hold/func/FF: -0.010066 ns (at least 0), g_block[2].u_block.lane_high[1]$_SDFF_PP0_/QN to u_regs.g_block[9].version_mask[7]$_DFF_P_/SI; 4 of 16425 endpoints miss, by 0.02336 ns in all
+   OPEN  clocks       11 of 16 items passed, 757 s
+           fail port_skew/func/SS/clk_core: 0.076168 ns (at most 0.04545), g_block[10].u_block.read_word[70]$_DFF_P_/CLK at 0.3952, mean 0.319; 8 of 450 port registers over
+           fail slew/func/TT: 126 ps (at most 60), u_regs.g_block[9].version_mask[7]$_DFF_P_/CLK; 4 of 7347 pins over
+           fail port_skew/func/TT/clk_core: 0.064971 ns (at most 0.04545), ...; 4 of 450 port registers over
+           fail port_skew/func/FF/clk_core: 0.058697 ns (at most 0.04545), ...; 4 of 450 port registers over
+   FAIL  record       15 of 17 items passed, 0 s
+           fail hold_slack_ns: -0.010066, recorded as -0.047691 (within 0.0182)
+           fail setup_slack_ns: 0.002618, recorded as -0.01665 (within 0.0182)
+   SIGNOFF FAIL mau_cluster (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
+
+``record`` fails because the figures moved away from the recorded run
+and the run was not made with ``--record``. Every other check passes:
+setup at every corner and mode (+2.6 ps), the 15 scan outputs now have
+their buffers, drc (3 of 3 on 113 windows), lvs, routing, ir, grid,
+gatesim (24 of 24), equiv, mutants, coverage and the rest. Cell area
+9,049.7 µm² (8,914.3 before the ECO), wire 805,800 µm, 73.51 mW.
+
+What is left, by cause:
+
+- *Hold*, 4 scan hops into ``u_regs.g_block[9]`` configuration registers
+  at FF, −10.1 ps at worst. Their clock leaves got buffers of their own
+  in the ECO, and the hold repair met them on placement estimates.
+- *Clock slew*, the same four registers at 126 ps at TT. The ECO gave
+  all slow sinks of ``clknet_1_0__leaf_u_regs.g_block[9].cfg1_clk`` one
+  buffer (``eco_clkbuf_11``) at their centroid, at x = 184.6 µm, while
+  two of them sit at x = 138.3 and 138.8 µm and two 43 µm higher: 46 µm
+  of leaf wire.
+- *Port registers*, 8 of 450 at SS, all first or last flip-flops of scan
+  chains in clusters behind clock gates: ``g_block[10]``
+  ``read_word[70]`` (scan_out[21], +76.2 ps), ``g_block[6]``
+  ``read_word[9]`` (scan_out[13], +67.6), ``u_egress.valid[8]`` and
+  ``[9]`` (scan_out[12], scan_in[13], +57.0 and +58.5), and four
+  ``g_block[4]`` ``read_word`` registers at chain ends 7 and 8 (+50).
+  The ECO bypasses no delay buffer in their clock paths and re-hangs
+  none (``ECO_REHANG = 0``).
+- *Data slew*, ``_54328_/A1`` (497 ps) and ``hold36494/Y`` (335 ps),
+  on nets that the whole route made longer.
