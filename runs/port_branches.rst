@@ -127,3 +127,26 @@ The 17 left are west P1 registers (``u_ingress.key1``, ``sidx1``) on two
 leaves of ``clkbuf_3_2_0``, 46.2 to 46.3 ps after the mean. The spread
 of the port registers, 69 ps, is still over DR13's 30 ps.
 
+6. Global route of the split tree
+=================================
+
+The same clone then ran the global route step (8 threads, at a lower
+priority beside the ECO runs, 1 h 20 min). Figures from the step's
+metrics, against the rebuild's global route:
+
+=========================== ================= =====================
+Figure                      Rebuild           Split tree
+=========================== ================= =====================
+Setup after the step        +1.92 ps, TNS 0   −10.49 ps, TNS −17.0
+Hold after the step, FF     −52.92 ps         −49.69 ps
+Hold TNS                    −2,542.0 ps       −1,134.8 ps
+Overflow                    0                 0
+=========================== ================= =====================
+
+The setup repair ended at +33.4 ps against the 55 ps margin (the
+rebuild's at +21.4 ps); the hold repair, stopped at its buffer cap as in
+the rebuild, then spent that margin. The tree was not routed in detail:
+its run was stopped so that the ECO rounds had the cores. It is not yet
+the judged tree; the judged layout keeps the rebuild's tree, whose
+``clkdly_0`` the ECO bypasses (run record "ECO stage with the whole
+block routed again").
