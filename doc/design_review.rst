@@ -164,7 +164,20 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        insertion 445.5 ps at SS, port-register skew 139.7 ps at SS,
        101.8 at TT, 81.9 at FF, and 142 of 450 port registers more than
        45.5 ps from the mean in sign-off (run record "Whole sign-off of
-       the rebuild, supplies connected")
+       the rebuild, supplies connected"). Cause of that spread: the
+       port balance put a BUFx2 delay buffer (``clkdly_0``) in front of
+       a driver shared by port registers and eleven leaf buffers, and
+       the late-leaf step then moved those leaves onto its output; all
+       132 port registers beyond 45.5 ps in the analysis hang below it.
+       The tree step now splits port registers off shared drivers and
+       moves no leaf onto a delay buffer (commit 82ae00b): on the same
+       placement 17 of 407 stay beyond 45.5 ps after the tree, at most
+       +46.3 ps (run record "Port registers behind one delay buffer";
+       not yet routed). On the rebuild's layout the ECO bypasses
+       ``clkdly_0``; after its first round 8 of 450 port registers stay
+       over in sign-off (76.2 ps at SS), all first or last flip-flops of
+       scan chains in clusters behind clock gates (run record "ECO
+       stage with the whole block routed again")
 
 2. Second review
 ================
