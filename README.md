@@ -240,7 +240,12 @@ threads, it had passed in 30 min 15 s, and on commit 1abdd4a in
 29 min 37 s, with global placement, which is timing-driven, about
 14 1/2 minutes of the flow's 25. The whole placement step in CI had
 taken 39 min 24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20
-minutes is missed by the timing-driven global placement alone.
+minutes is missed by the timing-driven global placement alone; its log
+shows nine routability iterations that never reach their target
+("could not reach target") before it reverts to the least congested
+one. On a clean clone of commit 768e976, run at the lowest priority
+beside two detailed routes of the ECO stage, `.ci/run` passed with 10 of
+10 steps in about 69 minutes; that time says nothing about the aim.
 
 Other targets:
 
@@ -250,7 +255,7 @@ Other targets:
 | `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
 | `make place-gp-legal` | Global placement, legalized as it stands (CI) |
 | `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
-| `make signoff` | The flow to GDS and the ECO stage, then on the ECO's final database (the flow's own where the ECO fails) the hand-off views, `signoff run --record`, the own checks and the views' read-back |
+| `make signoff` | The flow to GDS and the ECO stage in two rounds, then on the second round's final database (the first round's, or the flow's own, where a round fails) the hand-off views, `signoff run --record`, the own checks and the views' read-back |
 | `signoff run signoff/mau_cluster.toml -D variant=NAME` | `signoff` on the results of flow variant NAME (default `base`) |
 | `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, each read back (`views-only` writes them on the routed database as it stands) |
 | `make check-views`, `selftest-views` | Each view read back by KLayout, OpenROAD or OpenSTA, and each check on its bad input |
@@ -259,7 +264,8 @@ Other targets:
 | `make mutant-equiv` | Port equivalence of the busy-reset mutant with Yosys (it is not equivalent, so the target fails) |
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
-| `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round) |
+| `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round; `ECO_ROUTE=all`, the default, routes the whole block again, `changed` only the changed nets) |
+| `make port-branches` | Port registers beyond 45.5 ps of the register mean, grouped by clock branch (`BRANCH_ODB`, `BRANCH_SPEF` or `none`) |
 | `make connect-supplies` | Supply pins of the clock tree's cells on a routed database built before the clock tree step connected them, as variant `FLOW_VARIANT_supply` |
 | `make model` | Murphi models (outside CI) |
 | `make function` | `signoff` on lock, design and bench |
