@@ -125,8 +125,9 @@ SIGNOFF_OUT ?= build/signoff/full
 # The ECO stage runs twice. The first round routes the whole block again
 # after its edits; the second starts from the first's extracted layout,
 # fixes what that routing left (hold misses and slew on a few pins, and
-# clock sinks that the first round's buffers left far apart), and reroutes
-# only the nets that it changed, or the whole block after DRT-1231.
+# clock sinks that the first round's buffers left far apart), and routes
+# the whole block again too: its partial route stopped with DRT-1231 on
+# the rebuild. This second round has not yet run as written here.
 ECO2_VARIANT = $(ECO_VARIANT)2
 ECO2_RESULTS = build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)
 
@@ -135,7 +136,7 @@ signoff: final
 	if ! $(MAKE) --no-print-directory eco; then \
 	    status=1; judged=$(FLOW_VARIANT); \
 	    echo "signoff: the ECO stage failed; the routed $(FLOW_VARIANT) is judged"; \
-	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=changed \
+	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=all \
 	        ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef; then \
 	    status=1; judged=$(ECO_VARIANT); \
 	    echo "signoff: the ECO stage's second round failed; the first round's $(ECO_VARIANT) is judged"; \

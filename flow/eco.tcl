@@ -362,21 +362,11 @@ while {$call < [llength $calls]} {
     }
     set pin_name [lindex $found end]
     if {$::env(ECO_ROUTE) eq "changed"} {
-        # The rebuild's ECO stopped so three times on untouched cells while
-        # their neighbours' nets were rerouted; routed whole, it ended at 0
-        # violations. So the first DRT-1231 of a partial route turns it
-        # into a whole one.
-        set removed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-        utl::warn FLW 940 "eco: DRT-1231 on $pin_name; wires of $removed nets taken out, the block is routed whole"
-        set ::env(ECO_ROUTE) all
-        set calls [list $::env(ECO_ROUTE_LAST_ITER)]
-        set call 0
-        continue
+        # A partial route that meets DRT-1231 is not rerouted whole in the
+        # same session: on the rebuild's second round that route stuck at
+        # 1,787 violations from its fifth iteration on, while the whole
+        # route of a fresh session (ECO_ROUTE = all) ended at 0.
+        utl::error FLW 940 "eco: DRT-1231 on $pin_name in a partial route; run the stage with ECO_ROUTE=all"
     }
     if {$pin_name in $failed_pins || [llength $failed_pins] >= 4} {
         utl::error FLW 934 "eco: detailed route stopped again with DRT-1231 on $pin_name"
