@@ -151,3 +151,49 @@ What is left, by cause:
   none (``ECO_REHANG = 0``).
 - *Data slew*, ``_54328_/A1`` (497 ps) and ``hold36494/Y`` (335 ps),
   on nets that the whole route made longer.
+
+4. Second round
+===============
+
+``make eco`` on the first round's final database and extracted
+parasitics (``ECO_ODB`` and ``ECO_SPEF`` of ``base_eco``, variant
+``base_eco2``, ``ECO_ROUTE=changed``), commit a63beea, 8 threads. The
+first attempt stopped at once: with the clock edits on, the slew edit
+took the name ``eco_clkbuf_0`` that the first round had used (an
+``odb::dbInst_create`` that returned NULL); a second, with the clock
+edits off, stopped in the setup repair with GRT-0703, in its first move,
+which removes buffers and began with the first round's hold buffers in
+front of a scan input. Names are now taken only where free (commit
+bda4e85) and the ECO's setup repair keeps buffers (commit a63beea).
+
+The third attempt, with the clock edits on, grouped the slow sinks of
+each clock net by place (``ECO_CLOCK_CLUSTER`` = 15 µm): the four
+``u_regs.g_block[9]`` registers of the slew miss got buffers of their own
+beside them, among seven new clock buffers. The flow's SDC, which times
+the scan inputs against ``clk_core``, read −46.39 ps on
+``scan_in[9]`` to ``u_regs.readback_west[8]`` SI through nine of the
+first round's hold buffers; ``signoff``'s modes pass that path. The
+repair resized 1,221 cells (setup +6.97 ps on that SDC), inserted 26
+buffers for slew and 128 for hold (hold +10.03 ps on estimates), and
+changed 849 cells. Its partial route stopped in iteration 0:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regs.wait_count\[2\]$_SDFFE_PP0P_/SE does not have access point
+   [WARNING FLW-0940] eco: DRT-1231 on u_regs.wait_count\[2\]$_SDFFE_PP0P_/SE; wires of 66478 nets taken out, the block is routed whole
+
+The whole route that followed in the same session went 42,962, 12,730,
+10,920, 2,325, 1,806 and then 1,788 to 1,786 violations from iteration 5
+to 64, each of those iterations taking seconds: the router no longer
+worked on them (743 metal spacing, 489 shorts, 310 end-of-line keep-out
+and others, spread over the block). The round 1 whole route, in a
+session of its own, had ended at 0. So a partial route that meets
+DRT-1231 now stops the stage (FLW-0940), and ``make signoff`` runs the
+second round with ``ECO_ROUTE=all``; that form has not yet run.
+
+A fourth attempt beside it re-hung late port registers
+(``ECO_REHANG=1``, ``ECO_PORT_TARGET=35``): it gave 39 registers a
+buffer of their own from one or two levels up (``g_block[10]``
+``read_word[70]`` from its read gate's output, estimated 422.7 to
+353.3 ps), and 318 hold buffers followed. Its route met the same
+DRT-1231 and it was stopped to give the cores to the third attempt.
