@@ -16,10 +16,13 @@ seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
 Every figure in this document was read from the routed layout of the
-current RTL, flow variant ``base_supply`` (run record "Whole sign-off of
-the rebuild, supplies connected"), and from the hand-off views written
-from it, which are the ones committed with the design. That layout is
-not signed off. The open
+current RTL after the first round of the ECO stage, flow variant
+``base_eco`` (run record "ECO stage with the whole block routed again"),
+and from the hand-off views written from it, which are the ones
+committed with the design, except where a section names the earlier
+layout ``base_supply`` (the same layout before the ECO, run record
+"Whole sign-off of the rebuild, supplies connected"). The layout is not
+signed off. The open
 items stand in ``signoff/pending`` and are listed in section 12. Timing
 figures rest on the macro's typical-only timing view and are estimates
 at SS and FF.
@@ -70,7 +73,7 @@ VDD    161     3.380                       1.984          north and south
 The stage must continue these straps on M7 at the same positions, or
 land its own M7 on every strap end, on both edges. The block is fed from
 nowhere else. Its static IR drop at 73.5 mW, fed at the strap ends, is
-1.98% on VDD and 2.61% on VSS. The limit of 3% per rail covers the block and the stage
+1.97% on VDD and 2.61% on VSS (1.98% and 2.61% before the ECO). The limit of 3% per rail covers the block and the stage
 together, because their drops add.
 
 4. Clocks
@@ -90,18 +93,18 @@ rising-edge values are listed below.
 =============== ====== ============== ============== ==============
 Clock           Corner Earliest (ps)  Latest (ps)    Spread (ps)
 =============== ====== ============== ============== ==============
-``clk_core``    SS     240.8          436.9          196.1
-``clk_core``    TT     188.1          336.6          148.6
-``clk_core``    FF     159.5          284.8          125.2
-``clk_cfg``     SS     103.3          124.8          21.5
-``clk_cfg``     TT     82.1           96.6           14.5
-``clk_cfg``     FF     70.3           80.8           10.5
+``clk_core``    SS     241.2          402.4          161.3
+``clk_core``    TT     188.4          324.7          136.3
+``clk_core``    FF     159.8          282.9          123.1
+``clk_cfg``     SS     103.6          127.3          23.8
+``clk_cfg``     TT     82.3           98.8           16.5
+``clk_cfg``     FF     70.5           82.9           12.4
 =============== ====== ============== ============== ==============
 
 The spread of ``clk_core`` covers every sink of its tree. The latest
-port register is clocked 116.0 ps after the mean arrival of all
-registers at SS (320.3 ps), and 142 of the 450 port registers lie more
-than 45.5 ps from it. The stage balances its tree to
+port register is clocked 76.2 ps after the mean arrival of all
+registers at SS (319.0 ps), and 8 of the 450 port registers lie more
+than 45.5 ps from it, all first or last flip-flops of scan chains. The stage balances its tree to
 the block's clock pin and times the ports with the model, which places
 each port register at its own arrival.
 
@@ -132,7 +135,9 @@ pin to the first stage of its synchronizer, and its hold is not checked.
 
 The timing model describes the same ports at the block's own pins, from
 the edge at the clock pin, with an ideal input edge and no derate or
-uncertainty. Its worst arcs at SS and FF are listed below. A negative
+uncertainty. Its worst arcs at SS and FF are listed below, as read from
+the models of ``base_supply``; they were not read again from the models
+of ``base_eco``. A negative
 setup figure means that the input may arrive after the clock edge at the
 pin.
 
@@ -166,7 +171,8 @@ block's own wire at the pin, so a late output arrives up to 2.6 ps (SS)
 and 2.9 ps (FF) later than the table gives. These figures come from the
 comparison of the model with flat timing of the routed layout
 (``make compare-model``, run record "Whole sign-off of the rebuild,
-supplies connected", section 4).
+supplies connected", section 4), on the views of ``base_supply``; the
+comparison was not repeated on those of ``base_eco``.
 
 6. Resets
 =========
@@ -221,8 +227,9 @@ Chain   Clock        Flip-flops    Ports
 ``SDFHx1`` has only an inverted output, so the data inverts at every flip-
 flop. The chain file that the flow writes when it stitches the chains
 (``scan_chains.txt`` in the variant's results) gives each chain's order
-and the parity at each flip-flop. Fifteen of the 24 scan outputs leave
-their last flip-flop without a buffer (open, section 12).
+and the parity at each flip-flop. Every scan output has a buffer
+between its last flip-flop and the pin; the ECO stage put one at the 15
+that had none.
 
 The timing model is written in functional mode, so ``scan_en`` has no arc
 in it and the ``scan_*`` arcs are those of the functional budgets. In the
@@ -317,21 +324,21 @@ settings are left out, because they still name M8 and M9.
 ==============
 
 The items below stand in ``signoff/pending`` for the routed layout of
-``base_supply``, and each bears on the stage.
+``base_eco``, and each bears on the stage.
 
 =============== =========================================================================
-Check           State on the routed layout of ``base_supply``
+Check           State on the routed layout of ``base_eco``
 =============== =========================================================================
-slack           Setup −16.65 ps at SS on 6 endpoints inside the blocks. Hold −47.7 ps at
-                FF (178 endpoints), −34.7 ps at TT (54) and −9.6 ps at SS (6), nearly
-                all on scan inputs, in both modes
-clocks          Port registers up to 116.0 ps from the mean clock arrival at SS (limit
-                45.5 ps, 142 of 450 over), 83.0 ps at TT and 65.9 ps at FF. Clock-pin
-                slew up to 117.6 ps at TT on 16 pins (limit 60 ps)
-electrical      15 scan outputs leave their last flip-flop without a buffer
+slack           Setup met at every corner (+2.6 ps at SS). Hold −10.1 ps at FF on 4
+                endpoints, scan inputs of ``u_regs.g_block[9]`` configuration
+                registers, in both modes
+clocks          Port registers up to 76.2 ps from the mean clock arrival at SS (limit
+                45.5 ps, 8 of 450 over, all first or last flip-flops of scan chains),
+                65.0 ps at TT and 58.7 ps at FF (4 over). Clock-pin slew up to 126 ps
+                at TT on the clock pins of those 4 registers (limit 60 ps)
+electrical      Slew on two data pins: ``_54328_/A1`` 497 ps and ``hold36494/Y``
+                335 ps at SS (limit 320 ps)
 =============== =========================================================================
 
-The clock insertion target of 350 ps at SS is missed (436.9 ps latest,
-as the model carries it). The ECO stage, which buffers the scan outputs
-and repairs hold, does not end its routing on this layout, so the views
-are those of the routed layout without it.
+The clock insertion target of 350 ps at SS is missed (402.4 ps latest,
+as the model carries it; 411.0 ps by ``make clock-report``).

@@ -197,3 +197,49 @@ buffer of their own from one or two levels up (``g_block[10]``
 ``read_word[70]`` from its read gate's output, estimated 422.7 to
 353.3 ps), and 318 hold buffers followed. Its route met the same
 DRT-1231 and it was stopped to give the cores to the third attempt.
+
+5. Recorded sign-off of the first round
+=======================================
+
+``signoff run signoff/mau_cluster.toml -D variant=base_eco -j 8
+--record --out build/signoff/full`` in the project checkout at commit
+55ae831, with the results of ``base`` and ``base_eco`` copied into its
+``build/``, repeated every figure of section 3 and wrote 15 figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mau_cluster (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The open checks are those of section 3, with the same pins and figures;
+``signoff/pending`` lists them. Its ``rebuilt`` check compared the
+committed views with the views of ``base_supply`` that were still in
+the build folder, since ``make views-only FLOW_VARIANT=base_eco`` was
+started two seconds after it; the committed views are now those of
+``base_eco``, and the check has not been run against them.
+
+The project's own scripts on the same database:
+
+- ``make checks-final FLOW_VARIANT=base_eco`` passed: four-state reset
+  simulation, scan shift through 24 chains and 7,347 flip-flops on the
+  final netlist, no shape on M8, M9 or their vias in the GDS, SLVT
+  9.3% (6,147 of 66,422 instances), floorplan utilization 51.73% with
+  taps.
+- ``make clock-report FLOW_VARIANT=base_eco`` failed DR13's targets:
+  insertion 411.0 ps at SS (target 350 ps), port-register skew 52.2 ps
+  at SS, 43.4 at TT and 40.7 at FF (target 30 ps).
+- ``make views-only FLOW_VARIANT=base_eco`` and ``make check-views``
+  wrote and read back every view (66,434 instances linked). The timing
+  models give ``clk_core`` latencies of 241.2 to 402.4 ps at SS,
+  188.4 to 324.7 ps at TT and 159.8 to 282.9 ps at FF, and ``clk_cfg``
+  103.6 to 127.3, 82.3 to 98.8 and 70.5 to 82.9 ps. The comparison of
+  the model's port arcs with flat timing (``scripts/compare_model.tcl``)
+  was not repeated on these views; its record is that of ``base_supply``.
+
+The routed picture of ``base_eco`` (``make picture-routed
+FLOW_VARIANT=base_eco``) is ``runs/images/eco_full_routed.png``.
+
+The build folder of these runs was lost with the machine that held it
+before the ``rebuilt`` check could be run again; the layout comes back
+only by rebuilding the flow of commit 13704cd and the ECO of commit
+f960f15.

@@ -66,6 +66,12 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base`` (9)    global route +1.92    0        −52.9 FF   0        −   −          release_run.rst
 ``base`` (9)    detail route −        −        −          −        0   −          release_run.rst
 ``base_supply`` sign-off     −16.65   −34.9    −47.7 FF   −        0   8,914.3    supply_signoff.rst
+``split`` (10)  clock tree   −0.65    −        +9.92      −        −   −          port_branches.rst
+``split`` (10)  global route −10.49   −17.0    −49.69 FF  0        −   −          port_branches.rst
+``base_eco``    ECO, routed  +2.62    0        −10.07 FF  −        0   −          eco_full_route.rst
+``base_eco``    sign-off     +2.6     0        −10.1 FF   −        0   9,049.7    eco_full_route.rst
+``base_eco2``   ECO (11)     −        −        −          −        −   −          eco_full_route.rst
+``base_eco2r``  ECO, stopped −        −        −          −        −   −          eco_full_route.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -111,3 +117,9 @@ brought to 70adca0 during the run).
 The rows of ``pass3`` are of a die sized from the new area
 (325.08 × 162.54 µm), over the outline fixed at freeze; the floorplan has
 kept the frozen outline since.
+
+(10) The clock tree of commit 82ae00b (``PORT_BALANCE_SPLIT = 1``) on
+the rebuild's placement, in a clone; not routed in detail.
+
+(11) The second ECO round's whole route in the session of its edits,
+stopped at 1,786 violations after 64 iterations.

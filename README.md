@@ -11,21 +11,22 @@ register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
 The design is **not signed off**, and release 1.0 is not made. The best
-whole sign-off run is that of the current RTL's routed layout with its
-clock buffers' supplies connected (variant `base_supply`, commit
-dece984, recorded in `runs/signoff.csv`, run record
-`runs/supply_signoff.rst`): SIGNOFF OPEN, 25 checks pass, among them
-drc, lvs, routing, power, IR drop (1.98% on VDD, 2.61% on VSS at
-73.5 mW), gatesim (24 of 24), equiv, rtl, crossings, coverage and
-mutants. Three checks stay open and stand in `signoff/pending`: slack
-(setup −16.65 ps at SS on 6 endpoints, hold −47.7 ps at FF on 178), clocks
-(port registers up to 116.0 ps from the mean clock arrival, clock slew
-117.6 ps at TT on 16 pins) and electrical (15 scan outputs without a
-buffer). The ECO stage that is to close them repairs setup and hold on
-estimates, but its detailed routing stops with DRT-1231 on pins that it
-did not touch (`runs/eco_rebuild.rst`), so it has not produced a routed
-database. `make signoff` from a clean checkout has not run to its end
-as one invocation (`runs/release_run.rst`).
+whole sign-off run is that of the current RTL's routed layout after the
+first round of the ECO stage (variant `base_eco`, run at commit
+55ae831 with `--record`, recorded in `runs/signoff.csv`, run
+record `runs/eco_full_route.rst`): SIGNOFF OPEN with 26 checks passed, among them drc, lvs,
+routing, power, IR drop (1.97% on VDD, 2.61% on VSS at 73.5 mW),
+gatesim (24 of 24), equiv, rtl, crossings, coverage and mutants, and
+setup at every corner (+2.6 ps at SS). Three checks stay open, each on a
+few pins, and stand in `signoff/pending`: slack (hold −10.1 ps at FF on 4
+scan inputs), clocks (8 of 450 port registers, all scan-chain ends
+behind clock gates, up to 76.2 ps from the mean clock arrival; clock slew
+126 ps at TT on 4 pins) and electrical (slew on 2 data pins). The ECO
+stage now routes the whole block again after its edits, which ended at 0
+violations where the partial route had stopped with DRT-1231; its second
+round, which is to repair what is left, has not yet ended its routing.
+`make signoff` from a clean checkout has not run to its end as one
+invocation (`runs/release_run.rst`).
 
 ![Placed mau_cluster](runs/images/release_placed.png)
 
@@ -50,23 +51,25 @@ later. The bench, coverage and mutant runs were repeated on it.
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-"Rebuild" marks the whole `signoff` run on the routed layout of the
-current RTL, rebuilt by `make signoff` with the flow of commit f3418f8
-and given its clock buffers' supplies by `make connect-supplies`
-(variant `base_supply`, run at commit dece984,
-`runs/supply_signoff.rst`). Other routed figures are those of the
-frozen RTL (second pass).
+"ECO" marks the whole `signoff` run on the routed layout of the current
+RTL after the ECO stage's first round (variant `base_eco`, run at commit
+55ae831, `runs/eco_full_route.rst`); that layout is the second
+`make signoff`'s routed `base` (flow of commit 13704cd) with the ECO of
+commit f960f15. "Rebuild" marks the whole run on the same layout before
+the ECO, with its clock buffers' supplies connected (variant
+`base_supply`, run at commit dece984, `runs/supply_signoff.rst`). Other
+routed figures are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | rebuild −16.65 ps (6 endpoints, −34.9 ps in all); second pass −75.4 ps (47 endpoints) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | rebuild −47.7 ps at FF (178 endpoints), −34.7 ps at TT, −9.6 ps at SS, nearly all scan hops between clock branches (DR21); the ECO stage does not end its routing | `runs/supply_signoff.rst`, `runs/eco_rebuild.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | rebuild 445.5 ps by `make clock-report` (436.9 ps latest in the SS timing model); second pass 499.7 ps (flip-flop mean 344.5 ps) by `make clock-report`; third pass after the tree 392.5 ps (register mean 331.5 ps) | `runs/supply_signoff.rst`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | rebuild 139.7 ps at SS, 101.8 at TT, 81.9 at FF; second pass 77.0 ps at SS, 59.0 at TT, 59.5 at FF (28.5 ps after the tree with the split and three rounds, off by default) | `make clock-report`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | rebuild 116.0 ps at SS (142 of 450 over), 83.0 at TT, 65.9 at FF; second pass 91.9 ps at SS | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | rebuild 117.6 ps (16 pins over); second pass 173.8 ps (42 pins) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | rebuild passes at every corner; second pass 445.6 ps at SS (352 pins over) | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Buffer at every output (`signoff` electrical) | every port | rebuild: 15 scan outputs straight from a flip-flop | `runs/supply_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | ECO +2.6 ps, met at every corner; rebuild −16.65 ps (6 endpoints, −34.9 ps in all); second pass −75.4 ps (47 endpoints) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | ECO −10.1 ps at FF on 4 endpoints (scan inputs of `u_regs.g_block[9]`), met at TT and SS; rebuild −47.7 ps at FF (178 endpoints), −34.7 ps at TT, −9.6 ps at SS, nearly all scan hops between clock branches (DR21) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | ECO 411.0 ps by `make clock-report` (402.4 ps latest in the SS timing model); rebuild 445.5 ps; second pass 499.7 ps (flip-flop mean 344.5 ps); third pass after the tree 392.5 ps (register mean 331.5 ps) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst`, `runs/third_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | ECO 52.2 ps at SS, 43.4 at TT, 40.7 at FF; rebuild 139.7 ps at SS, 101.8 at TT, 81.9 at FF; second pass 77.0 ps at SS | `make clock-report`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | ECO 76.2 ps at SS (8 of 450 over, all scan-chain ends behind clock gates), 65.0 at TT, 58.7 at FF; rebuild 116.0 ps at SS (142 of 450 over, all but ten below one delay buffer, `runs/port_branches.rst`) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | ECO 126 ps (4 pins over); rebuild 117.6 ps (16 pins over); second pass 173.8 ps (42 pins) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | ECO 497 ps at SS on 2 pins; rebuild passes at every corner; second pass 445.6 ps at SS (352 pins over) | `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | ECO: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -74,10 +77,11 @@ frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | rebuild: global route 0 overflow, detailed route 0 violations after 12 iterations (1 h 56 min; the second `make signoff` repeated it to the via), `signoff` routing and drc pass | `runs/clean_checkout_signoff.rst`, `runs/release_run.rst`, `runs/supply_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | ECO: the whole block routed again, 0 violations after 9 iterations (1 h 30 min), `signoff` routing and drc pass; rebuild: global route 0 overflow, detailed route 0 violations after 12 iterations (1 h 56 min; the second `make signoff` repeated it to the via) | `runs/eco_full_route.rst`, `runs/clean_checkout_signoff.rst`, `runs/release_run.rst` |
+| SLVT share (routed, ECO) | ≤ 35% of instances | 9.3% (6,147 of 66,422) | `make checks-final`, `runs/eco_full_route.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
-| Static IR drop | ≤ 3% per rail | rebuild 1.98% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | ECO 1.97% VDD, 2.61% VSS at 73.5 mW; rebuild 1.98% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -88,19 +92,22 @@ busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
 read-back, and the project's own checks. The whole `signoff` run on the
-routed layout of the current RTL (`base_supply`) passes 25 checks, among
-them routing, drc, lvs, grid, power, ir, gatesim, equiv, rtl, crossings,
-coverage and mutants.
+routed layout of the current RTL after the ECO stage's first round
+(`base_eco`, `runs/eco_full_route.rst`) passes 26 checks, among them
+routing, drc, lvs, grid, power, ir, gatesim, equiv, rtl, crossings,
+coverage, mutants and setup at every corner.
 
-Open: slack, clocks and electrical in that run
-(`runs/supply_signoff.rst`): setup −16.65 ps at SS on 6 endpoints, hold
-−47.7 ps at FF on 178 endpoints (scan hops between clock branches and
-scan inputs), 142 port registers more than 5% of the period from the
-mean clock arrival, 16 clock pins over 60 ps of slew at TT, and no
-buffer at 15 scan outputs. They stand in `signoff/pending`. On the
-routed frozen RTL (`runs/routed_signoff.rst`) the same checks were open
-with setup at −75.4 ps and 352 data pins over the slew limit. What has
-been done about them:
+Open: slack, clocks and electrical in that run, each on a few pins, as
+`signoff/pending` lists them: hold −10.07 ps at FF on 4 scan inputs of
+`u_regs` (`g_block[9]` configuration registers), 8 of 450 port
+registers more than 5% of the period from the mean clock arrival (up to
+76.2 ps at SS; every one a scan-chain end behind a clock gate), 4 clock
+pins over 60 ps of slew at TT (126 ps, on a buffer that the ECO added),
+and 2 data pins over 320 ps of slew at SS (497 and 335 ps). Before the
+ECO (`base_supply`, `runs/supply_signoff.rst`) setup was −16.65 ps,
+hold −47.7 ps on 178 endpoints and 142 port registers were over. On the
+routed frozen RTL (`runs/routed_signoff.rst`) setup stood at −75.4 ps
+with 352 data pins over the slew limit. What has been done about them:
 
 - Setup by class and the gap from global route to extraction were
   measured (`runs/timing_classes.rst`): the gap's 95th percentile is
@@ -148,25 +155,37 @@ been done about them:
   repair after global routing stalled at −46.6 ps on a scan input and
   was stopped, so that order is not the default (`runs/scan_order.rst`).
 
-The ECO stage (`make eco`, plan section 4.6) ran one round on the routed
-frozen RTL (variant `base_eco`), which is not clean. On the rebuild's
-layout it ran three times (`runs/eco_rebuild.rst`). The first stopped
-at a clock gate's enable that it had made dont-touch (RSZ-3006); with
-the gates free, its clock edits, port buffers and repair reach setup
-+15.53 ps and hold +3.10 ps on estimates (541 hold buffers), but its
-detailed routing stops in the third iteration with DRT-1231 on pins that
-it did not touch, again after their nets' wires are taken out, and no
-routed database comes out of it. DR13's insertion target (350 ps) is
-still missed (436.9 ps in the SS model). The hand-off views of
-`base_supply` were written and read back by the tools that a stage owner
-uses (`make views-only`, `make check-views`), and the LEF abstract and
-the three Liberty models are committed in `views/` with their
-generator's header and named under `[[rebuilt]]`; that check has so far
-compared them only with the files that they were copied from. `make
-signoff` has not run to its end from a clean checkout as one
-invocation, so release 1.0 is not made. The block count stays at 12
-although an estimate for 11 comes nearer 50,000 instances
-(`runs/sizing.rst`).
+The ECO stage (`make eco`, plan section 4.6) works on the extracted
+routed layout: clock edits, port buffers, setup and hold repair, then it
+takes out every signal wire and routes the block whole (`ECO_ROUTE=all`).
+Its partial route (`ECO_ROUTE=changed`) stopped with DRT-1231 on pins
+that it had not touched, on three attempts on the rebuild's layout
+(`runs/eco_rebuild.rst`) and again in a second round, and now stops with
+an error when that happens. The whole route of the first round ended at
+0 violations after 9 iterations (1 h 30 min; variant `base_eco`,
+`runs/eco_full_route.rst`). Its second round, which is to mend the
+4 hold, 4 clock-slew and 2 data-slew pins, has not yet run as `make
+signoff` now writes it: an attempt that routed in the same session as
+its edits stood at 1,786 violations and was stopped. `make signoff` from
+a clean checkout has not run to its end as one invocation (its flow,
+two whole ECO routes and the sign-off run take about eight hours), so
+release 1.0 is not made.
+
+The routed layouts judged here were built by the flow of commit 13704cd.
+Since commit 82ae00b the clock tree step splits port registers off
+shared clock drivers (`PORT_BALANCE_SPLIT=1`, `runs/port_branches.rst`),
+so a rebuild from the current commit builds a different tree; its
+global route had no overflow, setup −10.49 ps and hold −49.69 ps, and
+it has not yet been routed in detail. DR13's insertion target (350 ps)
+is still missed (411.0 ps at SS on `base_eco`). The hand-off views of
+`base_eco` were written and read back (`make views-only`, `make
+check-views`), and the LEF abstract and the three Liberty models are
+committed in `views/` with their generator's header and named under
+`[[rebuilt]]`. In the record run that check compared the committed
+files with the views of `base_supply` still in the build folder, since
+the views of `base_eco` were written only after it started; it has not
+run since. The block count stays at 12 although an estimate for 11
+comes nearer 50,000 instances (`runs/sizing.rst`).
 
 The project's own checks stand beside `signoff` for what it does not
 measure: the floorplan and scan check (`scripts/check_floorplan.py`), the
