@@ -72,6 +72,11 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    sign-off     +2.6     0        −10.1 FF   −        0   9,049.7    eco_full_route.rst
 ``base_eco2``   ECO (11)     −        −        −          −        −   −          eco_full_route.rst
 ``base_eco2r``  ECO, stopped −        −        −          −        −   −          eco_full_route.rst
+``base`` (12)   global route −10.49   −17.0    −49.69 FF  0        −   −          split_tree_signoff.rst
+``base`` (12)   detail route −        −        −          −        0   −          split_tree_signoff.rst
+``base`` (12)   sign-off     −33.69   −663.1   −30.5 FF   −        0   9,089      split_tree_signoff.rst
+``base_eco``    ECO (12)     −87.02   −1,121   −34.88     −        0   −          split_tree_signoff.rst
+``base_eco2``   ECO (12)     −        −        −          −        0   −          split_tree_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -123,3 +128,8 @@ the rebuild's placement, in a clone; not routed in detail.
 
 (11) The second ECO round's whole route in the session of its edits,
 stopped at 1,786 violations after 64 iterations.
+
+(12) The split clock tree rebuilt from a clean clone (commit 20d84fe,
+and de70b11 in the third ``make signoff``); the ECO rows are the final
+reports of that invocation's rounds, the second not yet read when the
+session stopped.
