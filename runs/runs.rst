@@ -76,7 +76,7 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base`` (12)   detail route −        −        −          −        0   −          split_tree_signoff.rst
 ``base`` (12)   sign-off     −33.69   −663.1   −30.5 FF   −        0   9,089      split_tree_signoff.rst
 ``base_eco``    ECO (12)     −87.02   −1,121   −34.88     −        0   −          split_tree_signoff.rst
-``base_eco2``   ECO (12)     −        −        −          −        0   −          split_tree_signoff.rst
+``base_eco2``   ECO (12)     −12.19   −12.19   +2.81      −        0   −          split_tree_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -131,5 +131,4 @@ stopped at 1,786 violations after 64 iterations.
 
 (12) The split clock tree rebuilt from a clean clone (commit 20d84fe,
 and de70b11 in the third ``make signoff``); the ECO rows are the final
-reports of that invocation's rounds, the second not yet read when the
-session stopped.
+reports of that invocation's rounds.

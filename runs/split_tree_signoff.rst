@@ -102,9 +102,12 @@ report of that round read setup −87.02 ps (TNS −1,121 ps) on
 pointer class, and hold −34.88 ps: this round ended 53 ps worse than
 the flow's route, where the first round on the old tree had ended
 19 ps better (−16.65 to +2.62 ps). The second round (120 cells
-changed) also routed whole to 0 violations after 8 iterations. Its
-final report, the views, ``signoff run --record`` and the own checks of
-this invocation had not ended when the working session had to stop;
+changed) also routed whole to 0 violations after 8 iterations (43,296
+to 0), and its final report read setup −12.19 ps on one endpoint (the
+same ``g_block[8]`` ``read_word[125]`` to ``pointer[11]``, TNS
+−12.19 ps) and hold +2.81 ps. The views, ``signoff run --record`` and
+the own checks of this invocation had not ended when the working
+session had to stop;
 the run was left to end with the session, so ``make signoff`` from a
 clean checkout has still not been seen to its end, and the judged
 layout stays ``base_eco`` of the old tree (record "ECO stage with the
@@ -122,4 +125,8 @@ whole block routed again").
   made longer was not yet read. The
   ECO needs a timing repair after its route (a third pass on extracted
   parasitics with a partial route) or a partial route that works; the
-  second round is that repair today, and its figures were not seen.
+  second round is that repair today: it brought the split tree's layout
+  from −87.02 to −12.19 ps and hold from −34.88 to +2.81 ps in the
+  flow's final report, which has read within a picosecond of
+  ``signoff`` on the earlier layouts; ``signoff``'s own figures for it
+  were not seen.
