@@ -174,9 +174,14 @@ release 1.0 is not made.
 The routed layouts judged here were built by the flow of commit 13704cd.
 Since commit 82ae00b the clock tree step splits port registers off
 shared clock drivers (`PORT_BALANCE_SPLIT=1`, `runs/port_branches.rst`),
-so a rebuild from the current commit builds a different tree; its
-global route had no overflow, setup −10.49 ps and hold −49.69 ps, and
-it has not yet been routed in detail. DR13's insertion target (350 ps)
+so a rebuild from the current commit builds a different tree. Rebuilt
+from a clean clone and routed (0 violations), it brought the port
+registers over 45.5 ps from 142 to 3 of 450, with setup at −33.69 ps
+and hold at −30.5 ps before the ECO; the third `make signoff` (commit
+de70b11) took it through both ECO rounds to setup −12.19 ps on one
+endpoint and hold +2.81 ps in the flow's final report, and its
+`signoff` run had not ended when this was written
+(`runs/split_tree_signoff.rst`). DR13's insertion target (350 ps)
 is still missed (411.0 ps at SS on `base_eco`). The hand-off views of
 `base_eco` were written and read back (`make views-only`, `make
 check-views`), and the LEF abstract and the three Liberty models are
