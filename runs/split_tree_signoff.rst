@@ -130,3 +130,13 @@ whole block routed again").
   flow's final report, which has read within a picosecond of
   ``signoff`` on the earlier layouts; ``signoff``'s own figures for it
   were not seen.
+
+5. Picture
+==========
+
+``make picture-routed FLOW_VARIANT=base`` on the split tree's routed
+layout, before the ECO, is ``runs/images/split_routed.png``: macros,
+clock wiring, buffers and gates over the standard-cell density in 5 µm
+bins (peak 95%). The densest bins lie in the channels between B3 and B4
+and between B6 and B7, where clock gates cluster with their blocks'
+logic.
