@@ -140,3 +140,28 @@ clock wiring, buffers and gates over the standard-cell density in 5 µm
 bins (peak 95%). The densest bins lie in the channels between B3 and B4
 and between B6 and B7, where clock gates cluster with their blocks'
 logic.
+
+6. End of the third make signoff
+================================
+
+The invocation ran to its end: ``make signoff exit 2 after 14100 s``
+(3 h 55 min), judged variant ``base_eco2``. Its ``signoff run
+--record`` (in the clone; the project's ``runs/signoff.csv`` keeps the
+figures of ``base_eco``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.012188 ns, g_block[8].u_block.read_word[125]$_DFF_P_/QN to g_block[8].u_block.pointer[11]$_DFF_P_/D; 1 of 16477 endpoints miss
+   fail hold/func/FF: -0.021592 ns, scan_in[13] to u_egress.valid[9]$_SDFF_PN0_/SI; 15 of 16425 endpoints miss, by 0.09475 ns in all
+   fail port_skew/func/SS/clk_core: 0.10602 ns (at most 0.04545), u_egress.valid[9]$_SDFF_PN0_/CLK at 0.4183, mean 0.3122; 3 of 450 port registers over
+   fail pending/*: nothing fails under the pending row mau_cluster:electrical: remove the row
+   SIGNOFF FAIL mau_cluster (not signed off): 24 passed; failed: electrical, rebuilt; open: slack, clocks
+
+Clock slew, data slew and port buffers all pass on this layout; the
+electrical check fails only because its pending row names misses that
+are gone, and ``rebuilt`` because the committed views are those of
+``base_eco``. drc, lvs, routing, ir, gatesim and the rest pass.
+``make checks-final`` passed; ``make clock-report`` failed DR13's
+port-register skew (48.6 ps against 30 ps); ``make check-views`` passed
+(68,059 instances linked). The README and ``signoff/pending`` still
+judge ``base_eco``; moving them to this layout is left open.

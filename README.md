@@ -179,9 +179,12 @@ from a clean clone and routed (0 violations), it brought the port
 registers over 45.5 ps from 142 to 3 of 450, with setup at −33.69 ps
 and hold at −30.5 ps before the ECO; the third `make signoff` (commit
 de70b11) took it through both ECO rounds to setup −12.19 ps on one
-endpoint and hold +2.81 ps in the flow's final report, and its
-`signoff` run had not ended when this was written
-(`runs/split_tree_signoff.rst`). DR13's insertion target (350 ps)
+endpoint and hold +2.81 ps in the flow's final report. That invocation
+ran to its end (3 h 55 min, exit 2): `signoff` gave setup −12.19 ps on
+one endpoint, hold −21.6 ps at FF on 15, 3 port registers over (106 ps),
+and clean clock slew, data slew and port buffers
+(`runs/split_tree_signoff.rst` section 6); this README still judges
+`base_eco`. DR13's insertion target (350 ps)
 is still missed (411.0 ps at SS on `base_eco`). The hand-off views of
 `base_eco` were written and read back (`make views-only`, `make
 check-views`), and the LEF abstract and the three Liberty models are
