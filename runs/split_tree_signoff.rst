@@ -162,6 +162,7 @@ electrical check fails only because its pending row names misses that
 are gone, and ``rebuilt`` because the committed views are those of
 ``base_eco``. drc, lvs, routing, ir, gatesim and the rest pass.
 ``make checks-final`` passed; ``make clock-report`` failed DR13's
-port-register skew (48.6 ps against 30 ps); ``make check-views`` passed
+insertion (425.9 ps against 350 ps) and port-register skew (48.6 ps
+against 30 ps); ``make check-views`` passed
 (68,059 instances linked). The README and ``signoff/pending`` still
 judge ``base_eco``; moving them to this layout is left open.
