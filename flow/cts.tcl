@@ -170,8 +170,29 @@ foreach entry $::macro_clock_pins {
 # (PORT_BALANCE_REFERENCE = mean). The tree of the second pass was
 # padded to 16 ps under its latest port leaf (latest), which left the
 # egress registers up to 92 ps behind the mean.
+# Scan-chain ends count too: in functional mode the scan ports of a
+# clk_core chain carry the budgets of the w_* and e_* ports, and sign-off
+# holds their first and last registers to the same skew limit. On the
+# fourth make signoff, u_egress.valid[9] and [8] (ends of chains) were
+# outside the balance and arrived up to 105.1 ps after the register
+# mean (run record "Port reference at sign-off").
 proc port_registers {} {
     set names {}
+    set core {}
+    foreach cell [all_registers -cells -clock clk_core] {
+        dict set core [get_full_name $cell] 1
+    }
+    foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        if {[dict exists $core $name]} { dict set names $name 1 }
+    }
+    foreach path [find_timing_paths -to [get_ports scan_out*] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        if {[dict exists $core $name]} { dict set names $name 1 }
+    }
+    set scan_ends [dict size $names]
     foreach path [find_timing_paths -from [get_ports w_*] -path_delay max -group_path_count 100000 \
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
         dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
@@ -180,6 +201,7 @@ proc port_registers {} {
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
         dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
     }
+    utl::info FLW 909 "cts: [dict size $names] port registers, $scan_ends of them clk_core scan-chain ends"
     return [dict keys $names]
 }
 

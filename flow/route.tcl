@@ -10,11 +10,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the macro pin edges and at their south mouths. M2 to M5 keep a 10%
 # margin for the detailed router. The grid straps already take about
 # half of M7 and a third of M6.
+# M6 keeps all its free tracks. The router rounds each cell's derated
+# capacity down, so 0.15 left 7 of 9 M6 tracks per cell (22.7% of the
+# layer, GRT-0053), and over the macro row M6 is the only horizontal
+# layer. Horizontal nets there went round the row: clock net
+# clknet_3_4_0_clk_core_regs took 187 um for a 49 um span below the row
+# and made its subtree (port registers u_egress.valid[9] and [8]) late.
+# On the fourth make signoff's tree, global routing with 0 on M6 gave
+# that net 64 um, 838,740 um of wire against 911,303, and before any
+# repair setup +2.2 ps against -64.4 ps and hold +33.2 ps against
+# -16.6 ps (run record "Port reference at sign-off", section 7).
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
 
 # Repair margins
