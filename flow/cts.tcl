@@ -264,7 +264,7 @@ set target [expr {$reference eq "mean" ? $register_mean + 6.0 : $high - 16.0}]
 # registers are split off instead, onto a delay buffer of their own that
 # the driver's net feeds, and later rounds go in front of that buffer.
 proc drives_only_registers {inst} {
-    set net [[$inst findITerm Y] getNet]
+    set net [[$inst getFirstOutput] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
@@ -301,13 +301,20 @@ for {set round 0} {$round < $rounds && [balance_open $reference $target $low $hi
         if {[mean_arrival $pins] > $target - 6.0} continue
 
         set leaf_inst [$block findInst $leaf]
+        # Scan-chain ends can hang on a clock gate's output. Such a leaf is
+        # always split, since no buffer goes in front of a gate here.
+        set gate_leaf [expr {![is_buffer $leaf_inst]}]
+        if {$gate_leaf && !$::env(PORT_BALANCE_SPLIT) && ![dict exists $heads $leaf]} {
+            utl::warn FLW 910 "cts: port registers on [[$leaf_inst getMaster] getName] $leaf left unbalanced (PORT_BALANCE_SPLIT is 0)"
+            continue
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] \
                         clkdly_$delay_count]
         set net    [odb::dbNet_create $block clknet_dly_$delay_count]
         $net setSigType CLOCK
-        if {$::env(PORT_BALANCE_SPLIT) && ![dict exists $heads $leaf] && ![drives_only_registers $leaf_inst]} {
+        if {$::env(PORT_BALANCE_SPLIT) && ![dict exists $heads $leaf] && ($gate_leaf || ![drives_only_registers $leaf_inst])} {
             # Split: the port registers of this driver move behind the buffer.
-            [$buffer findITerm A] connect [[$leaf_inst findITerm Y] getNet]
+            [$buffer findITerm A] connect [[$leaf_inst getFirstOutput] getNet]
             [$buffer findITerm Y] connect $net
             foreach pin $pins {
                 set iterm [sta::sta_to_db_pin $pin]
