@@ -226,7 +226,10 @@ set leaves {}
 foreach name [port_registers] {
     set pin    [get_pins $name/CLK]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+    # The database's name, which escapes the brackets of the gated trees'
+    # buffer names (clkbuf_2_0__f_u_ingress.g_channel\[3\].key4_clk) where
+    # the timer's does not.
+    dict lappend leaves [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $pin
 }
 lassign [arrival_range $leaves] low high
 set register_mean [mean_arrival [all_registers -clock clk_core -edge_triggered -clock_pins]]
@@ -301,8 +304,8 @@ for {set round 0} {$round < $rounds && [balance_open $reference $target $low $hi
         if {[mean_arrival $pins] > $target - 6.0} continue
 
         set leaf_inst [$block findInst $leaf]
-        # Scan-chain ends can hang on a clock gate's output. Such a leaf is
-        # always split, since no buffer goes in front of a gate here.
+        # A leaf that is no buffer (a clock gate's output) is always split,
+        # since no buffer goes in front of a gate here.
         set gate_leaf [expr {![is_buffer $leaf_inst]}]
         if {$gate_leaf && !$::env(PORT_BALANCE_SPLIT) && ![dict exists $heads $leaf]} {
             utl::warn FLW 910 "cts: port registers on [[$leaf_inst getMaster] getName] $leaf left unbalanced (PORT_BALANCE_SPLIT is 0)"
