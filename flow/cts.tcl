@@ -175,7 +175,8 @@ foreach entry $::macro_clock_pins {
 # holds their first and last registers to the same skew limit. On the
 # fourth make signoff, u_egress.valid[9] and [8] (ends of chains) were
 # outside the balance and arrived up to 105.1 ps after the register
-# mean (run record "Port reference at sign-off").
+# mean (run record "Port delays chosen on the extracted layout, fourth
+# make signoff", section 5).
 proc port_registers {} {
     set names {}
     set core {}

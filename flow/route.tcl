@@ -17,9 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # clknet_3_4_0_clk_core_regs took 187 um for a 49 um span below the row
 # and made its subtree (port registers u_egress.valid[9] and [8]) late.
 # On the fourth make signoff's tree, global routing with 0 on M6 gave
-# that net 64 um, 838,740 um of wire against 911,303, and before any
-# repair setup +2.2 ps against -64.4 ps and hold +33.2 ps against
-# -16.6 ps (run record "Port reference at sign-off", section 7).
+# that net 64 um against 148 um, 838,740 um of wire against 911,394, and
+# before any repair setup -57.1 ps against -134.4 ps and hold +9.4 ps
+# against -63.6 ps (run record "M6 capacity at global routing,
+# scan-chain ends, fifth make signoff", section 2).
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10

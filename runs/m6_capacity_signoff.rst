@@ -1,0 +1,94 @@
+.. ====================================================================
+.. m6_capacity_signoff.rst
+.. M6 capacity at global routing, scan-chain ends in the tree's
+.. port-register balance, and the fifth make signoff
+.. ====================================================================
+
+==========================================================================
+Run record: M6 capacity at global routing, scan-chain ends, fifth signoff
+==========================================================================
+
+1. What changed, and why
+========================
+
+The fourth ``make signoff`` (commit 1a58625, run record "Port delays
+chosen on the extracted layout, fourth make signoff", section 5) left
+hold at FF open on one endpoint (``scan_in[13]`` to
+``u_egress.valid[9]`` ``SI``, −2.84 ps) and three port registers over
+the skew limit (105.1 ps at SS). Both came from one clock net,
+``clknet_3_4_0_clk_core_regs``, whose global route ran south round the
+macro row for a 49 µm span between the channels either side of the
+macro pair B7 and B8, and from the tree's port-register balance, which
+did not hold the clk_core scan-chain ends that ``signoff`` counts as
+port registers.
+
+Why the route went round. ``flow/route.tcl`` gave M6 a capacity
+adjustment of 0.15. The global router rounds each cell's derated
+capacity down to whole tracks, so an M6 cell of 9 free tracks kept 7:
+the router's own table (GRT-0053) shows M6 reduced by 22.70%, not 15%,
+and M7 by 22.55%. Over the macro row M2 and M4 are obstructed and M6 is
+the only horizontal layer, so the row's horizontal capacity fell by two
+ninths, and nets that cross the row, this clock net among them, were
+sent round it. Routing the tree's non-leaf nets first does not help:
+with a non-default rule of the default widths and spacings on the 74
+non-leaf clock nets that had none (the router orders such nets first),
+the net's route was the same length (table below).
+
+Commits 350a7f2, 0976544 and 4afa315:
+
+- ``flow/route.tcl``: M6 adjustment 0 (M2 to M5 keep 0.10, M7 0.15).
+  The straps' tracks are already taken out of the router's capacity;
+  M6 now keeps all its free tracks.
+- ``flow/cts.tcl``: the port-register balance takes, besides the
+  registers of the ``w_*`` and ``e_*`` ports, the clk_core registers at
+  the ends of the scan chains (paths from ``scan_in*`` and to
+  ``scan_out*``). On the placement of the fourth make signoff this gave
+  450 port registers, 46 of them scan-chain ends (FLW-0909), the count
+  that ``signoff`` reports.
+- The first two starts of the clock tree step stopped in the balance
+  (``invalid command name "NULL"``). The new scan-chain ends hang on
+  buffers of the gated trees, whose names hold brackets; the timer's
+  name has none of the database's escapes, so the lookup of the leaf
+  found no instance. 0976544 guessed at a clock gate's output (wrong;
+  it stays as a guard that splits a non-buffer leaf); 4afa315 keys the
+  leaves by the database's name (``sta_to_db_inst``), and on the fourth
+  make signoff's tree every one of the 7,270 clk_core register drivers
+  was then found.
+
+2. Global routing at two M6 capacities
+======================================
+
+``scripts/analysis/grt_m6_capacity.tcl`` (run through the ORFS
+Makefile's ``run`` target) routes the fourth make signoff's clock-tree
+database (``4_cts.odb`` of its flow) globally with the flow's layers
+and adjustments but a chosen M6 adjustment, and reports before any
+repair: SS Liberty, the functional SDC with its derates, propagated
+clocks, the platform's layer RC and global-route parasitics.
+
+================================== =============== =============== ===============
+Figure                             M6 0.15         M6 0.15, clock  M6 0
+                                                   nets first
+================================== =============== =============== ===============
+Total wire (GRT-0018)              911,394 µm      911,420 µm      838,740 µm
+clknet_3_4_0_clk_core_regs         148.2 µm        148.2 µm        64.4 µm
+Clock sinks over 20 ps of wire     88              87              71
+clk_core register clock, mean      358.8 ps        359.0 ps        346.0 ps
+clk_core register clock, latest    479.4 ps        462.7 ps        406.2 ps
+Worst setup slack                  −134.43 ps      −131.09 ps      −57.13 ps
+Setup TNS                          −15,037 ps      −14,666 ps      −6,054 ps
+Worst hold slack                   −63.56 ps       −46.58 ps       +9.39 ps
+================================== =============== =============== ===============
+
+The net's routed length at M6 0.15 here (148.2 µm) differs from the
+flow's guide of that layout (about 171 µm): the flow's global route
+ran with the flow's repairs after it, and this one does not. With M6
+at 0 no layer overflowed (0 in every row of GRT-0096), and M6 carried
+22.3% of its capacity against 25.3%.
+
+The figures in the message of commit 350a7f2 (838,740 against
+911,303 µm; setup +2.2 against −64.4 ps; hold +33.2 against −16.6 ps)
+come from a first run of the same routing that read the layer RC of
+the technology LEF and no derates; the routing was the same within
+100 µm of wire, and the table above, from the committed script, is the
+one to quote. The comment in ``flow/route.tcl`` carries the table's
+figures.
