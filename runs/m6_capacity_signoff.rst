@@ -92,3 +92,53 @@ the technology LEF and no derates; the routing was the same within
 100 µm of wire, and the table above, from the committed script, is the
 one to quote. The comment in ``flow/route.tcl`` carries the table's
 figures.
+
+3. The fifth make signoff: flow to GDS
+======================================
+
+Two clean clones of commit 4afa315, each ``make signoff`` as one
+invocation at 8 threads:
+
+- clone C started at 22:44 from the fourth make signoff's placement:
+  its build folder was seeded with that run's results of synthesis,
+  floorplan and placement (between 1a58625 and 4afa315 only
+  ``flow/cts.tcl`` and ``flow/route.tcl`` changed; timestamps set in
+  stage order), so make began at the clock tree. Its database checksums from synthesis to placement are those of
+  the fourth make signoff.
+- clone D started at 22:48 from an empty build folder. Its databases
+  from floorplan to the clock tree carry the same checksums as clone
+  C's (placement ``82d375b7e192c4e83313``, clock tree
+  ``3de13912c131f1cf410d``, as logged by ORFS after each step): the flow
+  repeats, and clone C stands for a clean checkout.
+
+Clone C, beside clone D:
+
+================================== ====================== ======================
+Figure                             Fourth (1a58625)       Fifth (4afa315)
+================================== ====================== ======================
+Port register leaves balanced      43                     74 (450 registers, 46
+                                                          scan-chain ends)
+Delay buffers of the balance       1                      32
+Port leaves > 30 ps after the mean 16                     9
+Clock tree step                    9 min 17 s             8 min 42 s
+Global route wire (GRT-0018)       913,740 µm             841,213 µm
+Setup endpoints under 55 ps        1,146                  958
+  before repair
+Setup after its repair (to 55 ps)  +33.4 ps, 157 under    +53.5 ps, 3 under
+Hold after its repair (capped)     −49.75 ps, TNS −1,197  −9.67 ps, TNS −19.4
+End of the step (ORFS metrics)     setup −10.49, hold     setup −3.85, hold
+                                   −49.69 ps              −9.64 ps
+Global route step                  44 min 10 s            18 min 57 s
+Detailed route iterations to 0     15                     9
+Detailed route step                50 min 4 s             38 min 3 s
+Final report, extracted: setup     −33.69 ps, 42 ends,    −32.62 ps, 82 ends,
+                                   TNS −663 ps            TNS −1,009 ps
+Final report, extracted: hold      −29.10 ps, 52 ends     −4.68 ps, 9 ends
+Final report: slew over the limit  8 pins                 none
+================================== ====================== ======================
+
+The detailed router's violations by iteration: 36,898, 9,990, 8,086,
+659, 104, 33, 5, 5, 0 (fourth: 44,615, 13,890, 11,478, 1,724, 300, 91,
+38, 25, 22, 22, 14, 8, 5, 5, 0). Setup on the extracted layout is
+still about 30 ps below the end of global routing, as in every run
+since the second pass; the ECO rounds that follow repair it.
