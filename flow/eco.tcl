@@ -320,6 +320,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # routes the whole block again along the guides of the global route
 # above, as the flow's own detailed route does, which ended at 0
 # violations on this layout.
+#
+# The global route is then made again for every net, not kept from the
+# flow's. The incremental route above lays only the changed nets, round
+# the guides of all the others. On the fifth make signoff, net _04029_
+# (g_block[8] read_word[120] to five loads beside B7, across the macro
+# pair B7 and B8) had 462 ps of slew at SS after the first round and
+# 389 ps after the second, whose route gave it 191 um on M2 to M5 with
+# 0.9 um of M6; a whole new global route of the second round's layout
+# gave it 82 um, 43 um of them on M6 over the macros (run record "M6
+# capacity at global routing, scan-chain ends, fifth make signoff",
+# section 4).
 set removed 0
 if {$::env(ECO_ROUTE) eq "all"} {
     foreach net [$block getNets] {
@@ -327,10 +338,12 @@ if {$::env(ECO_ROUTE) eq "all"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
+    global_route -congestion_iterations 30 -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_whole.rpt
 } elseif {$::env(ECO_ROUTE) ne "changed"} {
     utl::error FLW 938 "eco: ECO_ROUTE is $::env(ECO_ROUTE), not all or changed"
 }
-utl::info FLW 939 "eco: route $::env(ECO_ROUTE), wires of $removed more nets removed"
+utl::info FLW 939 "eco: route $::env(ECO_ROUTE), wires of $removed more nets removed[expr {$::env(ECO_ROUTE) eq "all" ? ", global route made again" : ""}]"
 
 # ----------------------------------------------------------------------
 # Routing and fill
