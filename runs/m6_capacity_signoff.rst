@@ -142,3 +142,81 @@ The detailed router's violations by iteration: 36,898, 9,990, 8,086,
 38, 25, 22, 22, 14, 8, 5, 5, 0). Setup on the extracted layout is
 still about 30 ps below the end of global routing, as in every run
 since the second pass; the ECO rounds that follow repair it.
+
+4. The ECO rounds and the sign-off of clone C
+=============================================
+
+The ECO stage at 4afa315 (unchanged since the fourth make signoff):
+
+================================== ====================== ======================
+Figure                             Round 1 (base_eco)     Round 2 (base_eco2)
+================================== ====================== ======================
+Port registers, extracted, before  305.9 to 358.5 ps,     307.2 to 348.3 ps,
+  the edits (FLW-0921)             mean 319.0 ps          mean 319.7 ps
+Repair on estimates: setup, hold   +15.3 ps, +10.07 ps    +30.2 ps, +10.04 ps
+Detailed route to 0 violations     9 iterations           8 iterations
+Final report: setup               −35.79 ps, 7 ends      +9.87 ps
+Final report: hold                −5.38 ps, 1 end        +6.01 ps
+Final report: slew over the limit  12 pins                5 pins
+================================== ====================== ======================
+
+The fourth make signoff's first round had left −70.82 ps and −35.54 ps.
+Clone C's ``signoff run --record`` on ``base_eco2``:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+           fail views/mau_cluster_FF.lib: 1657 entries differ from build/views/mau_cluster_FF.lib: ...
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst hold34469/A 0.3889 ns (at most 0.32), _86744_/A2 0.3882 ns (at most 0.32)
+           (the same 5 pins at TT, 0.3433 ns, and FF, 0.3252 ns, in both modes)
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row mau_cluster:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row mau_cluster:clocks: remove the row
+   SIGNOFF FAIL mau_cluster (not signed off): 24 passed; failed: slack, clocks, electrical, rebuilt
+
+Slack and clocks are met: setup +9.87 ps at SS (``g_block[0]``
+``state5[0]`` to ``g_salu[0]`` ``old[18]``), +117.5 ps at TT, +161.8 ps
+at FF; hold +20.9 ps at SS, +13.1 ps at TT, +6.56 ps at FF
+(``g_block[11]`` ``version_mask6[5]`` to ``u_regs.g_block[8]``
+``version_mask[5]`` ``SI``); every one of the 450 port registers within
+45.5 ps of the register mean, at most 28.1 ps at SS, 31.1 ps at TT and
+34.1 ps at FF; clock slew 44.5 ps at TT. Their pending rows failed only
+because nothing under them fails any more. Rebuilt compared the
+committed views (fourth make signoff) with this layout's. IR drop 1.97%
+on VDD and 2.44% on VSS at 73.3 mW; cell area 8,939 µm²; wire
+749,063 µm (fourth: 815,442). drc, lvs, routing, gatesim (24 of 24),
+mutants, rtl and the rest passed.
+
+Electrical failed on the five loads of one net, ``_04029_``, driven by
+``g_block[8]`` ``read_word[120]`` (east of B8, x = 238 µm) and read by
+logic west of B7 (x = 190 µm). Its routed wire is 191 µm long (M2 42.2,
+M3 69.4, M4 40.0, M5 38.9, M6 0.9 µm) for a box of 49 × 2 µm: it goes
+round the macro row. The flow's own routed layout had no slew miss
+(final report); the first ECO round left this net at 462 ps and the
+second, which resized its driver, at 389 ps. The ECO lays changed nets
+by an incremental global route, round the kept guides of all other
+nets, and then, with ``ECO_ROUTE = all``, takes every wire out and
+routes the whole block again along those guides. A whole new global
+route of the second round's layout (same layers and adjustments) gave
+the net 82 µm, 42.8 µm of them on M6 over the macros. Commit 7cc40e7
+makes that the ECO's route: with ``ECO_ROUTE = all`` every net gets a
+new global route before the detailed route. The same commit empties
+``signoff/pending`` (slack and clocks are met on this layout).
+
+The project's own checks on ``base_eco2``: reset with four-state values
+PASS, scan shift on the final netlist PASS (24 chains, 7,347
+flip-flops), GDS layers PASS, floorplan and scan checks PASS (SLVT
+9.1%, utilization 51.51%), ``make check-views`` PASS. ``make
+clock-report``: insertion 367.6 ps at SS against DR13's 350 ps (fourth:
+425.0 ps), port-register skew 39.9 ps at SS, 37.2 ps at TT and 38.8 ps
+at FF against 30 ps (fourth: 55.5 and 50.1 ps): both still missed.
+
+Clone D (from an empty build folder) was stopped at 01:38 during its
+second ECO round, to give its cores to the run of 7cc40e7. Its routed
+and filled database up to then carried the same checksums as clone C's
+(detailed route ``8589a6adc8f3f4d7952f``, fill ``1e51c549379bb94bbd75``);
+its global-route database's checksum differed
+(``ccddd4f6227a5e3682a2`` against ``88d198ee2c5b0a2aaae4``), its
+detailed route did not.
