@@ -82,6 +82,12 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (13)     −70.82   −808.9   −35.54     −        0   −          port_reference_signoff.rst
 ``base_eco2``   ECO (13)     +9.34    0        −3.53      −        0   −          port_reference_signoff.rst
 ``base_eco2``   sign-off     +9.34    0        −2.84 FF   −        0   9,180      port_reference_signoff.rst
+``base`` (14)   clock tree   +0.58    0        +8.36      −        −   −          m6_capacity_signoff.rst
+``base`` (14)   global route −3.85    −10.6    −9.64 FF   0        −   25,897 (1) m6_capacity_signoff.rst
+``base`` (14)   detail route −32.62   −1,009   −4.68      −        0   −          m6_capacity_signoff.rst
+``base_eco``    ECO (14)     −35.79   −154.6   −5.38      −        0   −          m6_capacity_signoff.rst
+``base_eco2``   ECO (14)     +9.87    0        +6.01      −        0   −          m6_capacity_signoff.rst
+``base_eco2``   sign-off     +9.87    0        +6.56 FF   −        0   8,939      m6_capacity_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -143,3 +149,12 @@ reports of that invocation's rounds.
 rows repeat those of (12) to the last digit. The ECO rows are the final
 reports of its rounds; the sign-off row is its ``signoff run --record``,
 the judged run.
+
+(14) ``make signoff`` in a clean clone of commit 4afa315 (M6 keeps all
+its free tracks in global routing; the clk_core scan-chain ends join the
+tree's port-register balance), its build folder seeded with the
+placement of (13), which a second clone rebuilt from nothing to the
+same checksums. The detail-route row is the flow's final report on the
+extracted layout; the ECO rows are the final reports of its rounds; the
+sign-off row is its ``signoff run --record`` (failed on 5 slew pins of
+one net and on the stale views and pending rows).
