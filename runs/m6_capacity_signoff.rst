@@ -220,3 +220,34 @@ and filled database up to then carried the same checksums as clone C's
 its global-route database's checksum differed
 (``ccddd4f6227a5e3682a2`` against ``88d198ee2c5b0a2aaae4``), its
 detailed route did not.
+
+5. The ECO with a whole new global route (commit 7cc40e7)
+=========================================================
+
+Clone E, a clean clone of commit 7cc40e7 whose build folder was seeded
+with clone C's routed flow (``base``, from synthesis to the final
+report; between 4afa315 and 7cc40e7 only ``flow/eco.tcl``,
+``signoff/pending`` and records changed), ran ``make signoff`` as one
+invocation from 01:42: ORFS redid the GDS merge and the final report of
+``base`` (identical inputs), then both ECO rounds, the views, the
+sign-off and the project's checks.
+
+The first round made the same edits as clone C's (same repair figures
+on estimates: setup +15.3 ps, hold +10.07 ps; 766 cells changed). Its
+new global route had no overflow (848,148 µm of wire), and the detailed
+route reached 0 violations in 9 iterations (37,772, 9,755, 8,644, 643,
+97, 44, 16, 16, 0). Its final report on the extracted layout:
+
+================================== ====================== ======================
+Round 1 (base_eco), final report   Clone C (kept guides)  Clone E (new route)
+================================== ====================== ======================
+Setup                              −35.79 ps, 7 ends,     +3.42 ps, 0 ends
+                                   TNS −154.6 ps
+Hold                               −5.38 ps, 1 end        −1.83 ps, 4 ends
+Slew over the limit                12 pins                none
+================================== ====================== ======================
+
+The setup that the first round's whole route used to cost (−70.82 ps
+on the fourth make signoff, −35.79 ps on clone C, against +15.3 ps on
+estimates) came from that route's kept guides, not from the detailed
+router.
