@@ -142,7 +142,7 @@ signoff: final
 	if ! $(MAKE) --no-print-directory eco; then \
 	    status=1; judged=$(FLOW_VARIANT); \
 	    echo "signoff: the ECO stage failed; the routed $(FLOW_VARIANT) is judged"; \
-	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=all ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
+	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
 	        ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef; then \
 	    status=1; judged=$(ECO_VARIANT); \
 	    echo "signoff: the ECO stage's second round failed; the first round's $(ECO_VARIANT) is judged"; \

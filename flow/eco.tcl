@@ -331,6 +331,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # gave it 82 um, 43 um of them on M6 over the macros (run record "M6
 # capacity at global routing, scan-chain ends, fifth make signoff",
 # section 4).
+# ECO_GLOBAL_ROUTE = kept routes along the incremental route's guides, as
+# before. The new route lays the clock nets again too, which moves hold:
+# on clone E's second round, whose edits were small (376 cells), hold on
+# scan hops in blocks 9 to 11 went from +10.03 ps on estimates to
+# -6.07 ps at FF, while the same round with kept guides on clone C went
+# from +10.04 to +6.01 ps (same record, section 6). So the first round,
+# which meets the detours, takes a new route, and the second keeps its
+# guides (Makefile).
 set removed 0
 if {$::env(ECO_ROUTE) eq "all"} {
     foreach net [$block getNets] {
@@ -338,12 +346,16 @@ if {$::env(ECO_ROUTE) eq "all"} {
         odb::dbWire_destroy [$net getWire]
         incr removed
     }
-    global_route -congestion_iterations 30 -verbose \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_whole.rpt
+    if {$::env(ECO_GLOBAL_ROUTE) eq "new"} {
+        global_route -congestion_iterations 30 -verbose \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_whole.rpt
+    } elseif {$::env(ECO_GLOBAL_ROUTE) ne "kept"} {
+        utl::error FLW 942 "eco: ECO_GLOBAL_ROUTE is $::env(ECO_GLOBAL_ROUTE), not new or kept"
+    }
 } elseif {$::env(ECO_ROUTE) ne "changed"} {
     utl::error FLW 938 "eco: ECO_ROUTE is $::env(ECO_ROUTE), not all or changed"
 }
-utl::info FLW 939 "eco: route $::env(ECO_ROUTE), wires of $removed more nets removed[expr {$::env(ECO_ROUTE) eq "all" ? ", global route made again" : ""}]"
+utl::info FLW 939 "eco: route $::env(ECO_ROUTE), wires of $removed more nets removed[expr {$::env(ECO_ROUTE) eq "all" && $::env(ECO_GLOBAL_ROUTE) eq "new" ? ", global route made again" : ""}]"
 
 # ----------------------------------------------------------------------
 # Routing and fill
