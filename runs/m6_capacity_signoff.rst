@@ -251,3 +251,45 @@ The setup that the first round's whole route used to cost (−70.82 ps
 on the fourth make signoff, −35.79 ps on clone C, against +15.3 ps on
 estimates) came from that route's kept guides, not from the detailed
 router.
+
+6. Clone E's second round and sign-off
+======================================
+
+The second round (``ECO2_SETUP_MARGIN`` 30 ps) started from the first
+round's extracted layout (port registers 303.5 to 348.8 ps, mean
+317.0 ps; setup +3.42 ps and hold +0.17 ps in its own reading), repaired
+to setup +30.0 ps and hold +10.03 ps on estimates (376 cells changed),
+took a new global route and reached 0 violations in 10 iterations
+(37,493, 9,464, 8,176, 694, 117, 30, 18, 18, 3, 0). Final report:
+setup +7.54 ps, no slew miss, hold −6.00 ps on 15 endpoints.
+
+Clone E's ``signoff run --record`` on ``base_eco2``:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+           fail views/mau_cluster_FF.lib: 1746 entries differ from build/views/mau_cluster_FF.lib: ...
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        32 of 36 items passed
+           fail hold/func/TT: -9.9e-05 ns (at least 0), u_egress.e_action_data[77]$_SDFF_PN0_/QN to g_block[11].u_block.read_word[91]$_DFF_P_/SI; 1 of 16425 endpoints miss
+           fail hold/func/FF: -0.00607 ns (at least 0), u_egress.e_action_data[77]$_SDFF_PN0_/QN to g_block[11].u_block.read_word[91]$_DFF_P_/SI; 16 of 16425 endpoints miss, by 0.03778 ns in all
+           (the same in mode shift)
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF FAIL mau_cluster (not signed off): 26 passed; failed: slack, rebuilt
+
+Setup +7.54 ps at SS, +113.8 ps at TT, +160.9 ps at FF; hold +12.5 ps
+at SS, −0.1 ps at TT, −6.07 ps at FF. Port registers at most 31.1 ps
+from the register mean at SS (30.2 at TT, 33.0 at FF; limit 45.5 ps,
+none over); clock slew 47.2 ps at TT; data slew 295.4 ps at worst (no
+pin over); IR drop 2.44% at 73.3 mW; cell area 8,953 µm²; wire
+743,258 µm. drc, lvs, routing, gatesim, mutants and the rest passed.
+
+The hold misses are scan hops into ``read_word`` registers of blocks 9
+to 11 (and ``g_block[8]`` ``pointer[7]`` ``D``), all of which the
+round's repair had left at +10 ps or better on estimates. The new
+global route lays the clock nets again as well, so the clock arrivals
+that those short hops depend on moved; clone C's second round, with the
+same edits' kind on kept guides, moved hold from +10.04 to +6.01 ps
+only. Commit 55e8f70 therefore keeps the guides in the second round
+(``ECO_GLOBAL_ROUTE=kept`` in the Makefile's second call) and the new
+route in the first, which is the one that meets the detours.
