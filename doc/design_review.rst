@@ -186,7 +186,15 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        route detoured to about 171 µm for a 49 µm span, partly on M2 and
        M3, which adds some 70 ps there; chain ends are not in the tree
        step's port balance either (run record "Port delays chosen on the
-       extracted layout, fourth make signoff", section 5)
+       extracted layout, fourth make signoff", section 5). The cause
+       was global routing's M6 adjustment, which the router rounded to
+       7 of 9 tracks per cell; with M6 at 0 and the chain ends in the
+       port balance, ``make signoff`` at commit 7cc40e7 left insertion
+       at 381.9 ps at SS, port-register skew at 39.8 ps at SS (37.0 at
+       TT and FF 37.1) by the clock report, and every port register
+       within 33.0 ps of the mean in sign-off, which passes (run record
+       "M6 capacity at global routing, scan-chain ends, fifth make
+       signoff")
 
 2. Second review
 ================
@@ -361,4 +369,9 @@ the scan plan after global routing. It is listed in the same form.
        signoff`` at commit 1a58625) every scan hop meets hold; one scan
        input misses by 2.84 ps at FF, behind the detoured clock net of
        DR13 (run record "Port delays chosen on the extracted layout,
-       fourth make signoff")
+       fourth make signoff"). At commit 4afa315 every hop met hold
+       (+6.56 ps at FF); at commit 7cc40e7, whose second ECO round
+       took a new global route after its repair, 16 hops into
+       ``read_word`` registers of blocks 9 to 11 miss by up to 6.07 ps
+       at FF (run record "M6 capacity at global routing, scan-chain
+       ends, fifth make signoff", section 6)

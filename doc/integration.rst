@@ -16,14 +16,16 @@ seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
 Every figure in this document was read from the judged routed layout,
-flow variant ``base_eco2`` (the split clock tree with both rounds of the
-ECO stage, as ``make signoff`` built it from a clean checkout; run
-record "Port delays chosen on the extracted layout, fourth make
-signoff"), and from the hand-off views written from it, which are the
-ones committed with the design, except where a section names an earlier
-layout: ``base_eco`` (the old clock tree after one ECO round, run record
-"ECO stage with the whole block routed again") or ``base_supply`` (the
-old tree before the ECO, run record "Whole sign-off of the rebuild,
+flow variant ``base_eco2`` (both rounds of the ECO stage, as ``make
+signoff`` built it at commit 7cc40e7; run record "M6 capacity at global
+routing, scan-chain ends, fifth make signoff", section 6), and from the
+hand-off views written from it, which are the ones committed with the
+design, except where a section names an earlier layout: the fourth make
+signoff's ``base_eco2`` (run record "Port delays chosen on the extracted
+layout, fourth make signoff"), ``base_eco`` (the old clock tree after
+one ECO round, run record "ECO stage with the whole block routed
+again") or ``base_supply`` (the old tree before the ECO, run record
+"Whole sign-off of the rebuild,
 supplies connected"). The layout is not
 signed off. The open
 items stand in ``signoff/pending`` and are listed in section 12. Timing
@@ -75,8 +77,8 @@ VDD    161     3.380                       1.984          north and south
 
 The stage must continue these straps on M7 at the same positions, or
 land its own M7 on every strap end, on both edges. The block is fed from
-nowhere else. Its static IR drop at 73.5 mW, fed at the strap ends, is
-1.97% on VDD and 2.61% on VSS (1.98% and 2.61% before the ECO). The limit of 3% per rail covers the block and the stage
+nowhere else. Its static IR drop at 73.3 mW, fed at the strap ends, is
+1.97% on VDD and 2.44% on VSS. The limit of 3% per rail covers the block and the stage
 together, because their drops add.
 
 4. Clocks
@@ -96,20 +98,18 @@ rising-edge values are listed below.
 =============== ====== ============== ============== ==============
 Clock           Corner Earliest (ps)  Latest (ps)    Spread (ps)
 =============== ====== ============== ============== ==============
-``clk_core``    SS     241.2          416.4          175.2
-``clk_core``    TT     185.0          341.7          156.6
-``clk_core``    FF     154.8          301.4          146.6
-``clk_cfg``     SS     103.6          126.8          23.1
-``clk_cfg``     TT     82.4           98.4           16.0
-``clk_cfg``     FF     70.6           82.5           11.9
+``clk_core``    SS     233.7          373.3          139.6
+``clk_core``    TT     182.1          292.9          110.8
+``clk_core``    FF     154.1          249.3          95.2
+``clk_cfg``     SS     103.3          125.5          22.2
+``clk_cfg``     TT     82.0           97.2           15.2
+``clk_cfg``     FF     70.2           81.4           11.2
 =============== ====== ============== ============== ==============
 
-The spread of ``clk_core`` covers every sink of its tree. The latest
-port register (``u_egress.valid[9]``, the first flip-flop of scan chain
-13) is clocked 105.1 ps after the mean arrival of all registers at SS
-(312.1 ps), and 3 of the 450 port registers lie more than 45.5 ps from
-it; the two ``u_egress`` ``valid`` registers among them are late because
-one clock net above them was routed round a detour (section 12). The
+The spread of ``clk_core`` covers every sink of its tree. Every one of
+the 450 port registers lies within 31.1 ps of the mean arrival of all
+registers at SS (299.3 ps; 30.2 ps at TT, 33.0 ps at FF; limit 45.5 ps).
+The
 stage balances its tree to the block's clock pin and times the ports
 with the model, which places each port register at its own arrival.
 
@@ -328,22 +328,19 @@ settings are left out, because they still name M8 and M9.
 12. Open items
 ==============
 
-The items below stand in ``signoff/pending`` for the routed layout of
-``base_eco2``, and each bears on the stage.
+The item below stands in ``signoff/pending`` for the routed layout of
+``base_eco2`` (commit 7cc40e7), and bears on the stage.
 
 =============== =========================================================================
 Check           State on the routed layout of ``base_eco2``
 =============== =========================================================================
-slack           Setup met at every corner (+9.34 ps at SS). Hold −2.84 ps at FF on
-                one endpoint, ``scan_in[13]`` to ``u_egress.valid[9]`` ``SI``, in
-                both modes
-clocks          Port registers up to 105.1 ps from the mean clock arrival at SS (limit
-                45.5 ps, 3 of 450 over), 95.6 ps at TT and 90.4 ps at FF (2 over).
-                ``u_egress.valid[9]`` and ``valid[8]`` sit below the clock net
-                ``clknet_3_4_0_clk_core_regs``, which the global route detoured to
-                about 171 µm for a 49 µm span. Clock-pin slew passes (54.5 ps at TT)
+slack           Setup met at every corner (+7.54 ps at SS). Hold −6.07 ps at FF on
+                16 scan hops into ``read_word`` registers of ``g_block[9]`` to
+                ``[11]`` (worst ``u_egress.e_action_data[77]`` to ``g_block[11]``
+                ``read_word[91]`` ``SI``) and −0.1 ps at TT on one, in both modes
 =============== =========================================================================
 
-Slew, capacitance and the port buffers pass at every corner.
-The clock insertion target of 350 ps at SS is missed (416.4 ps latest,
-as the model carries it; 425.0 ps by ``make clock-report``).
+Slew, capacitance, the port buffers, the port registers' clock arrivals
+and clock-pin slew (47.2 ps at TT) pass at every corner.
+The clock insertion target of 350 ps at SS is missed (373.3 ps latest,
+as the model carries it; 381.9 ps by ``make clock-report``).

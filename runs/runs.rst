@@ -88,6 +88,9 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (14)     −35.79   −154.6   −5.38      −        0   −          m6_capacity_signoff.rst
 ``base_eco2``   ECO (14)     +9.87    0        +6.01      −        0   −          m6_capacity_signoff.rst
 ``base_eco2``   sign-off     +9.87    0        +6.56 FF   −        0   8,939      m6_capacity_signoff.rst
+``base_eco``    ECO (15)     +3.42    0        −1.83      −        0   −          m6_capacity_signoff.rst
+``base_eco2``   ECO (15)     +7.54    0        −6.00      −        0   −          m6_capacity_signoff.rst
+``base_eco2``   sign-off     +7.54    0        −6.07 FF   −        0   8,953      m6_capacity_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -147,8 +150,7 @@ reports of that invocation's rounds.
 (13) ``make signoff`` as one invocation in a clean clone of commit
 1a58625 (the ECO reads the SDC after the routed parasitics); the flow
 rows repeat those of (12) to the last digit. The ECO rows are the final
-reports of its rounds; the sign-off row is its ``signoff run --record``,
-the judged run.
+reports of its rounds; the sign-off row is its ``signoff run --record``.
 
 (14) ``make signoff`` in a clean clone of commit 4afa315 (M6 keeps all
 its free tracks in global routing; the clk_core scan-chain ends join the
@@ -158,3 +160,9 @@ same checksums. The detail-route row is the flow's final report on the
 extracted layout; the ECO rows are the final reports of its rounds; the
 sign-off row is its ``signoff run --record`` (failed on 5 slew pins of
 one net and on the stale views and pending rows).
+
+(15) ``make signoff`` in a clean clone of commit 7cc40e7 (the ECO's whole
+route takes a new global route of every net), its build folder seeded
+with the routed flow of (14); the ECO rows are the final reports of its
+rounds, the sign-off row its ``signoff run --record`` (failed on hold
+at FF and on the stale views).

@@ -11,25 +11,22 @@ register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
 The design is **not signed off**, and release 1.0 is not made. The judged
-layout is `base_eco2`: the routed block with both rounds of the ECO
-stage, as `make signoff` built it as one invocation from a clean checkout
-of commit 1a58625 (4 h 27 min, exit 2; run record
-`runs/port_reference_signoff.rst`, figures in `runs/signoff.csv`). Its
-`signoff run --record` gave SIGNOFF FAIL with 24 checks passed, among
-them drc, lvs, routing, grid, power, IR drop (1.97% on VDD, 2.61% on VSS
-at 73.5 mW), gatesim (24 of 24), equiv, rtl, crossings, coverage and
-mutants; setup is met at every corner (+9.34 ps at SS), and clock slew,
-data slew and port buffers are clean. Two checks stay open and stand in
-`signoff/pending`: slack (hold −2.84 ps at FF on one endpoint,
-`scan_in[13]` to `u_egress.valid[9]`) and clocks (3 of 450 port registers
-more than 5% of the period from the mean clock arrival, up to 105.1 ps
-at SS). Both have one cause, a clock net that the global route detoured
-(section 5 of the run record). The two checks that failed in that run
-were bookkeeping: electrical, because its pending row named misses that
-were gone (the row is removed), and rebuilt, because the committed views
-were an older layout's; with the views of that run committed, `signoff
-run --only rebuilt,electrical,slack,clocks` on the same build gives
-rebuilt and electrical PASS (run record, section 4).
+layout is `base_eco2` of `make signoff` at commit 7cc40e7 (run record
+`runs/m6_capacity_signoff.rst`, section 6; figures in
+`runs/signoff.csv`): a clean clone whose build folder was seeded with
+the routed flow of the run before it (commit 4afa315, whose placement a
+second clone rebuilt from nothing to the same checksums), through both
+ECO rounds. Its `signoff run --record` gave SIGNOFF FAIL with 26 checks
+passed, among them drc, lvs, routing, grid, power, IR drop (2.44% at
+73.3 mW), electrical (no pin over its slew limit), clocks (every one of
+450 port registers within 33.0 ps of the register mean, limit 45.5 ps;
+clock slew 47.2 ps), gatesim (24 of 24), equiv, rtl, crossings,
+coverage and mutants; setup is met at every corner (+7.54 ps at SS).
+Slack stays open and stands in `signoff/pending`: hold −6.07 ps at FF on
+16 scan hops, moved there by the second ECO round's new global route
+after its repair; the second round now keeps its guides (commit
+55e8f70), not yet run to sign-off. Rebuilt failed because the committed
+views were the previous run's; this run's views are now committed.
 
 ![Placed mau_cluster](runs/images/release_placed.png)
 
@@ -55,24 +52,26 @@ later. The bench, coverage and mutant runs were repeated on it.
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
 "Judged" marks the whole `signoff run --record` of `make signoff` at
-commit 1a58625 on its variant `base_eco2` (the routed split clock tree
-with both ECO rounds, `runs/port_reference_signoff.rst`). "ECO" marks
-the earlier whole run on `base_eco` (the old clock tree after one ECO
-round, run at commit 55ae831, `runs/eco_full_route.rst`), which the
-current flow no longer builds; "rebuild" the run on that layout before
-the ECO (`base_supply`, `runs/supply_signoff.rst`). Other routed figures
-are those of the frozen RTL (second pass).
+commit 7cc40e7 on its variant `base_eco2` (`runs/m6_capacity_signoff.rst`,
+section 6); "4afa315" the run before it, on the same routed flow with
+the older ECO (section 4); "fourth" the run at commit 1a58625
+(`runs/port_reference_signoff.rst`). "ECO" marks the earlier whole run
+on `base_eco` (the old clock tree after one ECO round, run at commit
+55ae831, `runs/eco_full_route.rst`), which the current flow no longer
+builds; "rebuild" the run on that layout before the ECO (`base_supply`,
+`runs/supply_signoff.rst`). Other routed figures are those of the
+frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +9.34 ps, met at every corner; ECO +2.6 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Judged −2.84 ps at FF on 1 endpoint (`scan_in[13]` to `u_egress.valid[9]`), +15.8 ps at TT, +22.7 ps at SS; ECO −10.1 ps at FF on 4 endpoints; rebuild −47.7 ps at FF (178 endpoints, scan hops between clock branches, DR21) | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 425.0 ps by `make clock-report`; ECO 411.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | Judged 55.5 ps at SS, 50.1 at TT and FF; ECO 52.2 ps at SS; rebuild 139.7 ps at SS | `make clock-report`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 105.1 ps at SS (3 of 450 over, below a detoured clock net), 95.6 at TT, 90.4 at FF (2 over); ECO 76.2 ps at SS (8 over); rebuild 116.0 ps at SS (142 over, `runs/port_branches.rst`) | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/supply_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 54.5 ps, no pin over; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 293.1 ps at SS, no pin over; ECO 497 ps at SS on 2 pins; second pass 445.6 ps at SS (352 pins over) | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Buffer at every output (`signoff` electrical) | every port | Judged: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +7.54 ps, met at every corner; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Judged −6.07 ps at FF on 16 scan hops, −0.1 ps at TT on 1, +12.5 ps at SS; 4afa315 +6.56 ps at FF (met at every corner); fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 381.9 ps by `make clock-report`; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Skew at port registers | ≤ 30 ps | Judged 39.8 ps at SS, 37.0 at TT, 37.1 at FF; 4afa315 39.9 ps at SS; fourth 55.5 ps at SS; rebuild 139.7 ps at SS | `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 31.1 ps at SS, 30.2 at TT, 33.0 at FF, none of 450 over; 4afa315 28.1 / 31.1 / 34.1 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 47.2 ps, no pin over; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 295.4 ps at SS, no pin over; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | Judged: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -80,11 +79,11 @@ are those of the frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | Judged: flow's detailed route 0 violations after 15 iterations, each ECO round's whole route 0 (29 and 8 iterations), `signoff` routing and drc pass; ECO: 0 violations after 9 iterations | `runs/port_reference_signoff.rst`, `runs/split_tree_signoff.rst`, `runs/eco_full_route.rst` |
-| SLVT share (routed) | ≤ 35% of instances | Judged 8.8% (6,007 of 68,154); ECO 9.3% | `make checks-final`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 841,213 µm with no overflow, flow's detailed route 0 violations after 9 iterations, ECO rounds' whole routes 0 (9 and 10 iterations), `signoff` routing and drc pass; fourth: 15 iterations | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| SLVT share (routed) | ≤ 35% of instances | Judged 9.1% (5,964 of 65,388); fourth 8.8% | `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
-| Static IR drop | ≤ 3% per rail | Judged 1.97% VDD, 2.61% VSS at 73.5 mW; ECO 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | Judged 1.97% VDD, 2.44% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -95,26 +94,27 @@ busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
 read-back, and the project's own checks. The whole `signoff` run on the
-judged layout (`base_eco2` of `make signoff` at commit 1a58625,
-`runs/port_reference_signoff.rst`) passes 24 checks, among them routing,
+judged layout (`base_eco2` of `make signoff` at commit 7cc40e7,
+`runs/m6_capacity_signoff.rst`) passes 26 checks, among them routing,
 drc, lvs, grid, power, ir, gatesim, equiv, rtl, crossings, coverage,
-mutants, electrical (after its stale pending row was removed) and setup
-at every corner.
+mutants, electrical, clocks and setup at every corner.
 
-Open: slack and clocks in that run, as `signoff/pending` lists them:
-hold −2.84 ps at FF on one scan input (`scan_in[13]` to
-`u_egress.valid[9]`), and 3 of 450 port registers more than 5% of the
-period from the mean clock arrival (up to 105.1 ps at SS). The two
-`valid` registers sit below one clock net that the global route took
-round a 49 µm span in about 171 µm of wire, partly on M2 and M3, which
-makes their clock some 70 ps late; the same lateness leaves the ECO no
-room for hold delay at `valid[9]` without breaking its setup. The fix is
-in the clock tree's routing and needs a full rebuild; it is open. DR13's
-insertion target (350 ps) is missed (425.0 ps at SS). Earlier layouts:
-on `base_eco` (old tree) setup was +2.6 ps, hold −10.07 ps, 8 port
-registers over and 6 clock or data pins over their slew limits; before
-any ECO (`base_supply`) setup was −16.65 ps and hold −47.7 ps; on the
-routed frozen RTL (`runs/routed_signoff.rst`) setup stood at −75.4 ps.
+Open: slack in that run, as `signoff/pending` lists it: hold −6.07 ps at
+FF on 16 scan hops into `read_word` registers of blocks 9 to 11 (and
+−0.1 ps at TT on one). The second ECO round repaired them to +10 ps on
+estimates and then took a new global route of every net, clock nets
+included, which moved their clock arrivals; the run before (commit
+4afa315), whose second round kept its guides, met hold at every corner
+(+6.56 ps at FF) but left 5 pins of one detoured net over the slew limit.
+Commit 55e8f70 combines the two (new global route in the first round,
+kept guides in the second); it has not been run to sign-off. DR13's
+insertion target (350 ps) is missed (381.9 ps at SS), and the clock
+report's port-register skew (39.8 ps against 30 ps). Earlier layouts:
+the fourth `make signoff` (1a58625) left hold −2.84 ps and 3 port
+registers over, below a clock net that the global route took round the
+macro row; before any ECO (`base_supply`) setup was −16.65 ps and hold
+−47.7 ps; on the routed frozen RTL (`runs/routed_signoff.rst`) setup
+stood at −75.4 ps.
 What has been done about them:
 
 - Setup by class and the gap from global route to extraction were
@@ -155,6 +155,16 @@ What has been done about them:
   longest of four measured access latencies, so that at some seeds too
   few resets met `cfg_ack` and gatesim failed at seed 2; it now aims
   with the shortest (commit b39bb40), and gatesim passes 24 of 24.
+- Global routing gave M6 a 0.15 adjustment, which the router rounds to
+  7 of 9 tracks per cell; over the macro row M6 is the only horizontal
+  layer, so nets crossing the row went round it (a clock net 187 µm for
+  a 49 µm span). With M6 at 0 the same tree routed in 838,740 µm
+  instead of 911,394, and the fifth flow's global route took 19 minutes
+  instead of 44, its detailed route 9 iterations instead of 15
+  (`runs/m6_capacity_signoff.rst`). The clock tree's port balance now
+  holds the clk_core scan-chain ends too, and the ECO's first round
+  takes a new global route, which ended its setup at +3.42 ps where the
+  kept guides had left −35.79 ps.
 - The hold misses left after global routing are scan hops from registers
   behind clock gates into the ungated registers' own tree, which arrives
   about 100 ps later at FF on the worst path. Stitching the chains one
@@ -169,9 +179,13 @@ takes out every signal wire and routes the block whole (`ECO_ROUTE=all`),
 in two rounds. Its partial route (`ECO_ROUTE=changed`) stopped with
 DRT-1231 on pins that it had not touched (`runs/eco_rebuild.rst`), and
 now stops with an error when that happens. The whole route is a new
-route, not a small change: on the split tree the first round's route
-took setup from +15.2 ps on estimates to −70.82 ps, and the second round
-recovers it (`runs/port_reference_signoff.rst`, section 3). Since commit
+route, not a small change: on the split tree the first round's route,
+along the guides kept from the flow, took setup from +15.2 ps on
+estimates to −70.82 ps (`runs/port_reference_signoff.rst`, section 3).
+Since commit 7cc40e7 the first round takes a new global route of every
+net, which ended that round at +3.42 ps; the second round keeps its
+guides (commit 55e8f70), since its new route moved hold on scan hops
+by up to 16 ps (`runs/m6_capacity_signoff.rst`, sections 5 and 6). Since commit
 1a58625 the ECO reads the SDC after the extracted parasitics, so that
 the register every port delay counts from is picked as `signoff` picks
 it; before, it was picked from latencies without wires, and the ECO and
@@ -185,13 +199,16 @@ to 3 of 450 (`runs/split_tree_signoff.rst`). `make signoff` has now run
 to its end as one invocation from a clean checkout twice on this tree:
 at commit de70b11 (3 h 55 min alone on the machine; setup −12.19 ps,
 hold −21.6 ps on 15 endpoints) and at commit 1a58625 (4 h 27 min beside
-another run; the judged figures above). The flow repeated itself to the
-last digit in every rebuild at 8 threads. The hand-off views of the
-judged layout were written and read back by that invocation (`make
-views-only`, `make check-views`: 68,166 instances linked, every corner
-and mode read without a warning), and the LEF abstract and the three
-Liberty models are committed in `views/` with their generator's header
-and named under `[[rebuilt]]`, which passes against them. Release 1.0
+another run). The runs at 4afa315 and 7cc40e7 were `make signoff`
+invocations in clean clones whose build folders were seeded with
+earlier stages (placement, and the routed flow), since a clone rebuilt
+from nothing repeated those stages to the same database checksums; the
+flow has repeated itself in every rebuild at 8 threads. The hand-off
+views of the judged layout were written and read back by its invocation
+(`make views-only`, `make check-views`: 65,400 instances linked, every
+corner and mode read without a warning), and the LEF abstract and the
+three Liberty models are committed in `views/` with their generator's
+header and named under `[[rebuilt]]`. Release 1.0
 is not made, since the block is not signed off. The block count stays
 at 12 although an estimate for 11 comes nearer 50,000 instances
 (`runs/sizing.rst`).
