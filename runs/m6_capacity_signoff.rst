@@ -293,3 +293,10 @@ same edits' kind on kept guides, moved hold from +10.04 to +6.01 ps
 only. Commit 55e8f70 therefore keeps the guides in the second round
 (``ECO_GLOBAL_ROUTE=kept`` in the Makefile's second call) and the new
 route in the first, which is the one that meets the detours.
+
+``make picture-routed FLOW_VARIANT=base_eco2`` on clone E drew
+``runs/images/fifth_signoff_routed.png``: macros, the clock wiring and
+buffers, and the clock gates over the standard-cell density in 5 µm bins.
+The crossings of the macro row by the tree run straight over the macros.
+
+.. image:: images/fifth_signoff_routed.png
