@@ -300,3 +300,90 @@ buffers, and the clock gates over the standard-cell density in 5 µm bins.
 The crossings of the macro row by the tree run straight over the macros.
 
 .. image:: images/fifth_signoff_routed.png
+
+7. Second round with kept guides, and the sign-off (commit 55e8f70)
+===================================================================
+
+Clone F, a clean clone of commit 55e8f70, took clone E's build folder
+(the routed flow of 4afa315 and the first ECO round of 7cc40e7, whose
+inputs 55e8f70 leaves unchanged: the first round still takes a new
+global route) and ran from 03:18 the steps of ``make signoff``'s recipe
+that follow the first round, as a script: the second round (``make eco
+ECO_VARIANT=base_eco2 ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept
+ECO_SETUP_MARGIN=30``, the Makefile's second call), ``make views-only``,
+``signoff run --record``, ``make checks-final``, ``make clock-report``
+and ``make check-views``. It did not rerun the first round, to save its
+40 minutes.
+
+The second round made the same edits as clone E's (setup +30.0 ps and
+hold +10.03 ps on estimates, 376 cells), routed along the kept guides to
+0 violations in 9 iterations (37,546, 9,985, 8,203, 588, 79, 5, 4, 4,
+0), and its final report read setup +21.36 ps, hold +5.99 ps, no slew
+miss (clone E's new route: +7.54 ps, −6.00 ps on 15 endpoints).
+
+Clone F's own ``signoff run --record`` failed only ``rebuilt`` (27
+passed), since its checkout held the views of the fourth make signoff.
+This run's LEF abstract and Liberty models were committed (33dc6c4,
+with ``signoff/pending`` empty), and in a clean clone of that commit,
+with clone F's build folder, ``signoff run signoff/mau_cluster.toml -D
+variant=base_eco2 -j 8 --record --out build/signoff/release`` gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  power        4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS mau_cluster: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Figures of that run (``runs/signoff.csv``): setup +21.36 ps at SS
+(``g_block[4]`` ``state5[0]`` to ``g_salu[0]`` ``old[1]``), +116.8 ps at
+TT, +162.1 ps at FF; hold +23.2 ps at SS, +13.4 ps at TT, +7.09 ps at FF
+(``w_profile[6]`` to ``u_ingress.profile1[6]``); every one of the 450
+port registers within 31.3 ps of the register mean at SS (34.3 ps at TT,
+37.2 ps at FF; limit 45.5 ps); clock-pin slew 42.6 ps at TT; data slew
+267.8 ps at worst; IR drop 1.97% on VDD and 2.40% on VSS at 73.3 mW;
+wire 743,979 µm; no drc, routing, lvs or antenna-free-layer issue.
+
+The project's own checks on clone F's ``base_eco2``: reset with
+four-state values PASS, scan shift on the final netlist PASS (24 chains,
+7,347 flip-flops, 955 shift cycles), GDS layers PASS (no shape on M8,
+M9 or their vias), floorplan and scan checks PASS (SLVT 9.1%,
+utilization 51.54%), ``make check-views`` PASS (65,400 instances linked,
+every corner and mode read without a warning). ``make clock-report``
+FAILS DR13's own targets: insertion 366.9 ps at SS against 350 ps, and
+port-register skew 44.0 ps at SS, 41.1 ps at TT and 41.0 ps at FF
+against 30 ps. These are the plan's targets, tighter than the locked
+limit that ``signoff`` holds (45.5 ps from the mean, met); they stay
+listed as missed.
+
+What this sign-off is and is not: the judged database was built by the
+committed flow and ECO in three clean clones with seeded build folders
+(clone C: flow at 4afa315 from the fourth make signoff's placement;
+clone E: first ECO round at 7cc40e7; clone F: second round at 55e8f70),
+each stage repeating from committed files; no single ``make signoff``
+invocation from an empty build folder has yet run at 55e8f70 or later.
