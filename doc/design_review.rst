@@ -192,9 +192,13 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        port balance, ``make signoff`` at commit 7cc40e7 left insertion
        at 381.9 ps at SS, port-register skew at 39.8 ps at SS (37.0 at
        TT and FF 37.1) by the clock report, and every port register
-       within 33.0 ps of the mean in sign-off, which passes (run record
-       "M6 capacity at global routing, scan-chain ends, fifth make
-       signoff")
+       within 33.0 ps of the mean in sign-off, which passes; on the
+       signed-off layout (second ECO round of 55e8f70) insertion is
+       366.9 ps and port-register skew 44.0 ps at SS by the clock
+       report, both over this entry's targets, while every port register
+       is within 37.2 ps of the mean at every corner in sign-off (run
+       record "M6 capacity at global routing, scan-chain ends, fifth
+       make signoff", section 7)
 
 2. Second review
 ================
@@ -374,4 +378,6 @@ the scan plan after global routing. It is listed in the same form.
        took a new global route after its repair, 16 hops into
        ``read_word`` registers of blocks 9 to 11 miss by up to 6.07 ps
        at FF (run record "M6 capacity at global routing, scan-chain
-       ends, fifth make signoff", section 6)
+       ends, fifth make signoff", section 6); with the second round on
+       kept guides (commit 55e8f70) every hop meets hold, +7.09 ps at
+       FF at worst, in the signed-off layout (section 7)

@@ -16,9 +16,10 @@ seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
 Every figure in this document was read from the judged routed layout,
-flow variant ``base_eco2`` (both rounds of the ECO stage, as ``make
-signoff`` built it at commit 7cc40e7; run record "M6 capacity at global
-routing, scan-chain ends, fifth make signoff", section 6), and from the
+flow variant ``base_eco2`` (the flow of commit 4afa315, the first ECO
+round of 7cc40e7 and the second of 55e8f70, signed off at commit 33dc6c4;
+run record "M6 capacity at global routing, scan-chain ends, fifth make
+signoff", section 7), and from the
 hand-off views written from it, which are the ones committed with the
 design, except where a section names an earlier layout: the fourth make
 signoff's ``base_eco2`` (run record "Port delays chosen on the extracted
@@ -26,9 +27,8 @@ layout, fourth make signoff"), ``base_eco`` (the old clock tree after
 one ECO round, run record "ECO stage with the whole block routed
 again") or ``base_supply`` (the old tree before the ECO, run record
 "Whole sign-off of the rebuild,
-supplies connected"). The layout is not
-signed off. The open
-items stand in ``signoff/pending`` and are listed in section 12. Timing
+supplies connected"). The layout is signed off (release 1.0); the
+items still open are listed in section 12. Timing
 figures rest on the macro's typical-only timing view and are estimates
 at SS and FF.
 
@@ -78,7 +78,7 @@ VDD    161     3.380                       1.984          north and south
 The stage must continue these straps on M7 at the same positions, or
 land its own M7 on every strap end, on both edges. The block is fed from
 nowhere else. Its static IR drop at 73.3 mW, fed at the strap ends, is
-1.97% on VDD and 2.44% on VSS. The limit of 3% per rail covers the block and the stage
+1.97% on VDD and 2.40% on VSS. The limit of 3% per rail covers the block and the stage
 together, because their drops add.
 
 4. Clocks
@@ -98,19 +98,18 @@ rising-edge values are listed below.
 =============== ====== ============== ============== ==============
 Clock           Corner Earliest (ps)  Latest (ps)    Spread (ps)
 =============== ====== ============== ============== ==============
-``clk_core``    SS     233.7          373.3          139.6
-``clk_core``    TT     182.1          292.9          110.8
-``clk_core``    FF     154.1          249.3          95.2
-``clk_cfg``     SS     103.3          125.5          22.2
-``clk_cfg``     TT     82.0           97.2           15.2
-``clk_cfg``     FF     70.2           81.4           11.2
+``clk_core``    SS     232.5          358.3          125.8
+``clk_core``    TT     180.8          278.1          97.3
+``clk_core``    FF     152.9          234.9          82.0
+``clk_cfg``     SS     103.9          127.2          23.2
+``clk_cfg``     TT     82.6           98.7           16.1
+``clk_cfg``     FF     70.8           82.8           12.0
 =============== ====== ============== ============== ==============
 
 The spread of ``clk_core`` covers every sink of its tree. Every one of
-the 450 port registers lies within 31.1 ps of the mean arrival of all
-registers at SS (299.3 ps; 30.2 ps at TT, 33.0 ps at FF; limit 45.5 ps).
-The
-stage balances its tree to the block's clock pin and times the ports
+the 450 port registers lies within 31.3 ps of the mean arrival of all
+registers at SS (296.0 ps; 34.3 ps at TT, 37.2 ps at FF; limit 45.5 ps).
+The stage balances its tree to the block's clock pin and times the ports
 with the model, which places each port register at its own arrival.
 
 5. Port budgets
@@ -328,19 +327,15 @@ settings are left out, because they still name M8 and M9.
 12. Open items
 ==============
 
-The item below stands in ``signoff/pending`` for the routed layout of
-``base_eco2`` (commit 7cc40e7), and bears on the stage.
+``signoff/pending`` is empty: the routed layout of ``base_eco2`` passed
+every check of ``signoff`` (SIGNOFF PASS, 28 checks) with setup
++21.36 ps at SS, hold +7.09 ps at FF, slew, capacitance, the port
+buffers, the port registers' clock arrivals and clock-pin slew (42.6 ps
+at TT) met at every corner. Timing rests on the macro's typical-only
+view (section 1). Still open for the stage:
 
-=============== =========================================================================
-Check           State on the routed layout of ``base_eco2``
-=============== =========================================================================
-slack           Setup met at every corner (+7.54 ps at SS). Hold −6.07 ps at FF on
-                16 scan hops into ``read_word`` registers of ``g_block[9]`` to
-                ``[11]`` (worst ``u_egress.e_action_data[77]`` to ``g_block[11]``
-                ``read_word[91]`` ``SI``) and −0.1 ps at TT on one, in both modes
-=============== =========================================================================
-
-Slew, capacitance, the port buffers, the port registers' clock arrivals
-and clock-pin slew (47.2 ps at TT) pass at every corner.
-The clock insertion target of 350 ps at SS is missed (373.3 ps latest,
-as the model carries it; 381.9 ps by ``make clock-report``).
+The plan's clock insertion target of 350 ps at SS is missed (358.3 ps
+latest, as the model carries it; 366.9 ps by ``make clock-report``), and
+so is its port-register skew target of 30 ps (44.0 ps at SS by the clock
+report); the block's own limit on port registers, 45.5 ps from the mean
+arrival, is met.

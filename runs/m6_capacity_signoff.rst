@@ -367,7 +367,7 @@ TT, +162.1 ps at FF; hold +23.2 ps at SS, +13.4 ps at TT, +7.09 ps at FF
 port registers within 31.3 ps of the register mean at SS (34.3 ps at TT,
 37.2 ps at FF; limit 45.5 ps); clock-pin slew 42.6 ps at TT; data slew
 267.8 ps at worst; IR drop 1.97% on VDD and 2.40% on VSS at 73.3 mW;
-wire 743,979 µm; no drc, routing, lvs or antenna-free-layer issue.
+wire 743,979 µm; drc, routing and lvs pass.
 
 The project's own checks on clone F's ``base_eco2``: reset with
 four-state values PASS, scan shift on the final netlist PASS (24 chains,
@@ -387,3 +387,8 @@ committed flow and ECO in three clean clones with seeded build folders
 clone E: first ECO round at 7cc40e7; clone F: second round at 55e8f70),
 each stage repeating from committed files; no single ``make signoff``
 invocation from an empty build folder has yet run at 55e8f70 or later.
+
+``make picture-routed FLOW_VARIANT=base_eco2`` on clone F drew the
+signed-off layout, ``runs/images/release_routed.png``.
+
+.. image:: images/release_routed.png

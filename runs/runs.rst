@@ -91,6 +91,8 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (15)     +3.42    0        −1.83      −        0   −          m6_capacity_signoff.rst
 ``base_eco2``   ECO (15)     +7.54    0        −6.00      −        0   −          m6_capacity_signoff.rst
 ``base_eco2``   sign-off     +7.54    0        −6.07 FF   −        0   8,953      m6_capacity_signoff.rst
+``base_eco2``   ECO (16)     +21.36   0        +5.99      −        0   −          m6_capacity_signoff.rst
+``base_eco2``   sign-off     +21.36   0        +7.09 FF   −        0   8,953      m6_capacity_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -166,3 +168,9 @@ route takes a new global route of every net), its build folder seeded
 with the routed flow of (14); the ECO rows are the final reports of its
 rounds, the sign-off row its ``signoff run --record`` (failed on hold
 at FF and on the stale views).
+
+(16) The second ECO round of commit 55e8f70 (guides kept) on the first
+round of (15), in a clean clone; the sign-off row is ``signoff run
+--record`` in a clean clone of commit 33dc6c4 (this layout's views
+committed, pending list empty) on that build folder: SIGNOFF PASS, 28
+checks passed, the judged run.

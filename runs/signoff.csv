@@ -6,11 +6,11 @@ mau_cluster,core_area_um2,50407.1
 mau_cluster,die_area_um2,52488
 mau_cluster,excepted_endpoints,344
 mau_cluster,exceptions,14
-mau_cluster,hold_slack_ns,-0.00607
+mau_cluster,hold_slack_ns,0.007091
 mau_cluster,max_delays_ns,0.909
 mau_cluster,period_ns,0.909
-mau_cluster,power_mw,73.3085
-mau_cluster,setup_slack_ns,0.007536
+mau_cluster,power_mw,73.2924
+mau_cluster,setup_slack_ns,0.021361
 mau_cluster,synth_cells,51696
 mau_cluster,timed_endpoints,33672
-mau_cluster,wire_length_um,743258
+mau_cluster,wire_length_um,743979

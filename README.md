@@ -10,23 +10,25 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-The design is **not signed off**, and release 1.0 is not made. The judged
-layout is `base_eco2` of `make signoff` at commit 7cc40e7 (run record
-`runs/m6_capacity_signoff.rst`, section 6; figures in
-`runs/signoff.csv`): a clean clone whose build folder was seeded with
-the routed flow of the run before it (commit 4afa315, whose placement a
-second clone rebuilt from nothing to the same checksums), through both
-ECO rounds. Its `signoff run --record` gave SIGNOFF FAIL with 26 checks
-passed, among them drc, lvs, routing, grid, power, IR drop (2.44% at
-73.3 mW), electrical (no pin over its slew limit), clocks (every one of
-450 port registers within 33.0 ps of the register mean, limit 45.5 ps;
-clock slew 47.2 ps), gatesim (24 of 24), equiv, rtl, crossings,
-coverage and mutants; setup is met at every corner (+7.54 ps at SS).
-Slack stays open and stands in `signoff/pending`: hold −6.07 ps at FF on
-16 scan hops, moved there by the second ECO round's new global route
-after its repair; the second round now keeps its guides (commit
-55e8f70), not yet run to sign-off. Rebuilt failed because the committed
-views were the previous run's; this run's views are now committed.
+**Release 1.0: signed off.** `signoff run signoff/mau_cluster.toml
+--record` gave **SIGNOFF PASS** (28 checks passed, none open, pending
+list empty) at commit 33dc6c4 on the judged layout `base_eco2` (run
+record `runs/m6_capacity_signoff.rst`, section 7; figures in
+`runs/signoff.csv`): setup +21.36 ps at SS and met at every corner,
+hold +7.09 ps at FF and met at every corner, every one of 450 port
+registers within 37.2 ps of the register mean (limit 45.5 ps), clock
+slew 42.6 ps, data slew 267.8 ps, IR drop 2.40% at 73.3 mW, and drc,
+lvs, routing, grid, power, gatesim (24 of 24), equiv, rtl, crossings,
+coverage, mutants and rebuilt (the committed views) all passing. The
+layout was built by the committed flow and ECO in clean clones with
+seeded build folders: the flow of commit 4afa315 (whose placement and
+clock tree a clone built from nothing repeated to the same database
+checksums), the first ECO round of 7cc40e7 and the second round of
+55e8f70. A single `make signoff` invocation from an empty build folder
+has not yet run at 55e8f70 or later; that is open. The project's own
+clock report still misses DR13's plan targets (insertion 366.9 ps
+against 350 ps, port-register skew 44.0 ps against 30 ps); `signoff`'s
+own limits on the same figures are met.
 
 ![Placed mau_cluster](runs/images/release_placed.png)
 
@@ -51,26 +53,27 @@ later. The bench, coverage and mutant runs were repeated on it.
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-"Judged" marks the whole `signoff run --record` of `make signoff` at
-commit 7cc40e7 on its variant `base_eco2` (`runs/m6_capacity_signoff.rst`,
-section 6); "4afa315" the run before it, on the same routed flow with
-the older ECO (section 4); "fourth" the run at commit 1a58625
-(`runs/port_reference_signoff.rst`). "ECO" marks the earlier whole run
-on `base_eco` (the old clock tree after one ECO round, run at commit
-55ae831, `runs/eco_full_route.rst`), which the current flow no longer
-builds; "rebuild" the run on that layout before the ECO (`base_supply`,
-`runs/supply_signoff.rst`). Other routed figures are those of the
-frozen RTL (second pass).
+"Judged" marks the whole `signoff run --record` at commit 33dc6c4 on
+`base_eco2` of the second ECO round of commit 55e8f70 (SIGNOFF PASS,
+`runs/m6_capacity_signoff.rst`, section 7); "7cc40e7" the run before it
+with a new global route in both ECO rounds (section 6); "4afa315" the
+run on the same routed flow with the older ECO (section 4); "fourth"
+the run at commit 1a58625 (`runs/port_reference_signoff.rst`). "ECO"
+marks the earlier whole run on `base_eco` (the old clock tree after one
+ECO round, run at commit 55ae831, `runs/eco_full_route.rst`), which the
+current flow no longer builds; "rebuild" the run on that layout before
+the ECO (`base_supply`, `runs/supply_signoff.rst`). Other routed figures
+are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +7.54 ps, met at every corner; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Judged −6.07 ps at FF on 16 scan hops, −0.1 ps at TT on 1, +12.5 ps at SS; 4afa315 +6.56 ps at FF (met at every corner); fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 381.9 ps by `make clock-report`; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Skew at port registers | ≤ 30 ps | Judged 39.8 ps at SS, 37.0 at TT, 37.1 at FF; 4afa315 39.9 ps at SS; fourth 55.5 ps at SS; rebuild 139.7 ps at SS | `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 31.1 ps at SS, 30.2 at TT, 33.0 at FF, none of 450 over; 4afa315 28.1 / 31.1 / 34.1 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 47.2 ps, no pin over; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 295.4 ps at SS, no pin over; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +21.36 ps, met at every corner (+116.8 TT, +162.1 FF); 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Judged +7.09 ps at FF, +13.4 ps at TT, +23.2 ps at SS; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 366.9 ps by `make clock-report` (missed); 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Skew at port registers (DR13) | ≤ 30 ps | Judged 44.0 ps at SS, 41.1 at TT, 41.0 at FF (missed); 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 31.3 ps at SS, 34.3 at TT, 37.2 at FF, none of 450 over; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 42.6 ps, no pin over; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 267.8 ps at SS, no pin over; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | Buffer at every output (`signoff` electrical) | every port | Judged: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
@@ -79,11 +82,11 @@ frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 841,213 µm with no overflow, flow's detailed route 0 violations after 9 iterations, ECO rounds' whole routes 0 (9 and 10 iterations), `signoff` routing and drc pass; fourth: 15 iterations | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 841,213 µm with no overflow, flow's detailed route 0 violations after 9 iterations, ECO rounds' whole routes 0 (9 iterations each), `signoff` routing and drc pass; fourth: 15 iterations | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
 | SLVT share (routed) | ≤ 35% of instances | Judged 9.1% (5,964 of 65,388); fourth 8.8% | `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
-| Static IR drop | ≤ 3% per rail | Judged 1.97% VDD, 2.44% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | Judged 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -94,27 +97,24 @@ busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
 read-back, and the project's own checks. The whole `signoff` run on the
-judged layout (`base_eco2` of `make signoff` at commit 7cc40e7,
-`runs/m6_capacity_signoff.rst`) passes 26 checks, among them routing,
-drc, lvs, grid, power, ir, gatesim, equiv, rtl, crossings, coverage,
-mutants, electrical, clocks and setup at every corner.
+judged layout (`base_eco2`, `signoff run --record` at commit 33dc6c4,
+`runs/m6_capacity_signoff.rst`, section 7) gives SIGNOFF PASS with all
+28 checks passed and `signoff/pending` empty.
 
-Open: slack in that run, as `signoff/pending` lists it: hold −6.07 ps at
-FF on 16 scan hops into `read_word` registers of blocks 9 to 11 (and
-−0.1 ps at TT on one). The second ECO round repaired them to +10 ps on
-estimates and then took a new global route of every net, clock nets
-included, which moved their clock arrivals; the run before (commit
-4afa315), whose second round kept its guides, met hold at every corner
-(+6.56 ps at FF) but left 5 pins of one detoured net over the slew limit.
-Commit 55e8f70 combines the two (new global route in the first round,
-kept guides in the second); it has not been run to sign-off. DR13's
-insertion target (350 ps) is missed (381.9 ps at SS), and the clock
-report's port-register skew (39.8 ps against 30 ps). Earlier layouts:
-the fourth `make signoff` (1a58625) left hold −2.84 ps and 3 port
-registers over, below a clock net that the global route took round the
-macro row; before any ECO (`base_supply`) setup was −16.65 ps and hold
-−47.7 ps; on the routed frozen RTL (`runs/routed_signoff.rst`) setup
-stood at −75.4 ps.
+Open: DR13's plan targets, which are tighter than the locked limits,
+are missed by the project's clock report (insertion 366.9 ps at SS
+against 350 ps; port-register skew 44.0 ps at SS against 30 ps), and a
+`make signoff` invocation from an empty build folder has not yet run at
+the release's commits (the judged layout was built in clean clones with
+seeded build folders, stage by stage, section 7 of the record). Earlier
+layouts: at 7cc40e7, whose second ECO round took a new global route
+after its repair, hold missed by 6.07 ps at FF on 16 scan hops; at
+4afa315 hold and setup were met but 5 pins of one detoured net broke
+the slew limit; the fourth `make signoff` (1a58625) left hold −2.84 ps
+and 3 port registers over, below a clock net that the global route took
+round the macro row; before any ECO (`base_supply`) setup was −16.65 ps
+and hold −47.7 ps; on the routed frozen RTL (`runs/routed_signoff.rst`)
+setup stood at −75.4 ps.
 What has been done about them:
 
 - Setup by class and the gap from global route to extraction were
@@ -209,7 +209,7 @@ views of the judged layout were written and read back by its invocation
 corner and mode read without a warning), and the LEF abstract and the
 three Liberty models are committed in `views/` with their generator's
 header and named under `[[rebuilt]]`. Release 1.0
-is not made, since the block is not signed off. The block count stays
+is signed off by the run at 33dc6c4 (see the top of this file). The block count stays
 at 12 although an estimate for 11 comes nearer 50,000 instances
 (`runs/sizing.rst`).
 
