@@ -109,7 +109,10 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        select and an OR tree, with the east registers at the south-east.
      - Placed timing of the P11 paths at SS (run record of the first
        placement)
-     - passed at placement (+197 ps), open after routing
+     - passed at placement (+197 ps); passed after routing in the
+       signed-off layout, where setup is met at every corner (+21.36 ps
+       at SS, ``signoff`` at commit 33dc6c4; run record "M6 capacity at
+       global routing, scan-chain ends, fifth make signoff", section 7)
    * - DR10
      - serious
      - At 14 blocks the row of pairs with 15 µm channels does not fit the
@@ -134,7 +137,8 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        section 9
      - passed in ``signoff`` ir on the routed second pass, grid unchanged:
        2.63% on VDD, 1.96% on VSS at 74.2 mW (run record "Second full
-       pass", section 9; the whole run was not finished)
+       pass", section 9; the whole run was not finished); on the signed-off layout 1.97% on VDD and 2.40% on VSS at
+       73.3 mW, grid unchanged (same record, section 7)
    * - DR13
      - moderate
      - About 340 ps of clock insertion against a 250 ps target.
