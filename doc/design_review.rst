@@ -138,7 +138,8 @@ run record of the first full pass of the frozen RTL (commit f68e675).
      - passed in ``signoff`` ir on the routed second pass, grid unchanged:
        2.63% on VDD, 1.96% on VSS at 74.2 mW (run record "Second full
        pass", section 9; the whole run was not finished); on the signed-off layout 1.97% on VDD and 2.40% on VSS at
-       73.3 mW, grid unchanged (same record, section 7)
+       73.3 mW, grid unchanged (run record "M6 capacity at global
+       routing, scan-chain ends, fifth make signoff", section 7)
    * - DR13
      - moderate
      - About 340 ps of clock insertion against a 250 ps target.
