@@ -111,8 +111,8 @@ run record of the first full pass of the frozen RTL (commit f68e675).
        placement)
      - passed at placement (+197 ps); passed after routing in the
        signed-off layout, where setup is met at every corner (+21.36 ps
-       at SS, ``signoff`` at commit 33dc6c4; run record "M6 capacity at
-       global routing, scan-chain ends, fifth make signoff", section 7)
+       at SS, ``make signoff`` at commit f13baf3; run record "Release
+       make signoff from an empty build folder")
    * - DR10
      - serious
      - At 14 blocks the row of pairs with 15 µm channels does not fit the

@@ -16,10 +16,12 @@ seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
 Every figure in this document was read from the judged routed layout,
-flow variant ``base_eco2`` (the flow of commit 4afa315, the first ECO
-round of 7cc40e7 and the second of 55e8f70, signed off at commit 33dc6c4;
-run record "M6 capacity at global routing, scan-chain ends, fifth make
-signoff", section 7), and from the
+flow variant ``base_eco2``, as ``make signoff`` built it from an empty
+build folder in one invocation at commit f13baf3 and signed it off (run
+record "Release make signoff from an empty build folder"; the same
+layout, built stage by stage in seeded clones, gave the same figures at
+commit 33dc6c4, run record "M6 capacity at global routing, scan-chain
+ends, fifth make signoff", section 7), and from the
 hand-off views written from it, which are the ones committed with the
 design, except where a section names an earlier layout: the fourth make
 signoff's ``base_eco2`` (run record "Port delays chosen on the extracted

@@ -93,6 +93,12 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco2``   sign-off     +7.54    0        −6.07 FF   −        0   8,953      m6_capacity_signoff.rst
 ``base_eco2``   ECO (16)     +21.36   0        +5.99      −        0   −          m6_capacity_signoff.rst
 ``base_eco2``   sign-off     +21.36   0        +7.09 FF   −        0   8,953      m6_capacity_signoff.rst
+``base`` (17)   clock tree   +0.58    0        +8.36      −        −   −          release_make_signoff.rst
+``base`` (17)   global route −3.85    −10.6    −9.64 FF   0        −   −          release_make_signoff.rst
+``base`` (17)   detail route −32.62   −1,009   −4.68      −        0   −          release_make_signoff.rst
+``base_eco``    ECO (17)     +3.42    0        −1.83      −        0   −          release_make_signoff.rst
+``base_eco2``   ECO (17)     +21.36   0        +5.99      −        0   −          release_make_signoff.rst
+``base_eco2``   sign-off     +21.36   0        +7.09 FF   −        0   8,953      release_make_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -174,3 +180,10 @@ round of (15), in a clean clone; the sign-off row is ``signoff run
 --record`` in a clean clone of commit 33dc6c4 (this layout's views
 committed, pending list empty) on that build folder: SIGNOFF PASS, 28
 checks passed, the judged run.
+
+(17) ``make signoff`` as one invocation from an empty build folder in a
+clean clone of commit f13baf3, alone on the machine at eight threads
+(3 h 39 min). Its databases carry the checksums of (14) through the
+clock tree, each later step's log equals that of (14), (15) and (16)
+line for line, and its ``signoff run --record`` gives the figures of
+(16): SIGNOFF PASS, 28 checks passed, the release run.
