@@ -142,26 +142,26 @@ pin to the first stage of its synchronizer, and its hold is not checked.
 The timing model describes the same ports at the block's own pins, from
 the edge at the clock pin, with an ideal input edge and no derate or
 uncertainty. Its worst arcs at SS and FF are listed below, as read from
-the models of ``base_supply``; they were not read again from the models
-of ``base_eco`` or ``base_eco2``. A negative
-setup figure means that the input may arrive after the clock edge at the
-pin.
+the models of ``base_eco2`` that are committed with the design (the
+model side of ``make compare-model``, run record "Release make signoff
+from an empty build folder", section 5). A negative setup figure means
+that the input may arrive after the clock edge at the pin.
 
 ======================================= ======== ========
 Arc (ps)                                SS       FF
 ======================================= ======== ========
-``w_*`` setup                           −138.3   −127.0
-``w_*`` hold                            268.1    181.2
-``e_*`` clock to output at 5 fF         623.6    368.5
-``cfg_*`` input setup                   78.4     31.6
-``cfg_*`` input hold                    104.9    69.7
-``cfg_*`` clock to output at 5 fF       310.1    161.6
-``rst_core_n`` setup                    −284.6   −201.8
-``rst_cfg_n`` setup                     −73.7    −55.9
+``w_*`` setup                           −82.2    −94.4
+``w_*`` hold                            251.7    167.9
+``e_*`` clock to output at 5 fF         483.3    296.3
+``cfg_*`` input setup                   77.1     30.3
+``cfg_*`` input hold                    66.8     54.0
+``cfg_*`` clock to output at 5 fF       328.6    171.9
+``rst_core_n`` setup                    −258.5   −179.2
+``rst_cfg_n`` setup                     −74.2    −56.3
 ======================================= ======== ========
 
 The ``w_*`` hold figure is large because the clock reaches the west
-registers roughly 300 ps after the block's pin at SS, while the data
+registers 232.5 to 358.3 ps after the block's pin at SS, while the data
 path from the pins is short. The stage must therefore clock its own
 launching registers about as late as the block's insertion delay, or pad
 its west paths.
@@ -169,16 +169,18 @@ its west paths.
 Three limits of the model matter at the stage. It carries no on-chip
 variation and no uncertainty, so the stage applies its own derate to the
 model's arcs. Its clock-to-output arcs hold one delay, the latest, which is
-also used for hold: the earliest output change lies up to 23.0 ps earlier
-at SS and 11.5 ps earlier at FF than the model says at ``e_*``, and up to
-10.9 ps earlier at SS at ``cfg_ack`` and ``cfg_rdata``, and the stage
-must keep that much hold margin there. Its output tables leave out the
-block's own wire at the pin, so a late output arrives up to 2.6 ps (SS)
-and 2.9 ps (FF) later than the table gives. These figures come from the
-comparison of the model with flat timing of the routed layout
-(``make compare-model``, run record "Whole sign-off of the rebuild,
-supplies connected", section 4), on the views of ``base_supply``; the
-comparison was not repeated on those of ``base_eco`` or ``base_eco2``.
+also used for hold: the earliest output change lies up to 15.3 ps earlier
+at SS and 9.1 ps earlier at FF than the model says at ``e_*``, and up to
+10.9 ps earlier at SS (4.8 ps at FF) at ``cfg_ack`` and ``cfg_rdata``,
+and the stage must keep that much hold margin there. Its output tables
+leave out the block's own wire at the pin, so a late output arrives up
+to 2.4 ps (SS) and 2.0 ps (FF) later than the table gives at ``e_*``,
+and up to 1.0 ps at ``cfg_*``. These figures come from the comparison of
+the model with flat timing of the routed layout at SS and FF, with a
+tolerance of 5.0 ps (``make compare-model``, run record "Release make
+signoff from an empty build folder", section 5); input checks and clock
+latencies agree within 0.1 ps, and the comparison fails on the three
+early-output rows.
 
 6. Resets
 =========
@@ -286,10 +288,11 @@ and each mode's SDC, failing on any warning, and reports the checks into
 failing on a bad view, and ``make compare-model`` compares the model with
 the routed block at SS and FF.
 
-The LEF abstract and the three timing models of ``base_supply`` are
+The LEF abstract and the three timing models of ``base_eco2`` are
 committed in ``views/``. Each names its generator in its header, and the
 sign-off configuration lists them as rebuilt views, so that a whole
-sign-off run compares them with those that ``make views`` writes.
+sign-off run compares them with those that ``make views`` writes; the
+release's ``make signoff`` rebuilt all four byte for byte.
 
 11. Seven-layer platform
 ========================
@@ -341,3 +344,8 @@ latest, as the model carries it; 366.9 ps by ``make clock-report``), and
 so is its port-register skew target of 30 ps (44.0 ps at SS by the clock
 report); the block's own limit on port registers, 45.5 ps from the mean
 arrival, is met.
+
+The timing model's early outputs are later than those of the routed
+block, by up to 15.3 ps at SS and 9.1 ps at FF at ``e_*`` and 10.9 ps at
+SS at ``cfg_*``, beyond the comparison's 5.0 ps tolerance (section 5);
+the stage keeps that hold margin at those pins.

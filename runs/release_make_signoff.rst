@@ -172,7 +172,61 @@ misses are DR13's plan targets (insertion 350 ps at SS, port-register
 skew 30 ps), tighter than the locked limit that ``signoff`` holds
 (45.5 ps from the register mean, met); they stay listed as missed.
 
-5. What this run shows
+5. Timing model against the routed block
+=========================================
+
+After the invocation, ``make compare-model`` (about 1 min 20 s) on the
+same build compared the Liberty models that it wrote with flat timing of
+the routed netlist and its SPEF at SS and FF. Both sides get the same
+plain constraints (ports at the clock edge, 5 fF on outputs, no driver,
+derate or uncertainty); a row agrees when every port of its group is
+within 5.0 ps. Each figure is the worst over the group's ports, in ps:
+
+.. code-block:: text
+
+   Figure                         Corner     Model      Flat  Max diff    Ports  Verdict
+   w_* setup                      SS         -82.2     -82.2       0.0      105  agrees
+   w_* hold                       SS         251.7     251.7       0.0      105  agrees
+   rst_core_n setup               SS        -258.5    -258.5       0.0        1  agrees
+   e_* clock to output, late      SS         483.3     484.2       2.4      302  agrees
+   e_* clock to output, early     SS         472.7     460.0      15.3      302  differs: 302 over 5.0 ps, 0 not modelled
+   cfg_* input setup              SS          77.1      77.1       0.0       50  agrees
+   cfg_* input hold               SS          66.8      66.8       0.0       50  agrees
+   rst_cfg_n setup                SS         -74.2     -74.2       0.0        1  agrees
+   cfg_* output, late             SS         328.6     328.9       1.0       33  agrees
+   cfg_* output, early            SS         321.4     311.7      10.9       33  differs: 33 over 5.0 ps, 0 not modelled
+   clk_core insertion, latest     SS         358.3     358.3       0.0        1  agrees
+   clk_core insertion, earliest   SS         232.5     232.5       0.0        1  agrees
+   clk_cfg insertion, latest      SS         127.2     127.2       0.0        1  agrees
+   clk_cfg insertion, earliest    SS         104.0     104.0       0.0        1  agrees
+   w_* setup                      FF         -94.4     -94.4       0.0      105  agrees
+   w_* hold                       FF         167.9     167.9       0.0      105  agrees
+   rst_core_n setup               FF        -179.2    -179.2       0.0        1  agrees
+   e_* clock to output, late      FF         296.3     297.2       2.0      302  agrees
+   e_* clock to output, early     FF         295.8     288.7       9.1      302  differs: 298 over 5.0 ps, 0 not modelled
+   cfg_* input setup              FF          30.3      30.3       0.0       50  agrees
+   cfg_* input hold               FF          54.0      54.0       0.0       50  agrees
+   rst_cfg_n setup                FF         -56.3     -56.3       0.0        1  agrees
+   cfg_* output, late             FF         171.9     172.2       0.9       33  agrees
+   cfg_* output, early            FF         168.6     164.4       4.8       33  agrees
+   clk_core insertion, latest     FF         234.9     234.9       0.0        1  agrees
+   clk_core insertion, earliest   FF         152.9     152.9       0.0        1  agrees
+   clk_cfg insertion, latest      FF          82.8      82.8       0.0        1  agrees
+   clk_cfg insertion, earliest    FF          70.8      70.8       0.0        1  agrees
+   MODEL COMPARE FAIL: 3 rows beyond 5.0 ps or not modelled, table build/h_views/compare/model_vs_flat.txt
+
+Input checks and clock latencies agree to the tenth of a picosecond.
+Late outputs agree within 2.4 ps: the model's output tables leave out
+the block's own wire at the pin. The early outputs differ, as on the
+earlier layouts (run record "Hand-off views written and read back"):
+``write_timing_model`` gives each clock-to-output arc one delay, the
+latest, which serves hold as well, so the earliest output change is up
+to 15.3 ps (SS) and 9.1 ps (FF) earlier at ``e_*`` and 10.9 ps (SS)
+earlier at ``cfg_*`` than the model says. The comparison fails on those
+three rows and stays failing; the integration notes give the stage the
+margin (section 5 there).
+
+6. What this run shows
 ======================
 
 The committed files rebuild the signed-off layout from an empty build

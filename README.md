@@ -108,7 +108,14 @@ checks passed and `signoff/pending` empty.
 Open: DR13's plan targets, which are tighter than the locked limits,
 are missed by the project's clock report (insertion 366.9 ps at SS
 against 350 ps; port-register skew 44.0 ps at SS against 30 ps), which
-is why `make signoff` ends with a failing status. Earlier layouts: at 7cc40e7, whose second ECO round took a new global route
+is why `make signoff` ends with a failing status. `make compare-model`
+on the released views agrees with flat timing of the routed block within
+its 5.0 ps tolerance on input checks, late outputs and clock latencies
+at SS and FF, and fails on the early outputs, since the model gives each
+clock-to-output arc one delay: the earliest output change is up to
+15.3 ps (SS) earlier than the model says at `e_*` and 10.9 ps at
+`cfg_*`, which the integration notes give the stage as hold margin
+(`runs/release_make_signoff.rst`, section 5). Earlier layouts: at 7cc40e7, whose second ECO round took a new global route
 after its repair, hold missed by 6.07 ps at FF on 16 scan hops; at
 4afa315 hold and setup were met but 5 pins of one detoured net broke
 the slew limit; the fourth `make signoff` (1a58625) left hold −2.84 ps
