@@ -85,9 +85,14 @@ module mau_regs #(
     logic [13:3] stage;
     logic [9:0]  wait_count;
     logic        cancel;
+    logic        stale;
+    logic [2:0]  fresh;
+    logic        hold;
+    logic        drop;
+    logic        served;
 
     // The request synchronizer has no reset, so a request that is still
-    // high after a core reset is seen, and served again, at once.
+    // high after a core reset is seen at once, and is dropped (below).
     mau_sync u_req_sync (
         .clk      (clk),
         .rst      (1'b0),
@@ -95,9 +100,22 @@ module mau_regs #(
         .sync_out (req_sync)
     );
 
-    assign accept      = req_sync & ~active & ~done;
+    // A request seen during a core reset, or in the five cycles after it,
+    // was raised for the configuration that the reset cleared. It is
+    // marked stale and completes without being served: no register,
+    // staging word or macro word changes, and its read data is 0. The mark
+    // clears when the request level falls, so the next request is served.
+    // A request that the core had already finished before the reset keeps
+    // its read data, which the clk_cfg side may be sampling.
+    // The five cycles cover a request whose cfg_req rose before the reset
+    // pin fell: at the rated clocks its level, sampled by the next clk_cfg
+    // edge (5.0 ns) and synchronized in at most four clk_core cycles,
+    // reaches the core before the fifth cycle after the shortest reset.
+    assign hold        = stale | (fresh != 3'd0);
+    assign accept      = req_sync & ~active & ~done & ~hold;
+    assign drop        = req_sync & ~done & hold;
     assign active_next = accept | (active & ~stage[13] & ~cancel);
-    assign done_next   = stage[13] | cancel | (done & req_sync);
+    assign done_next   = stage[13] | cancel | drop | (done & req_sync);
 
     // An access held off by traffic for 1,024 cycles is cancelled, so that
     // software regains the port and can stop the traffic that blocks it.
@@ -106,6 +124,18 @@ module mau_regs #(
     // Busy also follows the synchronized request, so it stays high through
     // a core reset while the request is still seen. The access waits two
     // cycles after acceptance for its decoded target and the refusal check.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stale  <= req_sync;
+            fresh  <= 3'd5;
+            served <= (served | done) & req_sync;
+        end else begin
+            stale  <= hold & req_sync;
+            fresh  <= fresh - 3'(fresh != 3'd0);
+            served <= served & req_sync;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             busy        <= req_sync;
@@ -571,18 +601,19 @@ module mau_regs #(
         end
     end
 
-    // Read data changes only at the edge that raises done, so a repeated
-    // access after a core reset never moves it while the register-port
-    // side samples it.
+    // Read data changes only at the edge that raises done, so a request
+    // dropped after a core reset never moves it while the register-port
+    // side samples it. A dropped request that was finished before the
+    // reset leaves it as that service loaded it.
     mau_clock_gate u_rdata_gate (
         .clk       (clk),
-        .enable    (stage[13] | cancel),
+        .enable    (stage[13] | cancel | (drop & ~served & ~rst)),
         .scan_en   (scan_en),
         .gated_clk (rdata_clk)
     );
 
     always_ff @(posedge rdata_clk) begin
-        rdata <= cancel ? 32'd0 : result;
+        rdata <= (cancel | drop) ? 32'd0 : result;
     end
 
 endmodule
