@@ -124,11 +124,12 @@ still high after a core reset is seen at once. After its own reset and
 after every access, the ``clk_cfg`` side accepts a request only once it
 sees busy low. The earliest acceptance after an access is two ``clk_cfg``
 cycles after its request level fell, so the busy level that lets it in was
-sampled at least one ``clk_cfg`` cycle after that fall. A core that
-accepted the old request again, because a short core reset ended while
-its synchronizer still showed the level high, is busy by then, and the
-next request waits until the repeated access is finished. ``cfg_ack``
-rises only for a request that the ``clk_cfg`` side has forwarded.
+sampled at least one ``clk_cfg`` cycle after that fall. A core that still
+sees the old request, because a short core reset ended while its
+synchronizer still showed the level high, drops it (section 7.1) and is
+busy by then, and the next request waits until the drop is finished.
+``cfg_ack`` rises only for a request that the ``clk_cfg`` side has
+forwarded.
 
 A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a beat that
 leaves the target free (section 6). The latency is not fixed and the
@@ -215,7 +216,8 @@ bits read as 0.
 
 Region ``11`` reaches the macro word at row ``[9:2]`` of block ``[13:10]``.
 What an access does depends on the block's role when the access is
-served.
+served. An access in flight at a core reset is not served after the reset
+(section 7.1), so the reset configuration never decides what it does.
 
 ============ ======= =====================================================
 Role         Access  Effect
@@ -434,9 +436,12 @@ Register access and a stream that leaves its  The access is cancelled after 1,02
 target no free beat                           sets ``STATUS.ACCESS_TIMEOUT``.
 Role change through off under traffic         Lookups before the first write use the old role,
                                               lookups after the second use the new one.
-Core reset just after an access completed     The core may serve the access a second time
-                                              (section 7.1). The next request is accepted
-                                              after that service, and is acknowledged once.
+Core reset just after an access completed     The core drops the request that it still sees
+                                              (section 7.1) and serves it no second time. The
+                                              next request is accepted after the drop, and is
+                                              acknowledged once.
+Core reset while an access is in flight       The access is dropped (section 7.1): what it did
+                                              before the reset stands, and nothing more.
 ============================================= =================================================
 
 7. Resets
@@ -449,17 +454,30 @@ A core reset empties the pipeline, so ``e_valid`` is low until 11 cycles
 after the first beat that follows the reset. It returns every block to off,
 clears both ALU control and compare registers, clears ``STATUS`` except
 ``CORE_RESET``, which it sets, and clears the core side of the handshake.
-It keeps the macro contents and the staging registers. An access whose
-completion the ``clk_cfg`` side has not yet seen is dropped by the core.
-The ``clk_cfg`` side still holds its request, so the core accepts it again
-after the reset and serves it then. Every access can be served twice with
-the same outcome, because a read has no side effect and a write stores the
-same value again. The one exception is a stateful lane write, whose
-second service overwrites any operation made on that word between the two
-services. No operation can follow the reset itself, because the reset
-disables both ALUs. A table write that was pending, or is served again, writes the
-word that software staged. Beats on the west pins are ignored while the core
-is in reset.
+It keeps the macro contents and the staging registers. Beats on the west
+pins are ignored while the core is in reset.
+
+A register access in flight at a core reset is not served after it,
+because the reset configuration would decode it as another access (a
+stateful lane write as a write of the staging registers, say). The core
+drops every request that it sees while it is in reset or at the first five
+``clk_core`` edges at which it runs after the reset. It raises done for the request
+once without serving it, so ``cfg_ack`` rises once, and the request changes
+no register, staging word or macro word. ``cfg_rdata`` is then 0, or, if
+the core had finished the access before the reset, the read data of that
+service. What the access did before the reset stands: a write that the core
+made before the reset is kept, and one that it had not made is not made
+after it. At the rated clocks, a request that the ``clk_cfg`` side accepts
+(section 3) before ``rst_core_n`` rises is not served after the reset, so
+it is served before the reset or not at all. So is a request whose
+``cfg_req`` rose before ``rst_core_n`` fell while the port was free.
+A request that the ``clk_cfg`` side accepts at the third ``clk_cfg`` edge
+after ``rst_core_n`` rises, or later, is served, with the configuration as
+it is then. A request accepted between the two is either dropped or
+served. Software therefore repeats, once it has configured the block
+again, every access whose ``cfg_ack`` it had not seen when the core reset
+began. A table write served after the reset writes the word that software
+staged, since the staging registers keep their contents.
 
 7.2 Register-port reset alone
 -----------------------------
@@ -477,6 +495,7 @@ A request raised in the first ``clk_cfg`` cycle after the register-port
 reset ends is served once the core is idle. If the core still holds an
 access after a register-port reset, a core reset drops busy at the fourth
 ``clk_core`` edge after ``rst_core_n`` falls, and a waiting request is
-accepted by the third ``clk_cfg`` edge after that edge. A beat in the first
+accepted by the third ``clk_cfg`` edge after that edge. That request is
+dropped or served as section 7.1 gives. A beat in the first
 ``clk_core`` cycle after the core reset ends is looked up with the reset
 configuration and misses.
