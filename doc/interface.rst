@@ -492,7 +492,8 @@ request until it sees busy low. ``cfg_req`` is ignored while the
 ------------------------
 
 A request raised in the first ``clk_cfg`` cycle after the register-port
-reset ends is served once the core is idle. If the core still holds an
+reset ends is served once the core is idle, unless a core reset drops it
+(section 7.1). If the core still holds an
 access after a register-port reset, a core reset drops busy at the fourth
 ``clk_core`` edge after ``rst_core_n`` falls, and a waiting request is
 accepted by the third ``clk_cfg`` edge after that edge. That request is
