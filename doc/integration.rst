@@ -204,8 +204,10 @@ The register port on the south edge is a four-phase handshake on
 complete, with ``cfg_rdata`` valid on a read. The requester then drops
 ``cfg_req``, and the block drops ``cfg_ack`` in the next ``clk_cfg``
 cycle. A new request may follow in any cycle after ``cfg_ack`` has
-fallen. A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a
-beat that leaves the target free, and its latency is not fixed.
+fallen. A round trip takes 5 to 7 ``clk_cfg`` cycles at the rated
+clocks, from the edge that accepts ``cfg_req`` to the edge that raises
+``cfg_ack``, plus the wait for a beat that leaves the target free, and its
+latency is not fixed.
 
 A register access rides the first beat that leaves its target free. A
 stateful access needs three consecutive beats without an operation of

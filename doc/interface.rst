@@ -38,11 +38,18 @@ Port            Width Dir   Description
 =============== ===== ===== ==============================================
 
 A reset must be held low for at least 4 cycles of its own clock, with both
-clocks running. Both resets are synchronized inside the block, so a reset
-takes effect 2 cycles after the pin falls and ends 2 cycles after it rises.
+clocks running. Both resets are synchronized inside the block. Counting
+the first rising edge of its clock after the pin changes as edge 1, a
+reset acts at edge 3 after the pin falls (the east outputs, or ``cfg_ack``
+and ``cfg_rdata``, are 0 from then) and ends at edge 3 after the pin rises.
+After a core reset, that edge samples the first beat that is looked up.
+The core reset reaches the register file, the blocks and the ALUs through
+one more register (plan, section 4.3), so their registers act at edge 4
+after the pin falls and run from edge 4 after it rises.
 ``clk_core`` must run during a ``clk_cfg`` reset, because a request level
 that is on its way to the core must reach it before the ``clk_cfg`` side
-leaves reset.
+leaves reset. Outside a reset either clock may stop. An access in flight
+completes once both clocks run.
 
 2.2 West: lookup input
 ----------------------
@@ -131,9 +138,11 @@ busy by then, and the next request waits until the drop is finished.
 ``cfg_ack`` rises only for a request that the ``clk_cfg`` side has
 forwarded.
 
-A round trip takes about 6 ``clk_cfg`` cycles plus the wait for a beat that
-leaves the target free (section 6). The latency is not fixed and the
-testbench must not depend on it.
+A round trip takes 5 to 7 ``clk_cfg`` cycles at the rated clocks, from the
+edge that accepts ``cfg_req`` to the edge that raises ``cfg_ack``, plus the
+wait for a beat that leaves the target free (section 6). The count depends
+on the phase of the two clocks and on the synchronizers, so the testbench
+must not depend on it.
 
 4. Register map
 ===============
@@ -169,6 +178,7 @@ reset.
 Address   Name              Access Reset       Fields
 ========= ================= ====== =========== ===================================
 0x0000    ``ID``            RO     constant    ``0x4D43_01NN``, NN = ``NUM_BLOCKS``
+                                               as a binary byte (0x0C for 12 blocks)
 0x0001    ``STATUS``        RW1C   core: 0x1   bit 0 ``CORE_RESET``, bit 1 ``ROLE_ERROR``,
                                                bit 2 ``SALU0_SPACING``, bit 3 ``SALU1_SPACING``,
                                                bit 4 ``ACCESS_TIMEOUT``
@@ -182,13 +192,16 @@ Address   Name              Access Reset       Fields
 0x000B    ``SALU1_COMPARE`` RW     core: 0     as ``SALU0_COMPARE``
 ========= ================= ====== =========== ===================================
 
-The staging registers are unknown after power-up until software writes
-them. ``STATUS`` bits are sticky. A write of 1 clears a bit, and a write of 0
-leaves it. ``CORE_RESET`` is set by every core reset. ``ROLE_ERROR`` is set
-by a refused configuration write (section 5.3). ``SALUn_SPACING`` is set when ALU
-*n* drops an operation that came one beat after the one it executed.
-``ACCESS_TIMEOUT`` is set when an access is cancelled because no beat left
-its target free (section 6.1).
+Unused bits of every register, ``STATUS`` and ``SALUn_CTRL`` included,
+read as 0. The staging registers are unknown after power-up until software
+writes them. ``STATUS`` bits are sticky. A write of 1 clears a bit, and a
+write of 0 leaves it. ``CORE_RESET`` is set by every core reset.
+``ROLE_ERROR`` is set by a refused configuration write (section 5.3).
+``SALUn_SPACING`` is set when ALU *n* drops an operation that came one beat
+after the one it executed. A write of 1 clears the drops of beats before
+the beat that carries the write (section 6.1), and a drop on that beat
+stays set. ``ACCESS_TIMEOUT`` is set when an access is cancelled because
+no beat left its target free (section 6.1).
 
 4.3 Block configuration
 -----------------------
@@ -362,8 +375,11 @@ whatever its spacing. It still counts as executed for the spacing rule.
 
 The core serves an accepted access by inserting it into the first beat that
 leaves its target free. The access then travels with that beat, and it is
-ordered against lookups by the beat's place in the stream. A beat leaves a
-target free as listed below.
+ordered against lookups by the beat's place in the stream. The ``clk_cfg``
+edge that accepts ``cfg_req`` raises the request level, and the earliest
+beat that can carry the access is the beat sampled at the fourth
+``clk_core`` edge after that edge (the fifth when a synchronizer resolves
+one cycle late). A beat leaves a target free as listed below.
 
 =========================================== ===============================================
 Target                                      Beats that leave it free
@@ -454,14 +470,17 @@ A core reset empties the pipeline, so ``e_valid`` is low until 11 cycles
 after the first beat that follows the reset. It returns every block to off,
 clears both ALU control and compare registers, clears ``STATUS`` except
 ``CORE_RESET``, which it sets, and clears the core side of the handshake.
-It keeps the macro contents and the staging registers. Beats on the west
-pins are ignored while the core is in reset.
+It keeps the macro contents and the staging registers. Macro writes that
+fall on or before the fourth ``clk_core`` edge after ``rst_core_n`` falls
+are made, and later ones are not. The plan, section 3.1, gives the edge of
+each write. Beats on the west pins are ignored while the core is in reset.
 
 A register access in flight at a core reset is not served after it,
 because the reset configuration would decode it as another access (a
 stateful lane write as a write of the staging registers, say). The core
 drops every request that it sees while it is in reset or at the first five
-``clk_core`` edges at which it runs after the reset. It raises done for the request
+``clk_core`` edges at which it runs after the reset (edges 4 to 8 after
+``rst_core_n`` rises, section 2.1). It raises done for the request
 once without serving it, so ``cfg_ack`` rises once, and the request changes
 no register, staging word or macro word. ``cfg_rdata`` is then 0, or, if
 the core had finished the access before the reset, the read data of that
@@ -471,9 +490,10 @@ after it. At the rated clocks, a request that the ``clk_cfg`` side accepts
 (section 3) before ``rst_core_n`` rises is not served after the reset, so
 it is served before the reset or not at all. So is a request whose
 ``cfg_req`` rose before ``rst_core_n`` fell while the port was free.
-A request that the ``clk_cfg`` side accepts at the third ``clk_cfg`` edge
-after ``rst_core_n`` rises, or later, is served, with the configuration as
-it is then. A request accepted between the two is either dropped or
+A request that the ``clk_cfg`` side accepts after the seventh ``clk_core``
+edge after ``rst_core_n`` rises is served, with the configuration as it is
+then. At the rated clocks that holds from the third ``clk_cfg`` edge after
+the rise. A request accepted between the two is either dropped or
 served. Software therefore repeats, once it has configured the block
 again, every access whose ``cfg_ack`` it had not seen when the core reset
 began. A table write served after the reset writes the word that software
@@ -482,7 +502,8 @@ staged, since the staging registers keep their contents.
 7.2 Register-port reset alone
 -----------------------------
 
-A ``clk_cfg`` reset drops ``cfg_ack`` and the request to the core. An
+A ``clk_cfg`` reset drops ``cfg_ack`` and the request to the core. It
+clears ``cfg_rdata`` to 0. An
 access that the core has accepted is still finished in the core, and its
 read data is discarded. After the reset, the ``clk_cfg`` side forwards no
 request until it sees busy low. ``cfg_req`` is ignored while the

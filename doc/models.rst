@@ -157,8 +157,12 @@ Three alternatives were also checked and hold. Rule S1 may ignore a
 dropped operation in the beat ahead, so that only an executed one blocks.
 Rule S6 may defer whenever the ALU reads at W8, whatever the block. A
 register read may skip both its write and its history entry, but not only
-one of them. The RTL may take any of these. They give the same results at
-the ports, so the testbench cases of section 5 apply to each.
+one of them. The RTL takes rule S1 as stated, because the interface
+specification (section 6.1) counts dropped operations, takes the
+alternative of rule S6 (an ALU defers its write whenever it has a slot at
+P3, whatever the block), and writes a register read back as rule S3
+states. The other alternatives were only checked. They give the same
+results at the ports, so the testbench cases of section 5 apply to each.
 
 3. Register-port handshake
 ==========================
@@ -176,12 +180,15 @@ level may resolve to the old value, which makes that synchronizer one
 cycle late, but never twice in a row. Either reset may be asserted at any
 time and is released after its domain has been clocked in reset.
 
-An access is represented by a tag of four values. The requester gives each
+An access is represented by a tag from 1 to 4. The requester gives each
 new access the next tag, the ``clk_cfg`` side captures it into its field
 register, the core copies it, and the read data that the core returns is
-the tag it served. Each synchronizer stage carries, as a ghost, the data
-that its level qualifies when it was sampled: the field register for the
-request and the core's read data for done.
+the tag it served, or 0 for a dropped access. Each synchronizer stage
+carries, as ghosts, the access that its level stands for and, for done,
+the core's read data when it was sampled. A ghost flag per tag is set
+when a core reset comes while the access is forwarded, that is while its
+request level is high, is in the core's synchronizer or is held by the
+core, and when the access is forwarded during a core reset.
 
 The states of the two sides are listed below.
 
@@ -194,7 +201,10 @@ Side              State                        Leaves on
 ``clk_cfg``       wait for done                synchronized done high: capture read data,
                                                raise ``cfg_ack``, drop the request level
 ``clk_cfg``       wait for request low         ``cfg_req`` low: drop ``cfg_ack``
-``clk_core``      idle                         synchronized request high: copy fields
+``clk_core``      idle                         synchronized request high, outside the
+                                               window and not stale: copy fields
+``clk_core``      idle                         synchronized request high, in the window or
+                                               stale: drop the request, done high
 ``clk_core``      serve                        the beat that serves the access: done high,
                                                read data loaded
 ``clk_core``      done                         synchronized request low: done low
@@ -203,12 +213,23 @@ Side              State                        Leaves on
 A requester normally holds ``cfg_req`` until ``cfg_ack``. During a
 ``clk_cfg`` reset it may also abandon its access and later raise a new one.
 
+Every ``clk_core`` edge in reset returns the core to idle with done low
+and opens the window. It marks the request stale if the core sees it, and
+served if the core also had done high for it or had already marked it
+served. The window lasts for at least ``WINDOW_MIN`` (4) running core
+edges after the reset and may close at any later edge, so that the
+properties hold for every window length from 4 edges up. The stale mark
+clears at the first running edge without the request, and so does the
+served mark. An access in its last stage at the first reset edge may
+still load the read data, without raising done.
+
 3.2 Left out
 ------------
 
 The handshake model leaves out the register map, the beat that serves an
 access (serving takes any number of core edges), reads against writes,
-``cfg_rdata`` after a write, and the sticky status bits.
+``cfg_rdata`` after a write, the sticky status bits, and the cancellation
+of an access that finds no free beat.
 
 3.3 Properties
 --------------
@@ -218,16 +239,24 @@ The properties of the handshake model are listed below.
 =============================================== ========= =================================================
 Property                                        Kind      Meaning
 =============================================== ========= =================================================
-acknowledge answers the requested access        assertion At ``cfg_ack`` the read data is the tag that the
-                                                          requester holds
+acknowledge answers the requested access        assertion At ``cfg_ack`` the forwarded access is the one
+                                                          that the requester holds
+read data of the requested access               assertion At ``cfg_ack`` the read data is the tag that the
+                                                          requester holds, or 0 only if a core reset or
+                                                          its window overlapped the access
+done answers the forwarded access               assertion The done that the ``clk_cfg`` side acts on was
+                                                          raised for the access it forwarded
 acknowledge without a waiting request           assertion ``cfg_ack`` rises only for a requester that waits
-                                                          for it, so no access is acknowledged twice
+                                                          for it. With the two properties above, no access
+                                                          is acknowledged twice
 fields stable while sampled                     assertion When the core copies the fields, they equal the
                                                           fields that the synchronized request qualifies
 read data stable while sampled                  assertion When the ``clk_cfg`` side captures the read data,
                                                           it equals the data that done qualifies
 done while no access is forwarded               assertion The idle ``clk_cfg`` side never sees done
 busy while no access is forwarded               assertion The idle ``clk_cfg`` side never sees busy
+access served after a core reset during it      assertion The core never serves an access whose ghost flag
+                                                          is set
 every access is acknowledged after the last     liveness  Once resets stop, a waiting requester can always
 reset                                                     reach ``cfg_ack``
 =============================================== ========= =================================================
@@ -255,7 +284,9 @@ H3. The busy synchronizer in ``clk_cfg`` resets to 1 and the done
     field register has no reset.
 
 H4. The core's read-data register has no reset. It is loaded only at the
-    edge that raises done.
+    edge that raises done, except that rule H8 leaves it unchanged for some
+    dropped requests, and that an access in its last stage may load it at
+    the first edge of a core reset.
 
 H5. The ``clk_cfg`` side drops the request level at the edge that raises
     ``cfg_ack``, and drops ``cfg_ack`` at the first ``clk_cfg`` edge that
@@ -271,6 +302,18 @@ H7. A ``clk_cfg`` reset lasts much longer than the request synchronizer, so
     (2.7 ns) meet this with a wide margin, but only while ``clk_core`` runs.
     ``clk_core`` must therefore run during a ``clk_cfg`` reset.
 
+H8. The core drops every request that it sees in reset or in the window
+    after it. A dropped request raises done once without being served, and
+    the core returns to idle when the request falls, as after a service.
+    The read data is loaded with 0, unless the core had done high for the
+    request at a reset edge. Then the read data of that service is kept,
+    because the ``clk_cfg`` side may be capturing it on the done that it saw
+    before the reset. The window must last at least four running core
+    edges. A request level raised before the reset ends is seen by the
+    fourth edge at the latest, because the first stage may sample it one
+    edge late and each stage adds one. The window of five edges in the
+    design meets this.
+
 The model was also checked with the ``clk_cfg`` side waiting for both busy
 and done low. That holds as well but adds nothing, because busy covers done
 (rule H2). Rules H1, H2 and H7 add to the handshake and reset text of the
@@ -282,9 +325,9 @@ the core without a reset, and ``clk_core`` runs during a ``clk_cfg`` reset.
 ==========
 
 The runs of ``make model`` on the development machine gave the results
-below. The times are those of two complete runs, which differed by up to a
-quarter. A run that finds an error prints its trace into the run's log
-under ``build/model/``.
+below. The times span two or three complete runs of each, which differed
+by up to a quarter. A run that finds an error prints its trace into the
+run's log under ``build/model/``.
 
 =============================== ============ ============ ==================================
 Run                             States       Time         Result
@@ -292,7 +335,7 @@ Run                             States       Time         Result
 Stateful pipeline               5,988,734    195 to 209 s No error found
 Stateful pipeline, starving     3,581,474    158 to 211 s ``register access finishes``
 stream                                                    violated, as expected
-Register-port handshake         165,952      1 s          No error found
+Register-port handshake         18,247,452   75 to 81 s   No error found
 =============================== ============ ============ ==================================
 
 Most of the time of the two pipeline runs is spent proving the liveness
@@ -305,6 +348,18 @@ access that finds no free beat in 1,024 cycles is cancelled (interface
 specification, section 6.1). The model leaves the cancellation out, so the
 run fails on the liveness property and on nothing else, and ``make model``
 treats that as a pass.
+
+The handshake run spends about 40 s exploring and 36 s proving liveness.
+The model had 165,952 states before the drop of rule H8, the window and
+the ghosts of sections 3.1 and 3.3 were added. Two further runs were made
+outside ``make model``. With ``WINDOW_MIN`` at 0 and the assertion
+``access served after a core reset during it`` removed, 9,928,908 states
+were explored in 41 s without error, so every other property holds for a
+window of any length, including none. With the stale mark left out of the
+hold, the run explored the same 18,247,452 states without error. Once the
+window lasts at least one edge, a request that the core still sees after the reset
+is dropped at the first running edge and keeps done high until it falls,
+so the stale mark never decides a drop.
 
 5. Counterexamples
 ==================
@@ -397,6 +452,18 @@ H5   No wait after ``clk_cfg``   As H4, with the wait for busy removed.         
 H6   Read data reset by the core Done of A is in the ``clk_cfg`` synchronizer when a  ``core_reset_after_read``
      reset                       core reset clears the read data. The ``clk_cfg``
                                  side acknowledges A with the cleared data.
+H7   Read data loaded at every   Done of A is in the ``clk_cfg`` synchronizer when a  ``core_reset_at_ack``
+     drop                        core reset comes. The core still sees A's request,
+                                 drops it at the first edge after the reset and
+                                 loads 0, which the ``clk_cfg`` side captures for A.
+H8   No drop after a core reset  A is forwarded while the core is in reset, and its   ``core_reset_after_done``
+                                 level reaches the core's synchronizer during the
+                                 reset. The core accepts A at the first edge after
+                                 the reset and serves it.
+H9   Window of three edges       A is forwarded after the last core edge in reset.    ``core_reset_after_read``
+                                 The first stage samples it one edge late, and the
+                                 core sees it at the fourth edge after the reset,
+                                 once the window has closed, and serves it.
 ==== =========================== ==================================================== ==============================
 
 Each handshake case runs with lookups on the west pins and checks that
@@ -436,6 +503,8 @@ Table write of lanes 0 to 2, staging write        At once (no macro access)
 Stateful read or lane write                       In beat order with the operations of its
                                                   ALU: after beat *X* - 1, before *X* + 1
 Read of ``STATUS``                                Spacing drops of beats before *X*
+Write of 1 to ``STATUS``                          Clears the spacing drops of beats before
+                                                  *X*. A drop on *X* stays set.
 ================================================= ==========================================
 
 The model raises an error when an access rides a beat that does not leave

@@ -4,16 +4,26 @@
 -- --------------------------------------------------------------------
 
 const
-  TAGS : 4;
+  TAGS       : 4;
+  DROPPED    : 0;
+
+  -- The core drops requests for at least this many of its edges after a
+  -- reset, and for any number more. A request level raised before the
+  -- release is seen at the fourth edge after it at the latest, because
+  -- the first stage may sample it one edge late and each stage adds one.
+  WINDOW_MIN : 4;
 
 type
-  Tag : 0..TAGS-1;
+  Tag  : 1..TAGS;
+  Data : 0..TAGS;
 
-  -- a synchronizer stage carries the level and, as a ghost, the data
-  -- that the level qualifies at the moment it was sampled
+  -- a synchronizer stage carries the level and, as ghosts, the access
+  -- that the level stands for and the read data that it qualifies at the
+  -- moment it was sampled
   Stage : record
     level : boolean;
-    data  : Tag;
+    tag   : Tag;
+    data  : Data;
   end;
 
   Requester : enum { RQ_IDLE, RQ_WAIT_ACK, RQ_WAIT_ACK_LOW };
@@ -30,13 +40,16 @@ var
   pin_tag   : Tag;
   next_tag  : Tag;
 
+  -- a core reset, or the window after it, overlapped this access
+  reset_overlap : boolean;
+
   -- clk_cfg side
   cfg_reset  : Reset;
   cfg_state  : CfgState;
   fields     : Tag;
   req_level  : boolean;
   cfg_ack    : boolean;
-  cfg_rdata  : Tag;
+  cfg_rdata  : Data;
   done_sync  : array [1..2] of Stage;
   busy_sync  : array [1..2] of Stage;
   done_was_late : boolean;
@@ -48,9 +61,17 @@ var
   req_sync   : array [1..2] of Stage;
   req_was_late : boolean;
   copy       : Tag;
-  rdata      : Tag;
+  rdata      : Data;
   done       : boolean;
+  done_tag   : Tag;
   busy       : boolean;
+  stale      : boolean;
+  fresh      : 0..WINDOW_MIN;
+  window     : boolean;
+  served     : boolean;
+
+  -- forwarded accesses that a core reset has hit
+  reset_hit  : array [Tag] of boolean;
 
   resets_over : boolean;
 
@@ -65,14 +86,17 @@ begin
   requester := RQ_WAIT_ACK;
   cfg_req := true;
   pin_tag := next_tag;
-  next_tag := (next_tag + 1) % TAGS;
+  next_tag := next_tag % TAGS + 1;
+  reset_overlap := core_reset != RUNNING | window;
 end;
 
 rule "requester sees cfg_ack"
   requester = RQ_WAIT_ACK & cfg_ack
 ==>
 begin
-  assert cfg_rdata = pin_tag "acknowledge answers the requested access";
+  assert fields = pin_tag "acknowledge answers the requested access";
+  assert cfg_rdata = pin_tag | (cfg_rdata = DROPPED & reset_overlap)
+    "read data of the requested access";
   requester := RQ_WAIT_ACK_LOW;
   cfg_req := false;
   undefine pin_tag;
@@ -129,12 +153,14 @@ ruleset done_late : boolean; busy_late : boolean do
         assert !busy_sync[2].level "busy while no access is forwarded";
         if cfg_req then
           fields := pin_tag;
+          reset_hit[pin_tag] := core_reset != RUNNING;
           req_level := true;
           cfg_state := CFG_WAIT_DONE;
         end;
 
       case CFG_WAIT_DONE:
         if done_sync[2].level then
+          assert done_sync[2].tag = fields "done answers the forwarded access";
           assert done_sync[2].data = rdata "read data stable while sampled";
           cfg_rdata := rdata;
           cfg_ack := true;
@@ -159,8 +185,10 @@ ruleset done_late : boolean; busy_late : boolean do
     if !done_late then
       done_sync[1].level := done;
       if done then
+        done_sync[1].tag := done_tag;
         done_sync[1].data := rdata;
       else
+        undefine done_sync[1].tag;
         undefine done_sync[1].data;
       end;
     end;
@@ -174,6 +202,7 @@ ruleset done_late : boolean; busy_late : boolean do
     if cfg_reset != RUNNING then
       for i : 1..2 do
         done_sync[i].level := false;
+        undefine done_sync[i].tag;
         undefine done_sync[i].data;
         busy_sync[i].level := true;
       end;
@@ -186,22 +215,57 @@ end;
 -- --------------------------------------------------------------------
 
 -- The request synchronizer has no reset, so that after a core reset it
--- still shows a request that is being withdrawn.
-ruleset finish : boolean; req_late : boolean do
+-- still shows a request that is being withdrawn. Busy is registered from
+-- the synchronized request as it was before the edge.
+ruleset finish : boolean; req_late : boolean; leave : boolean do
   rule "clk_core edge"
-    !req_late | (req_sync[1].level != req_level & !req_was_late)
+    (!req_late | (req_sync[1].level != req_level & !req_was_late))
+    & (!leave | (core_reset = RUNNING & window & fresh = 0))
   ==>
+  var
+    seen : boolean;
+    hold : boolean;
   begin
+    seen := req_sync[2].level;
+
     if core_reset != RUNNING then
       core_reset := APPLIED;
+
+      -- the last stage of an access may still load the read data
+      if core_state = CORE_SERVE & finish then
+        rdata := copy;
+      end;
+
+      stale := seen;
+      served := (served | done) & seen;
+      fresh := WINDOW_MIN;
+      window := true;
       core_state := CORE_IDLE;
       done := false;
+      undefine done_tag;
       undefine copy;
     else
+      -- the window may close at any edge after its first WINDOW_MIN
+      if leave then
+        window := false;
+      end;
+      hold := stale | window;
+
       switch core_state
       case CORE_IDLE:
-        if req_sync[2].level then
-          assert req_sync[2].data = fields "fields stable while sampled";
+        -- A request seen in reset or in the window after it is finished
+        -- without being served. Its read data is 0, unless the core had
+        -- finished it before the reset and the clk_cfg side may still be
+        -- capturing the data of that service.
+        if seen & hold then
+          if !served then
+            rdata := DROPPED;
+          end;
+          done := true;
+          done_tag := req_sync[2].tag;
+          core_state := CORE_DONE;
+        elsif seen then
+          assert req_sync[2].tag = fields "fields stable while sampled";
           copy := fields;
           core_state := CORE_SERVE;
         end;
@@ -209,17 +273,26 @@ ruleset finish : boolean; req_late : boolean do
       -- the access waits for a beat that leaves its target free
       case CORE_SERVE:
         if finish then
+          assert !reset_hit[copy] "access served after a core reset during it";
           rdata := copy;
           done := true;
+          done_tag := copy;
           core_state := CORE_DONE;
         end;
 
       case CORE_DONE:
-        if !req_sync[2].level then
+        if !seen then
           done := false;
+          undefine done_tag;
           undefine copy;
           core_state := CORE_IDLE;
         end;
+      end;
+
+      stale := hold & seen;
+      served := served & seen;
+      if fresh > 0 then
+        fresh := fresh - 1;
       end;
     end;
 
@@ -228,14 +301,14 @@ ruleset finish : boolean; req_late : boolean do
     if !req_late then
       req_sync[1].level := req_level;
       if req_level then
-        req_sync[1].data := fields;
+        req_sync[1].tag := fields;
       else
-        undefine req_sync[1].data;
+        undefine req_sync[1].tag;
       end;
     end;
     req_was_late := req_late;
 
-    busy := core_state != CORE_IDLE | req_sync[2].level;
+    busy := core_state != CORE_IDLE | seen;
   end;
 end;
 
@@ -264,6 +337,22 @@ rule "rst_core_n asserted"
 ==>
 begin
   core_reset := ASSERTED;
+
+  if requester = RQ_WAIT_ACK then
+    reset_overlap := true;
+  end;
+
+  if req_level then
+    reset_hit[fields] := true;
+  end;
+  for i : 1..2 do
+    if req_sync[i].level then
+      reset_hit[req_sync[i].tag] := true;
+    end;
+  end;
+  if core_state = CORE_SERVE then
+    reset_hit[copy] := true;
+  end;
 end;
 
 rule "rst_core_n released"
@@ -291,7 +380,8 @@ begin
   requester := RQ_IDLE;
   cfg_req := false;
   undefine pin_tag;
-  next_tag := 0;
+  next_tag := 1;
+  reset_overlap := false;
 
   cfg_reset := ASSERTED;
   cfg_state := CFG_WAIT_BUSY_LOW;
@@ -301,8 +391,10 @@ begin
   undefine cfg_rdata;
   for i : 1..2 do
     done_sync[i].level := false;
+    undefine done_sync[i].tag;
     undefine done_sync[i].data;
     busy_sync[i].level := true;
+    undefine busy_sync[i].tag;
     undefine busy_sync[i].data;
   end;
 
@@ -314,12 +406,21 @@ begin
   req_was_late := false;
   for i : 1..2 do
     req_sync[i].level := false;
+    undefine req_sync[i].tag;
     undefine req_sync[i].data;
   end;
   undefine copy;
   undefine rdata;
   done := false;
+  undefine done_tag;
   busy := false;
+  stale := false;
+  fresh := 0;
+  window := false;
+  served := false;
+  for t : Tag do
+    reset_hit[t] := false;
+  end;
 
   resets_over := false;
 end;
