@@ -221,8 +221,7 @@ Register  Name            Fields
                           ``[20]`` owning ALU (stateful), ``[29:24]`` bank (stateful)
 ========= =============== ===========================================================
 
-The address of register *r* of block *b* is ``0x4000 + 16 b + r``. Unused
-bits read as 0.
+The address of register *r* of block *b* is ``0x4000 + 16 b + r``.
 
 4.4 Table memory
 ----------------
