@@ -47,11 +47,12 @@ coverage:
 # that database wait for it.
 CI_DIR    = build/ci
 CI_PLACED = check-gp early check-floorplan selftest
-CI_STEPS  = model-test function mutants coverage check-reset place-gp-legal $(CI_PLACED)
+CI_STEPS  = model-test handshake-model function mutants coverage check-reset place-gp-legal $(CI_PLACED)
 CI_JOBS   = $(addprefix ci-step-,$(CI_STEPS))
 
 # Threads and databases by step
 CI_ARGS_function        = THREADS=2
+CI_ARGS_handshake-model = RUMUR_FLAGS='--threads 2'
 CI_ARGS_mutants         = THREADS=2
 CI_ARGS_coverage        = THREADS=2
 CI_ARGS_early           = THREADS=4 EARLY_ODB=$(LEGAL_ODB)

@@ -10,11 +10,16 @@ MODEL_CC    ?= cc -O2 -mcx16
 
 MODEL_BINS := $(MODEL_DIR)/stateful_pipeline \
               $(MODEL_DIR)/stateful_pipeline_starve \
-              $(MODEL_DIR)/reg_handshake
+              $(MODEL_DIR)/reg_handshake \
+              $(MODEL_DIR)/reg_handshake_noserved \
+              $(MODEL_DIR)/reg_handshake_nodrop
 
-.PHONY: model model-pipeline model-starve model-handshake model-clean
+.PHONY: model model-pipeline model-starve model-handshake model-handshake-bad handshake-model model-clean
 
-model: model-pipeline model-starve model-handshake
+# the handshake model and its two broken variants, for CI
+handshake-model: model-handshake model-handshake-bad
+
+model: model-pipeline model-starve model-handshake model-handshake-bad
 
 # --------------------------------------------------------------------
 # Build
@@ -39,6 +44,19 @@ $(MODEL_DIR)/stateful_pipeline_starve.m: model/stateful_pipeline.m | $(MODEL_DIR
 $(MODEL_DIR)/stateful_pipeline_starve.c: $(MODEL_DIR)/stateful_pipeline_starve.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
+# Two broken handshakes that the model must reject: read data loaded at
+# every drop, and no drop after a core reset.
+$(MODEL_DIR)/reg_handshake_noserved.m: model/reg_handshake.m | $(MODEL_DIR)
+	sed 's/^          if !served then/          if true then/' $< > $@
+	grep -q '^          if true then' $@
+
+$(MODEL_DIR)/reg_handshake_nodrop.m: model/reg_handshake.m | $(MODEL_DIR)
+	sed 's/^      hold := stale | window;/      hold := false;/' $< > $@
+	grep -q '^      hold := false;' $@
+
+$(MODEL_DIR)/reg_handshake_noserved.c $(MODEL_DIR)/reg_handshake_nodrop.c: %.c: %.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
 $(MODEL_BINS): %: %.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
@@ -53,6 +71,14 @@ model-pipeline: $(MODEL_DIR)/stateful_pipeline
 model-handshake: $(MODEL_DIR)/reg_handshake
 	$< > $<.log 2>&1 || { tail -60 $<.log; exit 1; }
 	grep -A3 '^State Space Explored' $<.log
+
+model-handshake-bad: $(MODEL_DIR)/reg_handshake_noserved $(MODEL_DIR)/reg_handshake_nodrop
+	if $(MODEL_DIR)/reg_handshake_noserved > $(MODEL_DIR)/reg_handshake_noserved.log 2>&1; then \
+	    echo "handshake with read data loaded at every drop passed"; exit 1; fi
+	grep -H 'Assertion failed: .*read data stable while sampled' $(MODEL_DIR)/reg_handshake_noserved.log
+	if $(MODEL_DIR)/reg_handshake_nodrop > $(MODEL_DIR)/reg_handshake_nodrop.log 2>&1; then \
+	    echo "handshake without the drop passed"; exit 1; fi
+	grep -H 'Assertion failed: .*access served after a core reset during it' $(MODEL_DIR)/reg_handshake_nodrop.log
 
 # Expected failure: with an operation at least every third beat a
 # stateful register access is never served.
