@@ -230,12 +230,13 @@ by a test.
      - serious
      - Write A is acknowledged, and a short core reset clears the core's
        side while its synchronizer still shows the request level high. The
-       core serves A again, and its done could be taken for the next
+       core takes A again, and its done could be taken for the next
        request B.
      - None needed. The ``clk_cfg`` side accepts B at least two cycles
-       after A's level fell, and only on busy low. The repeated A holds
-       busy high, so B waits and is acknowledged once. The interface
-       specification, section 3, now states this.
+       after A's level fell, and only on busy low. The core drops the
+       repeated A (DR22) and holds busy high until A's level falls, so B
+       waits and is acknowledged once. The interface specification,
+       section 3, states this.
      - Case ``handshake_reset_after_ack``: core resets of 4 to 6 cycles
        at every offset from 4 cycles before to 12 after the rise of
        ``cfg_ack``, and an assertion that ``cfg_ack`` never rises without
@@ -386,3 +387,44 @@ the scan plan after global routing. It is listed in the same form.
        ends, fifth make signoff", section 6); with the second round on
        kept guides (commit 55e8f70) every hop meets hold, +7.09 ps at
        FF at worst, in the signed-off layout (section 7)
+
+5. Register port after a core reset
+===================================
+
+A fault in the core side of the register port was found after release
+1.0. It is listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 16 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR22
+     - serious
+     - A stateful lane write is in flight when a core reset comes. The
+       request level is still high after the reset, so the core accepts
+       the access again and decodes it against the reset configuration,
+       in which every block is off. A write of lanes 0 to 2 then loads
+       ``STAGEn``, and a write of lane 3 loads ``STAGE3`` and writes the
+       whole staged word over the stateful word. The same happens to a
+       request that the core first sees after a short reset.
+     - The core drops every request that it sees in reset or at the
+       first five edges at which it runs after it: done rises once, read
+       data 0 (or the data of a service finished before the reset), and
+       nothing is written (interface specification, section 7.1; models
+       specification, rule H8).
+     - Testbench run ``test=core_reset`` (cases
+       ``core_reset_lane_write`` and ``core_reset_request_edges``, and
+       the commit held off until a core reset), with cases
+       ``core_reset_after_done``, ``core_reset_after_read`` and
+       ``core_reset_at_ack`` of ``test=models``; the Murphi handshake
+       model and its two broken variants
+     - passed: 296 reset moments across a stateful lane write, the
+       addressed lane written in 206 and kept in 90, the other lanes
+       and the staging registers unchanged in all; the previous core
+       side fails the run with 848 errors

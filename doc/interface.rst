@@ -472,7 +472,9 @@ clears both ALU control and compare registers, clears ``STATUS`` except
 It keeps the macro contents and the staging registers. Macro writes that
 fall on or before the fourth ``clk_core`` edge after ``rst_core_n`` falls
 are made, and later ones are not. The plan, section 3.1, gives the edge of
-each write. Beats on the west pins are ignored while the core is in reset.
+each write. A register access that a beat carries at the fourth edge still
+loads its staging register there, so a lane-3 table write can leave
+``STAGE3`` loaded and the macro word unchanged. Beats on the west pins are ignored while the core is in reset.
 
 A register access in flight at a core reset is not served after it,
 because the reset configuration would decode it as another access (a

@@ -452,15 +452,15 @@ H5   No wait after ``clk_cfg``   As H4, with the wait for busy removed.         
 H6   Read data reset by the core Done of A is in the ``clk_cfg`` synchronizer when a  ``core_reset_after_read``
      reset                       core reset clears the read data. The ``clk_cfg``
                                  side acknowledges A with the cleared data.
-H7   Read data loaded at every   Done of A is in the ``clk_cfg`` synchronizer when a  ``core_reset_at_ack``
+H7   Read data loaded at every   Done of A is in the ``clk_cfg`` synchronizer when a  ``core_reset_after_read``
      drop                        core reset comes. The core still sees A's request,
                                  drops it at the first edge after the reset and
                                  loads 0, which the ``clk_cfg`` side captures for A.
-H8   No drop after a core reset  A is forwarded while the core is in reset, and its   ``core_reset_after_done``
+H8   No drop after a core reset  A is forwarded while the core is in reset, and its   ``core_reset_request_edges``
                                  level reaches the core's synchronizer during the
                                  reset. The core accepts A at the first edge after
                                  the reset and serves it.
-H9   Window of three edges       A is forwarded after the last core edge in reset.    ``core_reset_after_read``
+H9   Window of three edges       A is forwarded after the last core edge in reset.    ``core_reset_request_edges``
                                  The first stage samples it one edge late, and the
                                  core sees it at the fourth edge after the reset,
                                  once the window has closed, and serves it.
@@ -472,11 +472,29 @@ every ``cfg_ack`` answers its own request with its own data, that no
 first ``clk_cfg`` cycle after the reset completes. Case
 ``cfg_reset_after_req`` pulses ``rst_cfg_n`` for the minimum of four
 ``clk_cfg`` cycles in the cycle after ``cfg_req`` rises. Case
-``core_reset_after_done`` pulses ``rst_core_n`` between the completion of a
-table write and ``cfg_ack``, then checks that the word equals the staged
-word and that ``STATUS.CORE_RESET`` is set. Case
 ``cfg_reset_during_access`` holds a stateful access waiting under
 operations every three beats while ``rst_cfg_n`` pulses.
+
+Case ``core_reset_after_done`` places the core reset 4 to 61 ``clk_core``
+cycles after a lane-3 commit is requested. It checks that the word is
+either the staged word or the old one, and the staged word whenever the
+reset fell after ``cfg_ack``, that ``STATUS.CORE_RESET`` is set, and that
+the two writes that follow are each served and acknowledged once. Case
+``core_reset_after_read`` checks that a read in flight returns 0 or the
+value read before the reset, and exactly the value when its ``cfg_ack``
+rises too early to come from a drop. Case ``core_reset_at_ack`` checks
+that the access after the reset returns its own data, or 0 only where the
+rule allows a drop. Case ``core_reset_lane_write`` writes each lane of a
+stateful word with both ALUs off and the west bus idle, and lets
+``rst_core_n`` fall for 5 cycles at every ``clk_core`` cycle from 0.5 ns
+after ``cfg_req`` to past ``cfg_ack``, at both ``clk_cfg`` phases. It
+checks that ``cfg_ack`` rises once, that the other three lanes and all four
+staging registers are unchanged, and that the addressed lane holds the old
+or the new value (the new one if the reset fell after ``cfg_ack``). Case
+``core_reset_request_edges`` raises a write of ``SALU0_COMPARE`` before the
+pin falls, during the reset and after it, with resets of 4 to 12 cycles.
+It checks the reset value where the request is dropped, the written value
+where it is served, and either one in between.
 
 6. Reference model
 ==================

@@ -53,6 +53,27 @@ module mau_cluster_tb;
   localparam int C_HOLD     = 2;
   localparam int C_WAIT_LOW = 3;
 
+  // clk_cfg edges, in ps
+  localparam longint CFG_START_PS  = 1337;
+  localparam longint CFG_HALF_PS   = 2500;
+  localparam longint CFG_PERIOD_PS = 2 * CFG_HALF_PS;
+  localparam longint CFG_FIRST_PS  = CFG_START_PS + CFG_HALF_PS;
+  localparam longint PS_NEVER      = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Outcome of a register access against the last core reset. A request
+  // in flight at the fall is served before the reset or not at all when
+  // the port was free as cfg_req rose or it was accepted before the rise
+  // (REQ_BEFORE), else it may also be served after it (REQ_OPEN). A
+  // request raised after the fall is dropped when the core sees it in
+  // reset or by the eighth clk_core edge after the rise (REQ_DROPPED),
+  // served when accepted after the seventh edge (REQ_NORMAL), and either
+  // in between (REQ_AFTER).
+  localparam int REQ_NORMAL  = 0;
+  localparam int REQ_BEFORE  = 1;
+  localparam int REQ_OPEN    = 2;
+  localparam int REQ_DROPPED = 3;
+  localparam int REQ_AFTER   = 4;
+
   typedef struct packed {
     logic        valid;
     logic [47:0] key;
@@ -197,12 +218,30 @@ module mau_cluster_tb;
   // clk_cfg starts at an odd phase so that its edges drift against clk_core
   initial begin
     clk_cfg = 1'b0;
-    #(1.337);
+    #(real'(CFG_START_PS) / 1000.0);
     forever begin
-      #(2.5) clk_cfg = 1'b1;
-      #(2.5) clk_cfg = 1'b0;
+      #(real'(CFG_HALF_PS) / 1000.0) clk_cfg = 1'b1;
+      #(real'(CFG_HALF_PS) / 1000.0) clk_cfg = 1'b0;
     end
   end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // n-th rising edge of clk_cfg strictly after t
+  function automatic longint cfg_edge_after(longint t, int n);
+    longint k;
+    k = 0;
+    if (t >= CFG_FIRST_PS) k = (t - CFG_FIRST_PS) / CFG_PERIOD_PS + 1;
+    return CFG_FIRST_PS + (k + longint'(n - 1)) * CFG_PERIOD_PS;
+  endfunction
+
+  // first rising edge of clk_cfg at or after t
+  function automatic longint cfg_edge_from(longint t);
+    if (t >= PS_NEVER) return PS_NEVER;
+    return cfg_edge_after(t - 1, 1);
+  endfunction
 
   // ------------------------------------------------------------------
   // Reference state
@@ -236,7 +275,29 @@ module mau_cluster_tb;
   bit           read_blind;
   bit           switched [int];
 
-  // lanes left uncertain by a core reset
+  // the access in flight against the core reset
+  longint       req_raise_ps;
+  longint       req_first_ps;
+  longint       req_last_ps;
+  bit           req_classed;
+  int           req_class;
+  int           req_split;
+  bit           drop_write;
+  bit           pend_either;
+  int           last_class;
+  int           results_class [int];
+  longint       results_ack_ps [int];
+  int           class_count [5];
+  int           n_early_ack;
+
+  // core reset pin and register-port state, in ps
+  longint       core_fall_ps;
+  longint       core_rise_ps;
+  longint       port_free_ps;
+  longint       cfg_edge_ps;
+
+  // Lanes and staging registers left uncertain by a core reset, with the
+  // values they may hold. Staging register l has key -1 - l.
   logic [31:0]  unc_list [int][$];
 
   // operation log for the reset window
@@ -423,6 +484,22 @@ module mau_cluster_tb;
 
   function automatic int unc_key(int b, int row, int lane);
     return b * 1024 + row * 4 + lane;
+  endfunction
+
+  function automatic bit is_stage_addr(logic [15:0] addr);
+    return addr[15:14] == 2'b00 && addr[13:2] == 12'd1;
+  endfunction
+
+  // UNSEEN for an address that is never uncertain
+  function automatic int unc_key_of(logic [15:0] addr);
+    if (is_stage_addr(addr)) return -1 - int'(addr[1:0]);
+    if (addr[15:14] == 2'b11 && int'(addr[13:10]) < NB) return unc_key(int'(addr[13:10]), int'(addr[9:2]), int'(addr[1:0]));
+    return UNSEEN;
+  endfunction
+
+  function automatic logic [15:0] unc_addr(int key);
+    if (key < 0) return A_STAGE0 + 16'(-1 - key);
+    return tbl_addr(key / 1024, (key / 4) % 256, key % 4);
   endfunction
 
   // configuration words
@@ -742,6 +819,7 @@ module mau_cluster_tb;
       K_WORD: begin
         mem[d.block][d.row] = d.word;
         mem_known[d.block][d.row] = d.word_known;
+        for (int l = 0; l < 4; l++) word_lane_candidates(d, l);
       end
       K_LANE: begin
         mem[d.block][d.row][32 * d.lane +: 32] = d.value;
@@ -759,6 +837,66 @@ module mau_cluster_tb;
       if (d.stage_write[l]) begin
         stage[l] = d.stage_value;
         stage_known[l] = 1'b1;
+        if (unc_list.exists(-1 - l)) unc_list.delete(-1 - l);
+      end
+    end
+  endfunction
+
+  // A committed word takes the candidates of a staging register that a
+  // core reset left uncertain.
+  function automatic void word_lane_candidates(delta_t d, int l);
+    int key;
+    key = unc_key(int'(d.block), int'(d.row), l);
+    if (unc_list.exists(key)) unc_list.delete(key);
+    if (!d.word_known[l] && unc_list.exists(-1 - l)) begin
+      foreach (unc_list[-1 - l][i]) unc_list[key].push_back(unc_list[-1 - l][i]);
+    end
+  endfunction
+
+  // the lane or staging register may now also hold value
+  function automatic void add_unc(int key, logic [31:0] value);
+    logic [31:0] now_value;
+    bit          known;
+    if (key < 0) begin
+      known = stage_known[-1 - key];
+      now_value = stage[-1 - key];
+      stage_known[-1 - key] = 1'b0;
+    end else begin
+      known = mem_known[key / 1024][(key / 4) % 256][key % 4];
+      now_value = mem[key / 1024][(key / 4) % 256][32 * (key % 4) +: 32];
+      mem_known[key / 1024][(key / 4) % 256][key % 4] = 1'b0;
+    end
+    if (known) begin
+      if (unc_list.exists(key)) unc_list.delete(key);
+      unc_list[key].push_back(now_value);
+    end else if (!unc_list.exists(key)) begin
+      return;
+    end
+    foreach (unc_list[key][i]) if (unc_list[key][i] == value) return;
+    unc_list[key].push_back(value);
+  endfunction
+
+  // A write that may or may not have been made leaves every place it
+  // writes uncertain. Only writes of staging and macro words are modelled.
+  function automatic void write_maybe(delta_t d, logic [15:0] addr);
+    int key;
+    if (d.kind != 4'(K_NONE) && d.kind != 4'(K_WORD) && d.kind != 4'(K_LANE) || d.status_clear != 0 || d.role_error) begin
+      fail($sformatf("bench: a write of %04h that may or may not be made is not modelled", addr));
+      return;
+    end
+    for (int l = 0; l < 4; l++) if (d.stage_write[l]) add_unc(-1 - l, d.stage_value);
+    if (d.kind == 4'(K_LANE)) add_unc(unc_key(int'(d.block), int'(d.row), int'(d.lane)), d.value);
+    if (d.kind == 4'(K_WORD)) begin
+      for (int l = 0; l < 4; l++) begin
+        key = unc_key(int'(d.block), int'(d.row), l);
+        if (d.word_known[l]) begin
+          add_unc(key, d.word[32 * l +: 32]);
+        end else if (unc_list.exists(-1 - l)) begin
+          foreach (unc_list[-1 - l][i]) add_unc(key, unc_list[-1 - l][i]);
+        end else begin
+          mem_known[d.block][d.row][l] = 1'b0;
+          if (unc_list.exists(key)) unc_list.delete(key);
+        end
       end
     end
   endfunction
@@ -816,7 +954,7 @@ module mau_cluster_tb;
       if (read_value(read_addr, alt[0], value)) begin
         add_cand(value);
       end else begin
-        key = unc_key(int'(read_addr[13:10]), int'(read_addr[9:2]), int'(read_addr[1:0]));
+        key = unc_key_of(read_addr);
         if (unc_list.exists(key)) foreach (unc_list[key][i]) add_cand(unc_list[key][i]);
         else read_blind = 1'b1;
       end
@@ -876,11 +1014,75 @@ module mau_cluster_tb;
     orphan_either = 1'b0;
   endfunction
 
+  function automatic bit is_config(delta_t d);
+    return d.kind == 4'(K_CFG0) || d.kind == 4'(K_CFG1) || d.kind == 4'(K_CTRL) || d.kind == 4'(K_CMP)
+           || d.status_clear != 0 || d.role_error;
+  endfunction
+
+  // A request in flight at the fall of rst_core_n is not served after the
+  // reset when the port was free as cfg_req rose, or when it was accepted
+  // before the rise.
+  function automatic int class_in_flight();
+    if (req_last_ps == req_first_ps || req_last_ps < core_rise_ps) return REQ_BEFORE;
+    return REQ_OPEN;
+  endfunction
+
+  // A write in flight at the fall either was made before the reset or is
+  // not made. The configuration part of it is cleared by the reset anyway.
+  function automatic void class_at_reset();
+    delta_t d;
+    if (req_classed) begin
+      req_class = REQ_OPEN;
+      return;
+    end
+    req_classed = 1'b1;
+    req_class = class_in_flight();
+    if (!pend_write || pend_either) return;
+    d = pend;
+    if (is_config(d)) begin
+      if (req_class == REQ_OPEN) begin
+        fail($sformatf("bench: a configuration write of %04h that may be served after a core reset is not modelled",
+                       pend_addr));
+      end
+      d.kind = 4'(K_NONE);
+      d.status_clear = '0;
+      d.role_error = 1'b0;
+    end
+    write_maybe(d, pend_addr);
+    pend_write = 1'b0;
+    drop_write = 1'b1;
+  endfunction
+
+  // n-th rising edge of clk_core after the rise of rst_core_n, which
+  // changes a quarter period after an edge
+  function automatic longint core_edge_after_rise(int n);
+    return core_rise_ps - longint'(period_ps / 4) + longint'(n * period_ps);
+  endfunction
+
+  function automatic int class_of_access();
+    if (req_raise_ps < core_fall_ps) begin
+      if (!req_classed) class_at_reset();
+      return req_class;
+    end
+    if (core_rise_ps >= PS_NEVER) return REQ_AFTER;
+    if (req_first_ps > core_edge_after_rise(7)) return REQ_NORMAL;
+
+    // The core sees the request level two clk_core edges after the edge
+    // that accepts it, or three when a synchronizer resolves late.
+    if (req_last_ps < core_edge_after_rise(5)) return REQ_DROPPED;
+    return REQ_AFTER;
+  endfunction
+
   function automatic void access_end(request_t r, logic [31:0] rdata);
     logic [31:0] old_value;
     logic [31:0] new_value;
+    logic [31:0] allowed [$];
     bit          match;
     int          key;
+    int          limit;
+    int          cls;
+    bit          early;
+    last_class = REQ_NORMAL;
     if (r.cancel) begin
       if (rdata != 32'd0) begin
         fail($sformatf("%s of %04h held off past the timeout completed with cfg_rdata %08h, expected 0",
@@ -890,6 +1092,8 @@ module mau_cluster_tb;
       pend_cancel = 1'b0;
       return;
     end
+    cls = class_of_access();
+    last_class = cls;
     if (r.we) begin
       if (rdata != 32'd0) fail($sformatf("cfg_rdata %08h after the write of %04h, expected 0", rdata, r.addr));
       if (pend_pinned) begin
@@ -906,40 +1110,83 @@ module mau_cluster_tb;
         fail("bench: write completed while an orphaned write is unresolved");
         resolve_orphan(1'b1);
       end
-      commit_delta(pend);
-      pend_write = 1'b0;
+      if (drop_write) begin
+        drop_write = 1'b0;
+        return;
+      end
+      case (cls)
+        REQ_DROPPED: pend_write = 1'b0;
+        REQ_AFTER: begin
+          if (is_config(pend) && pend.status_clear == 0 && !pend.role_error && pend.stage_write == 0) begin
+            pend_either = 1'b1;
+          end else begin
+            write_maybe(pend, pend_addr);
+            pend_write = 1'b0;
+          end
+        end
+        default: begin
+          commit_delta(pend);
+          pend_write = 1'b0;
+        end
+      endcase
       return;
     end
 
-    if (read_blind && read_cand.size() == 0) begin
-      fail($sformatf("bench: read of %04h whose value the bench does not know (known %b role %0d)", r.addr,
-                     mem_known[r.addr[13:10]][r.addr[9:2]], blk_cfg0[r.addr[13:10]][1:0]));
-    end else begin
-      match = 1'b0;
-      foreach (read_cand[i]) if (read_cand[i] == rdata) match = 1'b1;
-      if (!match) begin
-        fail($sformatf("cfg read of %04h returned %08h, expected %08h%s", r.addr, rdata, read_cand[0],
-                       read_cand.size() > 1 ? $sformatf(" or one of %0d other values", read_cand.size() - 1) : ""));
-        if (r.addr[15:14] == 2'b11 && int'(r.addr[13:10]) < NB && errors <= MAX_PRINT) begin
-          for (int b = 0; b < NB; b++) begin
-            if (blk_cfg0[b][1:0] == 2'd3 && blk_cfg1[b][29:20] == blk_cfg1[r.addr[13:10]][29:20]) begin
-              $display("      block %0d row %0d holds %032h", b, r.addr[9:2], mem[b][r.addr[9:2]]);
-            end
+    // A dropped read returns 0, and one in flight at a core reset may also
+    // return what was read before the reset. The done of a drop rises at
+    // the earliest on the fourth clk_core edge after the rise and takes two
+    // clk_cfg edges to cfg_ack, so an earlier cfg_ack answers a read that
+    // the core finished before the reset, with its data.
+    early = (cls == REQ_BEFORE || cls == REQ_OPEN)
+            && cfg_edge_ps < cfg_edge_after(core_rise_ps >= PS_NEVER ? core_fall_ps : core_edge_after_rise(4), 2);
+    if (early) n_early_ack++;
+    if (cls != REQ_DROPPED) begin
+      limit = cls == REQ_BEFORE || early ? req_split : read_cand.size();
+      for (int i = 0; i < limit; i++) allowed.push_back(read_cand[i]);
+    end
+    if (cls != REQ_NORMAL && !early) allowed.push_back(32'd0);
+    match = 1'b0;
+    foreach (allowed[i]) if (allowed[i] == rdata) match = 1'b1;
+    if (!match) begin
+      if (read_blind) begin
+        fail($sformatf("bench: read of %04h whose value the bench does not know (known %b role %0d)", r.addr,
+                       mem_known[r.addr[13:10]][r.addr[9:2]], blk_cfg0[r.addr[13:10]][1:0]));
+      end else begin
+        fail($sformatf("cfg read of %04h returned %08h, expected %08h%s", r.addr, rdata, allowed[0],
+                       allowed.size() > 1 ? $sformatf(" or one of %0d other values", allowed.size() - 1) : ""));
+      end
+      if (r.addr[15:14] == 2'b11 && int'(r.addr[13:10]) < NB && errors <= MAX_PRINT) begin
+        for (int b = 0; b < NB; b++) begin
+          if (blk_cfg0[b][1:0] == 2'd3 && blk_cfg1[b][29:20] == blk_cfg1[r.addr[13:10]][29:20]) begin
+            $display("      block %0d row %0d holds %032h", b, r.addr[9:2], mem[b][r.addr[9:2]]);
           end
         end
       end
     end
 
-    // a read of an uncertain lane settles it
-    if (r.addr[15:14] == 2'b11 && int'(r.addr[13:10]) < NB) begin
-      key = unc_key(int'(r.addr[13:10]), int'(r.addr[9:2]), int'(r.addr[1:0]));
-      if (unc_list.exists(key) && !mem_known[r.addr[13:10]][r.addr[9:2]][r.addr[1:0]]) begin
+    // a served read of an uncertain lane or staging register settles it
+    key = unc_key_of(r.addr);
+    if (cls == REQ_NORMAL && key != UNSEEN && unc_list.exists(key)) begin
+      if (key < 0 && !stage_known[-1 - key]) begin
+        stage[-1 - key] = rdata;
+        stage_known[-1 - key] = 1'b1;
+        unc_list.delete(key);
+      end else if (key >= 0 && !mem_known[r.addr[13:10]][r.addr[9:2]][r.addr[1:0]]) begin
         mem[r.addr[13:10]][r.addr[9:2]][32 * r.addr[1:0] +: 32] = rdata;
         mem_known[r.addr[13:10]][r.addr[9:2]][r.addr[1:0]] = 1'b1;
         unc_list.delete(key);
       end
     end
     pend_read = 1'b0;
+
+    // a configuration write that may have been dropped is settled by a read of it
+    if (pend_either && r.addr == pend_addr && cls == REQ_NORMAL) begin
+      void'(read_value(r.addr, 1'b0, old_value));
+      void'(read_value(r.addr, 1'b1, new_value));
+      if (rdata == new_value && rdata != old_value) commit_delta(pend);
+      pend_write = 1'b0;
+      pend_either = 1'b0;
+    end
 
     // the access after a clk_cfg reset is served only once the orphan has finished
     if (pend_orphan) begin
@@ -995,19 +1242,22 @@ module mau_cluster_tb;
 
     model_reset();
 
-    // an access in flight is served again after the reset
+    // The access in flight is resolved when the pin rises. A configuration
+    // write left open by an earlier reset holds the reset value either way.
     if (pend_pinned) fail("bench: core reset with a pinned write in flight");
-    if (pend_write) begin
-      if (pend_orphan) fail("bench: core reset with an orphaned write");
-      if (!(pend.kind == K_WORD || (pend.kind == K_NONE && pend.status_clear == 0 && !pend.role_error))) begin
-        fail($sformatf("bench: core reset while a write of %04h is in flight is not modelled", pend_addr));
-      end
-      pend = plan_write(pend_addr, pend_wdata);
-      pend_id++;
+    if (pend_orphan) fail("bench: core reset with an orphaned write");
+    if (pend_cancel) fail("bench: core reset during an access that is expected to time out");
+    if (pend_either) begin
+      pend_write = 1'b0;
+      pend_either = 1'b0;
     end
-    if (pend_read) read_sample();
+    if (pend_read) req_split = read_cand.size();
     last_op[0] = UNSEEN;
     last_op[1] = UNSEEN;
+  endfunction
+
+  function automatic void on_core_release();
+    if (cstate == C_WAIT_ACK && req_raise_ps < core_fall_ps) class_at_reset();
   endfunction
 
   // ------------------------------------------------------------------
@@ -1155,6 +1405,8 @@ module mau_cluster_tb;
     if (rst_core_n && core_reset_request > 0) begin
       rst_core_n = 1'b0;
       c_fall = cyc;
+      core_fall_ps = now_ps();
+      core_rise_ps = PS_NEVER;
       $display("INFO core reset pin low in cycle %0d", cyc);
       rst_left = core_reset_request;
       core_reset_request = 0;
@@ -1164,7 +1416,9 @@ module mau_cluster_tb;
       if (rst_left <= 0) begin
         rst_core_n = 1'b1;
         c_rise = cyc;
+        core_rise_ps = now_ps();
         $display("INFO core reset pin high in cycle %0d", cyc);
+        on_core_release();
       end
     end
   endfunction
@@ -1287,6 +1541,8 @@ module mau_cluster_tb;
     rst_left = 10;
     c_fall = 0;
     c_rise = UNSEEN;
+    core_fall_ps = 0;
+    core_rise_ps = PS_NEVER;
     core_reset_request = 0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1327,8 +1583,10 @@ module mau_cluster_tb;
       cfg_reset_request = 0;
 
       // the requester is reset with the port, an accepted access is finished by the core
+      port_free_ps = PS_NEVER;
       if (cstate == C_WAIT_ACK) begin
-        if (cur_req.we) pend_orphan = 1'b1;
+        if (cur_req.we && drop_write) drop_write = 1'b0;
+        else if (cur_req.we) pend_orphan = 1'b1;
         else pend_read = 1'b0;
         aborted[completed] = 1'b1;
         results[completed] = '0;
@@ -1360,6 +1618,17 @@ module mau_cluster_tb;
     cfg_req = 1'b1;
     req_time = $realtime;
     req_cycle = cyc;
+
+    // The port accepts at the first edge that finds it free, and it is
+    // free at the latest three clk_cfg edges after cfg_ack fell.
+    req_raise_ps = now_ps();
+    req_first_ps = cfg_edge_after(req_raise_ps, 1);
+    req_last_ps = cfg_edge_from(port_free_ps);
+    if (req_last_ps < req_first_ps) req_last_ps = req_first_ps;
+    req_classed = 1'b0;
+    req_class = REQ_NORMAL;
+    req_split = 0;
+    drop_write = 1'b0;
     access_begin(cur_req);
     cstate = C_WAIT_ACK;
     cwait = 0;
@@ -1406,6 +1675,9 @@ module mau_cluster_tb;
           ack_cycle = cyc;
           access_end(cur_req, rdata);
           results[completed] = rdata;
+          results_class[completed] = last_class;
+          results_ack_ps[completed] = cfg_edge_ps;
+          class_count[last_class]++;
           rdata_exp = rdata;
           rdata_valid = 1'b1;
           if (cur_req.hold_ack > 0) begin
@@ -1430,6 +1702,7 @@ module mau_cluster_tb;
         if (ack) begin
           fail("cfg_ack still high in the cycle after cfg_req fell");
         end else begin
+          port_free_ps = cfg_edge_ps + 3 * CFG_PERIOD_PS;
           completed++;
           cstate = C_IDLE;
           cfg_start();
@@ -1456,8 +1729,11 @@ module mau_cluster_tb;
     completed = 0;
     rdata_valid = 1'b0;
     rdata_exp = '0;
+    port_free_ps = PS_NEVER;
+    cfg_edge_ps = 0;
     forever begin
       @(posedge clk_cfg);
+      cfg_edge_ps = now_ps();
       #(1.0);
       ccyc++;
       cfg_reset_pin();
@@ -1546,9 +1822,31 @@ module mau_cluster_tb;
     if (rdata !== expected) fail($sformatf("%s: read %04h gave %08h, expected %08h", what, addr, rdata, expected));
   endtask
 
+  // A read that may be dropped after a core reset returns 0 instead.
+  task automatic expect_read_or_drop(input logic [15:0] addr, input logic [31:0] expected, input string what,
+                                     output bit served);
+    logic [31:0] rdata;
+    int          ticket;
+    cfg_post(1'b0, addr, '0, ticket);
+    cfg_wait(ticket, rdata);
+    served = rdata === expected;
+    if (!served && !(results_class[ticket] != REQ_NORMAL && rdata === 32'd0)) begin
+      fail($sformatf("%s: read %04h gave %08h, expected %08h%s", what, addr, rdata, expected,
+                     results_class[ticket] != REQ_NORMAL ? " or 0" : ""));
+    end
+  endtask
+
   task automatic core_reset(int low_cycles);
     core_reset_request = low_cycles;
     while (core_reset_request > 0 || !rst_core_n) @(posedge clk_core);
+  endtask
+
+  // A request raised from now on is accepted at the third clk_cfg edge
+  // after the rise of rst_core_n or later, so it is served.
+  task automatic wait_after_core_reset();
+    while (core_reset_request > 0 || !rst_core_n || cfg_edge_after(now_ps(), 1) < cfg_edge_after(core_rise_ps, 3)) begin
+      @(posedge clk_cfg);
+    end
   endtask
 
   task automatic cfg_reset(int low_cycles);
@@ -1912,13 +2210,13 @@ module mau_cluster_tb;
     end
   endtask
 
-  // reads back every lane that a core reset left uncertain
+  // reads back every lane and staging register that a core reset left uncertain
   task automatic settle_uncertain();
     int keys [$];
     /*verilator unroll_disable*/
     foreach (unc_list[k]) keys.push_back(k);
     /*verilator unroll_disable*/
-    foreach (keys[i]) cfg_check(tbl_addr(keys[i] / 1024, (keys[i] / 4) % 256, keys[i] % 4));
+    foreach (keys[i]) cfg_check(unc_addr(keys[i]));
   endtask
 
   // ------------------------------------------------------------------
@@ -3022,6 +3320,9 @@ module mau_cluster_tb;
     save_config();
     core_reset(5);
     wait_cycles(4);
+
+    // the first access may be dropped, so it is a read
+    cfg_check(A_STATUS);
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) begin
       key = keys[i];
@@ -3373,7 +3674,10 @@ module mau_cluster_tb;
     logic [47:0]  key;
     logic [47:0]  keys [$];
     logic [127:0] word;
+    logic [127:0] old_word;
+    logic [31:0]  old_stage;
     logic [31:0]  rdata;
+    bit           served;
     int           blocks [$];
     int           entries [$];
     int           row;
@@ -3417,7 +3721,9 @@ module mau_cluster_tb;
     stage_word(word, 0, row);
     core_reset(6);
     while (cyc < c_rise + 2) @(posedge clk_core);
-    expect_read(A_STATUS, 32'h1, "STATUS in the first access after a core reset");
+    expect_read_or_drop(A_STATUS, 32'h1, "STATUS in the first access after a core reset", served);
+    wait_after_core_reset();
+    if (!served) expect_read(A_STATUS, 32'h1, "STATUS after a read dropped by a core reset");
     /*verilator unroll_disable*/
     for (int b = 0; b < NB; b++) begin
       expect_read(blk_addr(b, 0), 32'h0, "BLK_CFG0 after a core reset");
@@ -3438,20 +3744,40 @@ module mau_cluster_tb;
     cfg_write(A_STATUS, 32'h1);
     expect_read(A_STATUS, 32'h0, "STATUS after clearing CORE_RESET");
 
-    // reset while a commit waits
+    // Reset while a commit waits. No beat left the way free before the
+    // reset, so the commit was not made, and it is dropped after it.
     gen_op_pct[0] = 0;
     gen_op_pct[1] = 0;
     wait_cycles(20);
     key = free_key(8'h11, blocks, entries);
     word = word_with_key(0, key, row);
     stage_word(word, 0, row);
+    if (mem_known[0][row] != 4'hF || !stage_known[3]) fail("bench: way word or STAGE3 not known before the commit");
+    old_word = mem[0][row];
+    old_stage = stage[3];
     cfg_post(1'b1, tbl_addr(0, row, 3), word[127:96], ticket);
     wait_cycles(60);
     if (completed > ticket) fail("way word commit completed while every beat had the block's profile");
     core_reset(5);
     cfg_wait(ticket, rdata);
-    /*verilator unroll_disable*/
-    for (int l = 0; l < 4; l++) expect_read(tbl_addr(0, row, l), word[32 * l +: 32], "commit served again after a core reset");
+    if (results_class[ticket] != REQ_BEFORE) fail("bench: the held commit was not accepted before the core reset");
+    wait_after_core_reset();
+    expect_word(0, row, old_word, "commit held off until a core reset");
+
+    // The reset empties the beat in P3 before it reaches the register
+    // file, so the commit can be inserted at the fourth clk_core edge after
+    // the fall. Its STAGE3 write there stands, its macro write one edge
+    // later is not made.
+    cfg_read(A_STAGE0 + 16'd3, rdata);
+    if (rdata !== old_stage && rdata !== word[127:96]) begin
+      fail($sformatf("STAGE3 after a commit held off until a core reset reads %08h, expected %08h or %08h", rdata,
+                     old_stage, word[127:96]));
+    end
+    if (rdata === word[127:96]) $display("INFO commit held off until a core reset wrote STAGE3, and not the word");
+
+    // software repeats the commit, which writes the staged word
+    cfg_write(tbl_addr(0, row, 3), word[127:96]);
+    expect_word(0, row, word, "commit repeated after a core reset");
     hit_pool[8'h11].push_back(key);
     restore_config();
     gen_op_pct[0] = 40;
@@ -3463,11 +3789,18 @@ module mau_cluster_tb;
     wait_cycles($urandom_range(20, 2));
     core_reset(4);
     cfg_wait(ticket, rdata);
+    if (!stage_known[1]) fail("bench: STAGE1 not known before the staging write");
+    old_stage = stage[1];
     cfg_post(1'b1, A_STAGE0 + 16'd1, 32'h5EED_0001, ticket);
     wait_cycles($urandom_range(20, 2));
     core_reset(4);
     cfg_wait(ticket, rdata);
-    expect_read(A_STAGE0 + 16'd1, 32'h5EED_0001, "staging write across a core reset");
+    wait_after_core_reset();
+    cfg_read(A_STAGE0 + 16'd1, rdata);
+    if (rdata !== 32'h5EED_0001 && (rdata !== old_stage || results_class[ticket] == REQ_NORMAL)) begin
+      fail($sformatf("staging write across a core reset: STAGE1 reads %08h, expected 5eed0001%s", rdata,
+                     results_class[ticket] == REQ_NORMAL ? "" : $sformatf(" or %08h", old_stage)));
+    end
     settle_uncertain();
     restore_config();
     wait_cycles(200);
@@ -3479,6 +3812,7 @@ module mau_cluster_tb;
     core_reset(4);
     wait_cycles(3);
     core_reset(6);
+    wait_after_core_reset();
     settle_uncertain();
     /*verilator unroll_disable*/
     foreach (keys[i]) begin
@@ -3502,6 +3836,250 @@ module mau_cluster_tb;
     wait_cycles(200);
     cfg_write(A_STATUS, 32'hF);
     cfg_check(A_STATUS);
+
+    // requests against the reset pin, with the west bus idle
+    drain();
+    reset_lane_write();
+    reset_request_edges();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: core_reset, a stateful lane write across a core reset
+  // ------------------------------------------------------------------
+
+  localparam int LW_BLOCK = 9;
+  localparam int LW_BANK  = 13;
+  localparam int LW_ROW   = 77;
+
+  localparam logic [127:0] LW_STAGED = 128'hD000_0000_C000_0000_B000_0000_A000_0000;
+
+  int lw_made [4][2];
+  int lw_kept [4][2];
+
+  // The row is loaded through staging while the block is off, and the
+  // staging registers then take values of their own.
+  task automatic lane_write_setup(logic [127:0] base);
+    if (mem_known[LW_BLOCK][LW_ROW] != 4'hF || mem[LW_BLOCK][LW_ROW] != base) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < 4; l++) cfg_write(tbl_addr(LW_BLOCK, LW_ROW, l), base[32 * l +: 32]);
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      if (!stage_known[l] || stage[l] != LW_STAGED[32 * l +: 32]) cfg_write(A_STAGE0 + 16'(l), LW_STAGED[32 * l +: 32]);
+    end
+    cfg_write(blk_addr(LW_BLOCK, 1), f_state1(0, LW_BANK));
+    cfg_write(blk_addr(LW_BLOCK, 0), f_state(8'h00));
+  endtask
+
+  // One write of lane into the stateful word, raised on a free port at a
+  // clk_cfg edge of the given parity, with rst_core_n falling step core
+  // cycles after 0.5 ns from the rise of cfg_req.
+  task automatic lane_write_round(input int lane, input int parity, input int step, output bit after_ack,
+                                  output int phase_ps, output real fall_ns);
+    logic [127:0] base;
+    logic [127:0] got;
+    logic [127:0] got_stage;
+    logic [31:0]  value;
+    logic [31:0]  rdata;
+    logic [31:0]  suffix;
+    int           ticket;
+    int           first;
+
+    suffix = lane == 3 ? 32'd1 : 32'd0;
+    base = {32'h4444_0000 | suffix, 32'h3333_0000 | suffix, 32'h2222_0000 | suffix, 32'h1111_0000 | suffix};
+    value = 32'h5EED_0000 | suffix;
+    lane_write_setup(base);
+
+    // raise cfg_req at the next edge of the parity
+    wait_port_idle();
+    wait_cfg_cycles(4);
+    while (ccyc % 2 == parity) @(posedge clk_cfg);
+    first = ack_rises;
+    cfg_post(1'b1, tbl_addr(LW_BLOCK, LW_ROW, lane), value, ticket);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    if (req_last_ps != req_first_ps) fail("bench: lane write raised while the port may be busy");
+    phase_ps = int'((req_first_ps - longint'(core_low_ns * 1000.0 + 0.5)) % longint'(period_ps));
+
+    // core reset of five cycles
+    timed_reset_offset = 0;
+    timed_reset_low = 5;
+    timed_reset_time = real'(req_raise_ps + 500 + longint'(step * period_ps)) / 1000.0;
+    timed_reset_armed = 1'b1;
+    while (timed_reset_armed || !rst_core_n) @(posedge clk_core);
+    fall_ns = real'(core_fall_ps - req_raise_ps) / 1000.0;
+    cfg_wait(ticket, rdata);
+    if (ack_rises - first != 1) fail($sformatf("cfg_ack rose %0d times for one lane write across a core reset", ack_rises - first));
+    after_ack = core_fall_ps > results_ack_ps[ticket];
+    if (!after_ack && results_class[ticket] != REQ_BEFORE) fail("bench: lane write not taken as in flight at the core reset");
+
+    // read back once the reset can drop no request
+    wait_after_core_reset();
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(tbl_addr(LW_BLOCK, LW_ROW, l), rdata);
+      got[32 * l +: 32] = rdata;
+    end
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      cfg_read(A_STAGE0 + 16'(l), rdata);
+      got_stage[32 * l +: 32] = rdata;
+    end
+    if (ack_rises - first != 9) fail($sformatf("cfg_ack rose %0d times for 9 accesses", ack_rises - first));
+
+    // the addressed lane is old or new, everything else is unchanged
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 4; l++) begin
+      if (l != lane && got[32 * l +: 32] !== base[32 * l +: 32]) begin
+        fail($sformatf("lane %0d write, reset %.1f ns after cfg_req: lane %0d reads %08h, expected %08h", lane, fall_ns, l,
+                       got[32 * l +: 32], base[32 * l +: 32]));
+      end
+      if (got_stage[32 * l +: 32] !== LW_STAGED[32 * l +: 32]) begin
+        fail($sformatf("lane %0d write, reset %.1f ns after cfg_req: STAGE%0d reads %08h, expected %08h", lane, fall_ns, l,
+                       got_stage[32 * l +: 32], LW_STAGED[32 * l +: 32]));
+      end
+    end
+    if (got[32 * lane +: 32] === value) begin
+      lw_made[lane][parity]++;
+    end else if (got[32 * lane +: 32] === base[32 * lane +: 32] && !after_ack) begin
+      lw_kept[lane][parity]++;
+    end else begin
+      fail($sformatf("lane %0d write, reset %.1f ns after cfg_req%s: lane reads %08h, expected %08h%s", lane, fall_ns,
+                     after_ack ? " and after cfg_ack" : "", got[32 * lane +: 32], value,
+                     after_ack ? "" : $sformatf(" or %08h", base[32 * lane +: 32])));
+    end
+  endtask
+
+  // The two parities of the clk_cfg edge give the two phases against
+  // clk_core, about half a core cycle apart, which drift slowly.
+  task automatic reset_lane_write();
+    bit  after_ack;
+    int  past [2];
+    int  rounds;
+    int  phase_ps;
+    int  phase_low [2];
+    int  phase_high [2];
+    int  switch_step [2];
+    real fall_ns;
+    real last_ns;
+    int  made;
+    int  kept;
+
+    case_start("core_reset_lane_write");
+    cfg_write(A_CTRL0, 32'h0);
+    cfg_write(A_CTRL1, 32'h0);
+    ack_watch = 1'b1;
+    rounds = 0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+      past = '{0, 0};
+      switch_step = '{-1, -1};
+      phase_low = '{period_ps, period_ps};
+      phase_high = '{-1, -1};
+      last_ns = 0.0;
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 60 && (past[0] < 2 || past[1] < 2); step++) begin
+        /*verilator unroll_disable*/
+        for (int parity = 0; parity < 2; parity++) begin
+          made = lw_made[lane][parity];
+          lane_write_round(lane, parity, step, after_ack, phase_ps, fall_ns);
+          if (lw_made[lane][parity] > made && switch_step[parity] < 0) switch_step[parity] = step;
+          if (after_ack) past[parity]++;
+          if (phase_ps < phase_low[parity]) phase_low[parity] = phase_ps;
+          if (phase_ps > phase_high[parity]) phase_high[parity] = phase_ps;
+          if (fall_ns > last_ns) last_ns = fall_ns;
+          rounds++;
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int parity = 0; parity < 2; parity++) begin
+        $display("INFO lane %0d, cfg_req sampled %0d to %0d ps after a clk_core edge: made from reset %0d, %0d made, %0d not made",
+                 lane, phase_low[parity], phase_high[parity], switch_step[parity], lw_made[lane][parity],
+                 lw_kept[lane][parity]);
+        if (past[parity] < 2) fail("bench: the core reset never fell after cfg_ack of the lane write");
+      end
+      $display("INFO lane %0d: core reset from 0.5 to %.1f ns after cfg_req in steps of one clk_core cycle", lane, last_ns);
+    end
+    ack_watch = 1'b0;
+    made = 0;
+    kept = 0;
+    foreach (lw_made[l, p]) begin
+      made += lw_made[l][p];
+      kept += lw_kept[l][p];
+    end
+    $display("INFO core reset across a stateful lane write: %0d reset moments, write made %0d, not made %0d",
+             rounds, made, kept);
+    if (kept == 0 || made == 0) fail("bench: the lane write was not seen both made and not made");
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: core_reset, requests raised at clk_cfg edges around the pin
+  // ------------------------------------------------------------------
+
+  // A write of SALU0_COMPARE is raised on a free port before the pin falls,
+  // in reset or after the rise. Dropped, or served before the reset, it
+  // leaves the reset value 0.
+  task automatic reset_request_edges();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    int          ticket;
+    int          cls;
+    int          seen [5];
+    int          low;
+    int          lead;
+    int          late_drops;
+    string       text;
+
+    case_start("core_reset_request_edges");
+    ack_watch = 1'b1;
+    foreach (seen[c]) seen[c] = 0;
+    late_drops = 0;
+
+    // resets of 4 to 12 cycles, cfg_req 0 to 5 clk_cfg edges after the
+    // pin, and last six with cfg_req ahead of the pin
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 60; round++) begin
+      low = round < 54 ? 4 + round / 6 : 4 + round % 3;
+      lead = round < 54 ? round % 6 : -1;
+      value = $urandom | 32'h1;
+      wait_port_idle();
+      wait_cfg_cycles(4);
+      if (lead >= 0) begin
+        // pin first, then cfg_req lead clk_cfg edges later
+        core_reset_request = low;
+        repeat (lead) @(posedge clk_cfg);
+        cfg_post(1'b1, A_CMP0, value, ticket);
+      end else begin
+        // cfg_req first, then the pin
+        cfg_post(1'b1, A_CMP0, value, ticket);
+        while (cstate != C_WAIT_ACK) @(posedge clk_core);
+        wait_cycles(1 + 3 * (round - 54));
+        core_reset_request = low;
+      end
+      cfg_wait(ticket, rdata);
+      while (core_reset_request > 0 || !rst_core_n) @(posedge clk_core);
+      cls = results_class[ticket];
+      if (cls == REQ_OPEN) fail("bench: SALU0_COMPARE write raised while the port may be busy");
+      seen[cls]++;
+      if (cls == REQ_DROPPED && req_first_ps > core_rise_ps) late_drops++;
+      text = $sformatf("SALU0_COMPARE write raised %.1f ns from the fall of rst_core_n (%0d cycles low), first sampled %.1f ns from the rise",
+                       real'(req_raise_ps - core_fall_ps) / 1000.0, low, real'(req_first_ps - core_rise_ps) / 1000.0);
+      wait_after_core_reset();
+      cfg_read(A_CMP0, rdata);
+      case (cls)
+        REQ_NORMAL:  if (rdata !== value) fail($sformatf("%s: reads %08h, expected %08h", text, rdata, value));
+        REQ_AFTER:   if (rdata !== value && rdata !== 32'd0) fail($sformatf("%s: reads %08h, expected %08h or 0", text, rdata, value));
+        default:     if (rdata !== 32'd0) fail($sformatf("%s: reads %08h, expected 0", text, rdata));
+      endcase
+    end
+    ack_watch = 1'b0;
+    $display("INFO requests around the core reset pin: in flight %0d, dropped %0d (%0d accepted after the rise), dropped or served %0d, served %0d",
+             seen[REQ_BEFORE], seen[REQ_DROPPED], late_drops, seen[REQ_AFTER], seen[REQ_NORMAL]);
+    if (seen[REQ_BEFORE] == 0 || late_drops == 0 || seen[REQ_DROPPED] == late_drops || seen[REQ_AFTER] == 0
+        || seen[REQ_NORMAL] == 0) begin
+      fail("bench: requests around the core reset pin did not reach every case of the rule");
+    end
+    case_end();
   endtask
 
   // ------------------------------------------------------------------
@@ -3863,7 +4441,12 @@ module mau_cluster_tb;
 
   task automatic test_models();
     logic [127:0] word;
+    logic [127:0] old_word;
+    logic [127:0] got;
     logic [31:0]  rdata;
+    longint       commit_ack_ps;
+    int           made;
+    int           kept;
     int           ticket;
     int           ticket2;
     int           row;
@@ -4025,12 +4608,17 @@ module mau_cluster_tb;
       cfg_check(blk_addr(2, 0));
     end
 
-    // H2, H3: core reset after done
+    // H2, H3: core reset after done. The commit is made before the reset
+    // or not at all, and the next two writes are served once each.
+    made = 0;
+    kept = 0;
     /*verilator unroll_disable*/
     for (int delay = 4; delay < 64; delay += 3) begin
       case_start($sformatf("core_reset_after_done, reset %0d cycles after cfg_req", delay));
       row = delay % 8;
       word = rand128();
+      if (mem_known[3][row] != 4'hF) fail("bench: word not known before the commit");
+      old_word = mem[3][row];
       /*verilator unroll_disable*/
       for (int l = 0; l < 3; l++) cfg_write(A_STAGE0 + 16'(l), word[32 * l +: 32]);
       cfg_post(1'b1, tbl_addr(3, row, 3), word[127:96], ticket);
@@ -4038,15 +4626,33 @@ module mau_cluster_tb;
       wait_cycles(delay);
       core_reset(4);
       cfg_wait(ticket, rdata);
+      commit_ack_ps = results_ack_ps[ticket];
       cfg_post(1'b1, tbl_addr(3, (row + 1) % 8, 0), $urandom, ticket);
       cfg_post(1'b1, tbl_addr(3, (row + 1) % 8, 3), $urandom, ticket);
+      cfg_wait(ticket, rdata);
+      wait_after_core_reset();
       /*verilator unroll_disable*/
-      for (int l = 0; l < 4; l++) expect_read(tbl_addr(3, row, l), word[32 * l +: 32], "table write around a core reset");
+      for (int l = 0; l < 4; l++) begin
+        cfg_read(tbl_addr(3, row, l), rdata);
+        got[32 * l +: 32] = rdata;
+      end
+      if (got == word) begin
+        made++;
+      end else if (got == old_word && core_fall_ps > commit_ack_ps) begin
+        fail($sformatf("commit acknowledged before a core reset reads %032h, expected %032h", got, word));
+      end else if (got == old_word) begin
+        kept++;
+      end else begin
+        fail($sformatf("table write around a core reset: word reads %032h, expected the staged %032h or the old %032h",
+                       got, word, old_word));
+      end
       /*verilator unroll_disable*/
       for (int l = 0; l < 4; l++) cfg_check(tbl_addr(3, (row + 1) % 8, l));
       cfg_check(A_STATUS);
       cfg_write(A_STATUS, 32'h1);
     end
+    $display("INFO core_reset_after_done: commit made before the reset %0d times, not made %0d times", made, kept);
+    if (made == 0 || kept == 0) fail("bench: core_reset_after_done did not reach both outcomes");
 
     // H6: core reset after a read
     /*verilator unroll_disable*/
@@ -4064,6 +4670,8 @@ module mau_cluster_tb;
     // H2 once more: the core reset falls on the edge that raises cfg_ack,
     // so the core may leave reset while it still sees the finished access.
     case_start("core_reset_at_ack");
+    made = 0;
+    kept = 0;
     /*verilator unroll_disable*/
     for (int l = 0; l < 4; l++) cfg_write(A_STAGE0 + 16'(l), {12'hACC, 4'(l), 16'($urandom)});
 
@@ -4090,12 +4698,16 @@ module mau_cluster_tb;
       cfg_wait(ticket, rdata);
       if (ack_cycle >= c_fall + 2 && ack_cycle <= c_rise + 4) met++;
       if (ack_cycle >= c_fall + 2 && ack_cycle >= c_rise && ack_cycle <= c_rise + 3) ended++;
+
+      // the model checks the read data, which is 0 only for a dropped read
       cfg_wait(ticket2, rdata);
-      if (rdata !== stage[(i + 1) % 4]) fail($sformatf("access after a core reset at cfg_ack read %08h", rdata));
+      if (results_class[ticket2] == REQ_NORMAL) made++;
+      else if (rdata === 32'd0) kept++;
       cfg_check(A_STATUS);
     end
     $display("INFO %0d of 72 core resets met cfg_ack, %0d ended within two cycles of it, access latency %0d cycles",
              met, ended, latency);
+    $display("INFO access after the reset: %0d served for certain, %0d dropped", made, kept);
     if (ended < 4) fail($sformatf("bench: only %0d core resets ended at cfg_ack", ended));
     cfg_write(A_STATUS, 32'h1);
     restore_config();
@@ -4131,6 +4743,7 @@ module mau_cluster_tb;
 
   int offset_hits [int];
   int cfg_cycle_counts [int];
+  int round_touched [4];
   int hazard_step = 0;
 
   function automatic bit in_list(int value, int list [$]);
@@ -4259,14 +4872,21 @@ module mau_cluster_tb;
       fail($sformatf("%0d rises of cfg_ack for 4 accesses, core reset %0d cycles from cfg_ack of A", ack_rises - first,
                      reached));
     end
-    if (results[ticket_read_b] !== value_b) begin
+
+    // A write or read that the reset may have dropped is checked by the
+    // model, which allows the old value or 0 for it.
+    if (results_class[ticket_write_b] == REQ_NORMAL && results_class[ticket_read_b] == REQ_NORMAL
+        && results[ticket_read_b] !== value_b) begin
       fail($sformatf("STAGE1 read %08h, expected B %08h (A %08h), core reset of %0d cycles %0d cycles from cfg_ack of A",
                      results[ticket_read_b], value_b, value_a, low, reached));
     end
-    if (results[ticket_read_a] !== value_a) begin
+    if (results_class[ticket_a] == REQ_NORMAL && results_class[ticket_read_a] == REQ_NORMAL
+        && results[ticket_read_a] !== value_a) begin
       fail($sformatf("STAGE0 read %08h, expected A %08h (B %08h), core reset of %0d cycles %0d cycles from cfg_ack of A",
                      results[ticket_read_a], value_a, value_b, low, reached));
     end
+    for (int t = ticket_a; t <= ticket_read_a; t++) if (results_class[t] != REQ_NORMAL) round_touched[t - ticket_a]++;
+    wait_after_core_reset();
     expect_status(32'hFFFF_FFFF, 32'h1, $sformatf("core reset %0d cycles from cfg_ack", reached));
     cfg_write(A_STATUS, 32'h1);
     restore_config();
@@ -4332,6 +4952,8 @@ module mau_cluster_tb;
     text = "";
     foreach (offset_hits[d]) text = {text, $sformatf(" %0d:%0d", d, offset_hits[d])};
     $display("INFO %0d rounds, core reset offsets from the rise of cfg_ack (offset:rounds)%s", rounds, text);
+    $display("INFO accesses that the core reset may have dropped: write A %0d, write B %0d, read B %0d, read A %0d",
+             round_touched[0], round_touched[1], round_touched[2], round_touched[3]);
     gen_on = 1'b0;
     wait_cycles(LATENCY + 4);
     case_end();
@@ -4929,6 +5551,10 @@ module mau_cluster_tb;
     $display("INFO operations %0d/%0d dropped %0d/%0d both %0d", n_ops[0], n_ops[1], n_drops[0], n_drops[1], n_both);
     $display("INFO register reads %0d writes %0d, refused %0d, beats with two outcomes %0d, switches seen %0d, demoted %0d",
              n_reads, n_writes, n_refused, n_dual, n_switch, n_demoted);
+    $display("INFO accesses against core resets: served %0d, in flight kept or dropped %0d, in flight open %0d, dropped %0d, dropped or served %0d",
+             class_count[REQ_NORMAL], class_count[REQ_BEFORE], class_count[REQ_OPEN], class_count[REQ_DROPPED],
+             class_count[REQ_AFTER]);
+    $display("INFO reads finished before a core reset and acknowledged after it: %0d", n_early_ack);
   endtask
 
   initial begin : main
@@ -4956,6 +5582,17 @@ module mau_cluster_tb;
     pin_applied = 1'b0;
     pend_read = 1'b0;
     pend_cancel = 1'b0;
+    pend_either = 1'b0;
+    drop_write = 1'b0;
+    req_raise_ps = 0;
+    req_first_ps = 0;
+    req_last_ps = 0;
+    req_classed = 1'b0;
+    req_class = REQ_NORMAL;
+    req_split = 0;
+    last_class = REQ_NORMAL;
+    for (int c = 0; c < 5; c++) class_count[c] = 0;
+    n_early_ack = 0;
     read_addr = '0;
     read_blind = 1'b0;
     script_strict = 1'b0;
