@@ -133,7 +133,10 @@ SIGNOFF_OUT ?= build/signoff/full
 # the whole route g_block[8] read_word[125] to pointer[11] read -12.19 ps,
 # 27 ps under the margin that the repair aimed at (the round's log, with
 # that endpoint's slack before the route, was lost with that machine).
-# The second round's setup margin is therefore 30 ps.
+# The second round's setup margin is therefore 30 ps. The second round
+# also copies clock buffers whose wire to late port registers is slow
+# (ECO_CLOCK_CLONE): at the current RTL the first round left the west
+# input registers 55.7 ps over the mean arrival behind one such wire.
 ECO2_VARIANT = $(ECO_VARIANT)2
 ECO2_SETUP_MARGIN = 30
 ECO2_RESULTS = build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)
@@ -143,7 +146,7 @@ signoff: final
 	if ! $(MAKE) --no-print-directory eco; then \
 	    status=1; judged=$(FLOW_VARIANT); \
 	    echo "signoff: the ECO stage failed; the routed $(FLOW_VARIANT) is judged"; \
-	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
+	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO2_VARIANT) ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_CLOCK_CLONE=1 \
 	        ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef; then \
 	    status=1; judged=$(ECO_VARIANT); \
 	    echo "signoff: the ECO stage's second round failed; the first round's $(ECO_VARIANT) is judged"; \

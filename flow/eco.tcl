@@ -145,6 +145,61 @@ utl::info FLW 926 "eco: $estimated nets changed by the clock edits, estimated fr
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold buffers that a moved clock no longer needs
+#
+# A west input's hold buffers were sized for its register's late clock.
+# Once ECO_CLOCK_CLONE brings that clock forward, the input's setup pays
+# for them: a hold buffer in front of an input path that misses setup is
+# taken out while the endpoint's hold slack, less the buffer's fast
+# delay, stays at ECO_HOLD_MARGIN. The repair below mends what is left.
+if {$::env(ECO_CLOCK_CLONE)} {
+    set trimmed 0
+    # Names first: a path does not outlive an edit of the netlist.
+    set endpoints {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
+        if {[catch {get_pins $endpoint} pin] || [llength $pin] != 1} continue
+        if {[get_property $pin direction] ne "input"} continue
+        # Walk up from the endpoint through single-load buffers; the
+        # port's input buffer stays.
+        set cursor $pin
+        while {[get_property $pin slack_max] < 0.0} {
+            set net [get_nets -of_objects $cursor]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+            set name [get_full_name [get_cells -of_objects $driver]]
+            set input [get_pins -quiet $name/A]
+            if {[llength $input] != 1} break
+            if {[string match input* $name]} {
+                set cursor $input
+                continue
+            }
+            if {![string match hold* $name] && ![string match eco_hold_* $name]} break
+            set delay [expr {min([get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise],
+                                 [get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall])}]
+            if {[get_property $pin slack_min] - $delay < $::env(ECO_HOLD_MARGIN)} break
+            set source_net [get_nets -of_objects $input]
+            set inst   [$block findInst $name]
+            set source [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            set load   [sta::sta_to_db_pin $cursor]
+            $load disconnect
+            $load connect $source
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            est::estimate_parasitic_net $source_net
+            incr trimmed
+        }
+    }
+    utl::info FLW 945 "eco: $trimmed hold buffers taken out of input paths that miss setup"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

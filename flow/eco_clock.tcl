@@ -216,6 +216,22 @@ set values [dict values $arrival]
 utl::info FLW 921 [format "eco: %d port registers of clk_core, %.1f to %.1f ps, mean of all registers %.1f ps" \
                        [dict size $arrival] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
 
+# Wire delay into each buffer of the chains, from its driver's output,
+# taken before any edit changes the tree
+set wire_delay {}
+dict for {name buffers} $chain {
+    for {set i 0} {$i + 1 < [llength $buffers]} {incr i} {
+        set buffer [lindex $buffers $i]
+        set driver [lindex $buffers $i+1]
+        if {[dict exists $wire_delay $buffer]} continue
+        if {![string match BUF* [[[$block findInst $driver] getMaster] getName]]} continue
+        set input  [get_pins -quiet $buffer/[expr {[string match ICG* [[[$block findInst $buffer] getMaster] getName]] ? "CLK" : "A"}]]
+        set output [get_pins -quiet $driver/Y]
+        if {[llength $input] != 1 || [llength $output] != 1} continue
+        dict set wire_delay $buffer [list $driver [expr {[clock_arrival $input] - [clock_arrival $output]}]]
+    }
+}
+
 # Delay of each delay buffer: its output's arrival over its input's.
 proc buffer_delay {name} {
     set a [get_pins $name/A]
@@ -323,4 +339,64 @@ foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
     utl::info FLW 925 [format "eco: port register %s (%.1f ps) behind %s from %s, about %.1f ps" \
                            $name $value [$inst getName] [$upper getName] $estimate]
     incr rehang_count
+}
+
+# ----------------------------------------------------------------------
+# 3. Slow wires to late port registers
+# ----------------------------------------------------------------------
+
+# A port register that is still late because a buffer above it waits on
+# a long, loaded wire from its driver (the west leaves of the ingress
+# below clkbuf_3_2_0: 43 ps of wire and 143 ps of slew after routing,
+# against 4 ps on the east) gets that buffer moved to a copy of the
+# driver, placed among the slow buffers and driven from the driver's own
+# input net. ECO_CLOCK_CLONE = 0 leaves the tree as it is; ECO_CLOCK_WIRE
+# (ps) is the wire delay from which a buffer counts as slow.
+if {$::env(ECO_CLOCK_CLONE)} {
+    set slow_loads {}
+    foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
+        if {$value <= $high} break
+        foreach buffer [dict get $chain $name] {
+            if {![dict exists $wire_delay $buffer]} continue
+            lassign [dict get $wire_delay $buffer] driver delay
+            if {$delay < $::env(ECO_CLOCK_WIRE)} continue
+            if {[$block findInst $buffer] eq "NULL" || [$block findInst $driver] eq "NULL"} break
+            dict set slow_loads $driver $buffer $delay
+            break
+        }
+    }
+    set clone_count 0
+    dict for {driver loads} $slow_loads {
+        set original [$block findInst $driver]
+        set source [[$original findITerm A] getNet]
+        set clone_count [free_index eco_clkclone_ $clone_count]
+        set clone_count [free_index eco_clkclonenet_ $clone_count]
+        set xs 0.0
+        set ys 0.0
+        foreach buffer [dict keys $loads] {
+            lassign [[clock_input [$block findInst $buffer]] getAvgXY] found x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        set x [expr {round($xs / [dict size $loads])}]
+        set y [expr {round($ys / [dict size $loads])}]
+        set inst   [odb::dbInst_create $block [$original getMaster] eco_clkclone_$clone_count]
+        set output [odb::dbNet_create $block eco_clkclonenet_$clone_count]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $output
+        foreach buffer [dict keys $loads] {
+            set iterm [clock_input [$block findInst $buffer]]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set delays [dict values $loads]
+        utl::info FLW 943 [format "eco: %d buffers below %s (wire %.1f to %.1f ps) moved to %s at %.1f %.1f" \
+                               [dict size $loads] $driver [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] \
+                               [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr clone_count
+    }
+    utl::info FLW 944 "eco: $clone_count clock buffers copied for slow wires"
 }
