@@ -326,6 +326,25 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     utl::info FLW 912 "eco: hold round $round, [llength $endpoints] endpoints, $added buffers kept"
     if {$added == 0} break
 }
+
+# The loop's buffers are placed again with everything else held: at the
+# current RTL one of them, at the west edge in front of u_ingress
+# sidx1[11], was left off its site and shorted that flip-flop, and the
+# fill check stopped the stage (DPL-0006).
+if {$hold_count > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[string match eco_hold_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 946 "eco: hold buffers placed again, placement violations [check_placement -verbose]"
+}
 report_worst_slack -min
 report_tns -min
 
