@@ -259,7 +259,8 @@ targets).
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`FLOW_HOME`),
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python
-module (`PYTHON_EXE`) and Python 3. `make model` also needs Debian's `rumur`.
+module (`PYTHON_EXE`) and Python 3. The Murphi models need Debian's
+`rumur`, which `.ci/run` installs.
 
 In one run of `.ci/run` on a clean clone, `signoff`'s mutant run failed
 to start a bench ("prlimit: failed to execute .../test=core_reset.sh:
@@ -272,7 +273,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the reference model's tests, `signoff` on lock, design, bench,
+It runs the reference model's tests, the Murphi handshake model and its
+two broken variants (which must fail), `signoff` on lock, design, bench,
 mutants and coverage, the flow through global placement with its check,
 `signoff run --early` on the legalized global placement, the floorplan
 and scan check, the four-state reset simulation and the bad inputs of
@@ -280,8 +282,8 @@ every own check.
 
 The steps run side by side, each with a fixed number of threads, and each
 writes its own log in `build/ci/`. The flow keeps its eight threads.
-Beside it run the model's tests, the reset simulation and the three
-`signoff` runs at two threads each. CI stops the flow after global
+Beside it run the model's tests, the reset simulation, the handshake
+model and the three `signoff` runs at two threads each. CI stops the flow after global
 placement (stitching and the scan-enable tree included) and legalizes
 that placement as it stands (`make place-gp-legal`, about 30 s), without
 the repairs of the placement step, because the keep-out and scan checks
@@ -322,10 +324,10 @@ Other targets:
 | `make mutant-equiv` | Port equivalence of the busy-reset mutant with Yosys (it is not equivalent, so the target fails) |
 | `make clock-report` | Insertion delay and port-register skew at SS, TT and FF |
 | `make checks-final` | Own checks on the final database and GDS |
-| `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round; `ECO_ROUTE=all`, the default, routes the whole block again, `changed` only the changed nets) |
+| `make eco` | Clock and timing ECO on the routed database, as a flow variant of its own (`ECO_CLOCK_EDITS=0` for a timing-only round; `ECO_CLOCK_CLONE=1` copies clock buffers behind slow wires to late port registers; `ECO_ROUTE=all`, the default, routes the whole block again, `changed` only the changed nets) |
 | `make port-branches` | Port registers beyond 45.5 ps of the register mean, grouped by clock branch (`BRANCH_ODB`, `BRANCH_SPEF` or `none`) |
-| `make connect-supplies` | Supply pins of the clock tree's cells on a routed database built before the clock tree step connected them, as variant `FLOW_VARIANT_supply` |
-| `make model` | Murphi models (outside CI) |
+| `make connect-supplies` | Supply pins of the clock tree's cells on a routed database built before the clock tree step connected them, as variant `FLOW_VARIANT_supply`; the current flow does not need it, and it ran at commit dece984 (`runs/supply_signoff.rst`) |
+| `make model` | Murphi models; CI runs the handshake model and its broken variants (`make handshake-model`) |
 | `make function` | `signoff` on lock, design and bench |
 | `make checks-placed` | Floorplan and scan check, scan shift simulation, reset simulation |
 | `make selftest` | Each own check on its bad input, which must fail |
