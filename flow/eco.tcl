@@ -127,21 +127,25 @@ utl::info FLW 930 "eco: $port_count output ports given a buffer"
 # The resizer wants estimates that it can keep up to date: all nets are
 # estimated, the extracted parasitics read again, and the nets that the
 # clock edits changed estimated once more.
-estimate_parasitics -placement
-read_routed_parasitics
-set estimated 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    set sta_net [get_nets -quiet $name]
-    if {[llength $sta_net] != 1} {
-        utl::error FLW 927 "eco: no timing net for $name"
+proc estimate_changed_nets {} {
+    global block pins_before
+    estimate_parasitics -placement
+    read_routed_parasitics
+    set estimated 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+        set sta_net [get_nets -quiet $name]
+        if {[llength $sta_net] != 1} {
+            utl::error FLW 927 "eco: no timing net for $name"
+        }
+        est::estimate_parasitic_net $sta_net
+        incr estimated
     }
-    est::estimate_parasitic_net $sta_net
-    incr estimated
+    return $estimated
 }
-utl::info FLW 926 "eco: $estimated nets changed by the clock edits, estimated from the placement"
+utl::info FLW 926 "eco: [estimate_changed_nets] nets changed by the clock edits, estimated from the placement"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -195,7 +199,10 @@ if {$::env(ECO_CLOCK_CLONE)} {
             incr trimmed
         }
     }
-    utl::info FLW 945 "eco: $trimmed hold buffers taken out of input paths that miss setup"
+    # The repair needs one parasitics state again: taking the buffers out
+    # left it mixed, and repair_design stopped with EST-0104.
+    set estimated [estimate_changed_nets]
+    utl::info FLW 945 "eco: $trimmed hold buffers taken out of input paths that miss setup, $estimated changed nets estimated"
     report_worst_slack -max
     report_worst_slack -min
 }
