@@ -15,22 +15,23 @@ placed as a hard block. It is delivered as a routed layout on the
 seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-Every figure in this document was read from the judged routed layout,
-flow variant ``base_eco2``, as ``make signoff`` built it from an empty
-build folder in one invocation at commit f13baf3 and signed it off (run
-record "Release make signoff from an empty build folder"; the same
-layout, built stage by stage in seeded clones, gave the same figures at
-commit 33dc6c4, run record "M6 capacity at global routing, scan-chain
-ends, fifth make signoff", section 7), and from the
-hand-off views written from it, which are the ones committed with the
-design, except where a section names an earlier layout: the fourth make
+The delivered layout is flow variant ``base_eco2`` of the current RTL,
+signed off at commit 966358a (run record "Register access dropped after
+a core reset, new layout"), and the hand-off views committed with the
+design were written from it. Its sign-off figures are given in section
+12. The figures of sections 2 to 10 were read from release 1.0's
+layout, flow variant ``base_eco2`` as ``make signoff`` built it from an
+empty build folder at commit f13baf3 (run record "Release make signoff
+from an empty build folder"), and from that release's views, and were
+not read again from the current layout, except where a section names
+another earlier layout: the fourth make
 signoff's ``base_eco2`` (run record "Port delays chosen on the extracted
 layout, fourth make signoff"), ``base_eco`` (the old clock tree after
 one ECO round, run record "ECO stage with the whole block routed
 again") or ``base_supply`` (the old tree before the ECO, run record
 "Whole sign-off of the rebuild,
-supplies connected"). The layout is signed off (release 1.0); the
-items still open are listed in section 12. Timing
+supplies connected"). The current layout is signed off; the items
+still open are listed in section 12. Timing
 figures rest on the macro's typical-only timing view and are estimates
 at SS and FF.
 
@@ -290,11 +291,11 @@ and each mode's SDC, failing on any warning, and reports the checks into
 failing on a bad view, and ``make compare-model`` compares the model with
 the routed block at SS and FF.
 
-The LEF abstract and the three timing models of ``base_eco2`` are
-committed in ``views/``. Each names its generator in its header, and the
-sign-off configuration lists them as rebuilt views, so that a whole
-sign-off run compares them with those that ``make views`` writes; the
-release's ``make signoff`` rebuilt all four byte for byte.
+The LEF abstract and the three timing models of the current
+``base_eco2`` are committed in ``views/``. Each names its generator in
+its header, and the sign-off configuration lists them as rebuilt views,
+so that a whole sign-off run compares them with those that ``make
+views`` writes; the current layout's sign-off passed that comparison.
 
 11. Seven-layer platform
 ========================
@@ -334,17 +335,19 @@ settings are left out, because they still name M8 and M9.
 12. Open items
 ==============
 
-``signoff/pending`` is empty: the routed layout of ``base_eco2`` passed
-every check of ``signoff`` (SIGNOFF PASS, 28 checks) with setup
-+21.36 ps at SS, hold +7.09 ps at FF, slew, capacitance, the port
-buffers, the port registers' clock arrivals and clock-pin slew (42.6 ps
-at TT) met at every corner. Timing rests on the macro's typical-only
+``signoff/pending`` is empty: the current routed layout of
+``base_eco2`` passed every check of ``signoff`` (SIGNOFF PASS, 28
+checks) with setup +4.38 ps at SS, hold +8.62 ps at FF, slew,
+capacitance, the port buffers, the port registers' clock arrivals
+(26.9 ps from the mean at SS) and clock-pin slew (46.2 ps at TT) met at
+every corner. The port timing and model figures of sections 2 to 10
+are release 1.0's and were not read again from this layout. Timing rests on the macro's typical-only
 view (section 1). Still open for the stage:
 
-The plan's clock insertion target of 350 ps at SS is missed (358.3 ps
-latest, as the model carries it; 366.9 ps by ``make clock-report``), and
-so is its port-register skew target of 30 ps (44.0 ps at SS by the clock
-report); the block's own limit on port registers, 45.5 ps from the mean
+The plan's clock insertion target of 350 ps at SS is missed (351.7 ps
+by ``make clock-report`` on the current layout; 366.9 ps on release
+1.0's), and so is its port-register skew target of 30 ps (39.8 ps at SS
+by the clock report); the block's own limit on port registers, 45.5 ps from the mean
 arrival, is met.
 
 The timing model's early outputs are later than those of the routed

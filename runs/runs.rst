@@ -99,6 +99,12 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (17)     +3.42    0        −1.83      −        0   −          release_make_signoff.rst
 ``base_eco2``   ECO (17)     +21.36   0        +5.99      −        0   −          release_make_signoff.rst
 ``base_eco2``   sign-off     +21.36   0        +7.09 FF   −        0   8,953      release_make_signoff.rst
+``base`` (18)   clock tree   −10.79   −189     +2.72      −        −   −          core_reset_drop.rst
+``base`` (18)   global route −27.26   −237     −18.56     0        −   −          core_reset_drop.rst
+``base`` (18)   detail route −55.10   −2,071   −20.06     −        0   −          core_reset_drop.rst
+``base_eco``    ECO (18)     −6.22    −6.2     +1.47      −        0   −          core_reset_drop.rst
+``base_eco2``   ECO (18)     +2.47    0        +9.64      −        0   −          core_reset_drop.rst
+``base_eco2``   sign-off     +4.38    0        +8.62 FF   −        0   9,106      core_reset_drop.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -187,3 +193,10 @@ clean clone of commit f13baf3, alone on the machine at eight threads
 clock tree, each later step's log equals that of (14), (15) and (16)
 line for line, and its ``signoff run --record`` gives the figures of
 (16): SIGNOFF PASS, 28 checks passed, the release run.
+
+(18) The RTL that drops a register access in flight at a core reset
+(commit 4cca364): the flow in a clean clone from an empty build folder,
+the two ECO rounds of ``make signoff``'s recipe at commits 35a384a and
+966358a (the second with ``ECO_CLOCK_CLONE``) in a second clone seeded
+with that flow, and ``signoff run --record`` on the second round:
+SIGNOFF PASS, 28 checks passed, the judged run.

@@ -10,29 +10,30 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-**Release 1.0: signed off at commit f13baf3.** `make signoff`, run once
-as one invocation from an empty build folder in a clean clone of f13baf3
-(3 h 39 min at eight threads, run record `runs/release_make_signoff.rst`),
-built the layout from nothing, and its `signoff run
-signoff/mau_cluster.toml --record` gave **SIGNOFF PASS** (28 checks
-passed, none open, pending list empty) on the judged layout `base_eco2`
-(figures in `runs/signoff.csv`): setup +21.36 ps at SS and met at every
-corner, hold +7.09 ps at FF and met at every corner, every one of 450
-port registers within 37.2 ps of the register mean (limit 45.5 ps),
-clock slew 42.6 ps, data slew 267.8 ps, IR drop 2.40% at 73.3 mW, and
+**Signed off at commit 966358a.** The current RTL drops a register
+access that is in flight at a core reset instead of decoding it against
+the reset configuration (design review DR22). Its layout was built in
+clean clones with the steps of `make signoff`'s recipe: the flow from an
+empty build folder, then the two ECO rounds, the second with
+`ECO_CLOCK_CLONE` (run record `runs/core_reset_drop.rst`). `signoff run
+signoff/mau_cluster.toml --record` on the judged layout `base_eco2` gave
+**SIGNOFF PASS** (28 checks passed, none open, pending list empty;
+figures in `runs/signoff.csv`): setup +4.38 ps at SS and met at every
+corner, hold +8.62 ps at FF and met at every corner, every one of 451
+port registers within 26.9 ps of the register mean (limit 45.5 ps),
+clock slew 46.2 ps, data slew 261.7 ps, IR drop 2.02% at 73.7 mW, and
 drc, lvs, routing, grid, power, gatesim (24 of 24), equiv, rtl,
-crossings, coverage, mutants and rebuilt (the committed views, rebuilt
-byte for byte) all passing. The same layout, built before stage by stage
-in clean clones with seeded build folders, had given the same figures
-at commit 33dc6c4 (`runs/m6_capacity_signoff.rst`, section 7). The
-project's own clock report still misses DR13's plan targets (insertion
-366.9 ps against 350 ps, port-register skew 44.0 ps against 30 ps), so
-the make target ends with a failing status; `signoff`'s own limits on
-the same figures are met.
+crossings, coverage, mutants and rebuilt (the committed views) all
+passing. The project's own clock report still misses DR13's plan
+targets (insertion 351.7 ps against 350 ps, port-register skew 39.8 ps
+against 30 ps); `signoff`'s own limits on the same figures are met.
+Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) was the
+RTL before this change, signed off by `make signoff` as one invocation
+from an empty build folder.
 
-![Placed mau_cluster](runs/images/release_placed.png)
+![Placed mau_cluster](runs/images/core_reset_drop_placed.png)
 
-The current RTL after placement, as rebuilt by `make signoff`: macros
+The current RTL after placement: macros
 pale green, flip-flops coloured by unit (blocks green, ingress blue, ALUs
 red, register file orange, register port yellow, egress purple) and
 other cells grey. The picture is drawn by `scripts/layout_picture.py`
@@ -53,11 +54,12 @@ later. The bench, coverage and mutant runs were repeated on it.
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-"Judged" marks `make signoff` as one invocation from an empty build
-folder at commit f13baf3, judged on `base_eco2` of its second ECO round
-(SIGNOFF PASS, `runs/release_make_signoff.rst`), whose figures equal
-those of the earlier `signoff run --record` at commit 33dc6c4 on the
-same layout built in seeded clones (`runs/m6_capacity_signoff.rst`,
+"Judged" marks the current RTL's layout, `base_eco2` at commit 966358a
+(SIGNOFF PASS, `runs/core_reset_drop.rst`); "1.0" release 1.0's
+`make signoff` as one invocation from an empty build folder at commit
+f13baf3 (SIGNOFF PASS, `runs/release_make_signoff.rst`), whose figures
+equal those of the earlier `signoff run --record` at commit 33dc6c4 on
+the same layout built in seeded clones (`runs/m6_capacity_signoff.rst`,
 section 7); "7cc40e7" the run before it
 with a new global route in both ECO rounds (section 6); "4afa315" the
 run on the same routed flow with the older ECO (section 4); "fourth"
@@ -70,14 +72,14 @@ are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +21.36 ps, met at every corner (+116.8 TT, +162.1 FF); 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Judged +7.09 ps at FF, +13.4 ps at TT, +23.2 ps at SS; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 366.9 ps by `make clock-report` (missed); 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Skew at port registers (DR13) | ≤ 30 ps | Judged 44.0 ps at SS, 41.1 at TT, 41.0 at FF (missed); 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 31.3 ps at SS, 34.3 at TT, 37.2 at FF, none of 450 over; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 42.6 ps, no pin over; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 267.8 ps at SS, no pin over; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
-| Buffer at every output (`signoff` electrical) | every port | Judged: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +4.38 ps, met at every corner (+92.5 TT, +138.0 FF); 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Judged +8.62 ps at FF, +13.4 ps at TT, +14.7 ps at SS; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 351.7 ps by `make clock-report` (missed); 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Skew at port registers (DR13) | ≤ 30 ps | Judged 39.8 ps at SS, 33.9 at TT, 30.9 at FF (missed); 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 26.9 ps at SS, 23.6 at TT, 23.1 at FF, none of 451 over; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 46.2 ps, no pin over; 1.0 42.6 ps; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 261.7 ps at SS, no pin over; 1.0 267.8 ps; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | Judged and 1.0: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -85,11 +87,11 @@ are those of the frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 841,213 µm with no overflow, flow's detailed route 0 violations after 9 iterations, ECO rounds' whole routes 0 (9 iterations each), `signoff` routing and drc pass; fourth: 15 iterations | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
-| SLVT share (routed) | ≤ 35% of instances | Judged 9.1% (5,964 of 65,388); fourth 8.8% | `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 843,981 µm with no overflow, flow's detailed route 0 violations, ECO rounds' whole routes 0, `signoff` routing and drc pass; 1.0: 841,213 µm, 0 after 9 iterations; fourth: 15 iterations | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| SLVT share (routed) | ≤ 35% of instances | Judged 10.4% (6,935 of 66,944); 1.0 9.1%; fourth 8.8% | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
-| Static IR drop | ≤ 3% per rail | Judged 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | Judged 2.02% VDD, 1.99% VSS at 73.7 mW; 1.0 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -100,16 +102,19 @@ busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
 read-back, and the project's own checks. The whole `signoff` run on the
-judged layout (`base_eco2`), in `make signoff` run once as one
-invocation from an empty build folder at commit f13baf3
-(`runs/release_make_signoff.rst`), gives SIGNOFF PASS with all 28
-checks passed and `signoff/pending` empty.
+judged layout (`base_eco2` of the current RTL, at commit 966358a,
+`runs/core_reset_drop.rst`) gives SIGNOFF PASS with all 28 checks
+passed and `signoff/pending` empty.
 
 Open: DR13's plan targets, which are tighter than the locked limits,
-are missed by the project's clock report (insertion 366.9 ps at SS
-against 350 ps; port-register skew 44.0 ps at SS against 30 ps), which
-is why `make signoff` ends with a failing status. `make compare-model`
-on the released views agrees with flat timing of the routed block within
+are missed by the project's clock report (insertion 351.7 ps at SS
+against 350 ps; port-register skew 39.8 ps at SS against 30 ps), which
+is why `make signoff` ends with a failing status. The current layout was
+built with the steps of `make signoff`'s recipe in two clones, not as
+one invocation from an empty build folder, and `make compare-model` was
+not run on its views, so the model figures below and the integration
+notes' port timing are those of release 1.0's layout. `make compare-model`
+on release 1.0's views agrees with flat timing of the routed block within
 its 5.0 ps tolerance on input checks, late outputs and clock latencies
 at SS and FF, and fails on the early outputs, since the model gives each
 clock-to-output arc one delay: the earliest output change is up to
