@@ -308,7 +308,9 @@ taken 39 min 24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20
 minutes is missed by the timing-driven global placement alone; its log
 shows nine routability iterations that never reach their target
 ("could not reach target") before it reverts to the least congested
-one. On a clean clone of commit 768e976, run at the lowest priority
+one. On a clean clone of commit 966358a, run at the lowest priority
+beside the second ECO round, it passed with 11 of 11 steps in
+18 min 19 s. On a clean clone of commit 768e976, run at the lowest priority
 beside two detailed routes of the ECO stage, `.ci/run` passed with 10 of
 10 steps in about 69 minutes; that time says nothing about the aim.
 
