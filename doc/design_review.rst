@@ -416,7 +416,9 @@ A fault in the core side of the register port was found after release
      - The core drops every request that it sees in reset or at the
        first five edges at which it runs after it: done rises once, read
        data 0 (or the data of a service finished before the reset), and
-       nothing is written (interface specification, section 7.1; models
+       nothing is written. Busy stays high meanwhile, so only a request
+       that the ``clk_cfg`` side forwarded before it saw the reset is
+       dropped (DR23; interface specification, section 7.1; models
        specification, rule H8).
      - Testbench run ``test=core_reset`` (cases
        ``core_reset_lane_write`` and ``core_reset_request_edges``, and

@@ -124,7 +124,8 @@ synchronizers. The core copies the fields when it accepts the request and
 finishes the access even if the request is withdrawn. The core returns two
 levels, done and busy, each through a two-flop synchronizer into
 ``clk_cfg``. Busy is high while an access is accepted and not finished,
-while done is high, and while the core sees the request level high. The
+while done is high, while the core sees the request level high, and while
+the core is in reset and for five cycles after it (section 7.1). The
 synchronizer of busy resets to 1 and that of done to 0. The core's
 synchronizer of the request level has no reset, so that a request that is
 still high after a core reset is seen at once. After its own reset and
@@ -135,8 +136,10 @@ sampled at least one ``clk_cfg`` cycle after that fall. A core that still
 sees the old request, because a short core reset ended while its
 synchronizer still showed the level high, drops it (section 7.1) and is
 busy by then, and the next request waits until the drop is finished.
-``cfg_ack`` rises only for a request that the ``clk_cfg`` side has
-forwarded.
+A request raised while the core is in reset therefore waits and is served
+after the reset, except one that the ``clk_cfg`` side accepted before it
+saw busy high, which section 7.1 bounds. ``cfg_ack`` rises only for a
+request that the ``clk_cfg`` side has forwarded.
 
 A round trip takes 5 to 7 ``clk_cfg`` cycles at the rated clocks, from the
 edge that accepts ``cfg_req`` to the edge that raises ``cfg_ack``, plus the
@@ -479,25 +482,32 @@ loads its staging register there, so a lane-3 table write can leave
 A register access in flight at a core reset is not served after it,
 because the reset configuration would decode it as another access (a
 stateful lane write as a write of the staging registers, say). The core
-drops every request that it sees while it is in reset or at the first five
-``clk_core`` edges at which it runs after the reset (edges 4 to 8 after
-``rst_core_n`` rises, section 2.1). It raises done for the request
-once without serving it, so ``cfg_ack`` rises once, and the request changes
-no register, staging word or macro word. ``cfg_rdata`` is then 0, or, if
-the core had finished the access before the reset, the read data of that
-service. What the access did before the reset stands: a write that the core
-made before the reset is kept, and one that it had not made is not made
-after it. At the rated clocks, a request that the ``clk_cfg`` side accepts
-(section 3) before ``rst_core_n`` rises is not served after the reset, so
-it is served before the reset or not at all. So is a request whose
-``cfg_req`` rose before ``rst_core_n`` fell while the port was free.
-A request that the ``clk_cfg`` side accepts after the seventh ``clk_core``
-edge after ``rst_core_n`` rises is served, with the configuration as it is
-then. At the rated clocks that holds from the third ``clk_cfg`` edge after
-the rise. A request accepted between the two is either dropped or
-served. Software therefore repeats, once it has configured the block
-again, every access whose ``cfg_ack`` it had not seen when the core reset
-began. A table write served after the reset writes the word that software
+holds busy high from the fourth ``clk_core`` edge after ``rst_core_n``
+falls until the ninth edge after it rises, and drops every request that it
+sees while it is in reset or at the first five ``clk_core`` edges at which
+it runs after the reset (edges 4 to 8 after ``rst_core_n`` rises, section
+2.1). It raises done for a dropped request once without serving it, so
+``cfg_ack`` rises once, and the request changes no register, staging word
+or macro word. ``cfg_rdata`` is then 0, or, if the core had finished the
+access before the reset, the read data of that service. What the access
+did before the reset stands: a write that the core made before the reset
+is kept, and one that it had not made is not made after it.
+
+At the rated clocks, the bounds are these. A request that the ``clk_cfg``
+side accepts (section 3) before ``rst_core_n`` falls, or whose ``cfg_req``
+rose before it fell while the port was free, is served before the reset
+or not at all. A request accepted at or before the third ``clk_cfg`` edge
+after ``rst_core_n`` falls can be dropped. From the fourth edge on, the
+``clk_cfg`` side sees busy high and accepts no request until the reset
+has ended: a request raised then waits, with ``cfg_ack`` low, and is
+accepted by the fifth ``clk_cfg`` edge after ``rst_core_n`` rises (the
+third after busy falls at the ninth ``clk_core`` edge after the rise).
+It is served once, with the configuration as it is then, which is the
+reset configuration unless an earlier access has changed it. Software
+therefore repeats, once it has configured the block again, every access
+that was not acknowledged when ``rst_core_n`` fell and every access whose
+``cfg_req`` it raised before the third ``clk_cfg`` edge after that fall.
+A table write served after the reset writes the word that software
 staged, since the staging registers keep their contents.
 
 7.2 Register-port reset alone
@@ -516,9 +526,9 @@ request until it sees busy low. ``cfg_req`` is ignored while the
 A request raised in the first ``clk_cfg`` cycle after the register-port
 reset ends is served once the core is idle, unless a core reset drops it
 (section 7.1). If the core still holds an
-access after a register-port reset, a core reset drops busy at the fourth
-``clk_core`` edge after ``rst_core_n`` falls, and a waiting request is
-accepted by the third ``clk_cfg`` edge after that edge. That request is
-dropped or served as section 7.1 gives. A beat in the first
+access after a register-port reset, a core reset ends it and busy falls
+at the ninth ``clk_core`` edge after ``rst_core_n`` rises (section 7.1).
+A request that waits for it is accepted by the third ``clk_cfg`` edge
+after that edge and served. A beat in the first
 ``clk_core`` cycle after the core reset ends is looked up with the reset
 configuration and misses.

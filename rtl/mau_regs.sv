@@ -100,13 +100,17 @@ module mau_regs #(
         .sync_out (req_sync)
     );
 
-    // A request seen during a core reset, or in the five cycles after it,
-    // was raised for the configuration that the reset cleared. It is
-    // marked stale and completes without being served: no register,
-    // staging word or macro word changes, and its read data is 0. The mark
-    // clears when the request level falls, so the next request is served.
-    // A request that the core had already finished before the reset keeps
-    // its read data, which the clk_cfg side may be sampling.
+    // Busy is high while the core is in reset and in the five cycles after
+    // it, so the clk_cfg side forwards no request once it has seen the
+    // reset; such a request waits and is served after the reset. A request
+    // seen during a core reset, or in the five cycles after it, was
+    // forwarded before the clk_cfg side saw busy high, possibly for the
+    // configuration that the reset cleared. It is marked stale and
+    // completes without being served: no register, staging word or macro
+    // word changes, and its read data is 0. The mark clears when the
+    // request level falls, so the next request is served. A request that
+    // the core had already finished before the reset keeps its read data,
+    // which the clk_cfg side may be sampling.
     // The five cycles cover a request whose cfg_req rose before the reset
     // pin fell: at the rated clocks its level, sampled by the next clk_cfg
     // edge (5.0 ns) and synchronized in at most four clk_core cycles,
@@ -121,9 +125,9 @@ module mau_regs #(
     // software regains the port and can stop the traffic that blocks it.
     assign cancel = op_pending & ~insert & (&wait_count);
 
-    // Busy also follows the synchronized request, so it stays high through
-    // a core reset while the request is still seen. The access waits two
-    // cycles after acceptance for its decoded target and the refusal check.
+    // Busy also follows the synchronized request and the drop window. The
+    // access waits two cycles after acceptance for its decoded target and
+    // the refusal check.
     always_ff @(posedge clk) begin
         if (rst) begin
             stale  <= req_sync;
@@ -138,7 +142,7 @@ module mau_regs #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            busy        <= req_sync;
+            busy        <= 1'b1;
             active      <= 1'b0;
             decode_load <= 1'b0;
             check_load  <= 1'b0;
@@ -146,7 +150,7 @@ module mau_regs #(
             done        <= 1'b0;
             stage       <= '0;
         end else begin
-            busy        <= req_sync | active_next | done_next;
+            busy        <= req_sync | active_next | done_next | hold;
             active      <= active_next;
             decode_load <= accept;
             check_load  <= decode_load;

@@ -4168,12 +4168,42 @@ module mau_cluster_tb;
   // Test: busy_release
   // ------------------------------------------------------------------
 
-  // After a clk_cfg reset has dropped an access that the core still holds,
-  // a core reset must release busy so that the waiting write is accepted
-  // by the third clk_cfg edge after busy falls. Acceptance is seen through
-  // a second clk_cfg reset. Its pin falls just after the first edge that
-  // samples busy low, it acts from the fourth edge, and cfg_req is held
-  // until then, so the write reaches the core only if the third took it.
+  // A stateful read is held off by operations every other beat and a
+  // clk_cfg reset drops its request level, so the core still holds it. A
+  // lane-3 write to block 5 is then posted and waits for busy.
+  task automatic post_write_behind_held_read(input int row, input logic [31:0] old_value,
+                                             output logic [31:0] value, output int ticket);
+    int read_ticket;
+
+    // read held off by operations every other beat
+    cfg_write(blk_addr(0, 1), f_state1(0, 1));
+    cfg_write(blk_addr(0, 0), f_state(8'h44));
+    cfg_write(A_CTRL0, f_ctrl(8'h44, 0, 1'b1));
+    wait_cycles(20);
+    cfg_post(1'b0, tbl_addr(0, 3, 1), '0, read_ticket);
+    wait_cfg_cycles(10);
+    if (completed > read_ticket) fail("stateful read completed under operations every other beat");
+
+    // clk_cfg reset drops the request level
+    cfg_reset(4);
+
+    // write that waits for busy
+    value = $urandom;
+    if (value == old_value) value = ~value;
+    cfg_post(1'b1, tbl_addr(5, row, 3), value, ticket);
+    while (cstate != C_WAIT_ACK) @(posedge clk_cfg);
+  endtask
+
+  // A core reset ends the held access, and busy falls at the ninth clk_core
+  // edge after rst_core_n rises. The waiting write must be accepted by the
+  // third clk_cfg edge after that. Acceptance is seen through a second
+  // clk_cfg reset. Its pin falls just after the first edge that samples
+  // busy low, it acts from the fourth edge, and cfg_req is held until then,
+  // so the write reaches the core only if the third took it.
+  // A last case keeps the core in reset long enough for a core that lets
+  // busy fall during the reset to accept the write and drop it. The write
+  // must stay unacknowledged until busy falls after the reset and must then
+  // be made.
   task automatic test_busy_release();
     logic [127:0] word;
     logic [31:0]  value;
@@ -4202,33 +4232,18 @@ module mau_cluster_tb;
     /*verilator unroll_disable*/
     for (int offset = 1; offset <= 6; offset++) begin
       case_name = $sformatf("busy_release offset %0d", offset);
-
-      // read held off by operations every other beat
-      cfg_write(blk_addr(0, 1), f_state1(0, 1));
-      cfg_write(blk_addr(0, 0), f_state(8'h44));
-      cfg_write(A_CTRL0, f_ctrl(8'h44, 0, 1'b1));
-      wait_cycles(20);
-      cfg_post(1'b0, tbl_addr(0, 3, 1), '0, ticket);
-      wait_cfg_cycles(10);
-      if (completed > ticket) fail("stateful read completed under operations every other beat");
-
-      // clk_cfg reset drops the request level
-      cfg_reset(4);
-
-      // write that waits for busy
-      value = $urandom;
-      if (value == word[127:96]) value = ~value;
+      post_write_behind_held_read(row, word[127:96], value, ticket);
       word[127:96] = value;
-      cfg_post(1'b1, tbl_addr(5, row, 3), value, ticket);
-      while (cstate != C_WAIT_ACK) @(posedge clk_cfg);
 
       // core reset at this offset
       @(posedge clk_cfg);
       repeat (offset) @(posedge clk_core);
       core_reset_request = 4;
       wait (!rst_core_n);
-      repeat (4) @(posedge clk_core);
+      wait (rst_core_n);
+      repeat (9) @(posedge clk_core);
       busy_fall = $realtime;
+      if (completed > ticket) fail("write waiting on busy acknowledged before busy fell");
 
       // first clk_cfg edge after busy falls
       do @(posedge clk_cfg); while ($realtime <= busy_fall);
@@ -4249,6 +4264,27 @@ module mau_cluster_tb;
                        edge_ps, rdata, value));
       end
       wait_cycles(20);
+    end
+
+    // Busy falls at the fourth clk_core edge after the pin falls on a core
+    // that does not hold it through the reset, and the clk_cfg side then
+    // accepts within three clk_cfg edges (18.6 ns), so 32 cycles low
+    // (29.1 ns) put that acceptance inside the reset.
+    case_name = "busy_release long core reset";
+    post_write_behind_held_read(row, word[127:96], value, ticket);
+    word[127:96] = value;
+    @(posedge clk_cfg);
+    core_reset_request = 32;
+    wait (!rst_core_n);
+    wait (rst_core_n);
+    repeat (9) @(posedge clk_core);
+    if (completed > ticket) begin
+      fail("write waiting through a core reset acknowledged before busy fell at the ninth clk_core edge after rst_core_n rose");
+    end
+    cfg_wait(ticket, rdata);
+    cfg_read(tbl_addr(5, row, 3), rdata);
+    if (rdata !== value) begin
+      fail($sformatf("write waiting through a core reset not made after it, lane 3 reads %08h, expected %08h", rdata, value));
     end
     case_name = "";
 
