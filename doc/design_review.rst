@@ -391,8 +391,8 @@ the scan plan after global routing. It is listed in the same form.
 5. Register port after a core reset
 ===================================
 
-A fault in the core side of the register port was found after release
-1.0. It is listed in the same form.
+Two faults in the core side of the register port were found after
+release 1.0. They are listed in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,31 @@ A fault in the core side of the register port was found after release
        ``core_reset_after_done``, ``core_reset_after_read`` and
        ``core_reset_at_ack`` of ``test=models``; the Murphi handshake
        model and its two broken variants
-     - passed: 296 reset moments across a stateful lane write, the
-       addressed lane written in 206 and kept in 90, the other lanes
-       and the staging registers unchanged in all; the previous core
-       side fails the run with 848 errors
+     - passed: 290 reset moments across a stateful lane write, the
+       addressed lane written in 209 and kept in 81, the other lanes
+       and the staging registers unchanged in all; the core side
+       before this fix failed the run with 848 errors
+   * - DR23
+     - serious
+     - A request is raised while the core is held in reset. Busy
+       followed the synchronized request in reset, so it was low, and
+       the ``clk_cfg`` side forwarded the request. The core saw it in
+       reset and dropped it under DR22's fix, so ``cfg_ack`` rose once
+       and a write was lost (a write of ``SALU0_COMPARE`` raised 11 ns
+       before the end of a 104 ns reset read back 0).
+     - Busy is high while the core is in reset and through its drop
+       window, so the ``clk_cfg`` side forwards nothing once it has
+       seen the reset. A request raised then waits and is served after
+       the reset (interface specification, sections 3 and 7.1; models
+       specification, rule H8).
+     - Testbench run ``test=core_reset``, case ``core_reset_wait``:
+       286 requests raised inside core resets of 4 to 370 cycles and
+       just after them, and 24 ``clk_cfg`` reset probes of the
+       acceptance edge; run ``test=busy_release``; the Murphi handshake
+       model and its variant with the former busy
+     - passed: every request acknowledged once and served with its own
+       data unless first sampled by the third ``clk_cfg`` edge after
+       the fall (50 such, 33 dropped), a waiting write taken by the
+       fifth ``clk_cfg`` edge after the rise; the core side before this
+       fix fails the run with 257 errors, 122 of them requests
+       acknowledged without being served

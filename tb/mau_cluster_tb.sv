@@ -60,14 +60,20 @@ module mau_cluster_tb;
   localparam longint CFG_FIRST_PS  = CFG_START_PS + CFG_HALF_PS;
   localparam longint PS_NEVER      = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // Outcome of a register access against the last core reset. A request
-  // in flight at the fall is served before the reset or not at all when
-  // the port was free as cfg_req rose or it was accepted before the rise
-  // (REQ_BEFORE), else it may also be served after it (REQ_OPEN). A
-  // request raised after the fall is dropped when the core sees it in
-  // reset or by the eighth clk_core edge after the rise (REQ_DROPPED),
-  // served when accepted after the seventh edge (REQ_NORMAL), and either
-  // in between (REQ_AFTER).
+  // Outcome of a register access against the last core reset. The port
+  // sees busy high and takes no request from the third or fourth clk_cfg
+  // edge after the fall until the reset has ended. A request in flight at
+  // the fall is served before the reset or not at all when the port was
+  // free as cfg_req rose, or took it by the second clk_cfg edge after the
+  // fall and before the rise (REQ_BEFORE), else it may also be served after
+  // it (REQ_OPEN). A request raised after the fall is served when the port
+  // can take it no earlier than the fourth clk_cfg edge after the fall, or
+  // after the seventh clk_core edge after the rise (REQ_NORMAL). It is
+  // dropped when the port takes it by the second clk_cfg edge after the
+  // fall and the core sees it by the eighth clk_core edge after the rise
+  // (REQ_DROPPED), and either in between (REQ_AFTER). The first and last
+  // edges that can take a request (req_first_ps, req_last_ps) follow from
+  // the previous access alone.
   localparam int REQ_NORMAL  = 0;
   localparam int REQ_BEFORE  = 1;
   localparam int REQ_OPEN    = 2;
@@ -205,7 +211,7 @@ module mau_cluster_tb;
     clk_core = 1'b0;
     period_ns = 0.909;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     core_high_ns = real'(period_ps / 2) / 1000.0;
     core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     core_skew_ns = real'(period_ps / 4) / 1000.0;
@@ -225,8 +231,12 @@ module mau_cluster_tb;
     end
   end
 
+  // $realtime is copied first, because Verilator 5.046 takes it as whole
+  // ns inside a product. The cast rounds to the nearest ps.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // n-th rising edge of clk_cfg strictly after t
@@ -1020,10 +1030,12 @@ module mau_cluster_tb;
   endfunction
 
   // A request in flight at the fall of rst_core_n is not served after the
-  // reset when the port was free as cfg_req rose, or when it was accepted
-  // before the rise.
+  // reset when the port was free as cfg_req rose, or when it was taken by
+  // the second clk_cfg edge after the fall and before the rise. One that
+  // the port can take later waits for the end of the reset.
   function automatic int class_in_flight();
-    if (req_last_ps == req_first_ps || req_last_ps < core_rise_ps) return REQ_BEFORE;
+    if (req_last_ps == req_first_ps) return REQ_BEFORE;
+    if (req_last_ps <= cfg_edge_after(core_fall_ps, 2) && req_last_ps < core_rise_ps) return REQ_BEFORE;
     return REQ_OPEN;
   endfunction
 
@@ -1064,12 +1076,16 @@ module mau_cluster_tb;
       if (!req_classed) class_at_reset();
       return req_class;
     end
+    if (req_first_ps > cfg_edge_after(core_fall_ps, 3)) return REQ_NORMAL;
     if (core_rise_ps >= PS_NEVER) return REQ_AFTER;
     if (req_first_ps > core_edge_after_rise(7)) return REQ_NORMAL;
 
-    // The core sees the request level two clk_core edges after the edge
-    // that accepts it, or three when a synchronizer resolves late.
-    if (req_last_ps < core_edge_after_rise(5)) return REQ_DROPPED;
+    // Busy rises at the fourth clk_core edge after the fall and is seen
+    // two clk_cfg edges later, so the port still takes a request at the
+    // second clk_cfg edge after the fall. The core sees the request level
+    // two clk_core edges after that, or three when a synchronizer
+    // resolves late.
+    if (req_last_ps <= cfg_edge_after(core_fall_ps, 2) && req_last_ps < core_edge_after_rise(5)) return REQ_DROPPED;
     return REQ_AFTER;
   endfunction
 
@@ -1841,10 +1857,12 @@ module mau_cluster_tb;
     while (core_reset_request > 0 || !rst_core_n) @(posedge clk_core);
   endtask
 
-  // A request raised from now on is accepted at the third clk_cfg edge
-  // after the rise of rst_core_n or later, so it is served.
+  // Busy falls at the ninth clk_core edge after the rise of rst_core_n and
+  // the port sees it low by the fifth clk_cfg edge after the rise. A
+  // request raised from now on is taken at its first clk_cfg edge and
+  // served.
   task automatic wait_after_core_reset();
-    while (core_reset_request > 0 || !rst_core_n || cfg_edge_after(now_ps(), 1) < cfg_edge_after(core_rise_ps, 3)) begin
+    while (core_reset_request > 0 || !rst_core_n || cfg_edge_after(now_ps(), 1) < cfg_edge_after(core_rise_ps, 5)) begin
       @(posedge clk_cfg);
     end
   endtask
@@ -3841,6 +3859,7 @@ module mau_cluster_tb;
     drain();
     reset_lane_write();
     reset_request_edges();
+    reset_request_wait();
   endtask
 
   // ------------------------------------------------------------------
@@ -3898,7 +3917,7 @@ module mau_cluster_tb;
     cfg_post(1'b1, tbl_addr(LW_BLOCK, LW_ROW, lane), value, ticket);
     while (cstate != C_WAIT_ACK) @(posedge clk_core);
     if (req_last_ps != req_first_ps) fail("bench: lane write raised while the port may be busy");
-    phase_ps = int'((req_first_ps - longint'(core_low_ns * 1000.0 + 0.5)) % longint'(period_ps));
+    phase_ps = int'((req_first_ps - longint'(core_low_ns * 1000.0)) % longint'(period_ps));
 
     // core reset of five cycles
     timed_reset_offset = 0;
@@ -4078,6 +4097,307 @@ module mau_cluster_tb;
     if (seen[REQ_BEFORE] == 0 || late_drops == 0 || seen[REQ_DROPPED] == late_drops || seen[REQ_AFTER] == 0
         || seen[REQ_NORMAL] == 0) begin
       fail("bench: requests around the core reset pin did not reach every case of the rule");
+    end
+    case_end();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: core_reset, requests that wait through a core reset
+  // ------------------------------------------------------------------
+
+  // Round trips of free-port reads in clk_cfg cycles, two from the round
+  // before and two from the current one
+  int wait_trip_before [2];
+  int wait_trip_after [2];
+
+  // outcomes of the raised request
+  int wait_trials;
+  int wait_bound_dropped;
+  int wait_bound_served;
+  int wait_held;
+  int wait_later;
+  int wait_estimates;
+  int wait_two_edges;
+  int wait_latest_low;
+  int wait_latest_high;
+  int wait_probes [6];
+  int wait_taken [6];
+
+  function automatic int cfg_parity(longint edge_ps);
+    return int'(((edge_ps - CFG_FIRST_PS) / CFG_PERIOD_PS) % 2);
+  endfunction
+
+  // clk_cfg edge edge_ps counted from t: 1 is the first edge after t
+  function automatic int cfg_edges_from(longint t, longint edge_ps);
+    return int'((edge_ps - cfg_edge_after(t, 1)) / CFG_PERIOD_PS) + 1;
+  endfunction
+
+  // A read raised on a free port so that the edge that takes it has the
+  // given parity. Its round trip is kept for the next acceptance estimate.
+  task automatic timed_read(input logic [15:0] addr, input int parity, input int slot, output logic [31:0] rdata);
+    longint first_ps;
+    int     ticket;
+    int     trip;
+
+    wait_port_idle();
+    wait_cfg_cycles(3);
+    if (cfg_parity(now_ps()) == parity) @(posedge clk_cfg);
+    cfg_post(1'b0, addr, '0, ticket);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    first_ps = req_first_ps;
+    if (req_last_ps != req_first_ps) fail("bench: timing read raised while the port may be busy");
+    cfg_wait(ticket, rdata);
+
+    trip = int'((results_ack_ps[ticket] - first_ps) / CFG_PERIOD_PS);
+    if (trip < 5 || trip > 7) fail($sformatf("read of %04h on a free port took %0d clk_cfg cycles to cfg_ack, expected 5 to 7", addr, trip));
+    wait_trip_after[slot] = trip;
+  endtask
+
+  // One request raised step clk_cfg edges after an edge of the given
+  // parity. rst_core_n falls for low cycles within one clk_core period
+  // from 0.05 ns after that edge, or from 2.5 ns after it when late_fall is
+  // set. The request is a write of a compare register (then read back) or
+  // a read of STATUS (then a write and a read of the compare register).
+  task automatic wait_round(input int low, input int step, input bit late_fall, input int parity,
+                            input bit write_first);
+    logic [15:0] cmp_addr;
+    logic [31:0] value;
+    logic [31:0] probe_data;
+    logic [31:0] cmp_data;
+    logic [31:0] status_data;
+    longint      first_ps;
+    longint      ack_ps;
+    int          ticket;
+    int          first_ack;
+    int          requests;
+    int          from_fall;
+    int          first_edge;
+    int          ack_edge;
+    int          trip_low;
+    int          trip_high;
+    int          low_edge;
+    int          high_edge;
+    bit          served;
+    bit          dropped;
+    string       text;
+
+    cmp_addr = wait_trials % 2 == 1 ? A_CMP1 : A_CMP0;
+    value = {4'hC, 12'(wait_trials), 16'($urandom)};
+    requests = write_first ? 3 : 4;
+
+    // core reset just after a clk_cfg edge
+    wait_port_idle();
+    wait_cfg_cycles(2);
+    if (cfg_parity(now_ps()) != parity) @(posedge clk_cfg);
+    first_ack = ack_rises;
+    timed_reset_offset = 0;
+    timed_reset_low = low;
+    timed_reset_time = $realtime + (late_fall ? 2.5 : 0.05);
+    timed_reset_armed = 1'b1;
+
+    // request raised 1 ns after a later edge
+    repeat (step) @(posedge clk_cfg);
+    if (write_first) cfg_post(1'b1, cmp_addr, value, ticket);
+    else cfg_post(1'b0, A_STATUS, '0, ticket);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    first_ps = req_first_ps;
+    if (req_last_ps != req_first_ps || timed_reset_armed || req_raise_ps <= core_fall_ps) begin
+      fail("bench: request of core_reset_wait not raised on a free port after the fall of rst_core_n");
+    end
+    cfg_wait(ticket, probe_data);
+    ack_ps = results_ack_ps[ticket];
+    while (!rst_core_n) @(posedge clk_core);
+
+    // read back once the port takes every request at its first edge
+    wait_after_core_reset();
+    if (!write_first) cfg_write(cmp_addr, value);
+    timed_read(cmp_addr, 0, 0, cmp_data);
+    timed_read(A_STATUS, 1, 1, status_data);
+
+    // edges counted from the fall and from the rise of rst_core_n
+    from_fall = cfg_edges_from(core_fall_ps, first_ps);
+    first_edge = cfg_edges_from(core_rise_ps, first_ps);
+    ack_edge = cfg_edges_from(core_rise_ps, ack_ps);
+    text = $sformatf("%s raised for clk_cfg edge %0d after the fall of rst_core_n (%0d cycles low, edge %0d from the rise)",
+                     write_first ? $sformatf("write of %04h", cmp_addr) : "read of STATUS", from_fall, low, first_edge);
+
+    if (ack_rises - first_ack != requests) begin
+      fail($sformatf("%s: cfg_ack rose %0d times for %0d requests", text, ack_rises - first_ack, requests));
+    end
+    if (status_data !== 32'h1) fail($sformatf("%s: STATUS reads %08h afterwards, expected 00000001", text, status_data));
+    if (write_first) begin
+      served = cmp_data === value;
+      dropped = cmp_data === 32'd0;
+    end else begin
+      served = probe_data === 32'h1;
+      dropped = probe_data === 32'd0;
+      if (cmp_data !== value) fail($sformatf("%s: compare register reads %08h after a later write, expected %08h", text, cmp_data, value));
+    end
+
+    // The acceptance edge lies a round trip before cfg_ack. The round trip
+    // of free-port reads just before and just after the request gives it
+    // to one edge, or to two when the clk_cfg phases differ by a cycle.
+    trip_low = wait_trip_before[0];
+    trip_high = wait_trip_before[0];
+    foreach (wait_trip_before[i]) begin
+      if (wait_trip_before[i] < trip_low) trip_low = wait_trip_before[i];
+      if (wait_trip_before[i] > trip_high) trip_high = wait_trip_before[i];
+      if (wait_trip_after[i] < trip_low) trip_low = wait_trip_after[i];
+      if (wait_trip_after[i] > trip_high) trip_high = wait_trip_after[i];
+    end
+    low_edge = ack_edge - trip_high;
+    high_edge = ack_edge - trip_low;
+    if (low_edge < first_edge) low_edge = first_edge;
+    wait_trip_before = wait_trip_after;
+
+    // dropped only if the port may have taken it by the third edge after the fall
+    wait_trials++;
+    if (from_fall <= 3) begin
+      if (served) wait_bound_served++;
+      else if (dropped) wait_bound_dropped++;
+      else if (write_first) fail($sformatf("%s: compare register reads %08h, expected %08h or 0", text, cmp_data, value));
+      else fail($sformatf("%s: returned %08h, expected 00000001 or 0", text, probe_data));
+      if (!served) return;
+    end else if (!served) begin
+      if (write_first) fail($sformatf("%s: not served, compare register reads %08h, expected %08h", text, cmp_data, value));
+      else fail($sformatf("%s: not served, returned %08h, expected 00000001", text, probe_data));
+      return;
+    end
+
+    // served exactly, and taken after the rise by the fifth edge when it waited
+    if (high_edge < first_edge) begin
+      fail($sformatf("%s: cfg_ack at edge %0d from the rise, sooner than a round trip of %0d clk_cfg cycles", text, ack_edge,
+                     trip_low));
+    end
+    if (from_fall <= 3 && high_edge < 1) return;
+    if (ack_ps <= core_rise_ps) fail($sformatf("%s: cfg_ack rose while the core was in reset", text));
+    if (high_edge < 1) fail($sformatf("%s: taken at edge %0d to %0d from the rise, while the core was in reset", text, low_edge, high_edge));
+    if (first_edge <= 4) begin
+      if (low_edge > 5) fail($sformatf("%s: taken at edge %0d to %0d from the rise, after the fifth", text, low_edge, high_edge));
+      if (from_fall >= 4) wait_held++;
+      if (low_edge > wait_latest_low) wait_latest_low = low_edge;
+      if (high_edge > wait_latest_high) wait_latest_high = high_edge;
+    end else begin
+      if (low_edge > first_edge) fail($sformatf("%s: taken at edge %0d to %0d from the rise, after the first edge that sampled it", text, low_edge, high_edge));
+      wait_later++;
+    end
+    wait_estimates++;
+    if (high_edge != low_edge) wait_two_edges++;
+  endtask
+
+  // A write raised for the fourth clk_cfg edge after the fall, and a
+  // clk_cfg reset whose pin falls just after edge limit - 2 from the rise
+  // of rst_core_n. That reset acts at edge limit + 1 and cfg_req is held
+  // until then, so the write is made only if the port took it by edge
+  // limit.
+  task automatic wait_probe(input int low, input bit late_fall, input int parity, input int limit);
+    logic [15:0] cmp_addr;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    longint      probe_ps;
+    int          ticket;
+
+    cmp_addr = limit == 5 ? A_CMP1 : A_CMP0;
+    value = {4'hD, 12'(wait_probes[4] + wait_probes[5]), 16'($urandom)};
+
+    // core reset and the write inside it
+    wait_port_idle();
+    wait_cfg_cycles(2);
+    if (cfg_parity(now_ps()) != parity) @(posedge clk_cfg);
+    timed_reset_offset = 0;
+    timed_reset_low = low;
+    timed_reset_time = $realtime + (late_fall ? 2.5 : 0.05);
+    timed_reset_armed = 1'b1;
+    repeat (3) @(posedge clk_cfg);
+    cfg_post(1'b1, cmp_addr, value, ticket);
+    while (cstate != C_WAIT_ACK) @(posedge clk_core);
+    if (req_last_ps != req_first_ps || timed_reset_armed || cfg_edges_from(core_fall_ps, req_first_ps) != 4) begin
+      fail("bench: probe write not raised for the fourth clk_cfg edge after the fall on a free port");
+    end
+
+    // clk_cfg reset just after edge limit - 2
+    while (!rst_core_n) @(posedge clk_core);
+    if (req_first_ps >= core_rise_ps) fail("bench: probe write raised after the rise of rst_core_n");
+    probe_ps = cfg_edge_after(core_rise_ps, limit - 2);
+    while (now_ps() < probe_ps) @(posedge clk_cfg);
+    if (completed > ticket) fail($sformatf("write of %04h waiting through a core reset acknowledged by clk_cfg edge %0d after the rise", cmp_addr, limit - 2));
+    req_through_reset = 1'b1;
+    orphan_either = 1'b1;
+    cfg_reset(4);
+    req_through_reset = 1'b0;
+    cfg_read(cmp_addr, rdata);
+    orphan_either = 1'b0;
+
+    wait_probes[limit]++;
+    if (rdata === value) wait_taken[limit]++;
+    else if (rdata !== 32'd0) fail($sformatf("probe write of %04h: reads %08h, expected %08h or 0", cmp_addr, rdata, value));
+    if (limit >= 5 && rdata !== value) begin
+      fail($sformatf("write of %04h raised in a core reset of %0d cycles not taken by clk_cfg edge %0d after the rise", cmp_addr, low, limit));
+    end
+  endtask
+
+  // Resets of 4 and 5 cycles end before the third clk_cfg edge after the
+  // fall, and the longer ones hold requests for about 5, 21 and 67 edges.
+  // Requests are raised at the first edges after the fall, at every eighth
+  // edge, at the last edges before the rise and at the first after it.
+  task automatic reset_request_wait();
+    logic [31:0] rdata;
+    int          lengths [5];
+    int          last;
+    string       latest;
+
+    case_start("core_reset_wait");
+    ack_watch = 1'b1;
+    lengths = '{4, 5, 30, 115, 370};
+    wait_trials = 0;
+    wait_bound_dropped = 0;
+    wait_bound_served = 0;
+    wait_held = 0;
+    wait_later = 0;
+    wait_estimates = 0;
+    wait_two_edges = 0;
+    wait_latest_low = -1000;
+    wait_latest_high = -1000;
+    foreach (wait_probes[i]) begin
+      wait_probes[i] = 0;
+      wait_taken[i] = 0;
+    end
+    timed_read(A_STATUS, 0, 0, rdata);
+    timed_read(A_STATUS, 1, 1, rdata);
+    wait_trip_before = wait_trip_after;
+
+    /*verilator unroll_disable*/
+    foreach (lengths[i]) begin
+      last = (lengths[i] * period_ps + 3500) / int'(CFG_PERIOD_PS) + 6;
+      /*verilator unroll_disable*/
+      for (int phase = 0; phase < 4; phase++) begin
+        /*verilator unroll_disable*/
+        for (int step = phase / 2; step <= last; step++) begin
+          if (step > 6 && step < last - 10 && step % 8 != 0) continue;
+          wait_round(lengths[i], step, phase / 2 == 1, phase % 2, (step + phase) % 2 == 0);
+        end
+      end
+    end
+    ack_watch = 1'b0;
+
+    // clk_cfg reset probes of the acceptance edge
+    /*verilator unroll_disable*/
+    for (int i = 2; i < 5; i++) begin
+      /*verilator unroll_disable*/
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_probe(lengths[i], phase / 2 == 1, phase % 2, 4);
+        wait_probe(lengths[i], phase / 2 == 1, phase % 2, 5);
+      end
+    end
+
+    latest = wait_taken[5] < wait_probes[5] ? "after 5" : wait_taken[4] < wait_probes[4] ? "5" : "4 or earlier";
+    $display("INFO core_reset_wait: %0d requests, %0d first sampled within the drop bound (%0d dropped, %0d served), %0d waited and were served, %0d raised after the hold, latest acceptance after the rise from cfg_ack at clk_cfg edge %0d to %0d (%0d of %0d estimates to one edge), clk_cfg reset probes taken by edge 4 in %0d of %0d and by edge 5 in %0d of %0d, latest acceptance edge %s",
+             wait_trials, wait_bound_dropped + wait_bound_served, wait_bound_dropped, wait_bound_served, wait_held,
+             wait_later, wait_latest_low, wait_latest_high, wait_estimates - wait_two_edges, wait_estimates,
+             wait_taken[4], wait_probes[4], wait_taken[5], wait_probes[5], latest);
+    if (wait_bound_dropped == 0 || wait_bound_served == 0 || wait_held == 0 || wait_later == 0 || wait_taken[4] == 0
+        || wait_taken[4] == wait_probes[4]) begin
+      fail("bench: requests inside core resets did not reach every case of the rule");
     end
     case_end();
   endtask
