@@ -425,7 +425,8 @@ release 1.0. They are listed in the same form.
        the commit held off until a core reset), with cases
        ``core_reset_after_done``, ``core_reset_after_read`` and
        ``core_reset_at_ack`` of ``test=models``; the Murphi handshake
-       model and its two broken variants
+       model and its variants without the drop and without the served
+       mark
      - passed: 290 reset moments across a stateful lane write, the
        addressed lane written in 209 and kept in 81, the other lanes
        and the staging registers unchanged in all; the core side

@@ -23,7 +23,8 @@ transaction-level reference model of the specification.
 
 The Murphi models are checked with Rumur, whose C output is compiled with
 ``cc -O2 -mcx16`` and run with 4 threads. ``make model`` builds and runs
-all three runs under ``build/model/``. The runs are outside CI.
+all three runs under ``build/model/``. CI runs the handshake model and
+its broken variants (section 4); the two pipeline runs are outside CI.
 
 2. Stateful pipeline
 ====================
@@ -196,8 +197,10 @@ The states of the two sides are listed below.
 Side              State                        Leaves on
 ================= ============================ ===========================================
 ``clk_cfg``       wait for busy low (reset)    synchronized busy low
-``clk_cfg``       idle                         ``cfg_req`` high: capture fields, raise
-                                               the request level
+``clk_cfg``       idle                         synchronized busy high (core reset): wait
+                                               for busy low
+``clk_cfg``       idle                         ``cfg_req`` high and synchronized busy low:
+                                               capture fields, raise the request level
 ``clk_cfg``       wait for done                synchronized done high: capture read data,
                                                raise ``cfg_ack``, drop the request level
 ``clk_cfg``       wait for request low         ``cfg_req`` low: drop ``cfg_ack``
@@ -234,7 +237,14 @@ of an access that finds no free beat.
 3.3 Properties
 --------------
 
-The properties of the handshake model are listed below.
+The properties of the handshake model are listed below. The ``clk_cfg``
+side knows of the latest core reset once it has seen synchronized busy
+high from a level that the core raised in that reset and held without a
+break, or once the core holds no request off and no such level is left in
+the synchronizer. Ghosts on busy and its two synchronizer stages mark those
+levels. Two more record whether the reset was known when the access in the
+field register was forwarded, and whether that access has been
+acknowledged.
 
 =============================================== ========= =================================================
 Property                                        Kind      Meaning
@@ -254,9 +264,20 @@ fields stable while sampled                     assertion When the core copies t
 read data stable while sampled                  assertion When the ``clk_cfg`` side captures the read data,
                                                           it equals the data that done qualifies
 done while no access is forwarded               assertion The idle ``clk_cfg`` side never sees done
-busy while no access is forwarded               assertion The idle ``clk_cfg`` side never sees busy
+busy while no access is forwarded               assertion The idle ``clk_cfg`` side sees busy only from a
+                                                          core reset that it does not know of yet
 access served after a core reset during it      assertion The core never serves an access whose ghost flag
                                                           is set
+access forwarded once the core reset is known   assertion At ``cfg_ack`` of an access that was forwarded
+is served                                                 while the latest core reset was known, and that
+                                                          no later core reset hit, the read data is the
+                                                          access's own tag. A dropped access returns 0, so
+                                                          the access was served
+access served after its acknowledge             assertion The core never serves the access in the field
+                                                          register after the ``clk_cfg`` side has
+                                                          acknowledged it. With the property above, an
+                                                          access forwarded while the reset is known is
+                                                          served exactly once
 every access is acknowledged after the last     liveness  Once resets stop, a waiting requester can always
 reset                                                     reach ``cfg_ack``
 =============================================== ========= =================================================
@@ -302,17 +323,22 @@ H7. A ``clk_cfg`` reset lasts much longer than the request synchronizer, so
     (2.7 ns) meet this with a wide margin, but only while ``clk_core`` runs.
     ``clk_core`` must therefore run during a ``clk_cfg`` reset.
 
-H8. The core drops every request that it sees in reset or in the window
-    after it. A dropped request raises done once without being served, and
-    the core returns to idle when the request falls, as after a service.
-    The read data is loaded with 0, unless the core had done high for the
-    request at a reset edge. Then the read data of that service is kept,
-    because the ``clk_cfg`` side may be capturing it on the done that it saw
-    before the reset. The window must last at least four running core
-    edges. A request level raised before the reset ends is seen by the
-    fourth edge at the latest, because the first stage may sample it one
-    edge late and each stage adds one. The window of five edges in the
-    design meets this.
+H8. The core holds busy high in reset and for as long as it drops
+    requests after it, that is in the window and while a request is marked
+    stale. It drops every request that it sees in reset or in the window.
+    A dropped request raises done once without being served, and the core
+    returns to idle when the request falls, as after a service. The read
+    data is loaded with 0, unless the core had done high for the request at
+    a reset edge. Then the read data of that service is kept, because the
+    ``clk_cfg`` side may be capturing it on the done that it saw before the
+    reset. Only a request that the ``clk_cfg`` side forwarded before it saw
+    busy high from the reset can be dropped. Once it has seen busy high, the ``clk_cfg`` side forwards
+    nothing until busy falls after the window, so a request raised during
+    the reset waits and is then served once, with its own data. The window
+    must last at least four running core edges. A request level raised
+    before the reset ends is seen by the fourth edge at the latest, because
+    the first stage may sample it one edge late and each stage adds one.
+    The window of five edges in the design meets this.
 
 The model was also checked with the ``clk_cfg`` side waiting for both busy
 and done low. That holds as well but adds nothing, because busy covers done
@@ -335,7 +361,13 @@ Run                             States       Time         Result
 Stateful pipeline               5,988,734    195 to 209 s No error found
 Stateful pipeline, starving     3,581,474    158 to 211 s ``register access finishes``
 stream                                                    violated, as expected
-Register-port handshake         18,247,452   75 to 81 s   No error found
+Register-port handshake         43,767,804   258 to 266 s No error found
+Handshake, read data loaded at  24,630 to    under 1 s    ``read data stable while sampled``
+every drop                      27,181                    fails, as expected
+Handshake, no drop after a core 2,365 to     under 1 s    ``access served after a core reset during it``
+reset                           4,170                     fails, as expected
+Handshake, busy following the   20,419 to    1 s          ``access forwarded once the core reset is known is served``
+request in reset                257,779                   fails, as expected
 =============================== ============ ============ ==================================
 
 Most of the time of the two pipeline runs is spent proving the liveness
@@ -349,17 +381,27 @@ specification, section 6.1). The model leaves the cancellation out, so the
 run fails on the liveness property and on nothing else, and ``make model``
 treats that as a pass.
 
-The handshake run spends about 40 s exploring and 36 s proving liveness.
-The model had 165,952 states before the drop of rule H8, the window and
-the ghosts of sections 3.1 and 3.3 were added. Two further runs were made
-outside ``make model``. With ``WINDOW_MIN`` at 0 and the assertion
-``access served after a core reset during it`` removed, 9,928,908 states
-were explored in 41 s without error, so every other property holds for a
-window of any length, including none. With the stale mark left out of the
-hold, the run explored the same 18,247,452 states without error. Once the
-window lasts at least one edge, a request that the core still sees after the reset
-is dropped at the first running edge and keeps done high until it falls,
-so the stale mark never decides a drop.
+The handshake run spends about 115 s exploring and 145 s proving
+liveness. The model had 165,952 states before the drop of rule H8, the
+window and the ghosts of sections 3.1 and 3.3 were added, and 18,247,452
+before busy was held high through the reset and the window. With busy
+held high but without the ghosts of the two new properties, it has
+25,922,864 states, so those ghosts account for the rest. The three broken
+variants are the model with one substitution each, and each must fail on
+its own property. The states that a failing run explores before it stops
+vary from run to run with the threads. CI runs the model and the three
+variants (``make handshake-model``) with 2 threads, which took 6 min 12 s,
+of which the model took 360 s.
+
+Two further runs were made outside ``make model``. With ``WINDOW_MIN`` at
+0 and the assertion ``access served after a core reset during it``
+removed, 28,320,188 states were explored in 164 s without error, so every
+other property holds for a window of any length, including none. With the
+stale mark left out of the hold, 43,015,228 states were explored in 241 s
+without error. The mark decides no drop that the properties can see,
+because once the window lasts at least one edge, a request that the core
+still sees after the reset is dropped at the first running edge and keeps
+done high until it falls.
 
 5. Counterexamples
 ==================
@@ -464,6 +506,15 @@ H9   Window of three edges       A is forwarded after the last core edge in rese
                                  The first stage samples it one edge late, and the
                                  core sees it at the fourth edge after the reset,
                                  once the window has closed, and serves it.
+H10  Busy follows the request in A's request level is in the core's synchronizer      ``core_reset_wait``
+     reset, without the window   when ``rst_core_n`` falls, after a ``clk_cfg``
+     term                        reset has dropped the level. Busy is high at the
+                                 first reset edge, while the core still sees A, and
+                                 low at the next. The ``clk_cfg`` side sees busy
+                                 rise and fall during the reset and forwards the
+                                 waiting request again. The core sees it in the
+                                 window and drops it, and ``cfg_ack`` rises with
+                                 read data 0.
 ==== =========================== ==================================================== ==============================
 
 Each handshake case runs with lookups on the west pins and checks that

@@ -12,11 +12,12 @@ MODEL_BINS := $(MODEL_DIR)/stateful_pipeline \
               $(MODEL_DIR)/stateful_pipeline_starve \
               $(MODEL_DIR)/reg_handshake \
               $(MODEL_DIR)/reg_handshake_noserved \
-              $(MODEL_DIR)/reg_handshake_nodrop
+              $(MODEL_DIR)/reg_handshake_nodrop \
+              $(MODEL_DIR)/reg_handshake_oldbusy
 
 .PHONY: model model-pipeline model-starve model-handshake model-handshake-bad handshake-model model-clean
 
-# the handshake model and its two broken variants, for CI
+# the handshake model and its three broken variants, for CI
 handshake-model: model-handshake model-handshake-bad
 
 model: model-pipeline model-starve model-handshake model-handshake-bad
@@ -44,8 +45,9 @@ $(MODEL_DIR)/stateful_pipeline_starve.m: model/stateful_pipeline.m | $(MODEL_DIR
 $(MODEL_DIR)/stateful_pipeline_starve.c: $(MODEL_DIR)/stateful_pipeline_starve.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-# Two broken handshakes that the model must reject: read data loaded at
-# every drop, and no drop after a core reset.
+# Three broken handshakes that the model must reject: read data loaded at
+# every drop, no drop after a core reset, and busy that follows the
+# request in reset and ignores the window.
 $(MODEL_DIR)/reg_handshake_noserved.m: model/reg_handshake.m | $(MODEL_DIR)
 	sed 's/^          if !served then/          if true then/' $< > $@
 	grep -q '^          if true then' $@
@@ -54,7 +56,13 @@ $(MODEL_DIR)/reg_handshake_nodrop.m: model/reg_handshake.m | $(MODEL_DIR)
 	sed 's/^      hold := stale | window;/      hold := false;/' $< > $@
 	grep -q '^      hold := false;' $@
 
-$(MODEL_DIR)/reg_handshake_noserved.c $(MODEL_DIR)/reg_handshake_nodrop.c: %.c: %.m
+$(MODEL_DIR)/reg_handshake_oldbusy.m: model/reg_handshake.m | $(MODEL_DIR)
+	sed -e 's/^      busy := true;/      busy := seen;/' \
+	    -e 's/^      busy := core_state != CORE_IDLE | seen | hold;/      busy := core_state != CORE_IDLE | seen;/' $< > $@
+	grep -q '^      busy := seen;' $@
+	grep -q '^      busy := core_state != CORE_IDLE | seen;' $@
+
+$(MODEL_DIR)/reg_handshake_noserved.c $(MODEL_DIR)/reg_handshake_nodrop.c $(MODEL_DIR)/reg_handshake_oldbusy.c: %.c: %.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BINS): %: %.c
@@ -72,13 +80,16 @@ model-handshake: $(MODEL_DIR)/reg_handshake
 	$< > $<.log 2>&1 || { tail -60 $<.log; exit 1; }
 	grep -A3 '^State Space Explored' $<.log
 
-model-handshake-bad: $(MODEL_DIR)/reg_handshake_noserved $(MODEL_DIR)/reg_handshake_nodrop
+model-handshake-bad: $(MODEL_DIR)/reg_handshake_noserved $(MODEL_DIR)/reg_handshake_nodrop $(MODEL_DIR)/reg_handshake_oldbusy
 	if $(MODEL_DIR)/reg_handshake_noserved > $(MODEL_DIR)/reg_handshake_noserved.log 2>&1; then \
 	    echo "handshake with read data loaded at every drop passed"; exit 1; fi
 	grep -H 'Assertion failed: .*read data stable while sampled' $(MODEL_DIR)/reg_handshake_noserved.log
 	if $(MODEL_DIR)/reg_handshake_nodrop > $(MODEL_DIR)/reg_handshake_nodrop.log 2>&1; then \
 	    echo "handshake without the drop passed"; exit 1; fi
 	grep -H 'Assertion failed: .*access served after a core reset during it' $(MODEL_DIR)/reg_handshake_nodrop.log
+	if $(MODEL_DIR)/reg_handshake_oldbusy > $(MODEL_DIR)/reg_handshake_oldbusy.log 2>&1; then \
+	    echo "handshake with busy following the request in reset passed"; exit 1; fi
+	grep -H 'Assertion failed: .*access forwarded once the core reset is known is served' $(MODEL_DIR)/reg_handshake_oldbusy.log
 
 # Expected failure: with an operation at least every third beat a
 # stateful register access is never served.

@@ -33,6 +33,10 @@ type
   -- a reset is released only after its domain has been clocked in it
   Reset : enum { RUNNING, ASSERTED, APPLIED };
 
+  -- ghost of a busy level: high without a break since an edge of the
+  -- latest core reset while the clk_cfg side did not know of it
+  BusyCause : enum { BUSY_OTHER, BUSY_UNKNOWN_RESET };
+
 var
   -- requester on the cfg_ pins
   requester : Requester;
@@ -52,8 +56,16 @@ var
   cfg_rdata  : Data;
   done_sync  : array [1..2] of Stage;
   busy_sync  : array [1..2] of Stage;
+  busy_sync_cause : array [1..2] of BusyCause;
   done_was_late : boolean;
   busy_was_late : boolean;
+
+  -- ghosts: the clk_cfg side knows of the latest core reset, it knew of it
+  -- when it forwarded the access in its field register, and it has
+  -- acknowledged that access
+  reset_known  : boolean;
+  fields_known : boolean;
+  fields_acked : boolean;
 
   -- clk_core side
   core_reset : Reset;
@@ -65,6 +77,7 @@ var
   done       : boolean;
   done_tag   : Tag;
   busy       : boolean;
+  busy_cause : BusyCause;
   stale      : boolean;
   fresh      : 0..WINDOW_MIN;
   window     : boolean;
@@ -74,6 +87,32 @@ var
   reset_hit  : array [Tag] of boolean;
 
   resets_over : boolean;
+
+-- --------------------------------------------------------------------
+-- Ghosts
+-- --------------------------------------------------------------------
+
+-- busy levels are told apart only while a reset is unknown
+procedure know_reset(known : boolean);
+begin
+  reset_known := known;
+  busy_cause := BUSY_OTHER;
+  for i : 1..2 do
+    busy_sync_cause[i] := BUSY_OTHER;
+  end;
+end;
+
+-- A reset is also taken as known once the core holds no request off and
+-- no busy level that it raised is left to be seen. This keeps the flag
+-- from splitting every state that follows a reset.
+procedure settle_reset();
+begin
+  if !reset_known & core_reset = RUNNING & !window & !stale
+     & busy_cause = BUSY_OTHER
+     & !busy_sync[1].level & !busy_sync[2].level then
+    know_reset(true);
+  end;
+end;
 
 -- --------------------------------------------------------------------
 -- Requester
@@ -141,7 +180,16 @@ ruleset done_late : boolean; busy_late : boolean do
       cfg_state := CFG_WAIT_BUSY_LOW;
       req_level := false;
       cfg_ack := false;
+      undefine fields_known;
     else
+      -- busy rises in idle only from a core reset that is not yet known
+      if cfg_state = CFG_IDLE then
+        assert !busy_sync[2].level | !reset_known "busy while no access is forwarded";
+      end;
+      if busy_sync[2].level & busy_sync_cause[2] = BUSY_UNKNOWN_RESET then
+        know_reset(true);
+      end;
+
       switch cfg_state
       case CFG_WAIT_BUSY_LOW:
         if !busy_sync[2].level then
@@ -150,10 +198,13 @@ ruleset done_late : boolean; busy_late : boolean do
 
       case CFG_IDLE:
         assert !done_sync[2].level "done while no access is forwarded";
-        assert !busy_sync[2].level "busy while no access is forwarded";
-        if cfg_req then
+        if busy_sync[2].level then
+          cfg_state := CFG_WAIT_BUSY_LOW;
+        elsif cfg_req then
           fields := pin_tag;
           reset_hit[pin_tag] := core_reset != RUNNING;
+          fields_known := reset_known;
+          fields_acked := false;
           req_level := true;
           cfg_state := CFG_WAIT_DONE;
         end;
@@ -162,6 +213,12 @@ ruleset done_late : boolean; busy_late : boolean do
         if done_sync[2].level then
           assert done_sync[2].tag = fields "done answers the forwarded access";
           assert done_sync[2].data = rdata "read data stable while sampled";
+          -- a dropped access returns 0, so its own data shows the service
+          if fields_known & !reset_hit[fields] then
+            assert rdata = fields "access forwarded once the core reset is known is served";
+          end;
+          undefine fields_known;
+          fields_acked := true;
           cfg_rdata := rdata;
           cfg_ack := true;
           req_level := false;
@@ -193,8 +250,10 @@ ruleset done_late : boolean; busy_late : boolean do
       end;
     end;
     busy_sync[2] := busy_sync[1];
+    busy_sync_cause[2] := busy_sync_cause[1];
     if !busy_late then
       busy_sync[1].level := busy;
+      busy_sync_cause[1] := busy_cause;
     end;
     done_was_late := done_late;
     busy_was_late := busy_late;
@@ -205,8 +264,11 @@ ruleset done_late : boolean; busy_late : boolean do
         undefine done_sync[i].tag;
         undefine done_sync[i].data;
         busy_sync[i].level := true;
+        busy_sync_cause[i] := BUSY_OTHER;
       end;
     end;
+
+    settle_reset();
   end;
 end;
 
@@ -215,8 +277,11 @@ end;
 -- --------------------------------------------------------------------
 
 -- The request synchronizer has no reset, so that after a core reset it
--- still shows a request that is being withdrawn. Busy is registered from
--- the synchronized request as it was before the edge.
+-- still shows a request that is being withdrawn. Busy is high in reset
+-- and while the core holds requests off after it, so that the clk_cfg
+-- side forwards nothing from the time it sees the reset until the window
+-- has closed. Busy is registered from the synchronized request as it was
+-- before the edge.
 ruleset finish : boolean; req_late : boolean; leave : boolean do
   rule "clk_core edge"
     (!req_late | (req_sync[1].level != req_level & !req_was_late))
@@ -233,6 +298,7 @@ ruleset finish : boolean; req_late : boolean; leave : boolean do
 
       -- the last stage of an access may still load the read data
       if core_state = CORE_SERVE & finish then
+        assert copy != fields | !fields_acked "access served after its acknowledge";
         rdata := copy;
       end;
 
@@ -244,6 +310,7 @@ ruleset finish : boolean; req_late : boolean; leave : boolean do
       done := false;
       undefine done_tag;
       undefine copy;
+      busy := true;
     else
       -- the window may close at any edge after its first WINDOW_MIN
       if leave then
@@ -274,6 +341,7 @@ ruleset finish : boolean; req_late : boolean; leave : boolean do
       case CORE_SERVE:
         if finish then
           assert !reset_hit[copy] "access served after a core reset during it";
+          assert copy != fields | !fields_acked "access served after its acknowledge";
           rdata := copy;
           done := true;
           done_tag := copy;
@@ -289,11 +357,19 @@ ruleset finish : boolean; req_late : boolean; leave : boolean do
         end;
       end;
 
+      busy := core_state != CORE_IDLE | seen | hold;
+
       stale := hold & seen;
       served := served & seen;
       if fresh > 0 then
         fresh := fresh - 1;
       end;
+    end;
+
+    if !busy then
+      busy_cause := BUSY_OTHER;
+    elsif core_reset != RUNNING & !reset_known then
+      busy_cause := BUSY_UNKNOWN_RESET;
     end;
 
     -- synchronizer into clk_core
@@ -308,7 +384,7 @@ ruleset finish : boolean; req_late : boolean; leave : boolean do
     end;
     req_was_late := req_late;
 
-    busy := core_state != CORE_IDLE | seen;
+    settle_reset();
   end;
 end;
 
@@ -337,6 +413,8 @@ rule "rst_core_n asserted"
 ==>
 begin
   core_reset := ASSERTED;
+
+  know_reset(false);
 
   if requester = RQ_WAIT_ACK then
     reset_overlap := true;
@@ -398,8 +476,14 @@ begin
     undefine busy_sync[i].data;
   end;
 
+  for i : 1..2 do
+    busy_sync_cause[i] := BUSY_OTHER;
+  end;
   done_was_late := false;
   busy_was_late := false;
+  reset_known := false;
+  undefine fields_known;
+  fields_acked := false;
 
   core_reset := ASSERTED;
   core_state := CORE_IDLE;
@@ -414,6 +498,7 @@ begin
   done := false;
   undefine done_tag;
   busy := false;
+  busy_cause := BUSY_OTHER;
   stale := false;
   fresh := 0;
   window := false;

@@ -45,11 +45,15 @@ The RTL was frozen at commit f68e675. At the starting utilization of 46%
 the floorplan gives a die of 324.00 × 162.00 µm (52,488 µm²) with a core
 of 319.68 × 157.68 µm, 45.8% after rounding to whole row pairs (run record
 `runs/first_full_pass.rst`); the outline is fixed since, and the locked
-limits hold it as a goal. One change was made to the RTL after the
-freeze, for a path that the routed sign-off found 96.5 ps short: the
-register-port readback is pipelined (commit 5ad054f, design review DR20,
-plan section 3.6), and every register access now ends two core cycles
-later. The bench, coverage and mutant runs were repeated on it.
+limits hold it as a goal. Three changes were made to the RTL after the
+freeze, listed below. The bench, coverage and mutant runs were repeated
+on each.
+
+| Commit | Change | Cause | Design review |
+|---|---|---|---|
+| 5ad054f | Register-port readback pipelined (plan section 3.6); every register access ends two core cycles later | A path that the routed sign-off found 96.5 ps short | DR20 |
+| 4cca364 | The core drops a register request that it sees in a core reset or at the first five edges after it | An access in flight at a core reset was served again, decoded against the reset configuration | DR22 |
+| e6454d3 | Busy stays high while the core is in reset and through that drop window | A request raised during a core reset was acknowledged without being served | DR23 |
 
 ## Targets and measured results
 
@@ -279,7 +283,7 @@ The test command, which CI runs:
     make ci
 
 It runs the reference model's tests, the Murphi handshake model and its
-two broken variants (which must fail), `signoff` on lock, design, bench,
+three broken variants (which must fail), `signoff` on lock, design, bench,
 mutants and coverage, the flow through global placement with its check,
 `signoff run --early` on the legalized global placement, the floorplan
 and scan check, the four-state reset simulation and the bad inputs of
@@ -295,24 +299,12 @@ the repairs of the placement step, because the keep-out and scan checks
 need legal sites. The steps that read this database start when it is
 written, the early run with four threads. A failed step stops no other
 step, and the last lines of its log are printed. The run ends with the
-line `ci: N passed, M failed`, and it fails if any step did. On a clean
-clone of commit d1166e7, with no other run on the machine, it passed in
-30 min 34 s (10 passed): the flow through the legalized global placement
-took 26 min 46 s, then `make selftest` 3 min 48 s and the early run
-2 min 22 s, while mutants took 9 min 9 s, coverage 3 min 49 s and the
-function run 2 min 1 s. On commit 70adca0, beside the ECO stage at six
-threads, it had passed in 30 min 15 s, and on commit 1abdd4a in
-29 min 37 s, with global placement, which is timing-driven, about
-14 1/2 minutes of the flow's 25. The whole placement step in CI had
-taken 39 min 24 s of a 44 min 44 s run (commit 2860c6c). The aim of 20
-minutes is missed by the timing-driven global placement alone; its log
-shows nine routability iterations that never reach their target
-("could not reach target") before it reverts to the least congested
-one. On a clean clone of commit 966358a, run at the lowest priority
-beside the second ECO round, it passed with 11 of 11 steps in
-18 min 19 s. On a clean clone of commit 768e976, run at the lowest priority
-beside two detailed routes of the ECO stage, `.ci/run` passed with 10 of
-10 steps in about 69 minutes; that time says nothing about the aim.
+line `ci: N passed, M failed`, and it fails if any step did.
+
+CI aims at 20 minutes, and the current tree meets the aim: on a clean
+clone of commit aeea072, alone on the machine, `.ci/run` passed with 11
+of 11 steps in 13 min 58 s, and on one of commit 966358a, at the lowest
+priority beside an ECO round at eight threads, in 18 min 19 s.
 
 Other targets:
 
