@@ -16,9 +16,11 @@ seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
 The delivered layout is flow variant ``base_eco2`` of the current RTL,
-signed off at commit 966358a (run record "Register access dropped after
-a core reset, new layout"), and the hand-off views committed with the
-design were written from it. Its sign-off figures are given in section
+built by ``make signoff`` at commit e6454d3 (run record "Requests wait
+through a core reset, make signoff"), and the hand-off views committed
+with the design were written from it. It is not signed off: one
+endpoint misses setup by 1.76 ps at SS (section 12). Its sign-off
+figures are given in section
 12. The figures of sections 2 to 10 were read from release 1.0's
 layout, flow variant ``base_eco2`` as ``make signoff`` built it from an
 empty build folder at commit f13baf3 (run record "Release make signoff
@@ -30,8 +32,8 @@ layout, fourth make signoff"), ``base_eco`` (the old clock tree after
 one ECO round, run record "ECO stage with the whole block routed
 again") or ``base_supply`` (the old tree before the ECO, run record
 "Whole sign-off of the rebuild,
-supplies connected"). The current layout is signed off; the items
-still open are listed in section 12. Timing
+supplies connected"). The items still open are listed in section 12.
+Timing
 figures rest on the macro's typical-only timing view and are estimates
 at SS and FF.
 
@@ -335,18 +337,19 @@ settings are left out, because they still name M8 and M9.
 12. Open items
 ==============
 
-``signoff/pending`` is empty: the current routed layout of
-``base_eco2`` passed every check of ``signoff`` (SIGNOFF PASS, 28
-checks) with setup +4.38 ps at SS, hold +8.62 ps at FF, slew,
-capacitance, the port buffers, the port registers' clock arrivals
-(26.9 ps from the mean at SS) and clock-pin slew (46.2 ps at TT) met at
-every corner. The port timing and model figures of sections 2 to 10
-are release 1.0's and were not read again from this layout. Timing rests on the macro's typical-only
+``signoff/pending`` holds one row: on the current routed layout of
+``base_eco2``, setup misses by 1.76 ps at SS on one endpoint
+(``g_block[9]`` ``state5[0]`` to ``g_salu[0]`` ``old[10]``), inside the
+block. Hold (+2.87 ps at FF), slew, capacitance, the port buffers, the
+port registers' clock arrivals (39.3 ps from the mean at SS) and
+clock-pin slew (46.3 ps at TT) are met at every corner. The port timing
+and model figures of sections 2 to 10 are release 1.0's and were not
+read again from this layout. Timing rests on the macro's typical-only
 view (section 1). Still open for the stage:
 
-The plan's clock insertion target of 350 ps at SS is missed (351.7 ps
+The plan's clock insertion target of 350 ps at SS is missed (357.6 ps
 by ``make clock-report`` on the current layout; 366.9 ps on release
-1.0's), and so is its port-register skew target of 30 ps (39.8 ps at SS
+1.0's), and so is its port-register skew target of 30 ps (47.3 ps at SS
 by the clock report); the block's own limit on port registers, 45.5 ps from the mean
 arrival, is met.
 

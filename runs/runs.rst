@@ -105,6 +105,12 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (18)     −6.22    −6.2     +1.47      −        0   −          core_reset_drop.rst
 ``base_eco2``   ECO (18)     +2.47    0        +9.64      −        0   −          core_reset_drop.rst
 ``base_eco2``   sign-off     +4.38    0        +8.62 FF   −        0   9,106      core_reset_drop.rst
+``base`` (19)   clock tree   +1.17    0        +6.80      −        −   −          core_reset_wait.rst
+``base`` (19)   global route −19.35   −138     −7.38      0        −   −          core_reset_wait.rst
+``base`` (19)   detail route −33.62   −494     −11.44     −        0   −          core_reset_wait.rst
+``base_eco``    ECO (19)     −19.68   −37.1    −8.87      −        0   −          core_reset_wait.rst
+``base_eco2``   ECO (19)     −1.76    −1.8     +2.87      −        0   −          core_reset_wait.rst
+``base_eco2``   sign-off     −1.76    −1.8     +2.87 FF   −        0   9,032      core_reset_wait.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -200,3 +206,9 @@ the two ECO rounds of ``make signoff``'s recipe at commits 35a384a and
 966358a (the second with ``ECO_CLOCK_CLONE``) in a second clone seeded
 with that flow, and ``signoff run --record`` on the second round:
 SIGNOFF PASS, 28 checks passed, the judged run.
+
+(19) The RTL whose busy stays high through a core reset (commit
+e6454d3): ``make signoff`` as one invocation from an empty build folder
+in a clean clone, at eight threads (3 h 47 min). Its ``signoff run
+--record`` gave SIGNOFF FAIL (25 passed; slack on one endpoint,
+gatesim on that commit's bench, rebuilt against the previous views).

@@ -10,28 +10,42 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-**Signed off at commit 966358a.** The current RTL drops a register
-access that is in flight at a core reset instead of decoding it against
-the reset configuration (design review DR22). Its layout was built in
-clean clones with the steps of `make signoff`'s recipe: the flow from an
-empty build folder, then the two ECO rounds, the second with
-`ECO_CLOCK_CLONE` (run record `runs/core_reset_drop.rst`). `signoff run
-signoff/mau_cluster.toml --record` on the judged layout `base_eco2` gave
-**SIGNOFF PASS** (28 checks passed, none open, pending list empty;
-figures in `runs/signoff.csv`): setup +4.38 ps at SS and met at every
-corner, hold +8.62 ps at FF and met at every corner, every one of 451
-port registers within 26.9 ps of the register mean (limit 45.5 ps),
-clock slew 46.2 ps, data slew 261.7 ps, IR drop 2.02% at 73.7 mW, and
-drc, lvs, routing, grid, power, gatesim (24 of 24), equiv, rtl,
-crossings, coverage, mutants and rebuilt (the committed views) all
-passing. The project's own clock report still misses DR13's plan
-targets (insertion 351.7 ps against 350 ps, port-register skew 39.8 ps
-against 30 ps); `signoff`'s own limits on the same figures are met.
-Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) was the
-RTL before this change, signed off by `make signoff` as one invocation
-from an empty build folder.
+**Not signed off at the current RTL.** The current RTL (commit e6454d3)
+holds the register port busy through a core reset, so a request raised
+during the reset waits and is served after it (design review DR23), and
+drops only a request that was already forwarded when the reset began
+(DR22). `make signoff` ran as one invocation from an empty build folder
+in a clean clone of that commit (3 h 47 min, run record
+`runs/core_reset_wait.rst`) and ended with **SIGNOFF FAIL** (25 checks
+passed) and status 1:
 
-![Placed mau_cluster](runs/images/core_reset_drop_placed.png)
+- slack: setup −1.76 ps at SS on one of 16,487 endpoints
+  (`g_block[9]` `state5[0]` to `g_salu[0]` `old[10]`), listed in
+  `signoff/pending`; hold met at every corner (+2.87 ps at FF).
+- gatesim: the bench of that commit still expected a request raised
+  just after the fall of a short core reset to be dropped, at seed 2. The
+  bench of commit fb12868 follows the interface specification and passes
+  gatesim (24 of 24) on the same layout.
+- rebuilt: the committed Liberty models were the previous layout's. This
+  layout's models are committed since acedcb8, and rebuilt passes on it.
+
+Every other check passed, among them port registers within 39.3 ps of
+the register mean (limit 45.5 ps), clock slew 46.3 ps, data slew
+303.0 ps, IR drop 1.99% at 73.6 mW, routing, drc and lvs. `signoff run
+--only lock,design,bench,coverage,mutants` on the current RTL and bench
+(commit fb12868) passes all five checks (coverage 100%, mutants 30 of
+30 and 19 of 20 control). Of the project's own checks, the clock report
+misses DR13's plan targets (insertion 357.6 ps against 350 ps,
+port-register skew 47.3 ps at SS against 30 ps), and the rest pass.
+
+Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) is the
+last RTL signed off by `make signoff` as one invocation from an empty
+build folder. The layout of the RTL of commit 4cca364 (DR22 alone),
+built with the steps of `make signoff`'s recipe in two clones, passed
+`signoff run --record` at commit 966358a (`runs/core_reset_drop.rst`);
+that RTL has the fault of DR23.
+
+![Placed mau_cluster](runs/images/core_reset_wait_placed.png)
 
 The current RTL after placement: macros
 pale green, flip-flops coloured by unit (blocks green, ingress blue, ALUs
@@ -58,8 +72,10 @@ on each.
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-"Judged" marks the current RTL's layout, `base_eco2` at commit 966358a
-(SIGNOFF PASS, `runs/core_reset_drop.rst`); "1.0" release 1.0's
+"Current" marks the current RTL's layout, `base_eco2` of `make signoff`
+at commit e6454d3 (SIGNOFF FAIL, `runs/core_reset_wait.rst`);
+"966358a" the layout of the previous RTL (SIGNOFF PASS,
+`runs/core_reset_drop.rst`); "1.0" release 1.0's
 `make signoff` as one invocation from an empty build folder at commit
 f13baf3 (SIGNOFF PASS, `runs/release_make_signoff.rst`), whose figures
 equal those of the earlier `signoff run --record` at commit 33dc6c4 on
@@ -76,26 +92,26 @@ are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Judged +4.38 ps, met at every corner (+92.5 TT, +138.0 FF); 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Judged +8.62 ps at FF, +13.4 ps at TT, +14.7 ps at SS; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | Judged 351.7 ps by `make clock-report` (missed); 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Skew at port registers (DR13) | ≤ 30 ps | Judged 39.8 ps at SS, 33.9 at TT, 30.9 at FF (missed); 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Judged 26.9 ps at SS, 23.6 at TT, 23.1 at FF, none of 451 over; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Judged 46.2 ps, no pin over; 1.0 42.6 ps; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Judged 261.7 ps at SS, no pin over; 1.0 267.8 ps; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
-| Buffer at every output (`signoff` electrical) | every port | Judged and 1.0: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
-| Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675 and on 5ad054f |
-| Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675 and on 5ad054f |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Current −1.76 ps on 1 endpoint (+91.0 TT, +131.6 FF); 966358a +4.38 ps, met at every corner; 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Current +2.87 ps at FF, +6.63 ps at TT, +14.8 ps at SS; 966358a +8.62 ps at FF; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | Current 357.6 ps by `make clock-report` (missed); 966358a 351.7 ps; 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Skew at port registers (DR13) | ≤ 30 ps | Current 47.3 ps at SS, 37.7 at TT, 33.2 at FF (missed); 966358a 39.8 ps at SS; 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Current 39.3 ps at SS, 34.5 at TT, 32.1 at FF, none of 450 over; 966358a 26.9 / 23.6 / 23.1 ps; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Current 46.3 ps, no pin over; 966358a 46.2 ps; 1.0 42.6 ps; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Current 303.0 ps at SS, no pin over; 966358a 261.7 ps; 1.0 267.8 ps; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | Current, 966358a and 1.0: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
+| Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675, on 5ad054f and on fb12868 |
+| Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675, on 5ad054f and on fb12868 |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
 | Placed instances (no macros, fill, taps or decap) | about 50,000 | 52,213 | `runs/second_full_pass.rst` |
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | Judged: global route 843,981 µm with no overflow, flow's detailed route 0 violations, ECO rounds' whole routes 0, `signoff` routing and drc pass; 1.0: 841,213 µm, 0 after 9 iterations; fourth: 15 iterations | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
-| SLVT share (routed) | ≤ 35% of instances | Judged 10.4% (6,935 of 66,944); 1.0 9.1%; fourth 8.8% | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
-| Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675 and on 5ad054f |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 100% with the extra bench `busy_release` (95% counting the twelve runs of `design.json` only); 100%, 95% by the design's own bench in the rebuild's whole run | `signoff --only mutants` on 7439308, `runs/mutant_survivor.rst`, `runs/supply_signoff.rst` |
-| Static IR drop | ≤ 3% per rail | Judged 2.02% VDD, 1.99% VSS at 73.7 mW; 1.0 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | Current: global route 840,235 µm with no overflow, flow's detailed route 0 violations, ECO rounds' whole routes 0, `signoff` routing and drc pass; 966358a: 843,981 µm, the same; 1.0: 841,213 µm, 0 after 9 iterations; fourth: 15 iterations | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| SLVT share (routed) | ≤ 35% of instances | Current 10.7% (7,032 of 65,684); 966358a 10.4%; 1.0 9.1%; fourth 8.8% | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675, on 5ad054f and on fb12868 |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% at fb12868 (survivor: the stale mark held at 0, `runs/core_reset_wait.rst`, section 5); 100%, 100% with the extra bench `busy_release` on 7439308 | `signoff --only mutants` on fb12868 and on 7439308, `runs/mutant_survivor.rst` |
+| Static IR drop | ≤ 3% per rail | Current 1.99% VDD, 1.93% VSS at 73.6 mW; 966358a 2.02% VDD, 1.99% VSS at 73.7 mW; 1.0 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -105,19 +121,20 @@ blocks, the self-checking testbench (with a run that catches the former
 busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
-read-back, and the project's own checks. The whole `signoff` run on the
-judged layout (`base_eco2` of the current RTL, at commit 966358a,
-`runs/core_reset_drop.rst`) gives SIGNOFF PASS with all 28 checks
-passed and `signoff/pending` empty.
+read-back, and the project's own checks. `make signoff` on the current
+RTL (commit e6454d3, `runs/core_reset_wait.rst`) passes 25 checks of
+`signoff`; the function checks pass on the current RTL and bench.
 
-Open: DR13's plan targets, which are tighter than the locked limits,
-are missed by the project's clock report (insertion 351.7 ps at SS
-against 350 ps; port-register skew 39.8 ps at SS against 30 ps), which
-is why `make signoff` ends with a failing status. The current layout was
-built with the steps of `make signoff`'s recipe in two clones, not as
-one invocation from an empty build folder, and `make compare-model` was
-not run on its views, so the model figures below and the integration
-notes' port timing are those of release 1.0's layout. `make compare-model`
+Open: setup misses by 1.76 ps at SS on one endpoint of the current
+layout (`signoff/pending`), so the current RTL is not signed off; a
+`make signoff` on the current commit, whose bench and committed views
+now match, is needed to show gatesim and rebuilt passing in the same
+invocation. DR13's plan targets, which are tighter than the locked
+limits, are missed by the project's clock report (insertion 357.6 ps at
+SS against 350 ps; port-register skew 47.3 ps at SS against 30 ps),
+which also gives `make signoff` a failing status. `make compare-model`
+was not run on the current views, so the model figures below and the
+integration notes' port timing are those of release 1.0's layout. `make compare-model`
 on release 1.0's views agrees with flat timing of the routed block within
 its 5.0 ps tolerance on input checks, late outputs and clock latencies
 at SS and FF, and fails on the early outputs, since the model gives each
