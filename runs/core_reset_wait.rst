@@ -201,6 +201,23 @@ base_eco2, status 1`` after 3 h 46 min 45 s (13,605 s). Its last step,
 brought to commit acedcb8, which changed no script, no flow file and
 nothing under ``build/``.
 
+``signoff run signoff/mau_cluster.toml -D variant=base_eco2 --only
+gatesim,rebuilt,bench,power`` then ran in the same clone at commit
+acedcb8, with the bench of commit fb12868 and this layout's views
+committed:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 58 s
+   PASS  gatesim      24 of 24 items passed, 458 s
+   figures: bench_lookups_per_cycle=1 bench_key_to_result_cycles=11 power_mw=73.705
+
+So gatesim and rebuilt pass on this layout at the current commit; they
+have not been seen passing inside one ``make signoff`` invocation. The
+power figure moved from 73.608 to 73.705 mW because the workload now
+runs ``clk_core`` at 909 ps instead of 910 ps.
+
 5. Function checks at the current commit
 ========================================
 
