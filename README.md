@@ -319,9 +319,9 @@ step, and the last lines of its log are printed. The run ends with the
 line `ci: N passed, M failed`, and it fails if any step did.
 
 CI aims at 20 minutes, and the current tree meets the aim: on a clean
-clone of commit aeea072, alone on the machine, `.ci/run` passed with 11
-of 11 steps in 13 min 58 s, and on one of commit 966358a, at the lowest
-priority beside an ECO round at eight threads, in 18 min 19 s.
+clone of commit 29fdc31, beside an ECO round's detailed route at eight
+threads, `.ci/run` passed with 11 of 11 steps in 17 min 51 s; on one of
+commit aeea072, alone on the machine, in 13 min 58 s.
 
 Other targets:
 
