@@ -15,13 +15,14 @@ placed as a hard block. It is delivered as a routed layout on the
 seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-The delivered layout is flow variant ``base_eco2`` of the current RTL,
-built by ``make signoff`` at commit e6454d3 (run record "Requests wait
-through a core reset, make signoff"), and the hand-off views committed
-with the design were written from it. It is not signed off: one
-endpoint misses setup by 1.76 ps at SS (section 12). Its sign-off
-figures are given in section
-12. The figures of sections 2 to 10 were read from release 1.0's
+The delivered layout is flow variant ``base_eco3`` of the current RTL:
+``base_eco2`` as ``make signoff`` built it at commit e6454d3, with a
+third, timing-only ECO round (run record "Requests wait through a core
+reset, make signoff", section 7). The hand-off views committed with the
+design were written from it, and ``signoff`` passes on it (SIGNOFF
+PASS). It is not the product of one ``make signoff`` invocation, so the
+design is not signed off (section 12). Its sign-off figures are given in
+section 12. The figures of sections 2 to 10 were read from release 1.0's
 layout, flow variant ``base_eco2`` as ``make signoff`` built it from an
 empty build folder at commit f13baf3 (run record "Release make signoff
 from an empty build folder"), and from that release's views, and were
@@ -337,18 +338,19 @@ settings are left out, because they still name M8 and M9.
 12. Open items
 ==============
 
-``signoff/pending`` holds one row: on the current routed layout of
-``base_eco2``, setup misses by 1.76 ps at SS on one endpoint
-(``g_block[9]`` ``state5[0]`` to ``g_salu[0]`` ``old[10]``), inside the
-block. Hold (+2.87 ps at FF), slew, capacitance, the port buffers, the
-port registers' clock arrivals (39.3 ps from the mean at SS) and
-clock-pin slew (46.3 ps at TT) are met at every corner. The port timing
-and model figures of sections 2 to 10 are release 1.0's and were not
-read again from this layout. Timing rests on the macro's typical-only
-view (section 1). Still open for the stage:
+``signoff/pending`` is empty: the routed layout of ``base_eco3`` passes
+every check of ``signoff`` (SIGNOFF PASS, 29 checks) with setup
++12.21 ps at SS, hold +6.21 ps at FF, slew, capacitance, the port
+buffers, the port registers' clock arrivals (37.8 ps from the mean at
+SS) and clock-pin slew (44.8 ps at TT) met at every corner. The
+``make signoff`` run that built its first two ECO rounds ended 1.76 ps
+short on one endpoint, and the third round is not yet part of that
+target. The port timing and model figures of sections 2 to 10 are
+release 1.0's and were not read again from this layout. Timing rests on
+the macro's typical-only view (section 1). Still open for the stage:
 
 The plan's clock insertion target of 350 ps at SS is missed (357.6 ps
-by ``make clock-report`` on the current layout; 366.9 ps on release
+by ``make clock-report`` on ``base_eco2``; 366.9 ps on release
 1.0's), and so is its port-register skew target of 30 ps (47.3 ps at SS
 by the clock report); the block's own limit on port registers, 45.5 ps from the mean
 arrival, is met.

@@ -245,7 +245,67 @@ fix that timing, and the Murphi model without the mark found no error.
 6. Open
 =======
 
-- Setup −1.76 ps at SS on one endpoint (``signoff/pending``), so the
-  current RTL is not signed off.
+- Setup −1.76 ps at SS on one endpoint of ``base_eco2``. A third ECO
+  round closed it (section 7) outside ``make signoff``, so the current
+  RTL is not signed off.
 - DR13's plan targets (insertion and port-register skew) are missed.
 - ``make compare-model`` was not run on the new views.
+- ``make signoff``'s recipe does not yet hold the third round.
+
+7. Third ECO round
+==================
+
+The one setup miss was closed by a third, timing-only round of the ECO
+stage on the routed ``base_eco2``, run as a scripted stage in the same
+clone at commit acedcb8 after the invocation had ended:
+
+.. code-block:: text
+
+   make eco ECO_VARIANT=base_eco3 ECO_ODB=build/flow/results/asap7/mau_cluster/base_eco2/6_final.odb \
+       ECO_SPEF=build/flow/results/asap7/mau_cluster/base_eco2/6_final.spef \
+       ECO_CLOCK_EDITS=0 ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept ECO_SETUP_MARGIN=30
+
+A first try with the partial route (``ECO_ROUTE=changed``) stopped with
+DRT-1231 on ``u_regs.refuse`` SI, a pin whose nets the round had not
+touched (FLW-0940), as on earlier layouts. The whole route took 46 min.
+The repair found 109 endpoints under the 30 ps margin on estimates and
+reached +19.6 ps (531 cells resized, 26 buffers, 38 hold buffers); the
+whole route went from 36,429 violations to 0 in 9 iterations, and the
+final report read setup +12.21 ps and hold +6.20 ps.
+
+``make -f flow/flow.mk views-only FLOW_VARIANT=base_eco3`` wrote the
+views (LEF byte for byte as committed), which are now committed, and
+``signoff run signoff/mau_cluster.toml -D variant=base_eco3 -j 10`` with
+an empty pending list gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  clocks       16 of 16 items passed, 398 s
+   PASS  gatesim      24 of 24 items passed, 802 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=9055.4 wire_length_um=7.465e+05 power_mw=73.871 period_ns=0.909
+     setup_slack_ns=0.012207 hold_slack_ns=0.006205 ...
+   SIGNOFF PASS mau_cluster: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+================================= ======================== ========================
+Figure                            ``base_eco2``            ``base_eco3``
+================================= ======================== ========================
+Setup, SS / TT / FF               −1.76 / +91.0 / +131.6   +12.21 / +94.6 / +132.5
+                                  ps                       ps
+Hold, SS / TT / FF                +14.8 / +6.63 / +2.87 ps +22.4 / +16.7 / +6.21 ps
+Port registers from the mean, SS  39.3 ps                  37.8 ps
+Clock-pin slew at TT              46.3 ps                  44.8 ps
+Data slew at SS                   303.0 ps                 238.6 ps
+IR drop VDD / VSS                 1.99 / 1.93%             2.01 / 1.93%
+Power (TT, workload)              73.6 mW                  73.9 mW
+================================= ======================== ========================
+
+The run was made without ``--record``, so ``runs/signoff.csv`` keeps the
+figures of the invocation's record run. The third round is not part of
+``make signoff``'s recipe, so ``base_eco3`` is not the product of one
+invocation, and the current RTL is not signed off by the definition of
+the requirements until ``make signoff``, with this round added, runs
+from an empty build folder and passes. ``make clock-report``, ``make
+checks-final`` and ``make check-views`` were not run on ``base_eco3``.

@@ -111,6 +111,8 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco``    ECO (19)     −19.68   −37.1    −8.87      −        0   −          core_reset_wait.rst
 ``base_eco2``   ECO (19)     −1.76    −1.8     +2.87      −        0   −          core_reset_wait.rst
 ``base_eco2``   sign-off     −1.76    −1.8     +2.87 FF   −        0   9,032      core_reset_wait.rst
+``base_eco3``   ECO (20)     +12.21   0        +6.20      −        0   −          core_reset_wait.rst
+``base_eco3``   sign-off     +12.21   0        +6.21 FF   −        0   9,055      core_reset_wait.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -212,3 +214,9 @@ e6454d3): ``make signoff`` as one invocation from an empty build folder
 in a clean clone, at eight threads (3 h 47 min). Its ``signoff run
 --record`` gave SIGNOFF FAIL (25 passed; slack on one endpoint,
 gatesim on that commit's bench, rebuilt against the previous views).
+
+(20) A third, timing-only ECO round on the routed ``base_eco2`` of (19),
+run as ``make eco`` in the same clone after the invocation (whole
+route, kept guides, 30 ps setup margin); the sign-off row is ``signoff
+run`` without ``--record``: SIGNOFF PASS, 29 checks passed. Not part of
+``make signoff``.

@@ -20,8 +20,7 @@ in a clean clone of that commit (3 h 47 min, run record
 passed) and status 1:
 
 - slack: setup −1.76 ps at SS on one of 16,487 endpoints
-  (`g_block[9]` `state5[0]` to `g_salu[0]` `old[10]`), listed in
-  `signoff/pending`; hold met at every corner (+2.87 ps at FF).
+  (`g_block[9]` `state5[0]` to `g_salu[0]` `old[10]`); hold met at every corner (+2.87 ps at FF).
 - gatesim: the bench of that commit still expected a request raised
   just after the fall of a short core reset to be dropped, at seed 2. The
   bench of commit fb12868 follows the interface specification and passes
@@ -29,14 +28,25 @@ passed) and status 1:
 - rebuilt: the committed Liberty models were the previous layout's. This
   layout's models are committed since acedcb8, and rebuilt passes on it.
 
-Every other check passed, among them port registers within 39.3 ps of
+A third, timing-only round of the ECO stage on that routed layout (`make
+eco ECO_VARIANT=base_eco3` on `base_eco2`, whole route with kept guides,
+run record section 7) closed the miss: `signoff run` on `base_eco3` with
+an empty pending list gives **SIGNOFF PASS** (29 checks passed; setup
++12.21 ps at SS, hold +6.21 ps at FF, port registers within 37.8 ps of
+the mean). `base_eco3` is the delivered layout and its views are
+committed, but the third round is not part of `make signoff`, so the
+current RTL is not signed off until one invocation with that round
+passes.
+
+In the invocation's record run, every other check passed, among them port registers within 39.3 ps of
 the register mean (limit 45.5 ps), clock slew 46.3 ps, data slew
 303.0 ps, IR drop 1.99% at 73.6 mW, routing, drc and lvs. `signoff run
 --only lock,design,bench,coverage,mutants` on the current RTL and bench
 (commit fb12868) passes all five checks (coverage 100%, mutants 30 of
 30 and 19 of 20 control). Of the project's own checks, the clock report
-misses DR13's plan targets (insertion 357.6 ps against 350 ps,
-port-register skew 47.3 ps at SS against 30 ps), and the rest pass.
+misses DR13's plan targets on `base_eco2` (insertion 357.6 ps against
+350 ps, port-register skew 47.3 ps at SS against 30 ps), and the rest
+pass there.
 
 Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) is the
 last RTL signed off by `make signoff` as one invocation from an empty
@@ -92,8 +102,8 @@ are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Current −1.76 ps on 1 endpoint (+91.0 TT, +131.6 FF); 966358a +4.38 ps, met at every corner; 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Current +2.87 ps at FF, +6.63 ps at TT, +14.8 ps at SS; 966358a +8.62 ps at FF; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Current −1.76 ps on 1 endpoint (+91.0 TT, +131.6 FF), after a third ECO round (`base_eco3`) +12.21 ps; 966358a +4.38 ps, met at every corner; 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Current +2.87 ps at FF, +6.63 ps at TT, +14.8 ps at SS, `base_eco3` +6.21 ps at FF; 966358a +8.62 ps at FF; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
 | Clock insertion at SS (DR13) | ≤ 350 ps | Current 357.6 ps by `make clock-report` (missed); 966358a 351.7 ps; 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
 | Skew at port registers (DR13) | ≤ 30 ps | Current 47.3 ps at SS, 37.7 at TT, 33.2 at FF (missed); 966358a 39.8 ps at SS; 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
 | Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Current 39.3 ps at SS, 34.5 at TT, 32.1 at FF, none of 450 over; 966358a 26.9 / 23.6 / 23.1 ps; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
@@ -125,11 +135,13 @@ read-back, and the project's own checks. `make signoff` on the current
 RTL (commit e6454d3, `runs/core_reset_wait.rst`) passes 25 checks of
 `signoff`; the function checks pass on the current RTL and bench.
 
-Open: setup misses by 1.76 ps at SS on one endpoint of the current
-layout (`signoff/pending`), so the current RTL is not signed off; a
-`make signoff` on the current commit, whose bench and committed views
-now match, is needed to show gatesim and rebuilt passing in the same
-invocation. DR13's plan targets, which are tighter than the locked
+Open: `make signoff` on the current RTL left setup 1.76 ps short on
+one endpoint, and the third ECO round that closed it on `base_eco3`
+(SIGNOFF PASS) is not in its recipe yet, so the current RTL is not
+signed off; a `make signoff` with that round, from an empty build
+folder on the current commit, is the remaining step. `make
+clock-report`, `make checks-final` and `make check-views` ran on
+`base_eco2`, not on `base_eco3`. DR13's plan targets, which are tighter than the locked
 limits, are missed by the project's clock report (insertion 357.6 ps at
 SS against 350 ps; port-register skew 47.3 ps at SS against 30 ps),
 which also gives `make signoff` a failing status. `make compare-model`
