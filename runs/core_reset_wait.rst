@@ -307,5 +307,10 @@ figures of the invocation's record run. The third round is not part of
 ``make signoff``'s recipe, so ``base_eco3`` is not the product of one
 invocation, and the current RTL is not signed off by the definition of
 the requirements until ``make signoff``, with this round added, runs
-from an empty build folder and passes. ``make clock-report``, ``make
-checks-final`` and ``make check-views`` were not run on ``base_eco3``.
+from an empty build folder and passes.
+
+The project's own checks then ran on ``base_eco3`` (``FLOW_VARIANT=base_eco3``):
+``make checks-final`` passed (SLVT share 10.8%), ``make check-views``
+passed (65,763 instances linked), and ``make clock-report`` failed
+DR13's plan targets: insertion 357.6 ps at SS against 350 ps,
+port-register skew 47.9 / 37.1 / 32.7 ps at SS / TT / FF against 30 ps.

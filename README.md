@@ -139,9 +139,9 @@ Open: `make signoff` on the current RTL left setup 1.76 ps short on
 one endpoint, and the third ECO round that closed it on `base_eco3`
 (SIGNOFF PASS) is not in its recipe yet, so the current RTL is not
 signed off; a `make signoff` with that round, from an empty build
-folder on the current commit, is the remaining step. `make
-clock-report`, `make checks-final` and `make check-views` ran on
-`base_eco2`, not on `base_eco3`. DR13's plan targets, which are tighter than the locked
+folder on the current commit, is the remaining step. On `base_eco3`,
+`make checks-final` and `make check-views` pass and `make clock-report`
+misses DR13's targets (357.6 ps, skew 47.9 ps at SS). DR13's plan targets, which are tighter than the locked
 limits, are missed by the project's clock report (insertion 357.6 ps at
 SS against 350 ps; port-register skew 47.3 ps at SS against 30 ps),
 which also gives `make signoff` a failing status. `make compare-model`
