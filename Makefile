@@ -137,12 +137,21 @@ SIGNOFF_OUT ?= build/signoff/full
 # also copies clock buffers whose wire to late port registers is slow
 # (ECO_CLOCK_CLONE): at the current RTL the first round left the west
 # input registers 55.7 ps over the mean arrival behind one such wire.
+#
+# A third round repairs timing alone on the second round's routed layout
+# (no clock edits, whole route with its guides kept, setup margin 30 ps):
+# at the current RTL the second round left setup at -1.76 ps at SS on one
+# endpoint (g_block[9] state5[0] to g_salu[0] old[10]), and a third round
+# so run gave +12.21 ps. Its partial route stopped with DRT-1231 there.
 ECO2_VARIANT = $(ECO_VARIANT)2
 ECO2_SETUP_MARGIN = 30
 ECO2_RESULTS = build/flow/results/asap7/mau_cluster/$(ECO_VARIANT)
+ECO3_VARIANT = $(ECO_VARIANT)3
+ECO3_SETUP_MARGIN = 30
+ECO3_RESULTS = build/flow/results/asap7/mau_cluster/$(ECO2_VARIANT)
 
 signoff: final
-	status=0; judged=$(ECO2_VARIANT); \
+	status=0; judged=$(ECO3_VARIANT); \
 	if ! $(MAKE) --no-print-directory eco; then \
 	    status=1; judged=$(FLOW_VARIANT); \
 	    echo "signoff: the ECO stage failed; the routed $(FLOW_VARIANT) is judged"; \
@@ -150,6 +159,10 @@ signoff: final
 	        ECO_ODB=$(ECO2_RESULTS)/6_final.odb ECO_SPEF=$(ECO2_RESULTS)/6_final.spef; then \
 	    status=1; judged=$(ECO_VARIANT); \
 	    echo "signoff: the ECO stage's second round failed; the first round's $(ECO_VARIANT) is judged"; \
+	elif ! $(MAKE) --no-print-directory eco ECO_VARIANT=$(ECO3_VARIANT) ECO_ROUTE=all ECO_GLOBAL_ROUTE=kept ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN) ECO_CLOCK_EDITS=0 \
+	        ECO_ODB=$(ECO3_RESULTS)/6_final.odb ECO_SPEF=$(ECO3_RESULTS)/6_final.spef; then \
+	    status=1; judged=$(ECO2_VARIANT); \
+	    echo "signoff: the ECO stage's third round failed; the second round's $(ECO2_VARIANT) is judged"; \
 	fi; \
 	$(MAKE) --no-print-directory -f flow/flow.mk views-only FLOW_VARIANT=$$judged || status=1; \
 	signoff run $(CONFIG) -D variant=$$judged -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \

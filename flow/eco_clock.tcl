@@ -352,18 +352,62 @@ foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
 # driver, placed among the slow buffers and driven from the driver's own
 # input net. ECO_CLOCK_CLONE = 0 leaves the tree as it is; ECO_CLOCK_WIRE
 # (ps) is the wire delay from which a buffer counts as slow.
+#
+# A late port register whose leaf buffer hangs one level further down,
+# below another load of such a driver, and sits among the slow buffers
+# (within ECO_CLOCK_CLUSTER um of one), has its leaf moved to the copy
+# too, so that it joins its neighbours' level. After the copy of the rebuild's
+# second round, u_ingress operand1[9] to [18] stayed behind
+# clkbuf_leaf_20, below clkbuf_4_4__f, 333 ps at SS against 285 to 308 ps
+# for the other port registers: 47.9 ps of port-register skew, all of it
+# from that one extra level (40 ps).
 if {$::env(ECO_CLOCK_CLONE)} {
     set slow_loads {}
+    set late_names {}
     foreach {name value} [lsort -stride 2 -index 1 -real -decreasing $arrival] {
         if {$value <= $high} break
+        set found 0
         foreach buffer [dict get $chain $name] {
             if {![dict exists $wire_delay $buffer]} continue
             lassign [dict get $wire_delay $buffer] driver delay
             if {$delay < $::env(ECO_CLOCK_WIRE)} continue
             if {[$block findInst $buffer] eq "NULL" || [$block findInst $driver] eq "NULL"} break
             dict set slow_loads $driver $buffer $delay
+            set found 1
             break
         }
+        if {!$found} { lappend late_names $name }
+    }
+    set lifted {}
+    set reach [expr {$::env(ECO_CLOCK_CLUSTER) * $dbu}]
+    foreach name $late_names {
+        set buffers [dict get $chain $name]
+        if {[llength $buffers] < 3} continue
+        lassign $buffers leaf middle driver
+        if {![dict exists $slow_loads $driver]} continue
+        if {[dict exists [dict get $slow_loads $driver] $leaf] || [dict exists $lifted $driver $leaf]} continue
+        set leaf_inst [$block findInst $leaf]
+        set middle_inst [$block findInst $middle]
+        if {$leaf_inst eq "NULL" || $middle_inst eq "NULL"} continue
+        if {![string match BUF* [[$leaf_inst getMaster] getName]] || ![string match BUF* [[$middle_inst getMaster] getName]]} continue
+        lassign [[clock_input $leaf_inst] getAvgXY] found x y
+        set nearest ""
+        foreach buffer [dict keys [dict get $slow_loads $driver]] {
+            lassign [[clock_input [$block findInst $buffer]] getAvgXY] found bx by
+            set distance [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+                set nearest [list $buffer $distance]
+            }
+        }
+        if {$nearest eq ""} {
+            utl::info FLW 953 [format "eco: port register %s stays below %s, %s (no slow buffer of %s within %s um)" \
+                                   $name $leaf $middle $driver $::env(ECO_CLOCK_CLUSTER)]
+            continue
+        }
+        dict set lifted $driver $leaf $middle
+        utl::info FLW 954 [format "eco: leaf %s of port register %s (%.1f ps) leaves %s for the copy of %s, %.1f um from %s" \
+                               $leaf $name [dict get $arrival $name] $middle $driver \
+                               [expr {[lindex $nearest 1] / double($dbu)}] [lindex $nearest 0]]
     }
     set clone_count 0
     dict for {driver loads} $slow_loads {
@@ -389,6 +433,15 @@ if {$::env(ECO_CLOCK_CLONE)} {
             set iterm [clock_input [$block findInst $buffer]]
             $iterm disconnect
             $iterm connect $output
+        }
+        # Lifted leaves join the copy; they do not move it.
+        if {[dict exists $lifted $driver]} {
+            foreach leaf [dict keys [dict get $lifted $driver]] {
+                set iterm [clock_input [$block findInst $leaf]]
+                $iterm disconnect
+                $iterm connect $output
+                utl::info FLW 955 "eco: leaf $leaf moved below [$inst getName]"
+            }
         }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
