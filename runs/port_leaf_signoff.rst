@@ -149,3 +149,62 @@ Data slew, SS                     236.5 ps (0 pins over 320 ps)
 IR drop VDD / VSS                 2.01 / 1.93%
 Power (TT, workload)              73.9 mW
 ================================= ==========================================
+
+3. make signoff
+===============
+
+``make signoff`` ran as one invocation in a clean clone of commit
+d61dddb with no build folder, at eight threads, from 10:41:58 UTC, beside
+the trial ``signoff run`` of section 2 (four threads) and, at its end,
+the CI script. Its stages ended at:
+
+================================= ========== ===========================================
+Step                              End (UTC)  Result
+================================= ========== ===========================================
+flow, final report                12:20      setup −33.62 ps, TNS −494.1 ps, hold
+                                             −11.44 ps
+ECO round 1 (``base_eco``)        13:02      setup −19.68 ps, hold −8.87 ps
+ECO round 2 (``base_eco2``)       13:43      setup +0.22 ps, hold +2.52 ps; leaf
+                                             ``clkbuf_leaf_20`` moved below
+                                             ``eco_clkclone_1`` (FLW-0954, FLW-0955)
+ECO round 3 (``base_eco3``)       14:20      setup +5.77 ps, hold +5.21 ps
+views (``make views-only``)       14:25      written from ``base_eco3``
+``signoff run --record``          14:44      SIGNOFF PASS
+================================= ========== ===========================================
+
+The flow's logs (synthesis to the final report) equal, line for line but
+for run times and paths, those of the ``make signoff`` invocation at
+e6454d3 in run record "Requests wait through a core reset, make
+signoff", and so do the first round's; the second and third rounds'
+logs equal those of the trial rounds ``base_ecoT2`` and ``base_ecoT3``.
+The flow's databases up to the clock tree carry the same checksums as
+that earlier run's.
+
+``signoff run signoff/mau_cluster.toml -D variant=base_eco3 -j 8
+--record --out build/signoff/full``:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 178 s
+   PASS  clocks       16 of 16 items passed, 371 s
+   PASS  gatesim      24 of 24 items passed, 807 s
+   PASS  drc          3 of 3 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 1046 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=9058.7 wire_length_um=7.4685e+05 power_mw=73.925 period_ns=0.909
+     setup_slack_ns=0.00577 hold_slack_ns=0.00521 timed_endpoints=33692 ...
+   SIGNOFF PASS mau_cluster: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every figure equals that of the trial run in section 2 (setup +5.77 /
++94.9 / +133.1 ps, hold +22.3 / +15.7 / +5.21 ps at SS / TT / FF, port
+registers 18.3 / 21.6 / 23.4 ps from the mean, clock-pin slew 44.4 ps,
+data slew 236.5 ps, IR drop 2.01 / 1.93%, 73.9 mW). ``runs/signoff.csv``
+holds this run's figures.
+
+.. image:: images/port_leaf_routed.png
+
+The routed ``base_eco3``, drawn by ``make -f flow/flow.mk picture-routed
+FLOW_VARIANT=base_eco3`` from the invocation's database. The placement
+is that of run record "Requests wait through a core reset, make
+signoff" (``images/core_reset_wait_placed.png``): the flow repeated.

@@ -113,6 +113,11 @@ Run             Stage        WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (µm
 ``base_eco2``   sign-off     −1.76    −1.8     +2.87 FF   −        0   9,032      core_reset_wait.rst
 ``base_eco3``   ECO (20)     +12.21   0        +6.20      −        0   −          core_reset_wait.rst
 ``base_eco3``   sign-off     +12.21   0        +6.21 FF   −        0   9,055      core_reset_wait.rst
+``base`` (21)   detail route −33.62   −494     −11.44     −        0   −          port_leaf_signoff.rst
+``base_eco``    ECO (21)     −19.68   −37.1    −8.87      −        0   −          port_leaf_signoff.rst
+``base_eco2``   ECO (21)     +0.22    0        +2.52      −        0   −          port_leaf_signoff.rst
+``base_eco3``   ECO (21)     +5.77    0        +5.21      −        0   −          port_leaf_signoff.rst
+``base_eco3``   sign-off     +5.77    0        +5.21 FF   −        0   9,059      port_leaf_signoff.rst
 =============== ============ ======== ======== ========== ======== === ========== ==========================
 
 (1) Cells and macros, as the flow reports it. (2) Cell area as
@@ -220,3 +225,11 @@ run as ``make eco`` in the same clone after the invocation (whole
 route, kept guides, 30 ps setup margin); the sign-off row is ``signoff
 run`` without ``--record``: SIGNOFF PASS, 29 checks passed. Not part of
 ``make signoff``.
+
+(21) ``make signoff`` as one invocation from an empty build folder in a
+clean clone of commit d61dddb (the second ECO round moves a late port
+leaf below its copied branch; a third, timing-only round; views of the
+trial rounds committed), at eight threads. The flow and the first round
+repeat (19) line for line in their logs; the second and third rounds
+repeat the trial rounds of the run record. Its ``signoff run --record``
+is the judged run.
