@@ -15,14 +15,13 @@ placed as a hard block. It is delivered as a routed layout on the
 seven-layer stack (M1 to M7) with the views of section 10. The stage has
 no M8 or M9 either, so signals and supplies meet the block on M1 to M7.
 
-The delivered layout is flow variant ``base_eco3`` of the current RTL:
-``base_eco2`` as ``make signoff`` built it at commit e6454d3, with a
-third, timing-only ECO round (run record "Requests wait through a core
-reset, make signoff", section 7). The hand-off views committed with the
-design were written from it, and ``signoff`` passes on it (SIGNOFF
-PASS). It is not the product of one ``make signoff`` invocation, so the
-design is not signed off (section 12). Its sign-off figures are given in
-section 12. The figures of sections 2 to 10 were read from release 1.0's
+The delivered layout is flow variant ``base_eco3`` of the current RTL,
+the third ECO round of ``make signoff`` as one invocation from an empty
+build folder at commit d61dddb (run record "West port leaf joined to the
+copied branch, make signoff with three ECO rounds"). The hand-off views
+committed with the design were written from it, and ``signoff`` passes
+on it (SIGNOFF PASS); the design is signed off. Its sign-off figures are
+given in section 12. The figures of sections 2 to 10 were read from release 1.0's
 layout, flow variant ``base_eco2`` as ``make signoff`` built it from an
 empty build folder at commit f13baf3 (run record "Release make signoff
 from an empty build folder"), and from that release's views, and were
@@ -146,8 +145,8 @@ pin to the first stage of its synchronizer, and its hold is not checked.
 The timing model describes the same ports at the block's own pins, from
 the edge at the clock pin, with an ideal input edge and no derate or
 uncertainty. Its worst arcs at SS and FF are listed below, as read from
-the models of ``base_eco2`` that are committed with the design (the
-model side of ``make compare-model``, run record "Release make signoff
+release 1.0's models of its ``base_eco2`` (the model side of ``make
+compare-model``, run record "Release make signoff
 from an empty build folder", section 5). A negative setup figure means
 that the input may arrive after the clock edge at the pin.
 
@@ -294,8 +293,8 @@ and each mode's SDC, failing on any warning, and reports the checks into
 failing on a bad view, and ``make compare-model`` compares the model with
 the routed block at SS and FF.
 
-The LEF abstract and the three timing models of the current
-``base_eco2`` are committed in ``views/``. Each names its generator in
+The LEF abstract and the three timing models of the delivered
+``base_eco3`` are committed in ``views/``. Each names its generator in
 its header, and the sign-off configuration lists them as rebuilt views,
 so that a whole sign-off run compares them with those that ``make
 views`` writes; the current layout's sign-off passed that comparison.
@@ -339,21 +338,22 @@ settings are left out, because they still name M8 and M9.
 ==============
 
 ``signoff/pending`` is empty: the routed layout of ``base_eco3`` passes
-every check of ``signoff`` (SIGNOFF PASS, 29 checks) with setup
-+12.21 ps at SS, hold +6.21 ps at FF, slew, capacitance, the port
-buffers, the port registers' clock arrivals (37.8 ps from the mean at
-SS) and clock-pin slew (44.8 ps at TT) met at every corner. The
-``make signoff`` run that built its first two ECO rounds ended 1.76 ps
-short on one endpoint, and the third round is not yet part of that
-target. The port timing and model figures of sections 2 to 10 are
-release 1.0's and were not read again from this layout. Timing rests on
-the macro's typical-only view (section 1). Still open for the stage:
+every check of ``signoff`` (SIGNOFF PASS, 28 checks passed, the figures
+recorded) with setup
++5.77 ps at SS, hold +5.21 ps at FF, slew, capacitance, the port
+buffers, the port registers' clock arrivals (18.3 / 21.6 / 23.4 ps from
+the mean at SS / TT / FF, limit 45.5 ps) and clock-pin slew (44.4 ps at
+TT) met at every corner. The port timing and model figures of sections
+2 to 10 are release 1.0's and were not read again from this layout.
+Timing rests on the macro's typical-only view (section 1). Still open
+for the stage:
 
-The plan's clock insertion target of 350 ps at SS is missed (357.6 ps
-by ``make clock-report`` on ``base_eco2``; 366.9 ps on release
-1.0's), and so is its port-register skew target of 30 ps (47.3 ps at SS
-by the clock report); the block's own limit on port registers, 45.5 ps from the mean
-arrival, is met.
+The plan's clock insertion target of 350 ps at SS is missed (357.9 ps
+by ``make clock-report`` on the delivered ``base_eco3``; 366.9 ps on
+release 1.0's). Its port-register skew target of 30 ps is met: 20.0 /
+20.2 / 20.9 ps at SS / TT / FF by the clock report, with the port
+registers at 287.6 to 307.6 ps at SS (west 287.6 to 296.9 ps, east
+294.0 to 307.6 ps).
 
 The timing model's early outputs are later than those of the routed
 block, by up to 15.3 ps at SS and 9.1 ps at FF at ``e_*`` and 10.9 ps at

@@ -208,3 +208,37 @@ The routed ``base_eco3``, drawn by ``make -f flow/flow.mk picture-routed
 FLOW_VARIANT=base_eco3`` from the invocation's database. The placement
 is that of run record "Requests wait through a core reset, make
 signoff" (``images/core_reset_wait_placed.png``): the flow repeated.
+
+4. Own checks
+=============
+
+The invocation then ran the project's own checks on ``base_eco3``:
+
+======================== =====================================================
+Check                    Result
+======================== =====================================================
+``make checks-final``    PASS: four-state reset, scan shift (24 chains, 7,352
+                         flops, 955 shift cycles), GDS layers, SLVT share
+                         10.9% (7,144 of 65,736), floorplan (7 checks)
+``make clock-report``    FAIL on DR13's insertion target: 357.9 ps at SS
+                         against 350 ps. Port-register skew 20.0 / 20.2 /
+                         20.9 ps at SS / TT / FF against 30 ps (met); port
+                         registers 287.6 to 307.6 ps at SS (west 287.6 to
+                         296.9, east 294.0 to 307.6)
+``make check-views``     PASS: 543 pins, 65,748 instances linked, every
+                         corner and mode read without a warning
+======================== =====================================================
+
+``make signoff`` ended at 14:51:32 UTC (4 h 10 min) with status 1 from
+the clock report alone: ``signoff: judged variant base_eco3, status 1``.
+
+5. Open
+=======
+
+- DR13's insertion target (350 ps at SS) is missed by 7.9 ps; the
+  latest flip-flop branch was not changed here. Release 1.0 gave
+  366.9 ps.
+- ``make compare-model`` was not run on these views.
+- The routed picture's script reports one clock net without wires
+  (drawn from driver to sink); ``signoff``'s routing and lvs checks pass
+  on the layout, and that net was not looked into.

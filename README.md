@@ -10,50 +10,41 @@ the key. Table writes, readback and configuration arrive on a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 with
 a seven-layer stack (M1 to M7).
 
-**Not signed off at the current RTL.** The current RTL (commit e6454d3)
-holds the register port busy through a core reset, so a request raised
-during the reset waits and is served after it (design review DR23), and
-drops only a request that was already forwarded when the reset began
-(DR22). `make signoff` ran as one invocation from an empty build folder
-in a clean clone of that commit (3 h 47 min, run record
-`runs/core_reset_wait.rst`) and ended with **SIGNOFF FAIL** (25 checks
-passed) and status 1:
+**Signed off at the current RTL by `make signoff` at commit d61dddb.**
+The current RTL (commit e6454d3) holds the register port busy through a
+core reset, so a request raised during the reset waits and is served
+after it (design review DR23), and drops only a request that was already
+forwarded when the reset began (DR22). `make signoff` ran as one
+invocation from an empty build folder in a clean clone of commit
+d61dddb, at eight threads (10:42 to 14:51 UTC, run record
+`runs/port_leaf_signoff.rst`): the flow, three ECO rounds, the views,
+`signoff run --record` and the project's own checks. `signoff` gave
+**SIGNOFF PASS** (28 checks passed; the record check wrote its figures to `runs/signoff.csv`): setup +5.77 ps at SS, hold
++5.21 ps at FF, port registers within 18.3 / 21.6 / 23.4 ps of the
+register mean at SS / TT / FF (limit 45.5 ps), clock-pin slew 44.4 ps,
+data slew 236.5 ps, IR drop 2.01% at 73.9 mW, routing, drc and lvs, and
+the committed views rebuilt. `signoff run --only
+lock,design,bench,coverage,mutants` on the current RTL and bench (commit
+fb12868) passes all five checks (coverage 100%, mutants 30 of 30 and 19
+of 20 control).
 
-- slack: setup −1.76 ps at SS on one of 16,487 endpoints
-  (`g_block[9]` `state5[0]` to `g_salu[0]` `old[10]`); hold met at every corner (+2.87 ps at FF).
-- gatesim: the bench of that commit still expected a request raised
-  just after the fall of a short core reset to be dropped, at seed 2. The
-  bench of commit fb12868 follows the interface specification and passes
-  gatesim (24 of 24) on the same layout.
-- rebuilt: the committed Liberty models were the previous layout's. This
-  layout's models are committed since acedcb8, and rebuilt passes on it.
+The project's own checks ran in the same invocation on `base_eco3`:
+`make checks-final` (four-state reset, scan shift through all 24
+chains, GDS layers, SLVT share 10.9%, floorplan) and `make check-views`
+(65,748 instances linked, every corner and mode read without a warning)
+pass. `make clock-report` meets DR13's port-register skew target
+(20.0 / 20.2 / 20.9 ps at SS / TT / FF against 30 ps) and misses its
+insertion target (357.9 ps at SS against 350 ps), so the invocation
+ends with status 1 although `signoff` passes. That target is the plan's,
+tighter than the locked limits, and stays listed as missed.
 
-A third, timing-only round of the ECO stage on that routed layout (`make
-eco ECO_VARIANT=base_eco3` on `base_eco2`, whole route with kept guides,
-run record section 7) closed the miss: `signoff run` on `base_eco3` with
-an empty pending list gives **SIGNOFF PASS** (29 checks passed; setup
-+12.21 ps at SS, hold +6.21 ps at FF, port registers within 37.8 ps of
-the mean). `base_eco3` is the delivered layout and its views are
-committed, but the third round is not part of `make signoff`, so the
-current RTL is not signed off until one invocation with that round
-passes.
-
-In the invocation's record run, every other check passed, among them port registers within 39.3 ps of
-the register mean (limit 45.5 ps), clock slew 46.3 ps, data slew
-303.0 ps, IR drop 1.99% at 73.6 mW, routing, drc and lvs. `signoff run
---only lock,design,bench,coverage,mutants` on the current RTL and bench
-(commit fb12868) passes all five checks (coverage 100%, mutants 30 of
-30 and 19 of 20 control). Of the project's own checks, the clock report
-misses DR13's plan targets on `base_eco2` (insertion 357.6 ps against
-350 ps, port-register skew 47.3 ps at SS against 30 ps), and the rest
-pass there.
-
-Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) is the
-last RTL signed off by `make signoff` as one invocation from an empty
-build folder. The layout of the RTL of commit 4cca364 (DR22 alone),
-built with the steps of `make signoff`'s recipe in two clones, passed
-`signoff run --record` at commit 966358a (`runs/core_reset_drop.rst`);
-that RTL has the fault of DR23.
+Release 1.0 (commit f13baf3, `runs/release_make_signoff.rst`) was the
+previous RTL signed off by `make signoff` as one invocation. The layout
+of the RTL of commit 4cca364 (DR22 alone), built with the steps of
+`make signoff`'s recipe in two clones, passed `signoff run --record` at
+commit 966358a (`runs/core_reset_drop.rst`); that RTL has the fault of
+DR23. `make signoff` at commit e6454d3 on the current RTL, with two ECO
+rounds, ended with SIGNOFF FAIL (`runs/core_reset_wait.rst`).
 
 ![Placed mau_cluster](runs/images/core_reset_wait_placed.png)
 
@@ -82,8 +73,11 @@ on each.
 ## Targets and measured results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-"Current" marks the current RTL's layout, `base_eco2` of `make signoff`
-at commit e6454d3 (SIGNOFF FAIL, `runs/core_reset_wait.rst`);
+"Current" marks the delivered layout of the current RTL, `base_eco3` of
+`make signoff` at commit d61dddb (SIGNOFF PASS,
+`runs/port_leaf_signoff.rst`); "e6454d3" `base_eco2` of `make signoff`
+at that commit, with two ECO rounds (SIGNOFF FAIL,
+`runs/core_reset_wait.rst`);
 "966358a" the layout of the previous RTL (SIGNOFF PASS,
 `runs/core_reset_drop.rst`); "1.0" release 1.0's
 `make signoff` as one invocation from an empty build folder at commit
@@ -102,14 +96,14 @@ are those of the frozen RTL (second pass).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Current −1.76 ps on 1 endpoint (+91.0 TT, +131.6 FF), after a third ECO round (`base_eco3`) +12.21 ps; 966358a +4.38 ps, met at every corner; 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
-| Hold at FF and SS | ≥ 0 | Current +2.87 ps at FF, +6.63 ps at TT, +14.8 ps at SS, `base_eco3` +6.21 ps at FF; 966358a +8.62 ps at FF; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock insertion at SS (DR13) | ≤ 350 ps | Current 357.6 ps by `make clock-report` (missed); 966358a 351.7 ps; 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
-| Skew at port registers (DR13) | ≤ 30 ps | Current 47.3 ps at SS, 37.7 at TT, 33.2 at FF (missed); 966358a 39.8 ps at SS; 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Current 39.3 ps at SS, 34.5 at TT, 32.1 at FF, none of 450 over; 966358a 26.9 / 23.6 / 23.1 ps; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
-| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Current 46.3 ps, no pin over; 966358a 46.2 ps; 1.0 42.6 ps; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
-| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Current 303.0 ps at SS, no pin over; 966358a 261.7 ps; 1.0 267.8 ps; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
-| Buffer at every output (`signoff` electrical) | every port | Current, 966358a and 1.0: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
+| Setup at SS, `clk_core` 909 ps with OCV | ≥ 0 | Current +5.77 ps (+94.9 TT, +133.1 FF); e6454d3 −1.76 ps on 1 endpoint; 966358a +4.38 ps, met at every corner; 1.0 +21.36 ps; 7cc40e7 +7.54 ps; 4afa315 +9.87 ps; fourth +9.34 ps; rebuild −16.65 ps (6 endpoints); second pass −75.4 ps (47 endpoints) | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/routed_signoff.rst` |
+| Hold at FF and SS | ≥ 0 | Current +5.21 ps at FF, +15.7 ps at TT, +22.3 ps at SS; e6454d3 +2.87 ps at FF; 966358a +8.62 ps at FF; 1.0 +7.09 ps at FF; 7cc40e7 −6.07 ps at FF on 16 scan hops; 4afa315 +6.56 ps at FF; fourth −2.84 ps at FF on 1; rebuild −47.7 ps at FF (178 endpoints, DR21) | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock insertion at SS (DR13) | ≤ 350 ps | Current 357.9 ps by `make clock-report` (missed); e6454d3 357.6 ps; 966358a 351.7 ps; 1.0 366.9 ps; 7cc40e7 381.9 ps; 4afa315 367.6 ps; fourth 425.0 ps; rebuild 445.5 ps; second pass 499.7 ps | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst`, `runs/second_full_pass.rst` |
+| Skew at port registers (DR13) | ≤ 30 ps | Current 20.0 ps at SS, 20.2 at TT, 20.9 at FF (met); e6454d3 47.3 ps at SS (missed); 966358a 39.8 ps at SS; 1.0 44.0 ps at SS; 7cc40e7 39.8 ps at SS; 4afa315 39.9 ps; fourth 55.5 ps; rebuild 139.7 ps | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make clock-report`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Port registers from the mean clock arrival (`signoff` clocks) | ≤ 45.5 ps (5% of the period) | Current 18.3 ps at SS, 21.6 at TT, 23.4 at FF, none of 450 over; e6454d3 39.3 / 34.5 / 32.1 ps; 966358a 26.9 / 23.6 / 23.1 ps; 1.0 31.3 / 34.3 / 37.2 ps; 7cc40e7 31.1 / 30.2 / 33.0 ps; fourth 105.1 ps at SS (3 over, below a detoured clock net); rebuild 116.0 ps at SS (142 over) | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/supply_signoff.rst` |
+| Clock-pin slew at TT (`signoff` clocks) | ≤ 60 ps | Current 44.4 ps, no pin over; e6454d3 46.3 ps; 966358a 46.2 ps; 1.0 42.6 ps; fourth 54.5 ps; ECO 126 ps (4 pins over); second pass 173.8 ps (42 pins) | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/eco_full_route.rst`, `runs/routed_signoff.rst` |
+| Slew on data pins (`signoff` electrical) | ≤ 320 ps | Current 236.5 ps at SS, no pin over; e6454d3 303.0 ps; 966358a 261.7 ps; 1.0 267.8 ps; 4afa315 388.9 ps on 5 pins of one detoured net; fourth 293.1 ps; second pass 445.6 ps at SS (352 pins over) | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Buffer at every output (`signoff` electrical) | every port | Current, 966358a and 1.0: every port; rebuild: 15 scan outputs straight from a flip-flop | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/supply_signoff.rst` |
 | Key to result | ≤ 12 cycles | 11 | `signoff --only bench` on f68e675, on 5ad054f and on fb12868 |
 | Lookups per cycle | ≥ 1.0 | 1.0 | `signoff --only bench` on f68e675, on 5ad054f and on fb12868 |
 | Cells at synthesis (`NUM_BLOCKS` = 12) | estimate 50,000 instances | 51,029; `NUM_BLOCKS` = 12 kept (`runs/sizing.rst`) | `runs/first_full_pass.rst` |
@@ -117,11 +111,11 @@ are those of the frozen RTL (second pass).
 | SLVT share | ≤ 35% of instances | 7.3% on the routed database | `make check-slvt`, `runs/second_full_pass.rst` |
 | Utilization at the floorplan | 46% | 45.8% (49.48% with taps on the routed database) | `runs/second_full_pass.rst` |
 | Die | 2:1 | 324.00 × 162.00 µm | `runs/first_full_pass.rst` |
-| Routing on M2 to M7 | no overflow, no DRC marker | Current: global route 840,235 µm with no overflow, flow's detailed route 0 violations, ECO rounds' whole routes 0, `signoff` routing and drc pass; 966358a: 843,981 µm, the same; 1.0: 841,213 µm, 0 after 9 iterations; fourth: 15 iterations | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
-| SLVT share (routed) | ≤ 35% of instances | Current 10.7% (7,032 of 65,684); 966358a 10.4%; 1.0 9.1%; fourth 8.8% | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| Routing on M2 to M7 | no overflow, no DRC marker | Current: global route 840,235 µm with no overflow, flow's detailed route 0 violations, ECO rounds' whole routes 0, `signoff` routing and drc pass; 966358a: 843,981 µm, the same; 1.0: 841,213 µm, 0 after 9 iterations; fourth: 15 iterations | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
+| SLVT share (routed) | ≤ 35% of instances | Current 10.9% (7,144 of 65,736); e6454d3 10.7%; 966358a 10.4%; 1.0 9.1%; fourth 8.8% | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `make checks-final`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst` |
 | Coverage, lines and branches | ≥ 90% | 100%, 100% | `signoff --only coverage` on f68e675, on 5ad054f and on fb12868 |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 95% at fb12868 (survivor: the stale mark held at 0, `runs/core_reset_wait.rst`, section 5); 100%, 100% with the extra bench `busy_release` on 7439308 | `signoff --only mutants` on fb12868 and on 7439308, `runs/mutant_survivor.rst` |
-| Static IR drop | ≤ 3% per rail | Current 1.99% VDD, 1.93% VSS at 73.6 mW; 966358a 2.02% VDD, 1.99% VSS at 73.7 mW; 1.0 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
+| Static IR drop | ≤ 3% per rail | Current 2.01% VDD, 1.93% VSS at 73.9 mW; e6454d3 1.99% VDD, 1.93% VSS at 73.6 mW; 966358a 2.02% VDD, 1.99% VSS at 73.7 mW; 1.0 1.97% VDD, 2.40% VSS at 73.3 mW; fourth 1.97% VDD, 2.61% VSS at 73.5 mW; second pass 2.63% VDD, 1.96% VSS at 74.2 mW | `runs/port_leaf_signoff.rst`, `runs/core_reset_wait.rst`, `runs/core_reset_drop.rst`, `runs/release_make_signoff.rst`, `runs/m6_capacity_signoff.rst`, `runs/port_reference_signoff.rst`, `runs/routed_signoff.rst` |
 | GDS without M8, M9 and their vias | no shape | no shape (`scripts/check_gds_layers.py` on the routed GDS) | `runs/second_full_pass.rst` |
 
 ## Status
@@ -131,20 +125,15 @@ blocks, the self-checking testbench (with a run that catches the former
 busy-reset survivor), the constraints of both modes, the seven-layer
 platform, scan insertion and stitching, the flow through placement, the
 clock trees and routing, fill and GDS, the hand-off views and their
-read-back, and the project's own checks. `make signoff` on the current
-RTL (commit e6454d3, `runs/core_reset_wait.rst`) passes 25 checks of
-`signoff`; the function checks pass on the current RTL and bench.
+read-back, and the project's own checks. `make signoff` at commit
+d61dddb on the current RTL (`runs/port_leaf_signoff.rst`) gives SIGNOFF
+PASS (28 checks passed); the function checks pass on the current RTL and bench.
 
-Open: `make signoff` on the current RTL left setup 1.76 ps short on
-one endpoint, and the third ECO round that closed it on `base_eco3`
-(SIGNOFF PASS) is not in its recipe yet, so the current RTL is not
-signed off; a `make signoff` with that round, from an empty build
-folder on the current commit, is the remaining step. On `base_eco3`,
-`make checks-final` and `make check-views` pass and `make clock-report`
-misses DR13's targets (357.6 ps, skew 47.9 ps at SS). DR13's plan targets, which are tighter than the locked
-limits, are missed by the project's clock report (insertion 357.6 ps at
-SS against 350 ps; port-register skew 47.3 ps at SS against 30 ps),
-which also gives `make signoff` a failing status. `make compare-model`
+Open: DR13's plan targets, which are tighter than the locked limits:
+the clock insertion delay at SS is 357.9 ps against 350 ps by `make
+clock-report` on the delivered `base_eco3` (release 1.0: 366.9 ps),
+which gives `make signoff` a failing status; the port-register skew
+target is met (20.0 ps at SS). `make compare-model`
 was not run on the current views, so the model figures below and the
 integration notes' port timing are those of release 1.0's layout. `make compare-model`
 on release 1.0's views agrees with flat timing of the routed block within
@@ -222,7 +211,7 @@ What has been done about them:
 The ECO stage (`make eco`, plan section 4.6) works on the extracted
 routed layout: clock edits, port buffers, setup and hold repair, then it
 takes out every signal wire and routes the block whole (`ECO_ROUTE=all`),
-in two rounds. Its partial route (`ECO_ROUTE=changed`) stopped with
+in three rounds (the third repairs timing alone, without clock edits). Its partial route (`ECO_ROUTE=changed`) stopped with
 DRT-1231 on pins that it had not touched (`runs/eco_rebuild.rst`), and
 now stops with an error when that happens. The whole route is a new
 route, not a small change: on the split tree the first round's route,
@@ -331,9 +320,11 @@ step, and the last lines of its log are printed. The run ends with the
 line `ci: N passed, M failed`, and it fails if any step did.
 
 CI aims at 20 minutes, and the current tree meets the aim: on a clean
-clone of commit 29fdc31, beside an ECO round's detailed route at eight
-threads, `.ci/run` passed with 11 of 11 steps in 17 min 51 s; on one of
-commit aeea072, alone on the machine, in 13 min 58 s.
+clone of commit ed924eb with an empty HOME, beside `make signoff`'s own
+checks, `.ci/run` passed with 11 of 11 steps in 16 min 59 s; on one of
+commit 29fdc31, beside an ECO round's detailed route at eight threads,
+in 17 min 51 s; on one of commit aeea072, alone on the machine, in
+13 min 58 s.
 
 Other targets:
 
@@ -343,7 +334,7 @@ Other targets:
 | `make synth`, `floorplan`, `gp`, `place` | Flow stages, a database after each |
 | `make place-gp-legal` | Global placement, legalized as it stands (CI) |
 | `make cts`, `route`, `final` | Clock tree, routing, and fill, reports and GDS |
-| `make signoff` | The flow to GDS and the ECO stage in two rounds, then on the second round's final database (the first round's, or the flow's own, where a round fails) the hand-off views, `signoff run --record`, the own checks and the views' read-back |
+| `make signoff` | The flow to GDS and the ECO stage in three rounds, then on the third round's final database (the latest round's that succeeded, or the flow's own, where a round fails) the hand-off views, `signoff run --record`, the own checks and the views' read-back |
 | `signoff run signoff/mau_cluster.toml -D variant=NAME` | `signoff` on the results of flow variant NAME (default `base`) |
 | `make views` | Hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, each read back (`views-only` writes them on the routed database as it stands) |
 | `make check-views`, `selftest-views` | Each view read back by KLayout, OpenROAD or OpenSTA, and each check on its bad input |
